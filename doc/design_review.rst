@@ -1,0 +1,110 @@
+==========================
+Bunburia-FTL Design Review
+==========================
+
+Each fault below was shown on a concrete case against an earlier version of the plan, and the table
+gives its severity, the fix now in Bunburia-FTL Plan and Bunburia-FTL Interface, and the run that
+covers it. Rows DR-1 to DR-8 come from the review of the architecture, and rows R2-1 to R2-5 from a
+second review of the plan, where every case held and was fixed. The named runs are those of the
+testbench, the parameter runs are started by ``scripts/run_lanes.sh``, and the four-state reset run
+is ``tb/xprop_tb.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Cell 0 runs on bank 1 and the ring is reset alone. Its bank select returns to 0, so a write to
+       bank 1 right after release is acknowledged and corrupts the bank in use. After a core reset
+       alone, nothing restores the core's banks and gains.
+     - High
+     - The core copy decides the bank in use. After a core reset the ring replays all configuration,
+       with pilot_tready at 0 until it commits. After a ring reset no core-side access is acknowledged
+       until one snapshot has reloaded the ring copy and the bank state.
+     - reset_core, reset_ring
+   * - DR-2
+     - A core reset after beat 200 leaves pilot_tready at 1 for a cycle, so beat 201 is accepted in
+       reset and beat 202 is later taken as a first beat, giving two wrong loop updates.
+     - High
+     - pilot_tready falls on the edge where the synchronized reset starts. pilot_tuser[3] frames
+       symbols, and beats are discarded until the next first beat. A symbol in which no pair counted
+       changes no word.
+     - reset_core
+   * - DR-3
+     - With symbol lengths 410, 78, 78 and 410, words 39 to 204 still hold the first symbol's data, so
+       331 pairs of the fourth correlate across three symbols. After reset, random macro contents
+       count and carry X into the integrators.
+     - High
+     - prev_count holds the previous well-formed symbol's length and is cleared by a core reset and
+       by a malformed symbol. A pair counts only below it and with its valid bit set. The half-filled
+       last word is always written.
+     - lengths, reset_core, four-state reset run
+   * - DR-4
+     - New words appear 37 cycles after a last beat, but the next symbol's first pair reaches the
+       rotator 12 cycles after acceptance, so back to back it uses words from two symbols back and
+       the result depends on the gap.
+     - High
+     - Symbol n always uses the words left by symbol n-1, and its first beat is held until they are
+       ready in time. The throughput figure counts from a symbol's first accepted beat.
+     - gaps
+   * - DR-5
+     - Pilot symbols 4, 10 and 4 OFDM symbols apart at 1620 Hz need 0.231 and 0.578 turn, but the
+       prediction used the loop words alone. The integrator settles at 1.25 times the true Doppler.
+     - High
+     - Each slot has a distance, gains and a first-of-burst flag. Start phase and slope scale with the
+       distance, and a first-of-burst symbol is stored but not evaluated.
+     - bursts
+   * - DR-6
+     - At ceil(8/LANES) cycles per beat, a 273-RB symbol takes 820 cycles at 5, 6 and 7 lanes against
+       656, 547 and 469 in proportion.
+     - Medium
+     - The products of consecutive beats form one stream taken LANES per cycle, and pilot_tready is
+       paced by the free product slots.
+     - Parameter runs at LANES 2 to 8
+   * - DR-7
+     - One micro-rotation takes about 359 ps of logic at LVT SS, so two per cycle need 869 ps against
+       678 ps, and the loop latency reached 42 to 44 cycles.
+     - High
+     - One micro-rotation per cycle, one angle unit per cell taking three vectors back to back in 20
+       cycles, the phase generated ahead of the data, and a three-cycle estimator, for 38 cycles.
+     - loop_latency_cycles in every run, and the first placed timing run
+   * - DR-8
+     - At about 33 ps per LVT gate at SS, a stage of 20 levels takes about 807 ps, and a 16x16 gain
+       multiply in one stage about 776 ps.
+     - Medium
+     - The stage rule is about 15 LVT levels, and the latency table was derived again on it.
+     - First placed timing run
+   * - R2-1
+     - The phase ramp pivots at the first pair, so a sampling offset biases the frequency word.
+     - High
+     - A per-slot CARRIER_OFFSET, with start = F*D + slope*C0.
+     - offsets, model self-test
+   * - R2-2
+     - The timing error is wrong when the symbol length changes.
+     - Medium
+     - A per-slot SPLIT register, and the timing loop holds when one half has no counted pair.
+     - offsets, lengths
+   * - R2-3
+     - A reference write can be acknowledged although its bank has just been selected.
+     - High
+     - The selection is unconfirmed until a snapshot taken after the core applied it has returned,
+       and BANK_SELECT is refused while the reference FIFO holds words.
+     - ring
+   * - R2-4
+     - An asynchronous reset assertion reaches running neighbours through the synchronous ports.
+     - High
+     - Both edges of each reset are synchronized, pilot_tready and ring_out_valid fall from their port
+       flops on the edge where the internal reset starts, and the minimum reset length includes the
+       synchronizer.
+     - reset_core, reset_ring, reset_min
+   * - R2-5
+     - A second reset during configuration recovery loses the configuration or hangs the input.
+     - Medium
+     - Complete flags on both copies, defaults and CONFIG_LOST, and pilot_tready held until ENABLE is
+       written.
+     - recovery

@@ -1,0 +1,776 @@
+======================
+Bunburia-FTL Interface
+======================
+
+1 Ports
+=======
+
+The block ``bunburia_ftl`` has four functional interfaces, each with one prefix and one die edge, plus
+scan, clocks and resets. Every output port is driven directly by a flop, and every input except the
+clocks, the resets, scan_en, scan_mode and scan_in is captured by a flop first. Its parameters are
+listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 15 50
+
+   * - Parameter
+     - Default
+     - Range
+     - Description
+   * - LANES
+     - 8
+     - 2 to 8
+     - Correlator lanes, which set the throughput
+   * - SCAN_CHAINS
+     - 20
+     - 20
+     - Scan chains, 0 to 18 in core_clk and 19 in ring_clk
+   * - NODE_ID
+     - 0xB
+     - 0x0 to 0xF
+     - Ring node number, matched against ring_in_addr[15:12]
+
+1.1 Clocks and Resets
+---------------------
+
+Clocks and resets enter on the south edge. They are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 8 14 50
+
+   * - Name
+     - Direction
+     - Width
+     - Clock
+     - Description
+   * - core_clk
+     - in
+     - 1
+     -
+     - Core clock, 1474.56 MHz
+   * - core_rst_n
+     - in
+     - 1
+     - async
+     - Core domain reset, active low
+   * - ring_clk
+     - in
+     - 1
+     -
+     - Register ring clock, 200 MHz, asynchronous to core_clk
+   * - ring_rst_n
+     - in
+     - 1
+     - async
+     - Ring domain reset, active low
+
+1.2 Pilot Stream
+----------------
+
+The pilot stream is an AXI4-Stream slave on the west edge. Its ports are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 8 14 50
+
+   * - Name
+     - Direction
+     - Width
+     - Clock
+     - Description
+   * - pilot_tdata
+     - in
+     - 256
+     - core_clk
+     - One pilot pair for four antennas
+   * - pilot_tvalid
+     - in
+     - 1
+     - core_clk
+     - Beat valid
+   * - pilot_tready
+     - out
+     - 1
+     - core_clk
+     - Beat accepted when tvalid and tready are both 1
+   * - pilot_tlast
+     - in
+     - 1
+     - core_clk
+     - Last beat of a symbol
+   * - pilot_tuser
+     - in
+     - 4
+     - core_clk
+     - First beat, absent element and reference slot (section 2.1)
+
+1.3 Front-End Words
+-------------------
+
+The front-end words leave on the east edge. They are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 8 14 50
+
+   * - Name
+     - Direction
+     - Width
+     - Clock
+     - Description
+   * - fe_update
+     - out
+     - 1
+     - core_clk
+     - One-cycle pulse, both cells' words are new
+   * - fe_c0_freq
+     - out
+     - 24
+     - core_clk
+     - Frequency word F of cell 0
+   * - fe_c0_time
+     - out
+     - 24
+     - core_clk
+     - Timing word T of cell 0
+   * - fe_c1_freq
+     - out
+     - 24
+     - core_clk
+     - Frequency word F of cell 1
+   * - fe_c1_time
+     - out
+     - 24
+     - core_clk
+     - Timing word T of cell 1
+
+1.4 Equalizer Status
+--------------------
+
+The equalizer status also leaves on the east edge. Its ports are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 8 14 50
+
+   * - Name
+     - Direction
+     - Width
+     - Clock
+     - Description
+   * - eq_valid
+     - out
+     - 1
+     - core_clk
+     - One-cycle pulse, in the same cycle as fe_update
+   * - eq_c0_freq_error
+     - out
+     - 16
+     - core_clk
+     - Frequency error e_f of cell 0 (signed angle)
+   * - eq_c0_time_error
+     - out
+     - 16
+     - core_clk
+     - Timing error e_t of cell 0 (signed angle)
+   * - eq_c0_level
+     - out
+     - 6
+     - core_clk
+     - Level of the Doppler vector of cell 0
+   * - eq_c1_freq_error
+     - out
+     - 16
+     - core_clk
+     - Frequency error e_f of cell 1
+   * - eq_c1_time_error
+     - out
+     - 16
+     - core_clk
+     - Timing error e_t of cell 1
+   * - eq_c1_level
+     - out
+     - 6
+     - core_clk
+     - Level of the Doppler vector of cell 1
+
+1.5 Register Ring
+-----------------
+
+The register ring enters and leaves on the south edge. Its ports are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 8 14 50
+
+   * - Name
+     - Direction
+     - Width
+     - Clock
+     - Description
+   * - ring_in_valid
+     - in
+     - 1
+     - ring_clk
+     - Flit valid
+   * - ring_in_write
+     - in
+     - 1
+     - ring_clk
+     - 1 for a write, 0 for a read
+   * - ring_in_ack
+     - in
+     - 1
+     - ring_clk
+     - Flit already answered by a node
+   * - ring_in_addr
+     - in
+     - 16
+     - ring_clk
+     - Node in [15:12], register index in [11:0]
+   * - ring_in_data
+     - in
+     - 32
+     - ring_clk
+     - Write data, or the data of a read on its way back
+   * - ring_out_valid
+     - out
+     - 1
+     - ring_clk
+     - Flit valid, one ring_clk cycle after ring_in
+   * - ring_out_write
+     - out
+     - 1
+     - ring_clk
+     - As ring_in_write
+   * - ring_out_ack
+     - out
+     - 1
+     - ring_clk
+     - Set when this node accepts the flit
+   * - ring_out_addr
+     - out
+     - 16
+     - ring_clk
+     - As ring_in_addr
+   * - ring_out_data
+     - out
+     - 32
+     - ring_clk
+     - Read value of an accepted read, else as ring_in_data
+
+1.6 Scan
+--------
+
+The scan ports are on the south edge. They are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 8 14 50
+
+   * - Name
+     - Direction
+     - Width
+     - Clock
+     - Description
+   * - scan_en
+     - in
+     - 1
+     - both
+     - Shift enable, also the test enable of every clock gate, 0 in func
+   * - scan_mode
+     - in
+     - 1
+     - static
+     - Bypasses the reset synchronizers, 0 in func
+   * - scan_in
+     - in
+     - SCAN_CHAINS
+     - per chain
+     - Chain inputs
+   * - scan_out
+     - out
+     - SCAN_CHAINS
+     - per chain
+     - Chain outputs
+
+2 Pilot Stream
+==============
+
+2.1 Beat Format
+---------------
+
+Beat b of a symbol (counted from 0) carries pair p = b, which holds the elements k = 2b (e = 0) and
+k = 2b + 1 (e = 1) of every antenna. Element e of antenna a lies in ``pilot_tdata[64a+32e +: 32]``,
+with I in bits [15:0] and Q in bits [31:16] of that slice, both Q1.15. The fields of pilot_tuser are
+listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Bits
+     - Name
+     - Meaning
+   * - [3]
+     - first
+     - First beat of a symbol
+   * - [2]
+     - absent
+     - On the last beat, the second element is absent and the pair is dropped. Ignored on other beats.
+   * - [1:0]
+     - slot
+     - On the first beat, the reference slot s of the symbol. Ignored on other beats.
+
+2.2 Symbols
+-----------
+
+A symbol runs from a first beat to the next last beat (pilot_tlast = 1), and a beat that is both
+first and last is a legal one-beat symbol. A symbol has at most 512 beats, which is the capacity of
+the history (256 words of 2 pairs) and of a reference slot (1,024 elements). A well-formed symbol that
+is not first of a burst in its slot is evaluated once, and a first-of-burst symbol is stored in the
+history only.
+
+A symbol whose last pair has its second element absent is well formed. The pair is not present, so
+it is invalid for all antennas and both cells. It is stored with its valid bit at 0 and is never
+counted.
+
+2.3 Malformed Symbols
+---------------------
+
+The three kinds of malformed input are listed in the table below. A malformed symbol of kind
+(a) or (c) updates no word and no loop state, gives no fe_update pulse and clears the history
+qualification, so the next symbol correlates nothing. Its beats may already have been written to the
+history.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 32 20
+
+   * - Kind
+     - Case
+     - Handling
+     - COUNTS.MALFORMED
+   * - \(a)
+     - A symbol cut short by a new first beat
+     - The old symbol is malformed, the new beat starts a new symbol normally
+     - once per symbol
+   * - \(b)
+     - Beats outside a symbol (after a last beat, or after a core reset, before a first beat)
+     - Accepted and discarded, with no other effect
+     - once per maximal run of such beats
+   * - \(c)
+     - A symbol longer than 512 beats
+     - Beats from 513 on are discarded, and the symbol is malformed at its last beat
+     - once per symbol
+
+2.4 Ready
+---------
+
+pilot_tready is 0 whenever the core domain is in reset, the core copy of the configuration is not
+complete, or CONTROL.ENABLE is 0 in the core copy. Clearing ENABLE stops the stream at a beat
+boundary, and the symbol in progress continues when ENABLE is set again. pilot_tready can also be 0
+for three internal reasons, and the stream then waits without loss:
+
+* A first beat is held until no earlier evaluation is in flight and the new loop words are ready
+  for it (Bunburia-FTL Plan, section 4.7).
+* A history read of a word whose write is still pending holds the datapath until the write is done.
+* With LANES below 8, beats are paced by the free product slots of the lanes.
+
+At LANES = 8 no beat of a symbol after its first is held, and the throughput is specified in
+Bunburia-FTL Plan, section 5.
+
+3 Front-End and Equalizer Outputs
+=================================
+
+Every evaluation gives one pulse of fe_update and eq_valid, both in the same cycle and one cycle
+long. The values on the fe\_ and eq\_ ports in that cycle are given in the table below for cell X
+(0 or 1). The ports hold their values between pulses and are 0 after a core reset. A malformed or
+first-of-burst symbol gives no pulse.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Port
+     - Value when the loop ran
+     - Value when the loop did not run
+   * - fe_cX_freq
+     - New F
+     - Unchanged F
+   * - fe_cX_time
+     - New T
+     - Unchanged T
+   * - eq_cX_freq_error
+     - e_f
+     - 0
+   * - eq_cX_time_error
+     - e_t
+     - 0
+   * - eq_cX_level
+     - level of D
+     - level of D (0 when no pair counted)
+
+The frequency loop of a cell runs when at least one pair counted, and the timing loop when pairs
+counted on both sides of SPLIT (Bunburia-FTL Plan, section 4.6). A symbol in which no pair counted
+still pulses fe_update and eq_valid, with every word unchanged and every error and level 0.
+
+4 Register Ring
+===============
+
+4.1 Flits
+---------
+
+The ring carries one flit per ring_clk cycle. ring_out_* is ring_in_* registered by one ring_clk
+stage, changed only when this node answers. The node answers a flit when
+``ring_in_valid && ring_in_addr[15:12] == NODE_ID && !ring_in_ack``, and the register index is
+ring_in_addr[11:0] (word addresses). The outcomes are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Flit
+     - ring_out_* in the next cycle
+   * - Accepted write
+     - ring_out_ack = 1, data unchanged, the register is written
+   * - Accepted read
+     - ring_out_ack = 1, ring_out_data = register value
+   * - Refused access, another node, ack already 1, or valid 0
+     - Unchanged
+
+ring_out_valid is 0 while the ring domain's synchronized reset is asserted, so flits sent then are
+dropped.
+
+4.2 Register Map
+----------------
+
+The registers are listed in the table below, where s is the reference slot (0 to 3). Unlisted
+indexes are never acknowledged. Unused bits read 0, and writes to them are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 14 16 32
+
+   * - Index
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x000
+     - ID
+     - RO
+     - 0x42460001
+     - Block identity
+   * - 0x001
+     - CONTROL
+     - RW
+     - 0x00000000
+     - Enable
+   * - 0x002
+     - BANK_SELECT
+     - RW
+     - 0x00000000
+     - Requested reference bank of each cell
+   * - 0x003
+     - STATUS
+     - snapshot
+     - from the core
+     - Bank state and core configuration state
+   * - 0x004
+     - ERROR
+     - RW1C
+     - 0x00000000
+     - Sticky error bits
+   * - 0x005
+     - COUNTS
+     - snapshot
+     - from the core
+     - Evaluations and malformed symbols
+   * - 0x008
+     - C0_FREQ
+     - snapshot
+     - from the core
+     - F of cell 0
+   * - 0x009
+     - C0_TIME
+     - snapshot
+     - from the core
+     - T of cell 0
+   * - 0x00A
+     - C1_FREQ
+     - snapshot
+     - from the core
+     - F of cell 1
+   * - 0x00B
+     - C1_TIME
+     - snapshot
+     - from the core
+     - T of cell 1
+   * - 0x010 + 4s
+     - SLOT_DISTANCE(s)
+     - RW
+     - 0x00000000
+     - Distance and first-of-burst flag
+   * - 0x011 + 4s
+     - SLOT_FREQ_GAIN(s)
+     - RW
+     - 0x00000000
+     - Frequency loop gains
+   * - 0x012 + 4s
+     - SLOT_TIME_GAIN(s)
+     - RW
+     - 0x00000000
+     - Timing loop gains
+   * - 0x013 + 4s
+     - SLOT_GEOMETRY(s)
+     - RW
+     - 0x00000000
+     - Carrier offset, split and spacing
+   * - 0x400 to 0x7FF
+     - REFERENCE
+     - WO
+     -
+     - Reference words
+
+RW registers read back the ring copy. Snapshot registers hold the value of the latest status
+snapshot returned from the core, and they cannot be written. Writes to ID and to snapshot registers,
+and reads of REFERENCE, are not acknowledged. ERROR bits are cleared by writing 1 to them.
+
+The fields are given in the table below. Signed fields are two's complement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 24 44
+
+   * - Register
+     - Bits
+     - Field
+     - Description
+   * - CONTROL
+     - [0]
+     - ENABLE
+     - Take pilot beats
+   * - BANK_SELECT
+     - [0]
+     - C0 bank
+     - Bank requested for cell 0
+   * - BANK_SELECT
+     - [1]
+     - C1 bank
+     - Bank requested for cell 1
+   * - STATUS
+     - [0]
+     - C0_ACTIVE
+     - Bank in use for cell 0
+   * - STATUS
+     - [1]
+     - C0_PENDING
+     - Cell 0 swaps at the next first beat
+   * - STATUS
+     - [2]
+     - C1_ACTIVE
+     - Bank in use for cell 1
+   * - STATUS
+     - [3]
+     - C1_PENDING
+     - Cell 1 swaps at the next first beat
+   * - STATUS
+     - [4]
+     - CORE_CONFIG_VALID
+     - The core copy is complete
+   * - ERROR
+     - [0]
+     - REF_REFUSED
+     - A reference write was refused because its bank was active or pending
+   * - ERROR
+     - [1]
+     - CONFIG_LOST
+     - Both copies of the configuration were lost and the defaults were loaded
+   * - COUNTS
+     - [15:0]
+     - evaluations
+     - Evaluations, mod 2^16, cleared by a core reset
+   * - COUNTS
+     - [31:16]
+     - malformed
+     - Malformed symbols and runs of section 2.3, mod 2^16, cleared by a core reset
+   * - C0_FREQ to C1_TIME
+     - [31:0]
+     - word
+     - The 24-bit word, sign-extended to 32 bits
+   * - SLOT_DISTANCE(s)
+     - [15:0]
+     - DISTANCE
+     - Samples to the previous pilot symbol, unsigned
+   * - SLOT_DISTANCE(s)
+     - [31]
+     - FIRST_OF_BURST
+     - The symbol is stored but not evaluated
+   * - SLOT_FREQ_GAIN(s)
+     - [15:0]
+     - FREQ_KP
+     - Proportional gain, unsigned
+   * - SLOT_FREQ_GAIN(s)
+     - [31:16]
+     - FREQ_KI
+     - Integral gain, unsigned
+   * - SLOT_TIME_GAIN(s)
+     - [15:0]
+     - TIME_KP
+     - Proportional gain, unsigned
+   * - SLOT_TIME_GAIN(s)
+     - [31:16]
+     - TIME_KI
+     - Integral gain, unsigned
+   * - SLOT_GEOMETRY(s)
+     - [9:0]
+     - CARRIER_OFFSET
+     - Pairs from the first pair to the carrier, signed
+   * - SLOT_GEOMETRY(s)
+     - [25:16]
+     - SPLIT
+     - First pair of the upper half, unsigned
+   * - SLOT_GEOMETRY(s)
+     - [31:28]
+     - SPACING
+     - Subcarriers per pair, unsigned
+   * - REFERENCE
+     - [31:0]
+     - symbols
+     - Sixteen QPSK symbols, element j of the word in bits [2j+1:2j]
+
+The index of a REFERENCE write selects the cell in bit 9, the bank in bit 8 and the word in bits
+[7:0]. Word ``s*64 + (k >> 4)`` of a bank holds element k of slot s. Bit 0 of a symbol set means
+I = -1, and bit 1 set means Q = -1.
+
+4.3 Acceptance Rules
+--------------------
+
+An access is acknowledged only when the rule of the table below holds. Otherwise it passes unchanged,
+and software retries it. Only the refusal of a reference write because of its bank sets an error bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Access
+     - Accepted when
+   * - Read of ID, read or write of ERROR
+     - The ring domain is out of reset
+   * - Read of an RW register
+     - ring_copy_valid
+   * - Read of a snapshot register
+     - ring_copy_valid, the core domain is out of reset, and a snapshot taken since the core's last
+       reset has returned
+   * - Write of CONTROL or SLOT_*
+     - ring_copy_valid, the core domain is out of reset with its copy complete, and the configuration
+       channel is idle (no transfer or replay in flight)
+   * - Write of BANK_SELECT
+     - As for CONTROL, and the reference FIFO is empty as seen by the ring
+   * - Write of REFERENCE (cell c, bank b)
+     - ring_copy_valid, the core domain is out of reset, the bank selection is confirmed, the
+       reference FIFO is not full, and bank b is idle in the ring's snapshot view (b differs from
+       ACTIVE_c and PENDING_c is 0)
+
+A reference write refused only because bank b is active or pending in the ring's snapshot view sets
+ERROR.REF_REFUSED. A reference write refused for any other reason (unconfirmed selection, FIFO full,
+reset, invalid copy) sets nothing. REF_REFUSED and CONFIG_LOST are sticky. They are cleared only by a
+write of 1 or by a ring reset.
+
+4.4 Reference Banks
+-------------------
+
+Each cell has two banks, and the core copy decides which one is active. A BANK_SELECT value b for
+cell c makes ``PENDING_c = (b != ACTIVE_c)`` in the core. Each time a first beat is taken into the
+datapath, every pending cell swaps ACTIVE_c and clears PENDING_c. During a replay, a replayed
+BANK_SELECT sets ACTIVE_c = b directly and leaves PENDING_c at 0. The estimator reads the bank that
+is active in the cycle of the read.
+
+Accepted reference words cross to the core through an asynchronous FIFO of depth 4 and are written
+into the named bank, which is idle at that time. After a BANK_SELECT write, the selection is
+unconfirmed until a snapshot taken after the core applied the write has returned to the ring. To load
+a bank, software writes the references into the idle bank, then writes BANK_SELECT, then polls
+STATUS until ACTIVE_c shows the new bank and PENDING_c is 0, which happens at the next first beat.
+
+5 Resets at the Ports
+=====================
+
+Each reset can be asserted at any time, asynchronously. The minimum reset length and the wait before
+the first flit after a release are derived in Bunburia-FTL Plan, section 6.4, and what each reset
+clears inside the block is given there in section 6.3. The behaviour at the ports is given in the
+table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Seen at the ports
+   * - core_rst_n
+     - pilot_tready is 0 at the latest 4 core_clk cycles after core_rst_n falls, and no beat is
+       accepted from then until the core copy is complete again after the release. The fe\_ and eq\_
+       ports are 0. The ring keeps passing flits, but no access to the core side is acknowledged
+       during the reset and until the replay has committed. After it, beats are discarded until the
+       next first beat, and the first symbol after it correlates nothing.
+   * - ring_rst_n
+     - ring_out_valid is 0 at the latest 3 ring_clk cycles after ring_rst_n falls, until up to 3
+       ring_clk cycles after it rises. The core keeps tracking and the fe\_ and eq\_ ports keep
+       updating. After the release only ID and ERROR are answered until the reload snapshot has
+       returned, after which the RW registers and the bank state read as in the core.
+   * - Both, or one during the other's recovery
+     - As above, then ERROR.CONFIG_LOST reads 1, every RW register reads 0, and pilot_tready stays
+       0 until software writes CONTROL.ENABLE = 1. This is also the state after power-up.
+
+A reset of either domain clears both sides of every crossing. A configuration write or a reference
+write that was acknowledged but had not yet reached the core is lost by a ring reset, and a reference
+write still in the FIFO is lost by a core reset, so software reads the configuration back and reloads
+the idle bank after a reset.
+
+6 Conflicts
+===========
+
+The cases where two requests meet on one register or resource are listed in the table below, with
+the outcome and whether the order between them is decided or free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 58 16
+
+   * - Requests
+     - Outcome
+     - Order
+   * - A ring write against a status snapshot of the same register
+     - Snapshot registers are read-only, so a write to one is refused. A configuration write and a
+       snapshot are independent, because a snapshot never reloads RW registers, except once after a
+       ring reset, when writes are still refused.
+     - Decided
+   * - A reference write against a bank swap
+     - The write is refused with REF_REFUSED when its bank is active or pending in the ring's latest
+       confirmed snapshot view. While a new selection is unconfirmed the write is refused with no
+       error bit. BANK_SELECT itself is refused while the reference FIFO holds words. No accepted word
+       reaches a bank that is active or pending in the core. A stale view can only refuse a write
+       to a bank that has just become idle.
+     - Decided
+   * - A history read against a pending write of the same word
+     - pilot_tready and the datapath are held until the write is done, and the result does not change.
+     - Decided
+   * - A new first beat against a symbol in progress
+     - The old symbol is malformed (kind (a)), and the new one starts normally.
+     - Decided
+   * - A configuration write against a symbol's first beat
+     - The symbol uses the values of the core copy captured in the cycle in which its first beat
+       waits at the input with no evaluation outstanding. The ring cannot see that cycle, so a write
+       sent while a first beat may be waiting lands in either this symbol or the next one, never in
+       part. To avoid the race, software changes the configuration only while the stream is idle.
+     - Free
+   * - A BANK_SELECT write against a first beat
+     - The selection stays pending until a first beat is taken into the datapath. If the write reaches
+       the core in the cycle of a first beat, the swap takes place at this first beat or at the next
+       one.
+     - Free at the exact boundary
+   * - A configuration write against a replay or a transfer in flight
+     - The write is refused and software retries it.
+     - Decided

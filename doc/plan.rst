@@ -1,0 +1,691 @@
+=================
+Bunburia-FTL Plan
+=================
+
+1 Function
+==========
+
+Bunburia-FTL tracks the Doppler shift and the sampling-clock offset of two cells at once, the serving
+cell (cell 0) and the target cell (cell 1), from tracking reference signals that may land on the same
+resource elements. It is the hard macro ``bunburia_ftl`` on ASAP7, clocked by ``core_clk`` at
+1474.56 MHz (0.678168 ns, twelve times the 122.88 Msps sample rate), with about 80,000 placed cells
+and twelve SRAM macros.
+
+Pilot elements arrive from the FFT as pairs of adjacent elements for four antennas on a 256-bit
+stream. Each pair is solved as an exact 2x2 system against both cells' QPSK references, which
+separates the two cells. Each estimate is correlated with the estimate of the same pair in the
+previous pilot symbol, the products are summed over the antennas, and the phase ramp predicted by
+the current loop words is removed. Two accumulators per cell collect a Doppler vector and a
+sampling-offset vector over the symbol. At the end of the symbol an angle unit and a
+proportional-integral loop filter turn them into a new frequency word and timing word for the
+front end, and into error and level words for the equalizer. Configuration, status and the
+reference sequences are reached over a daisy-chained register ring clocked by ``ring_clk``.
+
+The ports, the register map and the behaviour seen at the ports are specified in Bunburia-FTL
+Interface. The requirements are in Bunburia-FTL Requirements.
+
+2 Data Flow and Units
+=====================
+
+Every beat of the stream is one pilot pair. A 273-RB symbol has 819 pilot elements and arrives in
+410 beats, the last of which holds one element. The units below are listed in data-flow order, with
+the parameter ``LANES`` (2 to 8, planned at 8) setting the number of correlator lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Unit
+     - Instances
+     - Function
+   * - pilot_input
+     - 1
+     - Input register at the west edge, two-entry skid buffer, framing and per-antenna copy
+   * - symbol_control
+     - 1
+     - Symbol start, qualification of pairs and the hold of a first beat until the loop words are ready
+   * - reference_store
+     - 2
+     - Two banks of QPSK references per cell, written from the ring into the idle bank
+   * - joint_estimator
+     - 4
+     - Per antenna, the 2x2 solution of a pair for both cells, rounded to 12-bit I and Q
+   * - history_store
+     - 8
+     - Per cell and antenna, one 256x64 SRAM with read-ahead and write-behind scheduling
+   * - product_stream, corr_lane
+     - 1, LANES
+     - Products of each estimate with the conjugate of the previous symbol's estimate, LANES per cycle
+   * - antenna_sum
+     - 2
+     - Per cell, the saturating sum of the four antenna products
+   * - phase_generator, phase_rotator
+     - 2, 2
+     - Per cell, the predicted phase ramp (24-bit accumulator, sine table) and the complex rotation
+   * - loop_accumulator
+     - 2
+     - Per cell, the 40-bit complex Doppler and sampling-offset accumulators
+   * - angle_unit
+     - 2
+     - Per cell, angles of three vectors by a 14-step CORDIC at one micro-rotation per cycle
+   * - loop_filter, loop_outputs
+     - 2, 1
+     - Per cell, proportional-integral filters for both words, and the port registers of fe\_ and eq\_
+   * - ring_node, core_registers
+     - 1, 1
+     - Ring stop and ring copy of the configuration, the core copy, and the three clock crossings
+
+A symbol that is first of a burst writes its estimates to the history but is not correlated and does
+not update the loop. The distance to the previous pilot symbol differs within and between bursts, so
+each of the four reference slots has its own distance, gains, geometry and first-of-burst flag.
+
+3 Number Formats
+================
+
+Results must match the reference model bit for bit. The formats used at the unit boundaries are
+listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Quantity
+     - Format
+   * - Input I and Q
+     - Q1.15 signed, 16 bits (value n / 32768)
+   * - Estimate I and Q
+     - 12 bits signed in units of 2^-11 (Q1.11), rounded half to even, saturated to [-2048, 2047]
+   * - Phase
+     - 24-bit unsigned fraction of a turn, taken mod 2^24
+   * - Angle
+     - 16-bit signed fraction of a turn, taken mod 2^16
+   * - Frequency word F
+     - 24 bits signed, turns per sample times 2^24 at 122.88 Msps (1 LSB = 7.32 Hz)
+   * - Timing word T
+     - 24 bits signed, fractional sampling-clock error times 2^32 (1 ppm = 4295 LSB)
+
+In the equations, ``sat_N(x)`` clamps x to [-2^(N-1), 2^(N-1) - 1], ``x >>> k`` is an arithmetic
+(floor) shift, ``rne`` rounds half to even, and ``bitlength(m)`` is the position of the highest set
+bit of m plus one. Every intermediate result is exact unless a saturation or a modulus is written.
+
+4 Loop Equations
+================
+
+The framing of symbols, pairs and elements on the stream is given in Bunburia-FTL Interface,
+section 2. Pair p of a symbol is carried by its beat p and holds elements k = 2p (e = 0) and
+k = 2p + 1 (e = 1).
+
+4.1 Joint Estimator
+-------------------
+
+The reference symbol r(c, e) of cell c for element k = 2p + e is read from the cell's active bank in
+the symbol's slot s. It lies in word ``s*64 + (k >> 4)`` at bits ``[2*(k & 15) +: 2]``. Bit 0 set
+means I = -1, else +1, and bit 1 set means Q = -1, else +1. With y(e) the received element of one
+antenna as complex integers, the estimator computes::
+
+   det  = r(0,0) * r(1,1) - r(1,0) * r(0,1)
+   N(0) = r(1,1) * y(0) - r(1,0) * y(1)
+   N(1) = r(0,0) * y(1) - r(0,1) * y(0)
+   w    = conj(det) / 4   if |det|^2 = 16
+   w    = conj(det) / 2   if |det|^2 = 8
+   M(c) = N(c) * w
+   est(c) = sat_12(rne(M(c) / 64))      per component
+
+The components of det are 0, +-2 or +-4, so w is one of +-1, +-j or +-1+-j and the estimator has no
+multiplier. N fits in 18 bits and M in 20 bits, both exactly. A pair is singular when det = 0. A pair
+is present unless it is the last beat's pair with its second element marked absent. The flag
+``pair_valid = present && !singular`` is common to all antennas and both cells, and a pair that is
+not valid gives the estimate 0 + 0j.
+
+4.2 History and Correlation
+---------------------------
+
+History word w (0 to 255) of a cell and antenna holds pair 2w in bits [24:0] and pair 2w + 1 in bits
+[56:32], each as {valid, Q[11:0], I[11:0]}. Bits [31:25] and [63:57] are 0. For each pair p of a
+symbol that is well formed so far, the previous estimate g is read from the history at p, then the
+current estimate h and its pair_valid are written at p. The last word of a symbol is written even
+when it is half filled, with the missing pair's valid bit at 0.
+
+The register ``prev_count`` holds the beat count (1 to 512) of the previous well-formed symbol. It is
+0 after a core reset and after a malformed symbol. ``first_of_burst`` is the slot's FIRST_OF_BURST
+bit as captured for the symbol. A pair counts, and its products are summed, under the following
+rule::
+
+   counted(p) = pair_valid(p) && g.valid && p < prev_count && !first_of_burst
+   zr(a)      = sat_24(hI*gI + hQ*gQ)
+   zi(a)      = sat_24(hQ*gI - hI*gQ)
+   u(c)       = ( sat_24(sum_a zr(a)), sat_24(sum_a zi(a)) )     if counted(p)
+   u(c)       = 0                                                 otherwise
+
+The sum over the four antennas is exact in 26 bits before it is saturated. The SRAMs have no reset,
+so the count and the valid bits are what keep uninitialized or stale history out of the sums.
+
+4.3 Phase Rotator
+-----------------
+
+At the start of a symbol the slot s gives the distance D (16 bits unsigned, samples), the carrier
+offset C0 (10 bits signed, pairs), the spacing SP (4 bits unsigned, subcarriers per pair) and the
+split SPLIT (10 bits unsigned). F and T are the cell's words as left by every earlier symbol's
+evaluation. The phase of pair p and its rotation are::
+
+   slope = ((T * D * SP) >>> 20) mod 2^24
+   start = (F * D + slope_s * C0) mod 2^24           slope_s = slope read as 24-bit signed
+   phi(0) = start
+   phi(p+1) = (phi(p) + slope) mod 2^24
+   idx = ((phi(p) + 8192) >> 14) mod 1024
+   q = idx[9:8]
+   f = idx[7:0]
+   SIN[i] = floor(16384 * sin(2*pi*i/1024) + 0.5)    i = 0 .. 256, SIN[256] = 16384
+
+   q = 0:  c =  SIN[256-f]    s =  SIN[f]
+   q = 1:  c = -SIN[f]        s =  SIN[256-f]
+   q = 2:  c = -SIN[256-f]    s = -SIN[f]
+   q = 3:  c =  SIN[f]        s = -SIN[256-f]
+
+   v_r = sat_24((u_r*c + u_i*s + 8192) >>> 14)
+   v_i = sat_24((u_i*c - u_r*s + 8192) >>> 14)
+
+The product T * D * SP is exact in 44 bits. The rotation is by -phi(p), so v = 0 for a pair that did
+not count. Using C0 in the start phase places the pivot of the timing ramp at the carrier instead of
+at the first pair, so a sampling offset does not bias the frequency word.
+
+4.4 Loop Accumulators
+---------------------
+
+Each cell has two complex accumulators D and S of 40 bits per component. They cannot overflow,
+because every component of v is below 2^23 in magnitude and a symbol has at most 512 pairs. Pair 0
+loads and later pairs add::
+
+   sign(p) = -1   if p < SPLIT
+   sign(p) = +1   otherwise
+   D = v            (p = 0)        D = D + v            (p > 0)
+   S = sign(p)*v    (p = 0)        S = S + sign(p)*v    (p > 0)
+
+The counts n_low and n_high are the numbers of counted pairs with p < SPLIT and with p >= SPLIT. At
+the last beat of a well-formed symbol the final D, S, n_low, n_high and first_of_burst pass to the
+angle unit, while the next symbol accumulates.
+
+4.5 Angle Unit
+--------------
+
+The angle of a vector (x, y) with components of up to 42 bits signed is computed as follows::
+
+   if x = 0 and y = 0:  angle = 0
+   m = max(|x|, |y|),  b = bitlength(m)
+   if b > 20:  x = x >>> (b-20),  y = y >>> (b-20)
+   else:       x = x << (20-b),   y = y << (20-b)
+   if x < 0:   x = -x,  y = -y,  base = 32768
+   else:       base = 0
+   z = 0
+   for i = 0 .. 13:
+       if y >= 0:  (x, y, z) = (x + (y >>> i), y - (x >>> i), z + A[i])
+       else:       (x, y, z) = (x - (y >>> i), y + (x >>> i), z - A[i])
+   A[i]  = floor(atan(2^-i) / (2*pi) * 2^20 + 0.5)
+   angle = (base + ((z + 8) >>> 4)) mod 2^16, read as signed
+
+Each cell issues three vectors back to back: D, D + S and D - S. The level is
+``bitlength(max(|D_r|, |D_i|))`` in 6 bits, and 0 when D = 0.
+
+4.6 Loop Filter
+---------------
+
+An evaluation is made for every well-formed symbol that is not first of a burst. The errors are::
+
+   e_f = angle(D)
+   e_t = (angle(D+S) - angle(D-S)) mod 2^16, read as signed
+
+The gains FREQ_KP, FREQ_KI, TIME_KP and TIME_KI (16 bits unsigned) come from the symbol's slot. The
+frequency loop runs when n_low + n_high > 0, and the timing loop runs when n_low > 0 and n_high > 0.
+A loop that runs updates its integrator and word as follows, with acc + e*kp exact in 41 bits::
+
+   acc  = sat_40(acc + e*ki)
+   word = sat_24((acc + e*kp) >>> 16)
+
+A loop that does not run keeps its integrator and word. A core reset sets both integrators and both
+words of each cell to 0. The words and errors are presented on the fe\_ and eq\_ ports as specified
+in Bunburia-FTL Interface, section 3.
+
+4.7 Symbol Ordering
+-------------------
+
+Symbol n is always rotated with the words left by the evaluations of every earlier symbol, so results
+never depend on the gaps between symbols. The first beat of a symbol is not taken into the datapath
+until no earlier evaluation is in flight and the start phase and slope computed from the final words
+will be ready when its first pair needs them. The phase generator delivers its first phase at most 8
+cycles after the symbol starts and one phase per cycle after that, and pair 0 reaches the rotator no
+earlier than 9 cycles after the start.
+
+5 Pipeline, Throughput and Latency
+==================================
+
+At eight lanes the block accepts one beat per cycle within a symbol. Once the first beat of a
+410-beat symbol is accepted, its beats are accepted in 410 consecutive cycles. A symbol that follows
+directly waits for the previous evaluation, which costs about one loop latency between symbols. In
+operation pilot symbols are thousands of cycles apart, so this never stalls the stream.
+
+With fewer lanes the eight products of consecutive beats form one stream that the lanes take in
+order, LANES per cycle, so a beat may straddle two cycles. pilot_tready is paced by the free product
+slots, and a 410-beat symbol (3280 products) takes ceil(3280 / LANES) cycles. The history stores and
+every other unit keep their full size.
+
+The loop latency counts from the cycle in which the last beat of a symbol is accepted (``tvalid &&
+tready``) to the cycle in which ``fe_update`` is 1. Its limit at eight lanes is in section 12, and
+the plan is shown in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - Stage
+     - Cycles
+     - Unit group
+   * - Input register, skid buffer and per-antenna copy
+     - 2
+     - front input
+   * - Joint estimator (products and numerators, division by det, rounding)
+     - 3
+     - front input
+   * - History read, correlator multiply and lane output register
+     - 3
+     - correlator
+   * - Antenna sum
+     - 2
+     - correlator
+   * - Phase rotator (complex multiply and rounding)
+     - 3
+     - loop
+   * - Accumulators
+     - 1
+     - loop
+   * - Angle unit (normalize, fold, 14 micro-rotations, round, three vectors)
+     - 20
+     - loop
+   * - Errors, gain multiply, integrator and output register
+     - 4
+     - loop
+   * - Total
+     - 38
+     -
+
+The front input takes 5 cycles from an accepted beat to its estimate, the correlator 5 more to the
+pair's antenna sum, and the loop 28 cycles from there to fe_update. The rotator's 24-bit phase
+accumulator and the 40-bit correlation accumulators complete in one cycle each behind their load or
+clear select, and they must never be retimed. Every other row is pipelined to the stage rule of
+section 10. A row that grows must be paid for in another row, because the equalizer consumes both
+cells' updates on a fixed schedule.
+
+6 Clocks, Resets and Modes
+==========================
+
+6.1 Clocks and Modes
+--------------------
+
+The two clocks are asynchronous to each other. The table below gives their periods in the two modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Clock
+     - func
+     - shift
+   * - core_clk
+     - 0.678168 ns (1474.56 MHz)
+     - 10 ns (100 MHz)
+   * - ring_clk
+     - 5 ns (200 MHz)
+     - 10 ns (100 MHz)
+
+In func, scan_en and scan_mode are 0. In shift, both are 1 and every chain shifts at 100 MHz.
+
+6.2 Reset Synchronization
+-------------------------
+
+Each domain has its own active-low reset input (core_rst_n, ring_rst_n). Both edges of each reset
+are synchronized, with 3 flops in core_clk and 2 flops in ring_clk, so an asynchronous assertion
+never reaches the synchronous ports. Only the synchronizer flops see the raw reset, and every other
+register with a reset has a synchronous one, because ASAP7 scan flops have no asynchronous reset. In scan_mode the
+synchronizers are bypassed and the reset inputs act directly.
+
+A reset of either domain also clears both sides of every crossing (configuration channel, snapshot
+channel and reference FIFO) before either side accepts a transfer. For this, each domain receives the
+AND of both raw resets through its own synchronizer. pilot_tready and ring_out_valid are cleared from
+the value of their synchronizer one edge ahead, so each falls from its port flop on the edge where its
+domain's synchronized reset starts.
+
+6.3 Reset of One Domain or Both
+-------------------------------
+
+The ring keeps its own copy of the configuration, and the core keeps another, which decides the
+active reference banks. Each copy has a complete flag (ring_copy_valid, core_config_valid). The
+effect of each reset is given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Reset
+     - Clears
+     - Recovery
+   * - core_rst_n alone
+     - History qualification (prev_count), loop integrators and words, fe\_ and eq\_ outputs, bank
+       state, the core copy, counters, both sides of every crossing
+     - The ring replays every configuration register to the core, then commits. pilot_tready stays 0
+       until the commit, and beats are discarded until the next first beat.
+   * - ring_rst_n alone
+     - The ring copy (marked invalid), ERROR, both sides of every crossing
+     - The core keeps tracking. No core-side access is acknowledged until one snapshot has reloaded the
+       ring copy of the configuration and the bank state from the core.
+   * - Both, or one during the other's recovery
+     - Both copies are lost
+     - The ring loads the defaults (all zeros), sets ERROR.CONFIG_LOST and replays the defaults. ENABLE
+       is then 0, so pilot_tready stays 0 until software writes CONTROL.ENABLE = 1.
+
+During a replay a BANK_SELECT value sets the active bank of each cell directly, with nothing pending.
+
+6.4 Minimum Reset Length
+------------------------
+
+Each reset must be held low for at least 8 ring_clk cycles (40 ns), which is about 59 core_clk
+cycles. The length is set by the ring side of the crossings. A reset of either domain reaches the
+ring side through the two-stage synchronizer within 3 ring_clk cycles, counting the sampling phase.
+Both sides of a crossing must then be held cleared together for one cycle, and a request or
+acknowledge toggle already inside a two-stage synchronizer needs 2 more cycles to drain into cleared
+flops. That is 6 ring_clk cycles, and the 2 further cycles are margin. In core_clk the 3-stage
+synchronizer needs 4 of the 59 cycles.
+
+After a release, the ring master must wait 8 ring_clk cycles before the first flit, because the ring
+side stays in reset for up to 3 ring_clk cycles after ring_rst_n rises and a flit sent then is dropped.
+
+7 Memories
+==========
+
+The block uses twelve single-port SRAM macros of the ASAP7 platform, each behind a wrapper, as listed
+in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 8 16 14 28
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+     - Word
+   * - Estimate history
+     - fakeram_256x64
+     - 8
+     - 16.72 x 42.0
+     - 8 x 702.24
+     - Two pairs of 12-bit I and Q, each with a valid bit
+   * - Reference symbols
+     - fakeram7_256x32
+     - 4
+     - 8.36 x 42.0
+     - 4 x 351.12
+     - Sixteen 2-bit QPSK symbols
+
+The macros take 5,617.9 um2 and 1,404.5 um2, which is 7,022 um2 in all. A history word holds two
+consecutive pairs, so each history store needs one read and one write every two beats. It alternates
+them, with reads running ahead of the data and writes behind it. A read of a word whose write is
+still pending holds the datapath until the write is done. A reference bank holds four slots of 64
+words, 1,024 symbols each, which covers 273 RB at three pilots per RB. One reference word serves
+eight beats.
+
+The wrappers (sram_history, sram_reference) drive ce_in from read or write and we_in from write, and
+never assert both in one cycle. Read data is captured two cycles after the read request in a register
+beside the macro pins, with no logic between rd_out and that register, because the access time is
+218 ps of a 678 ps period. That register is clocked through a clock gate enabled by the read request
+delayed by one cycle. The platform's behavioural model of these macros ORs a write into the old word
+and gives X when ce_in is 0. The testbench therefore uses a correct model of its own, and the RTL
+captures rd_out only in the cycle after a read.
+
+8 Scan and Clock Gating
+=======================
+
+The block has full scan with muxed-D scan flops, in 20 chains of one clock domain each. Chains 0 to
+18 are in core_clk and chain 19 is in ring_clk, each about a thousand flops long. The flops are swapped
+for their scan twins after the floorplan, and the chains are stitched by location after the first
+global placement. In the RTL, scan_out is tied to 0 and scan_in is unread. The synchronizer flops stay
+plain flops outside the chains, so no chain begins or ends on a synchronizer stage.
+
+Clock gates are integrated clock-gating cells (ICGx1_ASAP7_75t_R) behind the clock_gate wrapper,
+with their test enable on scan_en, so every gated register shifts in shift mode. Synthesis may infer
+further gates with the same cell. scan_en is distributed by a buffer tree.
+
+9 Floorplan and Clocking
+========================
+
+9.1 Outline
+-----------
+
+The core is a rectangle, 2 wide to 3 high, sized for 62 percent utilization of cell and macro area.
+The first estimate is derived in the table below. The outline will be fixed at RTL freeze from the
+synthesized area. The RTL is not yet frozen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - Macro area (8 x 702.24 + 4 x 351.12 um2)
+     - 7,022 um2
+   * - Cell area (80,000 cells at about 0.13 um2)
+     - about 10,400 um2
+   * - Total placed area
+     - about 17,400 um2
+   * - Core area at 62 percent utilization
+     - about 28,100 um2
+   * - Core outline, W x 1.5 W
+     - about 137 x 205 um
+
+9.2 Macro Placement
+-------------------
+
+Cell 0 occupies the upper half of the core and cell 1 the lower half, as mirror images about the
+horizontal center line. The pilot pins run along the west edge, and pilot_input and the four joint
+estimators form a band behind them, with one estimator per antenna near the center line, since each
+antenna feeds one lane of each cell. The placement of each cell's macros is given in the table below.
+The macro pins lie on M4 along one 42 um side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Macros (per cell)
+     - Count
+     - Placement
+   * - fakeram7_256x32
+     - 2
+     - At the cell's west corner against the north edge (cell 0) or south edge (cell 1), with pins
+       facing the estimators
+   * - fakeram_256x64
+     - 4
+     - Along the same edge east of the reference macros, in two facing pairs whose pins share a channel
+       that holds the SRAM read registers and the two lanes' input registers
+
+Along the edge, one cell's macros take 2 x 8.36 + 4 x 16.72 = 83.6 um of the 137 um core width,
+leaving about 53 um for the two history channels, the halos and the eastern band. The macros are 42
+um tall, which leaves about 60 um of the 102.5 um half height between them and the center line for
+the lane multipliers. Antenna sum, rotator, accumulators, angle unit and loop filter form an eastern
+band for each cell, with the output registers against the east edge. The ring node and the south
+pins lie in the gap east of the southern macro row.
+
+9.3 Pins
+--------
+
+Pins are grouped by interface, and each interface has one die edge. The number of pins on each edge
+is given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 55 15 15
+
+   * - Edge
+     - Interfaces
+     - Pins
+     - Edge length
+   * - West
+     - pilot\_
+     - 263
+     - 205 um
+   * - East
+     - fe\_, eq\_
+     - 174
+     - 205 um
+   * - South
+     - ring_in\_, ring_out\_, scan\_, clocks and resets
+     - 148
+     - 137 um
+   * - North
+     - none
+     - 0
+     - 137 um
+
+The densest edge is the west edge at about 0.78 um per pin, far above the minimum pitch, so the pin
+count does not constrain the outline. No pin is placed on a reserved M7 track.
+
+9.4 Routing Layers and Power
+----------------------------
+
+Signals are routed on M1 to M7. Every third M7 track, counted from the core's west edge, is reserved
+for the modem's sample buses crossing above. The M7 tracks are numbered from 0, starting with the
+first track at or east of the core's west edge, and every track whose number is a multiple of 3 is
+reserved. A reserved track carries no wire, pin, power strap or via landing of the block. M7 is
+vertical with a 64 nm pitch, so a 137 um core has about 2,140 M7 tracks, of which about 714 are
+reserved.
+
+M8 and M9 carry only the power grid, and the block's power pins are the M9 straps. The grid steps
+down to the rails through stacked vias that land on unreserved M7 tracks only. Static IR drop must
+stay within 3 percent of the supply per rail, which is 18.9 mV at 0.63 V on each of VDD and VSS. The
+macros are taken at 2.0 mW for each 256x64 and 1.2 mW for each 256x32 macro, which is 8 x 2.0 + 4 x
+1.2 = 20.8 mW, or 33 mA at 0.63 V. The cells are taken at the activity of the workload run. The block
+is signed off as one level, so the whole limit applies to its own grid from the M9 pins down.
+
+9.5 Clock Distribution
+----------------------
+
+core_clk and ring_clk enter on the south edge. Each has its own tree, built to meet its targets at the
+slow corner. The SRAM clock pins are fed from the register tree slightly ahead of their lane
+registers, so that the 50 ps input hold of the macros needs few buffers. Paths between the two
+clocks pass only through synchronizers or through data held stable by a handshake, and their data
+delay is bounded to one core_clk period so that held data settles before its request is seen.
+
+10 Timing Budgets
+=================
+
+Every figure holds at SS (0.63 V, 100 C) with 5 percent OCV, and hold also at FF. Setup uncertainty
+is 20 ps and hold uncertainty 8 ps in both modes. The register-to-register budget of a core_clk
+stage is derived in the table below, with the scan flop's figures taken from the kit's SS LVT tables
+at moderate slew and load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - Period
+     - 678
+   * - Setup uncertainty
+     - -20
+   * - Clock-to-q of the launching flop
+     - about -65
+   * - Setup of the capturing flop
+     - about -35
+   * - OCV, 5 percent of the launch path (about 595 ps)
+     - about -30
+   * - Logic and wire
+     - about 530
+
+At about 33 ps per LVT gate at SS this buys 16 gates with no wire, so the stage rule is about 15 LVT
+gate levels, which leaves roughly 35 ps for wire. Every stage of the latency table is planned to that
+rule. SLVT cells are allowed where the rule cannot be met, up to 28 percent of all cells, and LVT is
+unrestricted.
+
+The port delays count from the mean clock arrival at the registers, and every port is driven from or
+captured by a flop next to its pin. The budgets left inside the block are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 17 17 34
+
+   * - Ports
+     - Mode
+     - Input delay
+     - Output delay
+     - Left inside the block
+   * - pilot\_
+     - func
+     - 270 ps
+     - 270 ps (pilot_tready)
+     - about 370 ps for wire and setup at the west-edge input register
+   * - fe\_
+     - func
+     -
+     - 370 ps
+     - about 290 ps for clock-to-q and wire from the east-edge register
+   * - eq\_
+     - func
+     -
+     - 305 ps
+     - about 350 ps for clock-to-q and wire from the east-edge register
+   * - ring_in\_, ring_out\_
+     - func
+     - 2.5 ns
+     - 2.5 ns
+     - about 2.5 ns of a 5 ns period
+
+At the input, 678 - 270 - 20 = 388 ps remain, and OCV on that path takes about 20 ps, which leaves
+about 370 ps. At the outputs, 678 - 370 - 20 = 288 ps and 678 - 305 - 20 = 353 ps remain. After a
+clock-to-q of about 65 ps, the fe\_ registers keep about 220 ps for the wire to the pin, which is why
+they stand against the east edge.
+
+11 Risks
+========
+
+Four risks from the requirements shape the plan, and each is answered as in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Risk
+     - Plan
+   * - Eight lanes converging on two per-cell sums
+     - One register stage at the lane outputs and one inside antenna_sum, each placed by its cell's
+       eastern band
+   * - The 256-bit bus fanning into the estimators
+     - Registered at the west edge, then copied once per antenna before the estimator
+   * - History SRAM reads, 218 ps plus wire
+     - Read data registered at the macro pins, and the lane registers in the macro channel
+   * - Congestion over the multipliers with a third of M7 reserved
+     - Multipliers spread between the macro rows below 65 percent local density, checked on the
+       congestion map at global route
+
+12 Sign-off
+===========
+
+The block is one level, bunburia_ftl, signed off flat, so flat timing is the sign-off timing itself.
+Its limits are in ``signoff/bunburia_ftl.limits.toml``. Two of them are figures printed by the
+testbench, as listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 55 20
+
+   * - Figure
+     - Definition
+     - Limit
+   * - symbol_cycles
+     - Cycles from the acceptance of a 273-RB symbol's first beat to the acceptance of its last beat,
+       both included, in the workload run
+     - at most 410
+   * - loop_latency_cycles
+     - The largest loop latency of section 5 over the evaluations of a run, in every run
+     - at most 40
+
+The hand-off includes a loop report, which lists every single-cycle loop path (the phase
+accumulators and the correlation accumulators) with its logic depth, Vt and slack at both corners.
