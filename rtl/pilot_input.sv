@@ -1,0 +1,185 @@
+// ----------------------------------------------------------------
+// pilot_input.sv : pilot stream port registers and skid buffer
+// ----------------------------------------------------------------
+
+module pilot_input (
+    input  logic                 clock,
+    input  logic                 reset_n,
+    input  logic                 reset_next_n,
+
+    input  logic [255:0]         pilot_tdata,
+    input  logic                 pilot_tvalid,
+    output logic                 pilot_tready,
+    input  logic                 pilot_tlast,
+    input  logic [3:0]           pilot_tuser,
+
+    input  logic                 config_valid,
+    input  logic                 config_enable,
+
+    output logic                 head_valid,
+    output logic                 head_first,
+    output logic                 head_last,
+    output logic                 head_absent,
+    output logic [1:0]           head_slot,
+    output logic                 peek_first,
+    output logic [1:0]           peek_slot,
+    output logic                 intake_open,
+    input  logic                 pop,
+    input  logic                 start_accept,
+
+    output logic [3:0][63:0]     antenna_data
+);
+
+    // ================================================================
+    // Port registers
+    // ================================================================
+
+    logic [255:0] input_data;
+    logic         input_valid;
+    logic         input_ready;
+    logic         input_last;
+    logic [3:0]   input_user;
+    logic         input_accepted;
+    logic         input_pending;
+
+    always_ff @(posedge clock) begin
+        input_data  <= pilot_tdata;
+        input_valid <= pilot_tvalid;
+        input_ready <= pilot_tready;
+        input_last  <= pilot_tlast;
+        input_user  <= pilot_tuser;
+    end
+
+    assign input_accepted = input_valid && input_ready;
+
+    // A beat that was offered but not accepted is still on the pins, since
+    // the source must hold it until tready, so its flags can be read here.
+    assign input_pending = input_valid && !input_ready;
+
+    // ================================================================
+    // Skid buffer
+    // ================================================================
+
+    logic [1:0][255:0] skid_data;
+    logic [1:0]        skid_last;
+    logic [1:0][3:0]   skid_user;
+    logic [1:0]        skid_count;
+    logic              skid_empty;
+    logic              push;
+
+    assign skid_empty = (skid_count == 2'd0);
+    assign push       = input_accepted && !(skid_empty && pop);
+
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            skid_count <= 2'd0;
+        end else begin
+            skid_count <= skid_count + 2'(push) - 2'(pop && !skid_empty);
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (skid_count == 2'd2 && pop) begin
+            skid_data[0] <= skid_data[1];
+            skid_last[0] <= skid_last[1];
+            skid_user[0] <= skid_user[1];
+        end else if (push && (skid_empty || (skid_count == 2'd1 && pop))) begin
+            skid_data[0] <= input_data;
+            skid_last[0] <= input_last;
+            skid_user[0] <= input_user;
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (push && ((skid_count == 2'd1 && !pop) || skid_count == 2'd2)) begin
+            skid_data[1] <= input_data;
+            skid_last[1] <= input_last;
+            skid_user[1] <= input_user;
+        end
+    end
+
+    // ================================================================
+    // Head of the buffer
+    // ================================================================
+
+    logic [255:0] head_data;
+    logic [3:0]   head_user;
+
+    assign head_valid  = !skid_empty || input_accepted;
+    assign head_data   = skid_empty ? input_data : skid_data[0];
+    assign head_user   = skid_empty ? input_user : skid_user[0];
+    assign head_last   = skid_empty ? input_last : skid_last[0];
+    assign head_first  = head_user[3];
+    assign head_absent = head_user[2];
+    assign head_slot   = head_user[1:0];
+
+    // Per-antenna copy
+    always_ff @(posedge clock) begin
+        antenna_data <= head_data;
+    end
+
+    // ================================================================
+    // Symbol boundary
+    // ================================================================
+
+    // boundary is 1 while the next beat to arrive may open a symbol. Such a
+    // beat is accepted only after it has been seen unaccepted on the pins
+    // and its symbol has started, so the hold of a first beat happens
+    // before acceptance and the symbol then streams without a stall.
+    logic boundary;
+    logic boundary_now;
+    logic boundary_after_pending;
+
+    assign boundary_now           = input_accepted ? (input_last || (boundary && !input_user[3])) : boundary;
+    assign boundary_after_pending = input_last || (boundary_now && !input_user[3]);
+
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            boundary <= 1'b1;
+        end else begin
+            boundary <= boundary_now;
+        end
+    end
+
+    assign peek_first = input_pending && !pilot_tready && input_user[3] && boundary_now && skid_empty;
+    assign peek_slot  = input_user[1:0];
+
+    // ================================================================
+    // Ready
+    // ================================================================
+
+    logic       admit;
+    logic [2:0] occupancy;
+    logic       room;
+    logic       ready_next;
+
+    // Boundary admission
+    always_comb begin
+        if (pilot_tready && input_pending) begin
+            admit = !boundary_after_pending;
+        end else if (pilot_tready) begin
+            admit = !boundary_now;
+        end else begin
+            admit = !boundary_now || (input_pending && (!input_user[3] || start_accept));
+        end
+    end
+
+    // Ready is a flop, so a beat can still arrive in each of the next two
+    // cycles. Two skid entries cover that if the head stalls from now on.
+    assign occupancy = 3'(skid_count) + 3'(input_accepted) + 3'(pilot_tready) - 3'(pop);
+    assign room      = (occupancy <= 3'd1);
+
+    // Ready falls right after a last beat is taken from the pins, so that a
+    // first beat offered in the next cycle waits on the pins, unaccepted,
+    // until its symbol can start.
+    logic last_on_pins;
+
+    assign last_on_pins = pilot_tvalid && pilot_tready && pilot_tlast;
+    assign intake_open  = reset_next_n && config_valid && config_enable;
+    assign ready_next   = intake_open && room && admit && !last_on_pins;
+
+    always_ff @(posedge clock) begin
+        pilot_tready <= ready_next;
+    end
+
+endmodule
