@@ -1,0 +1,106 @@
+{
+  "top": "bunburia_ftl",
+  "files": [
+    "rtl/angle_unit.sv",
+    "rtl/antenna_sum.sv",
+    "rtl/bit_synchronizer.sv",
+    "rtl/bunburia_ftl.sv",
+    "rtl/clock_gate.sv",
+    "rtl/config_channel.sv",
+    "rtl/core_registers.sv",
+    "rtl/corr_lane.sv",
+    "rtl/front_correlator.sv",
+    "rtl/front_input.sv",
+    "rtl/history_store.sv",
+    "rtl/joint_estimator.sv",
+    "rtl/loop_accumulator.sv",
+    "rtl/loop_engine.sv",
+    "rtl/loop_filter.sv",
+    "rtl/loop_outputs.sv",
+    "rtl/phase_generator.sv",
+    "rtl/phase_rotator.sv",
+    "rtl/pilot_input.sv",
+    "rtl/product_stream.sv",
+    "rtl/reference_fifo.sv",
+    "rtl/reference_store.sv",
+    "rtl/reset_synchronizer.sv",
+    "rtl/ring_node.sv",
+    "rtl/snapshot_channel.sv",
+    "rtl/sram_history.sv",
+    "rtl/sram_reference.sv",
+    "rtl/symbol_control.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.678168,
+      "target_ns": 0.678168
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "bunburia_ftl_tb",
+    "files": [
+      "tb/models/ICGx1_ASAP7_75t_L.sv",
+      "tb/ftl_bench.sv",
+      "tb/bunburia_ftl_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=gaps +bubbles=3 +seed=7",
+      "+test=corners",
+      "+test=ring",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_min",
+      "+test=lengths",
+      "+test=bursts",
+      "+test=recovery",
+      "+test=offsets"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/bunburia_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbol_cycles",
+    "claimed": 410
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,119 @@
+# ------------------------------------------------------------------
+# bunburia_ftl.toml : sign-off configuration of the block
+# ------------------------------------------------------------------
+
+include = "signoff/bunburia_ftl.limits.toml"
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/bunburia_ftl.v"
+def   = "build/pnr/6_final.def"
+gds   = "build/pnr/6_final.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------
+# Port budgets of the scan pins and of the shift mode
+# ------------------------------------------------------------------
+
+# Chain 19 shifts in ring_clk and takes the ring's budget; the other
+# chains take the pilot stream's.
+[[timing.port]]
+name      = "scan_in[19]"
+modes     = ["func"]
+input_ns  = [0.0, 2.5]
+
+[[timing.port]]
+name      = "scan_out[19]"
+modes     = ["func"]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.270]
+output_ns = [0.0, 0.270]
+
+# Shift runs at 10 ns: every clocked port gets a fifth of the period.
+
+[[timing.port]]
+name      = "pilot_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = "fe_*"
+modes     = ["shift"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = "eq_*"
+modes     = ["shift"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = "ring_in_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+
+[[timing.port]]
+name      = "ring_out_*"
+modes     = ["shift"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added by the layout flow after the first global placement"
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "both edges of each reset pass a synchronizer in the receiving domain"
+
+# ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
