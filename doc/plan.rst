@@ -450,7 +450,7 @@ for their scan twins after the floorplan, and the chains are stitched by locatio
 global placement. In the RTL, scan_out is tied to 0 and scan_in is unread. The synchronizer flops stay
 plain flops outside the chains, so no chain begins or ends on a synchronizer stage.
 
-Clock gates are integrated clock-gating cells (ICGx1_ASAP7_75t_R) behind the clock_gate wrapper,
+Clock gates are integrated clock-gating cells (ICGx1_ASAP7_75t_L) behind the clock_gate wrapper,
 with their test enable on scan_en, so every gated register shifts in shift mode. Synthesis may infer
 further gates with the same cell. scan_en is distributed by a buffer tree.
 

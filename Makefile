@@ -1,0 +1,131 @@
+# ----------------------------------------------------------------
+# Makefile : synthesis and layout of bunburia_ftl
+# ----------------------------------------------------------------
+
+THREADS  ?= 8
+TOP      := bunburia_ftl
+BUILD    := build
+SYNTH    := $(BUILD)/synth
+PNR      := $(BUILD)/pnr
+STAGE    := scripts/stage.sh
+
+include tools/tools.mk
+
+RTL_FILES   := $(sort $(wildcard rtl/*.sv))
+NETLIST     := $(SYNTH)/$(TOP).v
+FLOW_SDC    := constraints/flow.sdc
+SDC_FILES   := constraints/func.sdc constraints/flow.sdc
+FLOW_COMMON := flow/settings.tcl flow/load.tcl $(SDC_FILES) $(STAGE)
+
+export PNR_DIR := $(PNR)
+export THREADS NETLIST FLOW_SDC
+
+.PHONY: all synth floorplan place cts route finish picture flow-ci check-layout check-layout-fails early clean
+
+all: place
+
+# ================================================================
+# Stages
+# ================================================================
+
+# A stage runs again only when the content of one of its inputs changed.
+# Each one's stamp holds the hash of those inputs.
+define run_stage
+	@mkdir -p $(dir $(1))
+	@if $(STAGE) check $(1).stamp $(2); then \
+		echo "$(notdir $(1)): up to date"; \
+	else \
+		echo "$(notdir $(1)): running"; \
+		start=$$(date +%s); \
+		$(3) > $(1).log 2>&1 || { tail -20 $(1).log; exit 1; }; \
+		echo "$(notdir $(1)): $$(( $$(date +%s) - start )) s" | tee $(1).time; \
+		$(STAGE) write $(1).stamp $(2); \
+	fi
+endef
+
+synth:
+	@mkdir -p $(SYNTH)
+	@printf '%s\n' $(abspath $(RTL_FILES)) > $(SYNTH)/rtl.list.new
+	@cmp -s $(SYNTH)/rtl.list.new $(SYNTH)/rtl.list || mv $(SYNTH)/rtl.list.new $(SYNTH)/rtl.list
+	$(call run_stage,$(SYNTH)/synth,$(RTL_FILES) $(SYNTH)/rtl.list tools/synth.tcl constraints/func.sdc,\
+		$(SYNTHESIZE) $(SYNTH) $(SYNTH)/rtl.list $(THREADS))
+	@cat $(SYNTH)/cell_counts.txt
+
+floorplan: synth
+	$(call run_stage,$(PNR)/floorplan,$(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl,\
+		$(LAYOUT) flow/floorplan.tcl)
+
+place: floorplan
+	$(call run_stage,$(PNR)/place,$(PNR)/floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl scripts/report_paths.tcl,\
+		$(LAYOUT) flow/place.tcl)
+
+cts: place
+	$(call run_stage,$(PNR)/cts,$(PNR)/place.odb $(FLOW_COMMON) flow/cts.tcl scripts/report_clocks.tcl,\
+		$(LAYOUT) flow/cts.tcl)
+
+route: cts
+	$(call run_stage,$(PNR)/route,$(PNR)/cts.odb $(FLOW_COMMON) flow/route.tcl,\
+		$(LAYOUT) flow/route.tcl)
+
+finish: route
+	$(call run_stage,$(PNR)/finish,$(PNR)/route.odb $(FLOW_COMMON) flow/finish.tcl scripts/report_ir.tcl $(PNR)/route.spef,\
+		$(LAYOUT) flow/finish.tcl)
+	$(call run_stage,$(PNR)/gds,$(PNR)/6_final.def scripts/def2gds.py,\
+		$(STREAM_GDS))
+
+# ================================================================
+# GDS and picture
+# ================================================================
+
+KIT_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+           $(foreach tag,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+           $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+KIT_GDS := $(foreach tag,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+STREAM_GDS = klayout -zz -rd def_file=$(PNR)/6_final.def -rd gds_file=$(PNR)/6_final.gds \
+	-rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(KIT_LEF)" -rd cell_gds="$(KIT_GDS)" \
+	-r scripts/def2gds.py
+
+# The picture is committed, so it is drawn only when asked for.
+picture: finish
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PNR)/6_final.def PICTURE=doc/layout.png PICTURE_WIDTH=440 \
+		openroad -exit -no_init -no_splash scripts/picture.tcl > $(PNR)/picture.log 2>&1
+	@ls -l doc/layout.png
+
+# ================================================================
+# Continuous integration
+# ================================================================
+
+# The whole flow to detailed routing, then its figures against the
+# pending list: an unrouted net, a router violation or negative slack
+# fails unless signoff/pending names it.
+flow-ci: route
+	tclsh scripts/check_route.tcl $(PNR)/route_summary.txt signoff/pending $(TOP)
+
+# ================================================================
+# Checks
+# ================================================================
+
+LAYOUT_DEF ?= $(PNR)/place.def
+CHECK = LAYOUT_DEF=$(1) SCAN_CHAIN_FILE=$(PNR)/scan_chains.txt \
+	openroad -exit -no_init -no_splash -threads $(THREADS) scripts/check_layout.tcl
+
+check-layout:
+	$(call CHECK,$(LAYOUT_DEF))
+
+# A copy with one pilot pin moved to the south edge must be refused.
+check-layout-fails:
+	@mkdir -p $(BUILD)/check
+	sed -E '/^ *- pilot_tvalid /,/;$$/ s/PLACED \( [0-9]+ ([0-9]+) \) (N|S|E|W|FN|FS|FE|FW)/PLACED ( 50000 0 ) S/' \
+		$(LAYOUT_DEF) > $(BUILD)/check/damaged.def
+	@if $(call CHECK,$(BUILD)/check/damaged.def) > $(BUILD)/check/damaged.log 2>&1; then \
+		echo "check-layout accepted a damaged layout"; exit 1; \
+	else \
+		grep FAIL $(BUILD)/check/damaged.log; echo "check-layout refused the damaged layout, as it must"; \
+	fi
+
+early: place
+	signoff run signoff/$(TOP).toml --early $(PNR)/place.def
+
+clean:
+	rm -rf $(SYNTH) $(PNR) $(BUILD)/check

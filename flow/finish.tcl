@@ -1,0 +1,42 @@
+# ----------------------------------------------------------------
+# finish.tcl : fill cells and the final database
+# ----------------------------------------------------------------
+
+source [file join [file dirname [info script]] load.tcl]
+set pnr_dir $::env(PNR_DIR)
+
+read_db $pnr_dir/route.odb
+
+# ================================================================
+# Fill
+# ================================================================
+
+# Fillers only: decap cells placed after routing can break spacing to
+# the wires already there.
+filler_placement $filler_cells
+global_connect
+check_placement
+
+# ================================================================
+# Final views
+# ================================================================
+
+write_db      $pnr_dir/6_final.odb
+write_def     $pnr_dir/6_final.def
+write_verilog $pnr_dir/6_final.v
+
+# ================================================================
+# IR drop estimate
+# ================================================================
+
+# Cell power comes from the timer's default activity on the routed
+# parasitics, so the figure is an estimate until the workload's activity
+# is read.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+read_spef $pnr_dir/route.spef
+report_power -corner slow > $pnr_dir/power.rpt
+
+source [file join [file dirname [info script]] .. scripts report_ir.tcl]
+report_ir_drop $pnr_dir/ir.rpt $supply_voltage $macro_power

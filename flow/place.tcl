@@ -1,0 +1,60 @@
+# ----------------------------------------------------------------
+# place.tcl : global placement, scan stitch, repair, legalization
+# ----------------------------------------------------------------
+
+source [file join [file dirname [info script]] load.tcl]
+set pnr_dir $::env(PNR_DIR)
+
+read_db $pnr_dir/floorplan.odb
+read_sdc $::env(FLOW_SDC)
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use [concat $dont_use_cells *_ASAP7_75t_R]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ================================================================
+# Global placement
+# ================================================================
+
+global_placement -timing_driven -density $place_density
+write_db  $pnr_dir/global_place.odb
+write_def $pnr_dir/global_place.def
+
+# ================================================================
+# Scan chains
+# ================================================================
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# ================================================================
+# Repair and legalize
+# ================================================================
+
+# scan_en and the resets reach every flop; the fanout limit gives them
+# buffer trees.
+set_max_fanout $max_fanout [current_design]
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Setup only: hold waits for the clock tree.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -max_utilization [expr {100 * $max_utilization}]
+detailed_placement
+check_placement
+
+# ================================================================
+# Reports
+# ================================================================
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_design_area
+
+source [file join [file dirname [info script]] .. scripts report_paths.tcl]
+report_worst_paths $pnr_dir/place_paths.rpt 20
+
+write_db  $pnr_dir/place.odb
+write_def $pnr_dir/place.def

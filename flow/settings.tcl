@@ -1,0 +1,116 @@
+# ----------------------------------------------------------------
+# settings.tcl : layout settings by stage
+# ----------------------------------------------------------------
+# Lengths in um.
+
+set design_top      bunburia_ftl
+set thread_count    [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+# ================================================================
+# Libraries
+# ================================================================
+
+set platform_dir    $::env(PLATFORM_DIR)
+set vt_tags         {L SL}
+set rvt_cells       {BUFx4_ASAP7_75t_R}
+set macro_masters   {fakeram_256x64 fakeram7_256x32}
+set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* DHL* DLL* ICGx*DC_*}
+
+# ================================================================
+# Floorplan
+# ================================================================
+
+set core_utilization 0.62
+set core_aspect      1.5
+set core_margin      1.08
+set site_name        asap7sc7p5t
+
+# Macro rows: reference banks at the west corner, then two facing pairs
+# of history macros. Each half is the mirror of the other.
+set reference_west   4.0
+set reference_gap    3.0
+set history_gap      2.0
+set history_channel  8.0
+set macro_halo       1.0
+
+# Unit, cell and bank of each macro, read from its hierarchical name.
+set history_pattern      {g_cell\[(\d+)\]\.g_antenna\[(\d+)\]}
+set reference_pattern    {g_reference\[(\d+)\].*g_bank\[(\d+)\]}
+set synchronizer_pattern {_(sync|reset)\.stage\[\d+\]}
+
+# Pin edges by prefix; the pilot pins keep clear of the macro rows.
+set pin_layer_horizontal M4
+set pin_layer_vertical   M5
+set pin_spacing_tracks   2
+
+# Reserved M7 tracks: every third one from the core's west edge.
+set reserved_layer   M7
+set reserved_every   3
+
+# ================================================================
+# Power grid
+# ================================================================
+
+set rail_width       0.018
+set m5_width         0.12
+set m5_pitch         4.32
+set m6_width         0.288
+set m6_pitch         4.32
+
+# The thin M7 straps carry the current between M8 and M6, so they come
+# every 12 tracks under M8 straps 5.4 um apart. At 30 tracks and 21.6 um
+# the drop was 6% at SS.
+set m7_pitch_tracks  12
+set top_strap_width  1.6
+set top_strap_space  1.0
+set m8_pitch         5.4
+set m9_pitch         10.8
+set tap_distance     25
+
+# SS supply, and the SRAM powers in W that the drop limit is set with
+set supply_voltage   0.63
+set macro_power      {fakeram_256x64 2.0e-3 fakeram7_256x32 1.2e-3}
+
+# ================================================================
+# Placement
+# ================================================================
+
+set place_density    0.68
+set max_utilization  0.80
+set max_fanout       24
+set scan_chain_count 20
+set ring_chain       19
+
+# ================================================================
+# Clock tree
+# ================================================================
+
+# Slews in ps at SS; the clock pins must stay under 60 ps at TT.
+set clock_root_buffer  BUFx16f_ASAP7_75t_L
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_slew     50
+set clock_max_skew     25
+set clock_cluster_size 24
+set sram_clock_buffer  BUFx12f_ASAP7_75t_L
+
+# ================================================================
+# Routing
+# ================================================================
+
+set signal_layers     M2-M7
+set clock_layers      M4-M7
+set layer_adjustments {M2 0.30 M3 0.25 M4 0.25 M5 0.20 M6 0.20 M7 0.15}
+
+# ================================================================
+# Finish
+# ================================================================
+
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+                  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# ================================================================
+# Timing
+# ================================================================
+
+set setup_margin     0
+set hold_margin      5

@@ -1,0 +1,42 @@
+#!/bin/sh
+# ----------------------------------------------------------------
+# run_lanes.sh : throughput runs of lanes_tb at 2 to 8 lanes
+# ----------------------------------------------------------------
+
+# Usage: scripts/run_lanes.sh [LANES ...]   (default 2 3 4 5 6 7 8)
+
+set -u
+cd "$(dirname "$0")/.."
+
+lane_counts=${*:-2 3 4 5 6 7 8}
+failed=""
+
+for lanes in $lane_counts; do
+    work=build/lanes/L$lanes
+    rm -rf "$work"
+    mkdir -p "$work"
+
+    # Build
+    if ! verilator --binary --timing -Wno-fatal -j 2 \
+            --top-module lanes_tb -GL="$lanes" -Mdir "$work" \
+            -f tb/bench.f tb/lanes_tb.sv > "$work/build.log" 2>&1; then
+        echo "lanes $lanes: build failed, see $work/build.log"
+        failed="$failed $lanes"
+        continue
+    fi
+
+    # Run
+    "$work/Vlanes_tb" +test=gaps > "$work/run.log" 2>&1
+    grep '^lanes ' "$work/run.log"
+    verdict=$(grep '^BENCH ' "$work/run.log")
+    echo "lanes $lanes: ${verdict:-no verdict}"
+    if [ "$verdict" != "BENCH PASS" ] || grep -q '%Error' "$work/run.log"; then
+        failed="$failed $lanes"
+    fi
+done
+
+if [ -n "$failed" ]; then
+    echo "lane runs failed:$failed"
+    exit 1
+fi
+echo "lane runs passed: $lane_counts"
