@@ -349,9 +349,10 @@ synchronizers are bypassed and the reset inputs act directly.
 
 A reset of either domain also clears both sides of every crossing (configuration channel, snapshot
 channel and reference FIFO) before either side accepts a transfer. For this, each domain receives the
-AND of both raw resets through its own synchronizer. pilot_tready and ring_out_valid are cleared from
-the value of their synchronizer one edge ahead, so each falls from its port flop on the edge where its
-domain's synchronized reset starts.
+AND of both raw resets through its own synchronizer. The logic's reset is the last synchronizer
+stage delayed by one more flop. pilot_tready and ring_out_valid are cleared from the last stage itself,
+so each falls from its port flop one edge before the logic behind it enters reset, and no transfer is
+accepted by logic in reset. Only the last stage of a synchronizer fans out.
 
 6.3 Reset of One Domain or Both
 -------------------------------
