@@ -30,6 +30,10 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # Repair and legalize
 # ================================================================
 
+# Inputs that meet logic before a register (the ring's in-place answer,
+# the resets) need a buffer at the pin, like every other switching port.
+buffer_ports -inputs
+
 # scan_en and the resets reach every flop; the fanout limit gives them
 # buffer trees.
 set_max_fanout $max_fanout [current_design]

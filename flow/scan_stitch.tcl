@@ -78,6 +78,28 @@ dict set chains $ring_chain [list ring_clk [walk [dict get $domains ring_clk] $b
 # Stitch
 # ================================================================
 
+# A net left without loads loses its tie or buffer driver, and so on
+# back along a buffer chain. A dead net that kept the port's name would
+# read as a second driver of the port.
+proc remove_dead_driver {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm } else { incr loads }
+        }
+        if {$loads > 0 || $driver eq ""} { return }
+        set inst   [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match TIE* $master] && ![string match BUF* $master]} { return }
+        set next NULL
+        if {[string match BUF* $master]} { set next [[$inst findITerm A] getNet] }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
 # SDFH has only QN, so every stage inverts the shifted data; the chain
 # file lets the shift test account for it.
 set record [open $pnr_dir/scan_chains.txt w]
@@ -99,19 +121,11 @@ dict for {chain entry} $chains {
         puts $record "  [$inst getName]"
     }
 
-    # The tie of the RTL's constant scan output goes, and the port joins
-    # the last flop's output net.
+    # The tie and buffers of the RTL's constant scan output go, and the
+    # port joins the last flop's output net.
     set old [$out_port getNet]
     $out_port disconnect
-    if {$old ne "NULL"} {
-        foreach iterm [$old getITerms] {
-            set inst [$iterm getInst]
-            if {[string match TIE* [[$inst getMaster] getName]] && [llength [$old getITerms]] == 1} {
-                odb::dbInst_destroy $inst
-            }
-        }
-        if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} { odb::dbNet_destroy $old }
-    }
+    remove_dead_driver $old
     $out_port connect $net
 }
 close $record
