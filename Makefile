@@ -10,6 +10,9 @@ PNR      := $(BUILD)/pnr
 STAGE    := scripts/stage.sh
 
 include tools/tools.mk
+.DEFAULT_GOAL := all
+include checks.mk
+include views.mk
 
 RTL_FILES   := $(sort $(wildcard rtl/*.sv))
 NETLIST     := $(SYNTH)/$(TOP).v
@@ -20,9 +23,10 @@ FLOW_COMMON := flow/settings.tcl flow/load.tcl $(SDC_FILES) $(STAGE)
 export PNR_DIR := $(PNR)
 export THREADS NETLIST FLOW_SDC
 
-.PHONY: all synth floorplan place cts route finish picture flow-ci check-layout check-layout-fails early clean
+.PHONY: all synth floorplan place cts route finish picture flow-ci check-layout check-layout-fails early clean \
+	model-test function lanes check-final ci signoff-run signoff
 
-all: place
+all: finish
 
 # ================================================================
 # Stages
@@ -124,8 +128,45 @@ check-layout-fails:
 		grep FAIL $(BUILD)/check/damaged.log; echo "check-layout refused the damaged layout, as it must"; \
 	fi
 
+# ================================================================
+# Function and constraints
+# ================================================================
+
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_OUT    := $(BUILD)/signoff
+
+model-test:
+	python3 -m pytest -q tests/model
+
+# Bench, coverage and mutants by the sign-off command, in a folder of their own
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/function
+
+lanes:
+	scripts/run_lanes.sh
+
 early: place
-	signoff run signoff/$(TOP).toml --early $(PNR)/place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR)/place.def --out $(SIGNOFF_OUT)/early
+
+check-final: finish
+	$(call CHECK,$(PNR)/6_final.def)
+
+# ================================================================
+# Continuous integration and sign-off
+# ================================================================
+
+ci:
+	scripts/run_steps.sh $(BUILD)/ci model-test function flow-ci check-layout check-layout-fails \
+		early check-final equiv
+
+# Only SIGNOFF PASS counts here; an open or failed run fails the target.
+signoff-run: finish
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_OUT)/$(TOP) | tee $(BUILD)/signoff-run.log
+	@tail -1 $(BUILD)/signoff-run.log | grep -q '^SIGNOFF PASS'
+
+signoff:
+	scripts/run_steps.sh $(BUILD)/signoff-steps model-test lanes finish check-final equiv scan-sim \
+		xprop views loop-report signoff-run
 
 clean:
 	rm -rf $(SYNTH) $(PNR) $(BUILD)/check

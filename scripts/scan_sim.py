@@ -344,15 +344,23 @@ def gate_model(name, body, pins):
 
 
 def write_models(masters, liberty_files, given, empty, output):
+    """Writes the models and returns the flop masters and those with a scan input."""
     needed = set(masters) - given
     models = {name: f"module {name} ();\nendmodule\n" for name in needed & empty}
+    flops = set()
+    scan_flops = set()
     for path in liberty_files:
         try:
             text = open_text(path)
         except OSError as error:
             raise ScanError(f"cannot read Liberty file {path}: {error}")
         for name, block in cell_blocks(text, needed - set(models)).items():
-            models[name] = cell_model(name, parse_cell(block))
+            body = parse_cell(block)
+            models[name] = cell_model(name, body)
+            if any(kind == "ff" for kind, args, group in body):
+                flops.add(name)
+                if any(kind == "pin" and "SI" in args for kind, args, group in body):
+                    scan_flops.add(name)
     missing = sorted(needed - set(models))
     if missing:
         raise ScanError(f"no Liberty cell for {', '.join(missing[:8])}")
@@ -362,7 +370,7 @@ def write_models(masters, liberty_files, given, empty, output):
         handle.write("`timescale 1ns/1ps\n\n")
         for name in sorted(models):
             handle.write(models[name] + "\n")
-    return len(models)
+    return len(models), flops, scan_flops
 
 
 def declared_modules(paths):
@@ -470,14 +478,28 @@ def prepare(arguments):
     text = read_netlist(arguments.netlist)
     cells = instances(text)
 
+    chained = set()
     for chain in chains:
         for flop in chain["flops"]:
             if flop not in cells:
                 raise ScanError(f"chain {chain['index']}: {flop} is not in the netlist")
+            if flop in chained:
+                raise ScanError(f"chain {chain['index']}: {flop} is listed twice")
+            chained.add(flop)
 
     given = declared_modules(arguments.model)
-    count = write_models(set(cells.values()), arguments.liberty, given, unconnected_masters(text),
-                         directory / "cells.v")
+    count, flops, scan_flops = write_models(set(cells.values()), arguments.liberty, given,
+                                            unconnected_masters(text), directory / "cells.v")
+
+    # Every scan flop of the netlist must sit in a chain.
+    for flop in sorted(chained):
+        if cells[flop] not in scan_flops:
+            raise ScanError(f"{flop} is in a chain but is a {cells[flop]}")
+    unchained = sorted(name for name, master in cells.items() if master in scan_flops and name not in chained)
+    if unchained:
+        raise ScanError(f"{len(unchained)} scan flops in no chain, such as {unchained[0]}")
+    plain = sum(master in flops and master not in scan_flops for master in cells.values())
+    print(f"scan_sim: {plain} flops without scan input stay out of the chains")
     cycles, columns = stimulus(chains)
     write_bench(top_ports(text), chains, cycles, columns, directory)
     (directory / "expected.json").write_text(json.dumps(

@@ -1,0 +1,127 @@
+# ----------------------------------------------------------------
+# views.mk : hand-off views and the loop report
+# ----------------------------------------------------------------
+
+# The including Makefile keeps its own default goal.
+views_default_goal := $(.DEFAULT_GOAL)
+
+VIEWS        := $(BUILD)/views
+FINAL_DB     := $(PNR)/6_final.odb
+FINAL_V      := $(PNR)/6_final.v
+FINAL_GDS    := $(PNR)/6_final.gds
+VIEW_THREADS := 4
+
+VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .lef .v .sdc _ss.lib _ff.lib _ss.spef _ff.spef)
+
+# Every view session loads the final database; a session's script and
+# arguments come after the environment below.
+VIEW_SESSION = THREADS=$(VIEW_THREADS) FINAL_DB=$(FINAL_DB)
+
+.PHONY: views loop-report
+
+views: $(VIEWS)/views.ok
+
+loop-report: $(VIEWS)/loop_report.txt doc/loop_report.rst
+
+# The final views come from the finish stage; a checkout without them
+# runs it once.
+$(FINAL_DB) $(FINAL_V) $(FINAL_GDS) &:
+	$(MAKE) finish
+
+# ================================================================
+# Hand-off views
+# ================================================================
+
+$(VIEWS)/$(TOP).gds: $(FINAL_GDS)
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(TOP).v: $(FINAL_V)
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+# The timing models are written against a copy of the functional SDC
+# without set_driving_cell, since the model would otherwise count the
+# port driver into every arc and the top would count it again.
+$(VIEWS)/model.sdc: constraints/func.sdc
+	@mkdir -p $(VIEWS)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+
+$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(FINAL_DB) $(VIEWS)/model.sdc \
+		scripts/view_load.tcl scripts/write_timing_view.tcl flow/settings.tcl
+	$(VIEW_SESSION) VIEW_CORNERS=$(if $(filter ss,$*),slow,fast) \
+		VIEW_SPEF=$(VIEWS)/$(TOP)_$*.spef VIEW_SDC=$(VIEWS)/model.sdc \
+		VIEW_LIBRARY=$(TOP)_$* VIEW_LIBERTY=$(VIEWS)/$(TOP)_$*.lib \
+		$(LAYOUT) scripts/write_timing_view.tcl > $(VIEWS)/$(TOP)_$*.log 2>&1 \
+		|| { tail -20 $(VIEWS)/$(TOP)_$*.log; exit 1; }
+
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).sdc &: $(FINAL_DB) constraints/func.sdc \
+		scripts/view_load.tcl scripts/write_abstract.tcl flow/settings.tcl
+	@mkdir -p $(VIEWS)
+	$(VIEW_SESSION) VIEW_CORNERS=slow VIEW_SDC=constraints/func.sdc \
+		VIEW_LEF=$(VIEWS)/$(TOP).lef VIEW_SDC_OUT=$(VIEWS)/$(TOP).sdc \
+		$(LAYOUT) scripts/write_abstract.tcl > $(VIEWS)/abstract.log 2>&1 \
+		|| { tail -20 $(VIEWS)/abstract.log; exit 1; }
+
+# ================================================================
+# View checks
+# ================================================================
+
+# Every view must be there and hold what its format starts with; the
+# LEF and both models are then read back in a fresh session.
+$(VIEWS)/views.ok: $(VIEW_FILES) scripts/check_views.tcl
+	@rm -f $@
+	@for view in $(VIEW_FILES); do \
+		test -s $$view || { echo "FAIL: $$view is missing or empty"; exit 1; }; \
+	done
+	@test "$$(od -An -tx1 -N4 $(VIEWS)/$(TOP).gds | tr -d ' ')" = 00060002 \
+		|| { echo "FAIL: $(VIEWS)/$(TOP).gds has no GDS header"; exit 1; }
+	@for corner in ss ff; do \
+		head -1 $(VIEWS)/$(TOP)_$$corner.spef | grep -q '^\*SPEF' \
+			&& grep -q '^\*D_NET' $(VIEWS)/$(TOP)_$$corner.spef \
+			|| { echo "FAIL: $(VIEWS)/$(TOP)_$$corner.spef has no SPEF header or nets"; exit 1; }; \
+	done
+	@grep -q '^module $(TOP) ' $(VIEWS)/$(TOP).v \
+		|| { echo "FAIL: $(VIEWS)/$(TOP).v has no module $(TOP)"; exit 1; }
+	@grep -q '^create_clock -name core_clk ' $(VIEWS)/$(TOP).sdc \
+		|| { echo "FAIL: $(VIEWS)/$(TOP).sdc has no core_clk"; exit 1; }
+	THREADS=$(VIEW_THREADS) VIEW_LEF=$(VIEWS)/$(TOP).lef \
+		VIEW_LIBERTY_SS=$(VIEWS)/$(TOP)_ss.lib VIEW_LIBERTY_FF=$(VIEWS)/$(TOP)_ff.lib \
+		$(LAYOUT) scripts/check_views.tcl > $(VIEWS)/check.log 2>&1 \
+		|| { grep -E 'FAIL|Error' $(VIEWS)/check.log; exit 1; }
+	@grep -E '^(lef|$(TOP)_)' $(VIEWS)/check.log
+	@touch $@
+	@ls -l $(VIEW_FILES)
+
+# ================================================================
+# Loop report
+# ================================================================
+
+LOOP_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach tag,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+                $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+LOOP_LIBERTY := $(foreach vt,LVT SLVT RVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+                $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# Two phase-ramp and twelve correlation accumulator buses
+FIXED_LOOP_BUSES := 14
+
+$(VIEWS)/loop_registers.txt: $(FINAL_V) scripts/loop_report.py
+	@mkdir -p $(VIEWS)
+	python3 scripts/loop_report.py find --netlist $(FINAL_V) --top $(TOP) \
+		--lef $(LOOP_LEF) --liberty $(LOOP_LIBERTY) --output $@
+
+$(VIEWS)/loop_paths.txt: $(VIEWS)/loop_registers.txt $(FINAL_DB) constraints/func.sdc \
+		scripts/view_load.tcl scripts/loop_timing.tcl flow/settings.tcl
+	$(VIEW_SESSION) VIEW_CORNERS="slow fast" VIEW_SPEF=$(VIEWS)/loop.spef \
+		VIEW_SDC=constraints/func.sdc LOOP_LIST=$< LOOP_PATHS=$@.partial \
+		$(LAYOUT) scripts/loop_timing.tcl > $(VIEWS)/loop_timing.log 2>&1 \
+		|| { tail -20 $(VIEWS)/loop_timing.log; exit 1; }
+	mv $@.partial $@
+	@rm -f $(VIEWS)/loop.spef
+
+$(VIEWS)/loop_report.txt doc/loop_report.rst &: $(VIEWS)/loop_paths.txt scripts/loop_report.py
+	python3 scripts/loop_report.py write --paths $< --database $(FINAL_DB) \
+		--fixed-buses $(FIXED_LOOP_BUSES) --text $(VIEWS)/loop_report.txt --rst doc/loop_report.rst
+
+.DEFAULT_GOAL := $(views_default_goal)
