@@ -45,7 +45,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+# Two rows of cuts fewer than the M8 strap holds, so that an M7 strap
+# trimmed at the M8 strap's edge still encloses the last cut (V7.M7.EN.1
+# at the top edge of the core).
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078 -max_rows 19
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ================================================================

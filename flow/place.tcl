@@ -30,9 +30,10 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # Repair and legalize
 # ================================================================
 
-# Inputs that meet logic before a register (the ring's in-place answer,
-# the resets) need a buffer at the pin, like every other switching port.
-buffer_ports -inputs
+# Every switching port gets a buffer at its pin. Inputs that meet logic
+# before a register (the ring's in-place answer, the resets) need one,
+# and so does a scan output whose last flop also feeds logic.
+buffer_ports
 
 # scan_en and the resets reach every flop; the fanout limit gives them
 # buffer trees.

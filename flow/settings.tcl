@@ -112,5 +112,5 @@ set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 # Timing
 # ================================================================
 
-set setup_margin     0
-set hold_margin      5
+set setup_margin     5
+set hold_margin      8

@@ -49,13 +49,20 @@ if {[catch {
 
     set used 0.0
     set cells 0
+    set slvt 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
         if {![$inst isPlaced]} { fail "[$inst getName] is not placed" }
         set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
         incr cells
+        if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
     }
+
+    # SLVT share of the placed cells, against the standby budget
+    set slvt_share [expr {double($slvt) / max($cells, 1)}]
+    puts [format "SLVT %d of %d cells, %.1f%%" $slvt $cells [expr {100 * $slvt_share}]]
+    if {$slvt_share > 0.28} { fail [format "SLVT share %.1f%% over 28%%" [expr {100 * $slvt_share}]] }
     set utilization [expr {$used / ([$core dx] * double([$core dy]))}]
     puts [format "utilization %.1f%% of %.2f x %.2f um, %d instances" [expr {100 * $utilization}] $core_width $core_height $cells]
     if {$utilization < $core_utilization - 0.02 || $utilization > $max_utilization} {

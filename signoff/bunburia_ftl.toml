@@ -6,10 +6,14 @@ include = "signoff/bunburia_ftl.limits.toml"
 design  = "design.json"
 patience = 3
 
+[vars]
+synth_dir = "build/synth"
+pnr_dir   = "build/pnr"
+
 [files]
-synth = "build/synth/bunburia_ftl.v"
-def   = "build/pnr/6_final.def"
-gds   = "build/pnr/6_final.gds"
+synth = "$synth_dir/bunburia_ftl.v"
+def   = "$pnr_dir/6_final.def"
+gds   = "$pnr_dir/6_final.gds"
 
 # ------------------------------------------------------------------
 # Modes
@@ -104,6 +108,37 @@ reason = "scan flops and chains are added by the layout flow after the first glo
 # ------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.u_config_channel.request", "u_ring_node.u_config_channel.acknowledge",
+          "u_ring_node.u_snapshot_channel.request", "u_ring_node.u_snapshot_channel.acknowledge",
+          "u_ring_node.u_reference_fifo.write_gray", "u_ring_node.u_reference_fifo.read_gray"]
+reason = "toggles of the configuration and snapshot handshakes, and the FIFO's Gray pointers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.u_config_channel.held_code", "u_ring_node.u_config_channel.held_data"]
+reason = "held by the ring until the core's acknowledge returns; the core loads them on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.u_snapshot_channel.captured"]
+reason = "held by the core until the next request; the ring loads them on its synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.u_reference_fifo.storage"]
+reason = "a FIFO word is read only after its write pointer has crossed through a synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core_registers.slot_distance", "u_core_registers.slot_first_of_burst",
+          "u_core_registers.slot_freq_kp", "u_core_registers.slot_freq_ki",
+          "u_core_registers.slot_time_kp", "u_core_registers.slot_time_ki",
+          "u_core_registers.slot_carrier_offset", "u_core_registers.slot_split",
+          "u_core_registers.slot_spacing"]
+reason = "the core's copy reloads the ring's after a ring reset, on a synchronized snapshot acknowledge, while no write can change it"
 
 [[crossing]]
 scheme = "reset"
