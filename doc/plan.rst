@@ -462,8 +462,9 @@ further gates with the same cell. scan_en is distributed by a buffer tree.
 -----------
 
 The core is a rectangle, 2 wide to 3 high, sized for 62 percent utilization of cell and macro area.
-The first estimate is derived in the table below. The outline will be fixed at RTL freeze from the
-synthesized area. The RTL is not yet frozen.
+The first estimate is derived in the first table below. The RTL was frozen at commit d0f93dd, and
+the outline was fixed then from the synthesized area, as the second table gives. A later RTL change
+needs a reason from a report, a review or a failing test, recorded in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -481,6 +482,29 @@ synthesized area. The RTL is not yet frozen.
      - about 28,100 um2
    * - Core outline, W x 1.5 W
      - about 137 x 205 um
+
+The synthesized netlist at RTL freeze holds 95,040 cells (LANES = 8), more than the planned 80,000,
+because eight lanes are needed for the 410-cycle symbol and the rotator and angle unit are larger
+than estimated. The outline derived from it is given in the table below. It is whole sites (0.054 um)
+and an even number of rows (0.27 um) chosen so that both mirrored macro rows have their pins on M4
+tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - Standard-cell area of the synthesized netlist
+     - 13,106.6 um2
+   * - Macro area
+     - 7,022.4 um2
+   * - Core area at 62 percent utilization
+     - 32,466 um2
+   * - Core outline (2,725 sites by 820 rows)
+     - 147.15 x 221.40 um
+   * - Die outline (1.08 um core margin)
+     - 149.31 x 223.56 um
 
 9.2 Macro Placement
 -------------------
