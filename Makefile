@@ -156,7 +156,7 @@ check-final: finish
 # ================================================================
 
 ci:
-	scripts/run_steps.sh $(BUILD)/ci model-test function flow-ci check-layout check-layout-fails \
+	scripts/run_steps.sh $(BUILD)/ci model-test function lanes flow-ci check-layout check-layout-fails \
 		early check-final equiv
 
 # Only SIGNOFF PASS counts here; an open or failed run fails the target.
