@@ -98,9 +98,9 @@ is ``tb/xprop_tb.sv``.
    * - R2-4
      - An asynchronous reset assertion reaches running neighbours through the synchronous ports.
      - High
-     - Both edges of each reset are synchronized, pilot_tready and ring_out_valid fall from their port
-       flops on the edge where the internal reset starts, and the minimum reset length includes the
-       synchronizer.
+     - Both edges of each reset are synchronized. pilot_tready and ring_out_valid fall from their port
+       flops, which take the last synchronizer stage, one edge before the logic behind them enters
+       reset, and the minimum reset length includes the synchronizer.
      - reset_core, reset_ring, reset_min
    * - R2-5
      - A second reset during configuration recovery loses the configuration or hangs the input.
@@ -108,3 +108,15 @@ is ``tb/xprop_tb.sv``.
      - Complete flags on both copies, defaults and CONFIG_LOST, and pilot_tready held until ENABLE is
        written.
      - recovery
+
+Every named run passes on the frozen RTL, in the bench of the whole sign-off run R07 and in the gate
+simulations of its final netlist. The parameter runs give ceil(3280/LANES) cycles per symbol, within
+2 cycles, at 2 to 8 lanes. The first placed timing run (R01) missed by 58 ps, on the rotator's first
+multiply stage and on paths from the estimator into the lanes, not in the angle unit. After the loop
+engine was reduced and the slow adder cells were barred, placement met by 14 ps (R03), and the routed
+design meets 1474.56 MHz at SS (runs/).
+
+One weakness remains in the coverage of R2-5. The recovery run checks the defaults, CONFIG_LOST and
+the reconfiguration, but it cannot show beats waiting at the pins while ENABLE is 0, because the
+testbench drains its queue of beats before every register access. That pilot_tready stays 0 without
+ENABLE rests on the reset runs, in which no beat is accepted before the replay commits.
