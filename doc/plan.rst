@@ -132,7 +132,7 @@ antenna as complex integers, the estimator computes::
    est(c) = sat_12(rne(M(c) / 64))      per component
 
 The components of det are 0, +-2 or +-4, so w is one of +-1, +-j or +-1+-j and the estimator has no
-multiplier. N fits in 18 bits and M in 20 bits, both exactly. A pair is singular when det = 0. A pair
+multiplier. N fits in 19 bits (it reaches +131072 when both elements are -32768 - 32768j) and M in 20 bits, both exactly. A pair is singular when det = 0. A pair
 is present unless it is the last beat's pair with its second element marked absent. The flag
 ``pair_valid = present && !singular`` is common to all antennas and both cells, and a pair that is
 not valid gives the estimate 0 + 0j.
