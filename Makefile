@@ -24,7 +24,7 @@ export PNR_DIR := $(PNR)
 export THREADS NETLIST FLOW_SDC
 
 .PHONY: all synth floorplan place cts route finish picture flow-ci check-layout check-layout-fails early clean \
-	model-test function lanes check-final ci signoff-run signoff
+	model-test function lanes check-final ci signoff-run signoff flow-ci-fails
 
 all: finish
 
@@ -106,6 +106,18 @@ picture: finish
 flow-ci: route
 	tclsh scripts/check_route.tcl $(PNR)/route_summary.txt signoff/pending $(TOP)
 
+# A copy of the figures with a setup miss and a router violation must be refused.
+flow-ci-fails: route
+	@mkdir -p $(BUILD)/check
+	sed -e 's#^setup/func/SS .*#setup/func/SS      -12.5#' -e 's#^router_violations .*#router_violations  3#' \
+		$(PNR)/route_summary.txt > $(BUILD)/check/route_summary.txt
+	@if tclsh scripts/check_route.tcl $(BUILD)/check/route_summary.txt signoff/pending $(TOP) \
+			> $(BUILD)/check/route_summary.log 2>&1; then \
+		echo "flow-ci accepted a damaged summary"; exit 1; \
+	else \
+		grep -i fail $(BUILD)/check/route_summary.log; echo "flow-ci refused the damaged summary, as it must"; \
+	fi
+
 # ================================================================
 # Checks
 # ================================================================
@@ -156,7 +168,7 @@ check-final: finish
 # ================================================================
 
 ci:
-	scripts/run_steps.sh $(BUILD)/ci model-test function lanes flow-ci check-layout check-layout-fails \
+	scripts/run_steps.sh $(BUILD)/ci model-test function lanes flow-ci flow-ci-fails check-layout check-layout-fails \
 		early check-final equiv
 
 # Only SIGNOFF PASS counts here; an open or failed run fails the target.
