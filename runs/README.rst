@@ -22,6 +22,7 @@ R05  r04-signoff-1.rst    signoff  +14.8  0      +6.8   0         13   12822  93
 R06  r05-signoff-2.rst    route    +15.1  0      +7.1   0         0    13107  95040
 R07  r05-signoff-2.rst    signoff  +18.2  0      +6.8   0         0    13107  95028
 R08  r05-signoff-2.rst    signoff  +18.2  0      +6.8   0         0    13107  95028
+R09  r06-release.rst      signoff  +18.2  0      +6.8   0         0    13107  95028
 ===  ===================  =======  =====  =====  =====  ========  ===  =====  =====
 
 R05 was the first whole sign-off run on R04's layout, with the 13 DRC markers of its record; a

@@ -12,9 +12,10 @@ register ring at 200 MHz.
 
 ## Status
 
-The design is signed off. The whole sign-off run R08, on the layout that commit 0074a80 and every
-later commit rebuild (the same DEF byte for byte), gives SIGNOFF PASS with 28 checks passed and the
-rest not applicable, and the project's own checks pass on it (see runs/). The RTL is frozen at commit
+The design is signed off. `make signoff` in a fresh clone of commit 0ad9328 (run R09) rebuilt the
+design from the committed files, passed every one of the project's own checks, and the whole
+sign-off run gave SIGNOFF PASS with 29 checks passed and the rest not applicable (see runs/). Every
+commit since 0074a80 rebuilds the same layout, byte for byte. The RTL is frozen at commit
 d0f93dd and the outline at a core of 147.15 x 221.40 um, fixed from its synthesized area.
 
 What is closed: timing in func and shift at SS and FF, port budgets, clock skew and slew, crossings,
@@ -30,8 +31,8 @@ and on a typical-only SRAM timing model, so those figures are estimates. The DRC
 345 windows of the die, which is the sign-off command's sample.
 
 The table below compares each target of the specification with the figure measured on the design.
-The runs named are recorded in runs/. R08 is the whole sign-off run on the layout that the current
-commit rebuilds, and R06 the flow run that made it.
+The runs named are recorded in runs/. R08 and R09 are whole sign-off runs on the layout that the
+current commit rebuilds (R09 from a clean checkout), and R06 is the flow run that made it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
