@@ -72,6 +72,11 @@ set sources {}
 foreach line [split [string trim [read [open $rtl_list]]] \n] {
     if {[string trim $line] ne ""} { lappend sources [string trim $line] }
 }
+# LANES from the environment serves the lane-count measurements only; a
+# build takes the RTL's default.
+if {[info exists ::env(LANES)] && $::env(LANES) ne ""} {
+    read_rtl -parameter LANES=$::env(LANES)
+}
 read_rtl -top $top {*}$sources
 read_sdc -read_dir /opt/signoff [file join [pwd] constraints/func.sdc]
 
