@@ -23,7 +23,7 @@ FLOW_COMMON := flow/settings.tcl flow/load.tcl $(SDC_FILES) $(STAGE)
 export PNR_DIR := $(PNR)
 export THREADS NETLIST FLOW_SDC
 
-.PHONY: all synth floorplan place cts route finish picture flow-ci check-layout check-layout-fails early clean \
+.PHONY: all synth floorplan place cts route eco finish picture flow-ci check-layout check-layout-fails early clean \
 	model-test function lanes check-final ci signoff-run signoff flow-ci-fails
 
 all: finish
@@ -71,8 +71,13 @@ route: cts
 	$(call run_stage,$(PNR)/route,$(PNR)/cts.odb $(FLOW_COMMON) flow/route.tcl,\
 		$(LAYOUT) flow/route.tcl)
 
-finish: route
-	$(call run_stage,$(PNR)/finish,$(PNR)/route.odb $(FLOW_COMMON) flow/finish.tcl scripts/report_ir.tcl $(PNR)/route.spef,\
+eco: route
+	$(call run_stage,$(PNR)/eco,$(PNR)/route.odb $(PNR)/route.def $(PNR)/route_summary.txt $(FLOW_COMMON) flow/eco.tcl,\
+		$(LAYOUT) flow/eco.tcl)
+	@cat $(PNR)/eco_report.txt
+
+finish: eco
+	$(call run_stage,$(PNR)/finish,$(PNR)/eco.odb $(FLOW_COMMON) flow/finish.tcl scripts/report_ir.tcl $(PNR)/eco.spef,\
 		$(LAYOUT) flow/finish.tcl)
 	$(call run_stage,$(PNR)/gds,$(PNR)/6_final.def scripts/def2gds.py,\
 		$(STREAM_GDS))
@@ -100,22 +105,22 @@ picture: finish
 # Continuous integration
 # ================================================================
 
-# The whole flow to detailed routing, then its figures against the
-# pending list: an unrouted net, a router violation or negative slack
-# fails unless signoff/pending names it.
-flow-ci: route
-	tclsh scripts/check_route.tcl $(PNR)/route_summary.txt signoff/pending $(TOP)
+# The whole flow through detailed routing and the ECO, then the figures
+# of the ECO's database against the pending list: an unrouted net, a
+# router violation or negative slack fails unless signoff/pending names it.
+flow-ci: eco
+	tclsh scripts/check_route.tcl $(PNR)/eco_summary.txt signoff/pending $(TOP)
 
 # A copy of the figures with a setup miss and a router violation must be refused.
-flow-ci-fails: route
+flow-ci-fails: eco
 	@mkdir -p $(BUILD)/check
 	sed -e 's#^setup/func/SS .*#setup/func/SS      -12.5#' -e 's#^router_violations .*#router_violations  3#' \
-		$(PNR)/route_summary.txt > $(BUILD)/check/route_summary.txt
-	@if tclsh scripts/check_route.tcl $(BUILD)/check/route_summary.txt signoff/pending $(TOP) \
-			> $(BUILD)/check/route_summary.log 2>&1; then \
+		$(PNR)/eco_summary.txt > $(BUILD)/check/eco_summary.txt
+	@if tclsh scripts/check_route.tcl $(BUILD)/check/eco_summary.txt signoff/pending $(TOP) \
+			> $(BUILD)/check/eco_summary.log 2>&1; then \
 		echo "flow-ci accepted a damaged summary"; exit 1; \
 	else \
-		grep -i fail $(BUILD)/check/route_summary.log; echo "flow-ci refused the damaged summary, as it must"; \
+		grep -i fail $(BUILD)/check/eco_summary.log; echo "flow-ci refused the damaged summary, as it must"; \
 	fi
 
 # ================================================================

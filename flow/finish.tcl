@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] load.tcl]
 set pnr_dir $::env(PNR_DIR)
 
-read_db $pnr_dir/route.odb
+read_db $pnr_dir/eco.odb
 
 # ================================================================
 # Fill
@@ -35,7 +35,7 @@ write_verilog $pnr_dir/6_final.v
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-read_spef $pnr_dir/route.spef
+read_spef $pnr_dir/eco.spef
 report_power -corner slow > $pnr_dir/power.rpt
 
 source [file join [file dirname [info script]] .. scripts report_ir.tcl]

@@ -1,0 +1,227 @@
+# ----------------------------------------------------------------
+# eco.tcl : timing repair and incremental route after routing
+# ----------------------------------------------------------------
+
+source [file join [file dirname [info script]] load.tcl]
+set pnr_dir $::env(PNR_DIR)
+
+read_db $pnr_dir/route.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use [concat $dont_use_cells *_ASAP7_75t_R]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+
+# ================================================================
+# Figures
+# ================================================================
+
+# Setup at SS, hold at FF and the limit misses, printed and returned
+proc report_violations {stage} {
+    set figures [dict create]
+    foreach {check corner name} {max slow setup/SS min fast hold/FF} {
+        set ends [find_timing_paths -path_delay $check -corner $corner -slack_max 0 \
+            -group_path_count 1000000 -endpoint_path_count 1]
+        dict set figures $name/slack [format %.1f [worst_slack -$check -corner $corner]]
+        dict set figures $name/tns   [format %.1f [total_negative_slack -$check -corner $corner]]
+        dict set figures $name/count [llength $ends]
+    }
+    dict set figures max_slew        [sta::max_slew_violation_count]
+    dict set figures max_capacitance [sta::max_capacitance_violation_count]
+    dict set figures max_fanout      [sta::max_fanout_violation_count]
+    dict for {name value} $figures {
+        puts [format "eco %-6s %-18s %10s" $stage $name $value]
+    }
+    return $figures
+}
+
+# Routing figures and every slack, in the route stage's format
+proc write_summary {file overflow unrouted violations} {
+    set summary [open $file w]
+    puts $summary [format "%-18s %d" overflow $overflow]
+    puts $summary [format "%-18s %d" unrouted $unrouted]
+    puts $summary [format "%-18s %d" router_violations $violations]
+    foreach {corner name} {slow SS fast FF} {
+        puts $summary [format "%-18s %.1f" setup/func/$name [worst_slack -max -corner $corner]]
+        puts $summary [format "%-18s %.1f" hold/func/$name  [worst_slack -min -corner $corner]]
+    }
+    puts $summary [format "%-18s %.1f" setup_tns [total_negative_slack -max]]
+    puts $summary [format "%-18s %.1f" hold_tns  [total_negative_slack -min]]
+    close $summary
+}
+
+proc write_report {file before after {note ""}} {
+    set report [open $file w]
+    puts $report [format "%-18s %10s %10s" figure before after]
+    dict for {name value} $before {
+        puts $report [format "%-18s %10s %10s" $name $value [dict get $after $name]]
+    }
+    if {$note ne ""} { puts $report $note }
+    close $report
+}
+
+# ================================================================
+# Violations before
+# ================================================================
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $pnr_dir/eco.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $pnr_dir/eco.spef
+}
+set before [report_violations before]
+
+# Figures of the route stage
+set routed [dict create]
+set file [open $pnr_dir/route_summary.txt]
+foreach line [split [read $file] \n] {
+    if {[llength $line] == 2} { dict set routed {*}$line }
+}
+close $file
+
+# ================================================================
+# Clean database
+# ================================================================
+
+# The routed database is handed on as it is, since extraction has
+# already dropped the router's patches from the one in memory.
+set clean [expr {[worst_slack -max] >= 0 && [worst_slack -min] >= 0
+    && [dict get $before max_slew] == 0 && [dict get $before max_capacitance] == 0
+    && [dict get $before max_fanout] == 0
+    && [dict get $routed unrouted] == 0 && [dict get $routed router_violations] == 0}]
+if {$clean} {
+    set note "routed database is clean; no change"
+    puts "eco: $note"
+    file copy -force $pnr_dir/route.odb $pnr_dir/eco.odb
+    file copy -force $pnr_dir/route.def $pnr_dir/eco.def
+    write_summary $pnr_dir/eco_summary.txt [dict get $routed overflow] \
+        [dict get $routed unrouted] [dict get $routed router_violations]
+    write_report  $pnr_dir/eco_report.txt $before $before $note
+    exit
+}
+
+# ================================================================
+# Repair
+# ================================================================
+
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Each signal net's pins, with the master, place and orientation of
+# their cells
+proc pin_places {block} {
+    set places [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+                [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        }
+        dict set places [$net getName] [lsort $pins]
+    }
+    return $places
+}
+
+set pins_before [pin_places $block]
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -max_utilization [expr {100 * $max_utilization}]
+repair_timing -hold  -hold_margin $hold_margin -max_utilization [expr {100 * $max_utilization}]
+detailed_placement
+check_placement
+
+# Nets whose pins changed or moved lose their wires, so the router
+# routes them anew rather than patching stale ones.
+set changed 0
+dict for {name pins} [pin_places $block] {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL"} continue
+    odb::dbWire_destroy $wire
+    incr changed
+}
+puts "eco: wires of $changed nets destroyed"
+
+file delete $pnr_dir/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $pnr_dir/eco_congestion.rpt
+set overflow [dict get $routed overflow]
+if {[file exists $pnr_dir/eco_congestion.rpt]} {
+    set report [open $pnr_dir/eco_congestion.rpt]
+    foreach line [split [read $report] \n] {
+        if {[string match violation* [string trim $line]]} { incr overflow }
+    }
+    close $report
+}
+
+# ================================================================
+# Detailed route
+# ================================================================
+
+set_thread_count $thread_count
+set route_options [list \
+    -output_drc $pnr_dir/eco_drc.rpt \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer    [lindex [split $signal_layers -] 1] \
+    -verbose 1]
+
+# A pin without an access point (DRT-1231) can stop the route on nets
+# that were not touched. Every signal wire is then destroyed, keeping
+# the guides, and the route runs once more from the guides alone.
+if {[catch {detailed_route {*}$route_options} message]} {
+    if {![string match *DRT-1231* $message]} { error $message }
+    puts "eco: $message"
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+    }
+    detailed_route {*}$route_options
+}
+
+# Written ahead of extraction, which drops the router's patches
+write_db  $pnr_dir/eco.odb
+write_def $pnr_dir/eco.def
+
+# ================================================================
+# Results
+# ================================================================
+
+# A signal net with two or more pins and no wire is unrouted.
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+        if {$unrouted < 20} { puts "unrouted net [$net getName]" }
+        incr unrouted
+    }
+}
+if {$unrouted > 0} {
+    error "eco: $unrouted unrouted nets"
+}
+
+set violations 0
+if {[file exists $pnr_dir/eco_drc.rpt]} {
+    set report [open $pnr_dir/eco_drc.rpt]
+    foreach line [split [read $report] \n] {
+        if {[string match violation* [string trim $line]]} { incr violations }
+    }
+    close $report
+}
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $pnr_dir/eco.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $pnr_dir/eco.spef
+}
+set after [report_violations after]
+
+write_summary $pnr_dir/eco_summary.txt $overflow $unrouted $violations
+write_report  $pnr_dir/eco_report.txt $before $after
+report_design_area
