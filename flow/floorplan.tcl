@@ -74,12 +74,17 @@ if {!$aligned} { error "floorplan: no row count near $rows puts both macro rows'
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
     $cell_area $macro_area [expr {$sites * $site_width}] [expr {$rows * $row_height}]]
 
-# The outline was fixed at RTL freeze; later netlists keep it.
-if {$frozen_sites != $sites || $frozen_rows != $rows} {
-    puts "floorplan: this netlist would give $sites sites and $rows rows; the frozen outline is kept"
+# The outline was fixed at RTL freeze; later netlists keep it. The lane
+# count measurements derive their own (OUTLINE=netlist).
+if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) eq "netlist"} {
+    puts "floorplan: outline derived from this netlist, $sites sites and $rows rows"
+} else {
+    if {$frozen_sites != $sites || $frozen_rows != $rows} {
+        puts "floorplan: this netlist would give $sites sites and $rows rows; the frozen outline is kept"
+    }
+    set sites $frozen_sites
+    set rows  $frozen_rows
 }
-set sites $frozen_sites
-set rows  $frozen_rows
 
 initialize_floorplan -site $site_name -rows $rows -sites $sites -core_space $core_margin
 source $platform_dir/openRoad/make_tracks.tcl
