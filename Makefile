@@ -77,7 +77,7 @@ eco: route
 	@cat $(PNR)/eco_report.txt
 
 finish: eco
-	$(call run_stage,$(PNR)/finish,$(PNR)/eco.odb $(FLOW_COMMON) flow/finish.tcl scripts/report_ir.tcl $(PNR)/eco.spef,\
+	$(call run_stage,$(PNR)/finish,$(PNR)/eco.odb $(FLOW_COMMON) flow/finish.tcl scripts/report_ir.tcl scripts/report_clocks.tcl scripts/report_sram_clocks.tcl $(PNR)/eco.spef,\
 		$(LAYOUT) flow/finish.tcl)
 	$(call run_stage,$(PNR)/gds,$(PNR)/6_final.def scripts/def2gds.py,\
 		$(STREAM_GDS))
@@ -183,7 +183,7 @@ signoff-run: finish
 
 signoff:
 	scripts/run_steps.sh $(BUILD)/signoff-steps model-test lanes finish check-final equiv scan-sim \
-		xprop views loop-report signoff-run
+		xprop views views-fails loop-report signoff-run
 
 clean:
 	rm -rf $(SYNTH) $(PNR) $(BUILD)/check

@@ -35,8 +35,15 @@ write_verilog $pnr_dir/6_final.v
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-read_spef $pnr_dir/eco.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $pnr_dir/eco.spef
+}
 report_power -corner slow > $pnr_dir/power.rpt
+
+# SRAM clock arrival against the registers around each macro
+source [file join [file dirname [info script]] .. scripts report_clocks.tcl]
+source [file join [file dirname [info script]] .. scripts report_sram_clocks.tcl]
+report_sram_clocks $pnr_dir/sram_clocks.rpt
 
 source [file join [file dirname [info script]] .. scripts report_ir.tcl]
 report_ir_drop $pnr_dir/ir.rpt $supply_voltage $macro_power
