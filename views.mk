@@ -5,19 +5,21 @@
 # The including Makefile keeps its own default goal.
 views_default_goal := $(.DEFAULT_GOAL)
 
-VIEWS        := $(BUILD)/views
-FINAL_DB     := $(PNR)/6_final.odb
-FINAL_V      := $(PNR)/6_final.v
-FINAL_GDS    := $(PNR)/6_final.gds
-VIEW_THREADS := 4
+VIEWS          := $(BUILD)/views
+FINAL_DB       := $(PNR)/6_final.odb
+FINAL_V        := $(PNR)/6_final.v
+FINAL_GDS      := $(PNR)/6_final.gds
+VIEW_THREADS   := 4
+VIEW_MODES     := func shift
+VIEW_SDC_FILES := $(VIEW_MODES:%=$(VIEWS)/$(TOP)_%.sdc)
 
-VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .lef .v .sdc _ss.lib _ff.lib _ss.spef _ff.spef)
+VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .lef .v _ss.lib _ff.lib _ss.spef _ff.spef) $(VIEW_SDC_FILES)
 
 # Every view session loads the final database; a session's script and
 # arguments come after the environment below.
 VIEW_SESSION = THREADS=$(VIEW_THREADS) FINAL_DB=$(FINAL_DB)
 
-.PHONY: views loop-report
+.PHONY: views views-fails loop-report
 
 views: $(VIEWS)/views.ok
 
@@ -55,11 +57,13 @@ $(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(FINAL_DB) $(VIEWS)/model.sdc \
 		$(LAYOUT) scripts/write_timing_view.tcl > $(VIEWS)/$(TOP)_$*.log 2>&1 \
 		|| { tail -20 $(VIEWS)/$(TOP)_$*.log; exit 1; }
 
-$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).sdc &: $(FINAL_DB) constraints/func.sdc \
+# The SDC of each mode is written by the tool from constraints/MODE.sdc,
+# so that it stands without the helpers that the source calls.
+$(VIEWS)/$(TOP).lef $(VIEW_SDC_FILES) &: $(FINAL_DB) $(VIEW_MODES:%=constraints/%.sdc) \
 		scripts/view_load.tcl scripts/write_abstract.tcl flow/settings.tcl
 	@mkdir -p $(VIEWS)
-	$(VIEW_SESSION) VIEW_CORNERS=slow VIEW_SDC=constraints/func.sdc \
-		VIEW_LEF=$(VIEWS)/$(TOP).lef VIEW_SDC_OUT=$(VIEWS)/$(TOP).sdc \
+	$(VIEW_SESSION) VIEW_CORNERS=slow VIEW_MODES="$(VIEW_MODES)" \
+		VIEW_LEF=$(VIEWS)/$(TOP).lef VIEW_SDC_PREFIX=$(VIEWS)/$(TOP) \
 		$(LAYOUT) scripts/write_abstract.tcl > $(VIEWS)/abstract.log 2>&1 \
 		|| { tail -20 $(VIEWS)/abstract.log; exit 1; }
 
@@ -67,9 +71,27 @@ $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).sdc &: $(FINAL_DB) constraints/func.sdc \
 # View checks
 # ================================================================
 
-# Every view must be there and hold what its format starts with; the
-# LEF and both models are then read back in a fresh session.
-$(VIEWS)/views.ok: $(VIEW_FILES) scripts/check_views.tcl
+# check_views FOLDER: the LEF, both models, the netlist and every SDC in
+# FOLDER read back in a fresh session.
+check_views = THREADS=$(VIEW_THREADS) VIEW_CORNERS=slow VIEW_NETLIST=$(1)/$(TOP).v \
+	VIEW_LEF=$(1)/$(TOP).lef VIEW_LIBERTY_SS=$(1)/$(TOP)_ss.lib VIEW_LIBERTY_FF=$(1)/$(TOP)_ff.lib \
+	VIEW_SDC="$(VIEW_MODES:%=$(1)/$(TOP)_%.sdc)" $(LAYOUT) scripts/check_views.tcl
+
+# refuse FOLDER,PATTERN,DAMAGE: the check must fail on the views in
+# FOLDER, and on a line that matches PATTERN.
+define refuse
+	@if $(call check_views,$(1)) > $(1)/check.log 2>&1; then \
+		echo "views accepted $(3)"; exit 1; \
+	elif grep -q '$(2)' $(1)/check.log; then \
+		grep -E 'FAIL|Error' $(1)/check.log; echo "views refused $(3), as they must"; \
+	else \
+		tail -20 $(1)/check.log; echo "views failed on $(3), but not as expected"; exit 1; \
+	fi
+endef
+
+# Every view must be there and hold what its format starts with. The
+# check then reads them back.
+$(VIEWS)/views.ok: $(VIEW_FILES) scripts/check_views.tcl scripts/view_load.tcl flow/settings.tcl
 	@rm -f $@
 	@for view in $(VIEW_FILES); do \
 		test -s $$view || { echo "FAIL: $$view is missing or empty"; exit 1; }; \
@@ -83,15 +105,25 @@ $(VIEWS)/views.ok: $(VIEW_FILES) scripts/check_views.tcl
 	done
 	@grep -q '^module $(TOP) ' $(VIEWS)/$(TOP).v \
 		|| { echo "FAIL: $(VIEWS)/$(TOP).v has no module $(TOP)"; exit 1; }
-	@grep -q '^create_clock -name core_clk ' $(VIEWS)/$(TOP).sdc \
-		|| { echo "FAIL: $(VIEWS)/$(TOP).sdc has no core_clk"; exit 1; }
-	THREADS=$(VIEW_THREADS) VIEW_LEF=$(VIEWS)/$(TOP).lef \
-		VIEW_LIBERTY_SS=$(VIEWS)/$(TOP)_ss.lib VIEW_LIBERTY_FF=$(VIEWS)/$(TOP)_ff.lib \
-		$(LAYOUT) scripts/check_views.tcl > $(VIEWS)/check.log 2>&1 \
+	$(call check_views,$(VIEWS)) > $(VIEWS)/check.log 2>&1 \
 		|| { grep -E 'FAIL|Error' $(VIEWS)/check.log; exit 1; }
-	@grep -E '^(lef|$(TOP)_)' $(VIEWS)/check.log
+	@grep -E '^(lef|sdc|netlist|$(TOP)_)' $(VIEWS)/check.log
 	@touch $@
 	@ls -l $(VIEW_FILES)
+
+# Two damaged copies must be refused: one whose slow model keeps only its
+# single-bit pins, and one whose abstract lost its M3 obstruction.
+views-fails: $(VIEWS)/views.ok
+	@mkdir -p $(VIEWS)/damaged $(VIEWS)/damaged_abstract
+	cp $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_ff.lib $(VIEW_SDC_FILES) $(VIEWS)/damaged/
+	awk '/^    bus\(/ { skip = 1 } /^  }$$/ { skip = 0 } !skip' $(VIEWS)/$(TOP)_ss.lib \
+		> $(VIEWS)/damaged/$(TOP)_ss.lib
+	$(call refuse,$(VIEWS)/damaged,^FAIL: pins of $(TOP)_ss ,the slow model without its bus pins)
+	cp $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib $(VIEW_SDC_FILES) $(VIEWS)/damaged_abstract/
+	awk '/^  OBS/ { inside = 1 } inside && $$1 == "LAYER" { layer = $$2 } \
+		!(inside && layer == "M3" && $$1 == "RECT" && !removed++)' $(VIEWS)/$(TOP).lef \
+		> $(VIEWS)/damaged_abstract/$(TOP).lef
+	$(call refuse,$(VIEWS)/damaged_abstract,^FAIL: M3 obstructions leave the die open,the abstract without an M3 obstruction)
 
 # ================================================================
 # Loop report

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------
-# view_load.tcl : final database with the chosen corners
+# view_load.tcl : final layout or netlist at chosen corners
 # ----------------------------------------------------------------
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
@@ -36,7 +36,13 @@ foreach corner $view_corners {
     }
 }
 
-read_db $::env(FINAL_DB)
+# A check session links the handed-over netlist instead of the database.
+if {[info exists ::env(VIEW_NETLIST)]} {
+    read_verilog $::env(VIEW_NETLIST)
+    link_design $design_top
+} else {
+    read_db $::env(FINAL_DB)
+}
 
 # ================================================================
 # Parasitics
