@@ -201,7 +201,15 @@ set die_x1 [expr {double([$die xMax]) / $dbu}]
 
 set_io_pin_constraint -region [format "left:%.2f-%.2f" $lower_row_top $upper_row_bottom] \
     -pin_names [get_ports {pilot_*}]
-set_io_pin_constraint -region right:* -pin_names [get_ports {fe_* eq_*}]
+# Each cell's words leave from its own half of the east edge, beside
+# its back-end band.
+set die_y0 [expr {double([$die yMin]) / $dbu}]
+set die_y1 [expr {double([$die yMax]) / $dbu}]
+set_io_pin_constraint -region [format "right:%.2f-%.2f" $centre_y $die_y1] \
+    -pin_names [get_ports {fe_c0_* eq_c0_*}]
+set_io_pin_constraint -region [format "right:%.2f-%.2f" $die_y0 $centre_y] \
+    -pin_names [get_ports {fe_c1_* eq_c1_*}]
+set_io_pin_constraint -region right:* -pin_names [get_ports {fe_update eq_valid}]
 set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $macro_row_end(1) $die_x1] \
     -pin_names [get_ports {ring_* scan_* core_clk core_rst_n ring_clk ring_rst_n}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
