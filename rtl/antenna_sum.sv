@@ -2,9 +2,13 @@
 // antenna_sum.sv : saturating sum of four antenna products
 // ----------------------------------------------------------------
 
-module antenna_sum (
+module antenna_sum #(
+    parameter bit SERIAL = 1'b0
+) (
     input  logic            clock,
     input  logic            reset_n,
+    input  logic            slice_valid,
+    input  logic            slice_first,
     input  logic            product_valid,
     input  logic [3:0][23:0] product_real,
     input  logic [3:0][23:0] product_imag,
@@ -56,17 +60,35 @@ module antenna_sum (
         if (!reset_n) begin
             stage_valid <= 1'b0;
         end else begin
-            stage_valid <= product_valid;
+            stage_valid <= !SERIAL && product_valid;
         end
     end
 
     always_ff @(posedge clock) begin
-        if (product_valid) begin
+        if (!SERIAL && product_valid) begin
             stage_real    <= carry_save(product_real);
             stage_imag    <= carry_save(product_imag);
             stage_counted <= product_counted;
             stage_index   <= product_index;
             stage_last    <= product_last;
+        end
+    end
+
+    // ================================================================
+    // Running sum over slices
+    // ================================================================
+
+    // With SERIAL each slice brings this cell's product of one antenna,
+    // and the last slice comes with product_valid. The running sum stays
+    // exact, so saturating only its total with the last product gives the
+    // result of the four-input sum one cycle sooner.
+    logic [25:0] running_real;
+    logic [25:0] running_imag;
+
+    always_ff @(posedge clock) begin
+        if (SERIAL && slice_valid) begin
+            running_real <= slice_first ? 26'($signed(product_real[0])) : running_real + 26'($signed(product_real[0]));
+            running_imag <= slice_first ? 26'($signed(product_imag[0])) : running_imag + 26'($signed(product_imag[0]));
         end
     end
 
@@ -86,21 +108,35 @@ module antenna_sum (
         return total[23:0];
     endfunction
 
+    logic        final_valid;
+    logic [51:0] final_real;
+    logic [51:0] final_imag;
+    logic        final_counted;
+    logic [8:0]  final_index;
+    logic        final_last;
+
+    assign final_valid   = SERIAL ? product_valid : stage_valid;
+    assign final_real    = SERIAL ? {running_real, 26'($signed(product_real[0]))} : stage_real;
+    assign final_imag    = SERIAL ? {running_imag, 26'($signed(product_imag[0]))} : stage_imag;
+    assign final_counted = SERIAL ? product_counted : stage_counted;
+    assign final_index   = SERIAL ? product_index : stage_index;
+    assign final_last    = SERIAL ? product_last : stage_last;
+
     always_ff @(posedge clock) begin
         if (!reset_n) begin
             pair_valid <= 1'b0;
         end else begin
-            pair_valid <= stage_valid;
+            pair_valid <= final_valid;
         end
     end
 
     always_ff @(posedge clock) begin
-        if (stage_valid) begin
-            pair_sum_real <= finish(stage_real, stage_counted);
-            pair_sum_imag <= finish(stage_imag, stage_counted);
-            pair_counted  <= stage_counted;
-            pair_index    <= stage_index;
-            pair_last     <= stage_last;
+        if (final_valid) begin
+            pair_sum_real <= finish(final_real, final_counted);
+            pair_sum_imag <= finish(final_imag, final_counted);
+            pair_counted  <= final_counted;
+            pair_index    <= final_index;
+            pair_last     <= final_last;
         end
     end
 

@@ -259,7 +259,9 @@ module bunburia_ftl #(
     // Pilot input and estimators
     // ---------------------------------------------------------------
 
-    front_input u_front_input (
+    front_input #(
+        .LANES (LANES)
+    ) u_front_input (
         .clock               (core_clk),
         .reset_n             (core_reset_n),
         .reset_next_n        (core_reset_next_n),

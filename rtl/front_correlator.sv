@@ -62,6 +62,8 @@ module front_correlator #(
     logic [LANES-1:0][23:0] lane_real;
     logic [LANES-1:0][23:0] lane_imag;
 
+    logic                   slice_valid;
+    logic                   slice_first;
     logic                   products_valid;
     logic [1:0][3:0][23:0]  products_real;
     logic [1:0][3:0][23:0]  products_imag;
@@ -88,6 +90,8 @@ module front_correlator #(
         .lane_previous       (lane_previous),
         .lane_real           (lane_real),
         .lane_imag           (lane_imag),
+        .slice_valid         (slice_valid),
+        .slice_first         (slice_first),
         .products_valid      (products_valid),
         .products_real       (products_real),
         .products_imag       (products_imag),
@@ -115,9 +119,13 @@ module front_correlator #(
     // ================================================================
 
     for (genvar c = 0; c < 2; c++) begin : g_sum
-        antenna_sum u_sum (
+        antenna_sum #(
+            .SERIAL          (LANES == 2)
+        ) u_sum (
             .clock           (clock),
             .reset_n         (reset_n),
+            .slice_valid     (slice_valid),
+            .slice_first     (slice_first),
             .product_valid   (products_valid),
             .product_real    (products_real[c]),
             .product_imag    (products_imag[c]),

@@ -2,7 +2,9 @@
 // front_input.sv : pilot input, symbol control and joint estimators
 // ----------------------------------------------------------------
 
-module front_input (
+module front_input #(
+    parameter int LANES = 8
+) (
     input  logic                  clock,
     input  logic                  reset_n,
     input  logic                  reset_next_n,
@@ -72,7 +74,9 @@ module front_input (
     // Input and framing
     // ================================================================
 
-    pilot_input u_pilot_input (
+    pilot_input #(
+        .LANES (LANES)
+    ) u_pilot_input (
         .clock         (clock),
         .reset_n       (reset_n),
         .reset_next_n  (reset_next_n),
@@ -92,6 +96,7 @@ module front_input (
         .peek_slot     (peek_slot),
         .intake_open   (intake_open),
         .pop           (pop),
+        .take          (beat_taken),
         .start_accept  (start_accept),
         .antenna_data  (antenna_data)
     );

@@ -1,8 +1,10 @@
 // ----------------------------------------------------------------
-// pilot_input.sv : pilot stream port registers and skid buffer
+// pilot_input.sv : pilot stream port registers, skid buffer and pacing
 // ----------------------------------------------------------------
 
-module pilot_input (
+module pilot_input #(
+    parameter int LANES = 8
+) (
     input  logic                 clock,
     input  logic                 reset_n,
     input  logic                 reset_next_n,
@@ -25,6 +27,7 @@ module pilot_input (
     output logic [1:0]           peek_slot,
     output logic                 intake_open,
     input  logic                 pop,
+    input  logic                 take,
     input  logic                 start_accept,
 
     output logic [3:0][63:0]     antenna_data
@@ -145,6 +148,93 @@ module pilot_input (
     assign peek_slot  = input_user[1:0];
 
     // ================================================================
+    // Product pacing
+    // ================================================================
+
+    logic pace_open;
+
+    if (LANES == 8) begin : g_unpaced
+
+        assign pace_open = 1'b1;
+
+    end else begin : g_paced
+
+        // The issue rule and limits of product_stream, which both copies
+        // must share. A beat accepted on the pins is taken in the next cycle
+        // and reaches the stream 5 cycles later, when it finds the items
+        // that forecast gives.
+        localparam logic [7:0] JOINABLE   = (LANES == 5) ? 8'b0001_1001 : 8'b0000_0001;
+        localparam int         LAST_LIMIT = (LANES >= 5) ? 3 * LANES - 8 : 0;
+        localparam int         ROOM_LIMIT = (8 % LANES == 0) ? 0 : 2 * LANES - 1;
+        localparam int         LIMIT      = (LAST_LIMIT > ROOM_LIMIT) ? LAST_LIMIT : ROOM_LIMIT;
+        localparam int         COUNT_BITS = $clog2(LIMIT + 9);
+
+        function automatic logic [COUNT_BITS-1:0] advance(input logic [COUNT_BITS-1:0] count,
+                                                          input logic                  arrive);
+            if (count >= COUNT_BITS'(LANES)) begin
+                return count + (arrive ? COUNT_BITS'(8) : '0) - COUNT_BITS'(LANES);
+            end
+            if (!arrive) begin
+                return '0;
+            end
+            if (JOINABLE[count[2:0]]) begin
+                return count + COUNT_BITS'(8 - LANES);
+            end
+            return COUNT_BITS'(8);
+        endfunction
+
+        logic [COUNT_BITS-1:0] forecast;
+
+        always_ff @(posedge clock) begin
+            if (!reset_n) begin
+                forecast <= '0;
+            end else begin
+                forecast <= advance(forecast, take);
+            end
+        end
+
+        // Limits met by a beat accepted in the next cycle, by this cycle's
+        // take (first index) and a beat accepted now (second index)
+        logic [1:0][1:0] fits;
+        logic [1:0]      rooms;
+
+        always_comb begin
+            for (int x = 0; x < 2; x++) begin
+                for (int y = 0; y < 2; y++) begin
+                    fits[x][y] = advance(advance(forecast, x[0]), y[0]) <= COUNT_BITS'(LAST_LIMIT);
+                end
+                rooms[x] = advance(advance(forecast, x[0]), 1'b0) <= COUNT_BITS'(ROOM_LIMIT);
+            end
+        end
+
+        // A beat that waits on the pins shows whether it is a last beat.
+        // After an accepted beat or an idle cycle the next one is unseen and
+        // may be a last beat. A beat left in the skid buffer would be taken
+        // late, so ready waits until the buffer drains.
+        logic accepted_now;
+        logic waiting_now;
+        logic queued;
+
+        assign accepted_now = pilot_tvalid && pilot_tready;
+        assign waiting_now  = pilot_tvalid && !pilot_tready;
+        assign queued       = (skid_count + 2'(push) - 2'(pop && !skid_empty)) != 2'd0;
+
+        always_comb begin
+            if (accepted_now) begin
+                pace_open = fits[take][1];
+            end else if (waiting_now && !pilot_tlast) begin
+                pace_open = rooms[take];
+            end else begin
+                pace_open = fits[take][0];
+            end
+            if (queued) begin
+                pace_open = 1'b0;
+            end
+        end
+
+    end
+
+    // ================================================================
     // Ready
     // ================================================================
 
@@ -176,7 +266,7 @@ module pilot_input (
 
     assign last_on_pins = pilot_tvalid && pilot_tready && pilot_tlast;
     assign intake_open  = reset_next_n && config_valid && config_enable;
-    assign ready_next   = intake_open && room && admit && !last_on_pins;
+    assign ready_next   = intake_open && room && admit && !last_on_pins && pace_open;
 
     always_ff @(posedge clock) begin
         pilot_tready <= ready_next;
