@@ -78,7 +78,8 @@
       "+test=lengths",
       "+test=bursts",
       "+test=recovery",
-      "+test=offsets"
+      "+test=offsets",
+      "+test=overlap"
     ],
     "timescale": "1ns/1ps"
   },

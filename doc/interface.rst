@@ -380,15 +380,18 @@ for three internal reasons, and the stream then waits without loss:
 * With LANES below 8, beats are paced by the free product slots of the lanes.
 
 At LANES = 8 no beat of a symbol after its first is held, and the throughput is specified in
-Bunburia-FTL Plan, section 5.
+Bunburia-FTL Plan, section 5. At every value of LANES, a 410-beat symbol that follows a last beat and
+is offered with pilot_tvalid held at 1 takes at most 3287 / LANES cycles from the acceptance of its
+first beat to the acceptance of its last, both included.
 
 3 Front-End and Equalizer Outputs
 =================================
 
 Every evaluation gives one pulse of fe_update and eq_valid, both in the same cycle and one cycle
-long. The values on the fe\_ and eq\_ ports in that cycle are given in the table below for cell X
-(0 or 1). The ports hold their values between pulses and are 0 after a core reset. A malformed or
-first-of-burst symbol gives no pulse.
+long. The pulse comes at most 40 core_clk cycles after the acceptance of the symbol's last beat, at
+every value of LANES (the loop latency of Bunburia-FTL Plan, section 5). The values on the fe\_ and
+eq\_ ports in that cycle are given in the table below for cell X (0 or 1). The ports hold their values
+between pulses and are 0 after a core reset. A malformed or first-of-burst symbol gives no pulse.
 
 .. list-table::
    :header-rows: 1
@@ -710,16 +713,15 @@ table below.
    * - Reset
      - Seen at the ports
    * - core_rst_n
-     - pilot_tready is 0 at the latest 4 core_clk cycles after core_rst_n falls, and no beat is
-       accepted from then until the core copy is complete again after the release. The fe\_ and eq\_
-       ports are 0. The ring keeps passing flits, but no access to the core side is acknowledged
-       during the reset and until the replay has committed. After it, beats are discarded until the
-       next first beat, and the first symbol after it correlates nothing.
+     - pilot_tready falls and the fe\_ and eq\_ ports are cleared at the edges of section 5.1, and no
+       beat is accepted from then until the core copy is complete again after the release. The ring
+       keeps passing flits, but no access to the core side is acknowledged during the reset and until
+       the replay has committed. After it, beats are discarded until the next first beat, and the first
+       symbol after it correlates nothing.
    * - ring_rst_n
-     - ring_out_valid is 0 at the latest 3 ring_clk cycles after ring_rst_n falls, until up to 3
-       ring_clk cycles after it rises. The core keeps tracking and the fe\_ and eq\_ ports keep
-       updating. After the release only ID and ERROR are answered until the reload snapshot has
-       returned, after which the RW registers and the bank state read as in the core.
+     - ring_out_valid is 0 between the edges of section 5.1. The core keeps tracking and the fe\_ and
+       eq\_ ports keep updating. After the release only ID and ERROR are answered until the reload
+       snapshot has returned, after which the RW registers and the bank state read as in the core.
    * - Both, or one during the other's recovery
      - As above, then ERROR.CONFIG_LOST reads 1, every RW register reads 0, and pilot_tready stays
        0 until software writes CONTROL.ENABLE = 1. This is also the state after power-up.
@@ -729,48 +731,180 @@ write that was acknowledged but had not yet reached the core is lost by a ring r
 write still in the FIFO is lost by a core reset, so software reads the configuration back and reloads
 the idle bank after a reset.
 
+5.1 Edges of a Reset
+--------------------
+
+Both edges of each reset pin pass the synchronizer of its own domain, 3 flops in core_clk and 2 flops
+in ring_clk (Bunburia-FTL Plan, section 6.2). pilot_tready and ring_out_valid are port flops fed from
+the last stage, so they change one edge after it, and the logic behind them changes one edge later
+again. The table below gives the rising edge of the domain's clock at which each change is seen.
+Edge 1 is the first rising edge at which the first synchronizer flop takes the new level of the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Pin
+     - Edge
+     - Seen at the ports
+   * - core_rst_n falls
+     - 1 to 3
+     - Nothing changes because of the reset, and beats can still be accepted.
+   * - core_rst_n falls
+     - 4
+     - pilot_tready is 0 from this edge on.
+   * - core_rst_n falls
+     - 5
+     - fe_update, eq_valid and every fe\_ and eq\_ word are 0 from this edge on.
+   * - core_rst_n rises
+     - 1 to 3
+     - pilot_tready is 0.
+   * - core_rst_n rises
+     - 4
+     - pilot_tready may be 1 from this edge on. It rises only when the core copy is complete and
+       ENABLE is 1 (section 2.4), which after a core reset is once the replay has committed.
+   * - ring_rst_n falls
+     - 1 and 2
+     - Flits pass and are answered as before.
+   * - ring_rst_n falls
+     - 3
+     - ring_out_valid is 0 from this edge on, so a flit sampled then is dropped.
+   * - ring_rst_n rises
+     - 1 and 2
+     - ring_out_valid stays 0, and a flit sampled then is dropped.
+   * - ring_rst_n rises
+     - 3
+     - A flit passes unchanged, and none is answered.
+   * - ring_rst_n rises
+     - 4
+     - Flits are answered again, under the rules of section 4.3.
+
 6 Conflicts
 ===========
 
 The cases where two requests meet on one register or resource are listed in the table below, with
-the outcome and whether the order between them is decided or free.
+the outcome and whether the order between them is decided or free. The last column names the
+testbench run that covers the rule, by the name of its case, or the testbench check, by the label
+that begins its failure message.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 58 16
+   :widths: 6 20 48 10 16
 
-   * - Requests
+   * - No.
+     - Requests
      - Outcome
      - Order
-   * - A ring write against a status snapshot of the same register
+     - Checked by
+   * - C1
+     - A ring write against a status snapshot of the same register
      - Snapshot registers are read-only, so a write to one is refused. A configuration write and a
        snapshot are independent, because a snapshot never reloads RW registers, except once after a
        ring reset, when writes are still refused.
      - Decided
-   * - A reference write against a bank swap
-     - The write is refused with REF_REFUSED when its bank is active or pending in the ring's latest
-       confirmed snapshot view. While a new selection is unconfirmed the write is refused with no
-       error bit. BANK_SELECT itself is refused while the reference FIFO holds words. No accepted word
-       reaches a bank that is active or pending in the core. A stale view can only refuse a write
-       to a bank that has just become idle.
+     - ring, reset_ring
+   * - C2
+     - A configuration write against a symbol that streams
+     - The symbol keeps the values that it took at its start. The write applies from the first
+       symbol that starts after it has reached the core.
      - Decided
-   * - A history read against a pending write of the same word
-     - pilot_tready and the datapath are held until the write is done, and the result does not change.
+     - overlap
+   * - C3
+     - A configuration write against a first beat that waits while ENABLE is 0
+     - The symbol cannot start before ENABLE is 1 in the core copy, and transfers reach the core in
+       the order in which they were acknowledged, so the symbol uses every value written before
+       ENABLE.
      - Decided
-   * - A new first beat against a symbol in progress
-     - The old symbol is malformed (kind (a)), and the new one starts normally.
-     - Decided
-   * - A configuration write against a symbol's first beat
+     - overlap
+   * - C4
+     - A configuration write against a first beat that waits while ENABLE is 1
      - The symbol uses the values of the core copy captured in the cycle in which its first beat
        waits at the input with no evaluation outstanding. The ring cannot see that cycle, so a write
        sent while a first beat may be waiting lands in either this symbol or the next one, never in
        part. To avoid the race, software changes the configuration only while the stream is idle.
      - Free
-   * - A BANK_SELECT write against a first beat
+     - Not checked
+   * - C5
+     - A beat against ENABLE at 0
+     - The beat waits at the pins with pilot_tready at 0, and it is accepted once the ENABLE write
+       has reached the core.
+     - Decided
+     - enable_hold, overlap
+   * - C6
+     - A configuration write against a replay or a transfer in flight
+     - The write is refused and software retries it.
+     - Decided
+     - reset_core
+   * - C7
+     - A reference write against the active or pending bank
+     - The write is refused with REF_REFUSED when its bank is active or pending in the ring's latest
+       confirmed snapshot view. No accepted word reaches a bank that is active or pending in the
+       core. A stale view can only refuse a write to a bank that has just become idle.
+     - Decided
+     - ring
+   * - C8
+     - A reference write against an unconfirmed bank selection
+     - While a new selection is unconfirmed, every reference write is refused with no error bit, even
+       one to a bank that the earlier view shows idle.
+     - Decided
+     - overlap
+   * - C9
+     - A BANK_SELECT write against words in the reference FIFO
+     - BANK_SELECT is refused while the reference FIFO holds words, as seen by the ring.
+     - Decided
+     - overlap
+   * - C10
+     - A BANK_SELECT write against a symbol that streams
+     - The symbol keeps reading the bank that was active at its start. The swap takes place at the
+       next first beat.
+     - Decided
+     - overlap
+   * - C11
+     - A BANK_SELECT write against a first beat
      - The selection stays pending until a first beat is taken into the datapath. If the write reaches
        the core in the cycle of a first beat, the swap takes place at this first beat or at the next
        one.
      - Free at the exact boundary
-   * - A configuration write against a replay or a transfer in flight
-     - The write is refused and software retries it.
+     - Not checked
+   * - C12
+     - A history read against a pending write of the same word
+     - The read returns the word as written, because the datapath, and pilot_tready with it, is held
+       until the write is done.
      - Decided
+     - lengths, gaps
+   * - C13
+     - A first beat against the evaluation of the symbol before it
+     - The first beat is held at the pins until that evaluation has given its fe_update pulse and the
+       new loop words are ready for the symbol, so the results never depend on the gap between
+       symbols.
+     - Decided
+     - start_hold, gaps
+   * - C14
+     - A new first beat against a symbol in progress
+     - The old symbol is malformed (kind (a)), and the new one starts normally.
+     - Decided
+     - lengths
+   * - C15
+     - core_rst_n against a symbol in progress
+     - Beats are refused from edge 4 of section 5.1 on. The symbol and any evaluation in flight are
+       lost, and after the replay the rest of the symbol is discarded up to the next first beat.
+     - Decided
+     - reset_core, reset_timing
+   * - C16
+     - ring_rst_n against flits and symbols in flight
+     - Flits sampled from edge 3 of section 5.1 on are dropped. Symbols keep streaming and are
+       evaluated as without the reset.
+     - Decided
+     - reset_ring, overlap, reset_timing
+   * - C17
+     - Either reset against a configuration or reference transfer between the clocks
+     - The transfer completes or is lost, depending on the cycle of the reset. Software reads the
+       configuration back and reloads the idle bank after the reset (section 5).
+     - Free
+     - reset_min
+   * - C18
+     - A reset against the recovery from a reset of the other domain
+     - Both copies of the configuration are lost. The defaults are loaded, ERROR.CONFIG_LOST is set
+       and ENABLE is 0.
+     - Decided
+     - recovery, overlap
