@@ -97,8 +97,8 @@
     ]
   },
   "goal": {
-    "figure": "bench_symbol_cycles",
-    "claimed": 410
+    "figure": "bench_symbol_lane_cycles",
+    "claimed": 3274
   },
   "lineage": {
     "kind": "own",

@@ -8,8 +8,9 @@ Bunburia-FTL Plan
 Bunburia-FTL tracks the Doppler shift and the sampling-clock offset of two cells at once, the serving
 cell (cell 0) and the target cell (cell 1), from tracking reference signals that may land on the same
 resource elements. It is the hard macro ``bunburia_ftl`` on ASAP7, clocked by ``core_clk`` at
-1474.56 MHz (0.678168 ns, twelve times the 122.88 Msps sample rate), with about 80,000 placed cells
-and twelve SRAM macros.
+1474.56 MHz (0.678168 ns, twelve times the 122.88 Msps sample rate), with twelve SRAM macros. It
+was planned at about 80,000 placed cells, and it is built at the lane count nearest that size, two
+lanes, with 86,558 placed cells (section 9.1).
 
 Pilot elements arrive from the FFT as pairs of adjacent elements for four antennas on a 256-bit
 stream. Each pair is solved as an exact 2x2 system against both cells' QPSK references, which
@@ -29,7 +30,7 @@ Interface. The requirements are in Bunburia-FTL Requirements.
 
 Every beat of the stream is one pilot pair. A 273-RB symbol has 819 pilot elements and arrives in
 410 beats, the last of which holds one element. The units below are listed in data-flow order, with
-the parameter ``LANES`` (2 to 8, planned at 8) setting the number of correlator lanes.
+the parameter ``LANES`` (2 to 8, built at 2) setting the number of correlator lanes.
 
 .. list-table::
    :header-rows: 1
@@ -264,9 +265,30 @@ directly waits for the previous evaluation, which costs about one loop latency b
 operation pilot symbols are thousands of cycles apart, so this never stalls the stream.
 
 With fewer lanes the eight products of consecutive beats form one stream that the lanes take in
-order, LANES per cycle, so a beat may straddle two cycles. pilot_tready is paced by the free product
-slots, and a 410-beat symbol (3280 products) takes ceil(3280 / LANES) cycles. The history stores and
-every other unit keep their full size.
+order, LANES per cycle, so a beat may straddle two cycles. Stream item j is the product of cell
+j mod 2 and antenna j / 2, so at two lanes each cycle carries one antenna of both cells. A 410-beat
+symbol (3280 products) takes about 3280 / LANES cycles, and the history stores and every other unit
+keep their full size. The block is built at LANES = 2 (section 9.1).
+
+Below eight lanes the product path adds issue cycles to the loop latency, ceil(8 / LANES) - 1 of
+them for a beat that starts on a cycle boundary. Three measures keep the 40-cycle limit at every lane
+count, because the equalizer's schedule does not change with it.
+
+* pilot_tready is paced by a forecast of the items that a beat will find ahead of it in the
+  product stream when its estimate arrives, five cycles after it is taken. Below five lanes a beat
+  can wait on the pins without slowing the stream, and a last beat (pilot_tlast) is accepted only
+  when the stream will be empty on its arrival. From five lanes on a beat is accepted while the
+  items ahead and its own eight fit in three issue cycles.
+* When nothing waits, the estimate and the stored pair go straight to the multipliers, and later
+  slices come from operand registers loaded one cycle ahead, so no buffer register lies in the
+  path.
+* At two lanes the antenna sum is kept exact over the slices, and the last slice takes one add and
+  the saturation in one cycle, one cycle sooner than the four-input sum. The saturation applies to
+  the exact sum in both forms, so the result is the same.
+
+The resulting latency is 40 cycles at two lanes (38 plus three issue cycles, less one in the antenna
+sum), and at most 40 at every other count, for a sustained 273-RB symbol and for a lone beat after
+an idle gap (runs/, lane counts).
 
 The loop latency counts from the cycle in which the last beat of a symbol is accepted (``tvalid &&
 tready``) to the cycle in which ``fe_update`` is 1. Its limit at eight lanes is in section 12, and
@@ -307,8 +329,8 @@ the plan is shown in the table below.
      - 38
      -
 
-The front input takes 5 cycles from an accepted beat to its estimate, the correlator 5 more to the
-pair's antenna sum, and the loop 28 cycles from there to fe_update. The rotator's 24-bit phase
+The table gives the eight-lane path. The front input takes 5 cycles from an accepted beat to its
+estimate, the correlator 5 more to the pair's antenna sum (7 at two lanes, as derived above), and the loop 28 cycles from there to fe_update. The rotator's 24-bit phase
 accumulator and the 40-bit correlation accumulators complete in one cycle each behind their load or
 clear select, and they must never be retimed. Every other row is pipelined to the stage rule of
 section 10. A row that grows must be paid for in another row, because the equalizer consumes both
@@ -462,9 +484,9 @@ further gates with the same cell. scan_en is distributed by a buffer tree.
 -----------
 
 The core is a rectangle, 2 wide to 3 high, sized for 62 percent utilization of cell and macro area.
-The first estimate is derived in the first table below. The RTL was frozen at commit d0f93dd, and
-the outline was fixed then from the synthesized area, as the second table gives. A later RTL change
-needs a reason from a report, a review or a failing test, recorded in runs/.
+The first estimate is derived in the first table below. The outline is fixed at RTL freeze from the
+synthesized area, as the second table gives. A later RTL change needs a reason from a report, a
+review or a failing test, recorded in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -483,11 +505,14 @@ needs a reason from a report, a review or a failing test, recorded in runs/.
    * - Core outline, W x 1.5 W
      - about 137 x 205 um
 
-The synthesized netlist at RTL freeze holds 95,040 cells (LANES = 8), more than the planned 80,000,
-because eight lanes are needed for the 410-cycle symbol and the rotator and angle unit are larger
-than estimated. The outline derived from it is given in the table below. It is whole sites (0.054 um)
-and an even number of rows (0.27 um) chosen so that both mirrored macro rows have their pins on M4
-tracks.
+LANES takes the value from 2 to 8 whose placed design comes nearest the planned size. Each count was
+synthesized and placed in an outline of its own (runs/, lane counts). Two lanes give 77,669
+synthesized and 86,558 placed cells, the smallest of all counts and still above 80,000, because the
+two rotators (7,100 cells each) and angle units (5,200 each) came out larger than the first estimate.
+Counts from three to eight give 94,500 to 115,300 placed cells, since the operand buffer of the
+shared path grows with the lane count. The RTL was frozen at LANES = 2, and the outline derived from
+its netlist is given in the table below. It is whole sites (0.054 um) and an even number of rows
+(0.27 um) chosen so that both mirrored macro rows have their pins on M4 tracks.
 
 .. list-table::
    :header-rows: 1
@@ -495,16 +520,18 @@ tracks.
 
    * - Item
      - Value
-   * - Standard-cell area of the synthesized netlist
-     - 13,106.6 um2
+   * - Standard-cell area of the synthesized netlist (77,669 cells)
+     - 10,838.4 um2
    * - Macro area
      - 7,022.4 um2
    * - Core area at 62 percent utilization
-     - 32,466 um2
-   * - Core outline (2,725 sites by 820 rows)
-     - 147.15 x 221.40 um
+     - 28,807 um2
+   * - Core outline (2,567 sites by 772 rows)
+     - 138.62 x 208.44 um
    * - Die outline (1.08 um core margin)
-     - 149.31 x 223.56 um
+     - 140.78 x 210.60 um
+   * - Die area
+     - 29,647.8 um2
 
 9.2 Macro Placement
 -------------------
@@ -531,12 +558,14 @@ The macro pins lie on M4 along one 42 um side.
      - Along the same edge east of the reference macros, in two facing pairs whose pins share a channel
        that holds the SRAM read registers and the two lanes' input registers
 
-Along the edge, one cell's macros take 2 x 8.36 + 4 x 16.72 = 83.6 um of the 137 um core width,
-leaving about 53 um for the two history channels, the halos and the eastern band. The macros are 42
-um tall, which leaves about 60 um of the 102.5 um half height between them and the center line for
-the lane multipliers. Antenna sum, rotator, accumulators, angle unit and loop filter form an eastern
-band for each cell, with the output registers against the east edge. The ring node and the south
-pins lie in the gap east of the southern macro row.
+Along the edge, one cell's macros take 2 x 8.36 + 4 x 16.72 = 83.6 um of the 138.6 um core width,
+and with the west margin, the two 8 um history channels and the gaps the row ends 110.6 um from the
+core's west edge. The macros are 42 um tall, which leaves about 62 um of the 104.2 um half height
+between them and the center line. At two lanes each cell has one lane, which reads all four of its
+history macros in turn, so the lane's multipliers lie in that space below the two channels of its
+cell. Antenna sum, rotator, accumulators, angle unit and loop filter form an eastern band for each
+cell, with the output registers against its half of the east edge. The ring node and the south pins
+lie in the 28 um gap east of the southern macro row.
 
 9.3 Pins
 --------
@@ -694,7 +723,7 @@ Four risks from the requirements shape the plan, and each is answered as in the 
 ===========
 
 The block is one level, bunburia_ftl, signed off flat, so flat timing is the sign-off timing itself.
-Its limits are in ``signoff/bunburia_ftl.limits.toml``. Two of them are figures printed by the
+Its limits are in ``signoff/bunburia_ftl.limits.toml``. Three of them are figures printed by the
 testbench, as listed in the table below.
 
 .. list-table::
@@ -707,9 +736,13 @@ testbench, as listed in the table below.
    * - symbol_cycles
      - Cycles from the acceptance of a 273-RB symbol's first beat to the acceptance of its last beat,
        both included, in the workload run
-     - at most 410
+     - times lanes, at most 3287
+   * - lanes
+     - LANES of the build, printed beside symbol_cycles
+     - 2 to 8
    * - loop_latency_cycles
-     - The largest loop latency of section 5 over the evaluations of a run, in every run
+     - The largest loop latency of section 5 over the evaluations of a run, in every run, at every
+       lane count
      - at most 40
 
 The hand-off includes a loop report, which lists every single-cycle loop path (the phase

@@ -22,10 +22,10 @@ set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* DHL* DLL* I
 
 set core_utilization 0.62
 
-# Outline fixed at RTL freeze from 13,106.6 um2 of cells and 7,022.4 um2
-# of macros at 62 percent and 2:3: a core of 147.15 x 221.40 um.
-set frozen_sites     2725
-set frozen_rows      820
+# Outline fixed at RTL freeze (LANES = 2) from 10,838.4 um2 of cells and
+# 7,022.4 um2 of macros at 62 percent and 2:3: a core of 138.62 x 208.44 um.
+set frozen_sites     2567
+set frozen_rows      772
 set core_aspect      1.5
 set core_margin      1.08
 set site_name        asap7sc7p5t

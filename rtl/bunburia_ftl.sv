@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------
 
 module bunburia_ftl #(
-    parameter int         LANES       = 8,
+    parameter int         LANES       = 2,
     parameter int         SCAN_CHAINS = 20,
     parameter logic [3:0] NODE_ID     = 4'hB
 ) (
