@@ -135,6 +135,9 @@ LOOP_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 LOOP_LIBERTY := $(foreach vt,LVT SLVT RVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
                 $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 
+# The last commit that changed what the layout is built from
+LAYOUT_COMMIT = $(shell git log -1 --format=%h -- rtl constraints flow tools/synth.tcl tools/tools.mk 2>/dev/null || echo unknown)
+
 # Two phase-ramp and twelve correlation accumulator buses
 FIXED_LOOP_BUSES := 14
 
@@ -154,6 +157,7 @@ $(VIEWS)/loop_paths.txt: $(VIEWS)/loop_registers.txt $(FINAL_DB) constraints/fun
 
 $(VIEWS)/loop_report.txt doc/loop_report.rst &: $(VIEWS)/loop_paths.txt scripts/loop_report.py
 	python3 scripts/loop_report.py write --paths $< --database $(FINAL_DB) \
-		--fixed-buses $(FIXED_LOOP_BUSES) --text $(VIEWS)/loop_report.txt --rst doc/loop_report.rst
+		--fixed-buses $(FIXED_LOOP_BUSES) --text $(VIEWS)/loop_report.txt --rst doc/loop_report.rst \
+		--source $(LAYOUT_COMMIT)
 
 .DEFAULT_GOAL := $(views_default_goal)
