@@ -4,8 +4,9 @@ Bunburia-FTL Design Review
 
 Each fault below was shown on a concrete case against an earlier version of the plan, and the table
 gives its severity, the fix now in Bunburia-FTL Plan and Bunburia-FTL Interface, and the run that
-covers it. Rows DR-1 to DR-8 come from the review of the architecture, and rows R2-1 to R2-5 from a
-second review of the plan, where every case held and was fixed. The named runs are those of the
+covers it. Rows DR-1 to DR-8 come from the review of the architecture, rows R2-1 to R2-5 from a
+second review of the plan, and rows LC-1 to LC-5 from the review of the lane count and closure
+changes. Every case held and was fixed. The named runs are those of the
 testbench, the parameter runs are started by ``scripts/run_lanes.sh``, and the four-state reset run
 is ``tb/xprop_tb.sv``.
 
@@ -107,7 +108,48 @@ is ``tb/xprop_tb.sv``.
      - Medium
      - Complete flags on both copies, defaults and CONFIG_LOST, and pilot_tready held until ENABLE is
        written.
-     - recovery
+     - recovery, overlap
+   * - LC-1
+     - Below eight lanes a beat is accepted while older beats wait in the skid buffer, the operand
+       buffer and the estimator, and the shared path adds a buffer register, a lane operand register
+       and ceil(8/LANES) issue cycles. A lone beat then takes 41 to 43 cycles and the last beat of a
+       sustained symbol 47 to 51 cycles at three and two lanes, over the 40-cycle limit.
+     - High
+     - pilot_tready is paced by a forecast of the product stream and holds a last beat until the
+       stream will be empty, the estimate bypasses the operand buffer when nothing waits, and at two
+       lanes the antenna sum is built over the slices and finished in one cycle. The latency is 40
+       cycles at two lanes and at most 40 at every count.
+     - lane runs (lanes case), runs/ lane counts
+   * - LC-2
+     - The shared product path adds about 5,000 cells at two lanes, so the design at two lanes is
+       near 90,000 placed cells, not the planned 80,000.
+     - Medium
+     - Measured at every count: two lanes give 86,558 placed cells, the nearest to 80,000, and the
+       plan states the measured size and its cause.
+     - runs/ lane counts
+   * - LC-3
+     - A mutant that ties scan_mode to 1 in a crossing reset synchronizer bypasses it and survives,
+       because the bench holds scan_mode at 0 and checks no release timing.
+     - Medium
+     - The bench checks the exact edges at which the ports and the logic enter and leave each
+       reset, as Bunburia-FTL Interface section 5.1 gives them. Seven bypass variants were built,
+       and each one fails a reset run.
+     - reset_core, reset_ring, reset_min (reset_timing)
+   * - LC-4
+     - The latency goal named a figure, bench_max_loop_latency_cycles, that no run printed.
+     - Medium
+     - The goal names bench_loop_latency_cycles, which every run prints, and every run fails a
+       latency over 40 cycles. The throughput goal is symbol cycles times the lanes, with lanes
+       printed by every run.
+     - every run (loop_latency, lane_pace)
+   * - LC-5
+     - The flow has no stage after detailed routing, so a violation left by the router can only be
+       mended by a new run from an earlier stage.
+     - Medium
+     - An ECO stage reads the routed database, repairs setup, hold, slew, capacitance and fanout,
+       routes the changed nets again and reports the violations before and after. A clean database
+       passes through unchanged.
+     - make flow-ci, runs/ ECO stage
 
 Every named run passes on the frozen RTL, in the bench of the whole sign-off run R07 and in the gate
 simulations of its final netlist. The parameter runs give ceil(3280/LANES) cycles per symbol, within
@@ -116,7 +158,8 @@ multiply stage and on paths from the estimator into the lanes, not in the angle 
 engine was reduced and the slow adder cells were barred, placement met by 14 ps (R03), and the routed
 design meets 1474.56 MHz at SS (runs/).
 
-One weakness remains in the coverage of R2-5. The recovery run checks the defaults, CONFIG_LOST and
-the reconfiguration, but it cannot show beats waiting at the pins while ENABLE is 0, because the
-testbench drains its queue of beats before every register access. That pilot_tready stays 0 without
-ENABLE rests on the reset runs, in which no beat is accepted before the replay commits.
+The overlap run keeps beats offered at the pins during register accesses, after power-up and
+through a recovery from both resets, and checks that none is accepted before ENABLE is written.
+The history store's hazard hold (DR-4) never engages in any run, because the start hold keeps a new
+symbol behind the previous evaluation, so the rule is checked only through its results in the
+lengths and gaps runs.

@@ -19,7 +19,7 @@ listed in the table below.
      - Range
      - Description
    * - LANES
-     - 8
+     - 2
      - 2 to 8
      - Correlator lanes, which set the throughput
    * - SCAN_CHAINS
@@ -377,7 +377,10 @@ for three internal reasons, and the stream then waits without loss:
 * A first beat is held until no earlier evaluation is in flight and the new loop words are ready
   for it (Bunburia-FTL Plan, section 4.7).
 * A history read of a word whose write is still pending holds the datapath until the write is done.
-* With LANES below 8, beats are paced by the free product slots of the lanes.
+* With LANES below 8, beats are paced by the free product slots of the lanes. Below five lanes a
+  beat usually waits on the pins for a few cycles, and a last beat (pilot_tlast = 1) is accepted
+  only when the beats ahead of it have been issued to the lanes, so that its loop latency stays
+  within 40 cycles.
 
 At LANES = 8 no beat of a symbol after its first is held, and the throughput is specified in
 Bunburia-FTL Plan, section 5. At every value of LANES, a 410-beat symbol that follows a last beat and
