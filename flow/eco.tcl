@@ -19,15 +19,20 @@ set block [ord::get_db_block]
 # Figures
 # ================================================================
 
-# Setup at SS, hold at FF and the limit misses, printed and returned
+# Setup at SS, hold at FF and the limit misses, printed and returned.
+# Endpoints are counted below zero and below the flow's margin.
 proc report_violations {stage} {
+    global setup_margin hold_margin
     set figures [dict create]
-    foreach {check corner name} {max slow setup/SS min fast hold/FF} {
+    foreach {check corner name margin} [list max slow setup/SS $setup_margin min fast hold/FF $hold_margin] {
         set ends [find_timing_paths -path_delay $check -corner $corner -slack_max 0 \
             -group_path_count 1000000 -endpoint_path_count 1]
-        dict set figures $name/slack [format %.1f [worst_slack -$check -corner $corner]]
-        dict set figures $name/tns   [format %.1f [total_negative_slack -$check -corner $corner]]
-        dict set figures $name/count [llength $ends]
+        set near [find_timing_paths -path_delay $check -corner $corner -slack_max $margin \
+            -group_path_count 1000000 -endpoint_path_count 1]
+        dict set figures $name/slack  [format %.1f [worst_slack -$check -corner $corner]]
+        dict set figures $name/tns    [format %.1f [total_negative_slack -$check -corner $corner]]
+        dict set figures $name/count  [llength $ends]
+        dict set figures $name/margin [llength $near]
     }
     dict set figures max_slew        [sta::max_slew_violation_count]
     dict set figures max_capacitance [sta::max_capacitance_violation_count]
@@ -86,9 +91,11 @@ close $file
 # Clean database
 # ================================================================
 
-# The routed database is handed on as it is, since extraction has
-# already dropped the router's patches from the one in memory.
-set clean [expr {[worst_slack -max] >= 0 && [worst_slack -min] >= 0
+# The routed database is judged against the flow's margins, which cover
+# the difference between this extraction and sign-off's. A clean one is
+# handed on as it is, since extraction has already dropped the router's
+# patches from the one in memory.
+set clean [expr {[dict get $before setup/SS/margin] == 0 && [dict get $before hold/FF/margin] == 0
     && [dict get $before max_slew] == 0 && [dict get $before max_capacitance] == 0
     && [dict get $before max_fanout] == 0
     && [dict get $routed unrouted] == 0 && [dict get $routed router_violations] == 0}]
@@ -133,21 +140,23 @@ set pins_before [pin_places $block]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -max_utilization [expr {100 * $max_utilization}]
-repair_timing -hold  -hold_margin $hold_margin -max_utilization [expr {100 * $max_utilization}]
+repair_timing -hold  -hold_margin $hold_margin -hold_missed_only -max_utilization [expr {100 * $max_utilization}]
 detailed_placement
 check_placement
 
 # Nets whose pins changed or moved lose their wires, so the router
 # routes them anew rather than patching stale ones.
 set changed 0
+set destroyed 0
 dict for {name pins} [pin_places $block] {
     if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+    incr changed
     set wire [[$block findNet $name] getWire]
     if {$wire eq "NULL"} continue
     odb::dbWire_destroy $wire
-    incr changed
+    incr destroyed
 }
-puts "eco: wires of $changed nets destroyed"
+puts "eco: $changed nets changed, wires of $destroyed more destroyed here"
 
 file delete $pnr_dir/eco_congestion.rpt
 global_route -end_incremental -congestion_report_file $pnr_dir/eco_congestion.rpt
