@@ -622,8 +622,14 @@ is signed off as one level, so the whole limit applies to its own grid from the 
 ----------------------
 
 core_clk and ring_clk enter on the south edge. Each has its own tree, built to meet its targets at the
-slow corner. The SRAM clock pins are fed from the register tree slightly ahead of their lane
-registers, so that the 50 ps input hold of the macros needs few buffers. Paths between the two
+slow corner. Each SRAM clock pin has a buffer of its own beside the macro, fed from the register tree
+one level above the leaves, so the SRAM is clocked with the registers around it. A first plan had the
+SRAM clocks slightly ahead of their registers, to ease the 50 ps input hold of the macros. It was
+changed because the layout needs no lead. The SRAM clock pins arrive within 12 ps of the registers
+that write and read them at SS, the read paths keep at least 356 ps of setup slack at SS, the write
+paths at least 58 ps, and the hold into the macros is met at FF with a few buffers (worst +9.7 ps).
+These are the flow's own figures on the final layout of run R12, from the finish stage's SRAM clock
+report (``sram_clocks.rpt``). Paths between the two
 clocks pass only through synchronizers or through data held stable by a handshake, and their data
 delay is bounded to one core_clk period so that held data settles before its request is seen.
 
