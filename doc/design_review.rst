@@ -151,12 +151,13 @@ is ``tb/xprop_tb.sv``.
        passes through unchanged.
      - make flow-ci, runs/ ECO stage
 
-Every named run passes on the frozen RTL, in the bench of the whole sign-off run R07 and in the gate
-simulations of its final netlist. The parameter runs give ceil(3280/LANES) cycles per symbol, within
-2 cycles, at 2 to 8 lanes. The first placed timing run (R01) missed by 58 ps, on the rotator's first
-multiply stage and on paths from the estimator into the lanes, not in the angle unit. After the loop
-engine was reduced and the slow adder cells were barred, placement met by 14 ps (R03), and the routed
-design meets 1474.56 MHz at SS (runs/).
+Every named run passes on the frozen two-lane RTL, in the bench of the whole sign-off run R12 and
+in the gate simulations of its final netlist. The lane runs at 2 to 8 lanes give 38 to 40 cycles of
+loop latency and 3,270 to 3,280 lane cycles per 273-RB symbol (R10). The eight-lane design's first
+placed timing run (R01) missed by 58 ps, on the rotator's first multiply stage and on paths from the
+estimator into the lanes, not in the angle unit. After the loop engine was reduced and the slow adder
+cells were barred, placement met by 14 ps (R03), and the routed two-lane design meets 1474.56 MHz at
+SS by 15.0 ps (R12).
 
 The overlap run keeps beats offered at the pins during register accesses, after power-up and
 through a recovery from both resets, and checks that none is accepted before ENABLE is written.

@@ -1,0 +1,341 @@
+===============================
+Bunburia-FTL Integration Notes
+===============================
+
+1 Block
+=======
+
+Bunburia-FTL is the dual-cell Doppler and sampling-clock-offset tracking loop of the modem, delivered
+as one flat hard macro, ``bunburia_ftl``, on ASAP7. It takes pilot elements from the shared FFT on
+the west edge, drives the front end's frequency and timing words and the equalizer's status on the
+east edge, and is configured over the register ring on the south edge. Its function and ports are
+specified in Bunburia-FTL Interface, and its floorplan and clocking in Bunburia-FTL Plan.
+
+Every figure of the layout is kept in the table of section 2, and the other sections refer to it.
+
+2 Figures of This Release
+=========================
+
+The figures below come from run R12, the whole sign-off run on the layout that commit 86f5da5
+builds with LANES = 2, and the release run of the README repeats them from a clean clone. Timing
+holds at SS (0.63 V, 100 C) with 5 percent OCV, and hold also at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Figure
+     - R12
+   * - Sign-off result
+     - SIGNOFF PASS, 28 checks passed, the rest not applicable
+   * - Die outline
+     - 140.78 x 210.60 um (29,648 um2)
+   * - Core outline
+     - 138.62 x 208.44 um, 1.08 um inside the die on every side
+   * - Placed cells
+     - 87,406 (77,657 synthesized), 68.9 percent utilization routed
+   * - SLVT cells
+     - 8.6 percent of placed cells
+   * - Setup slack at SS, func
+     - +15.0 ps
+   * - Setup slack at SS, shift
+     - +6,942 ps
+   * - Hold slack at FF, func and shift
+     - +5.4 ps
+   * - Clock skew at the port registers
+     - 14.4 ps
+   * - West pins (pilot\_), M4
+     - y = 50.36 to 166.43 um
+   * - East pins (fe\_, eq\_), M4
+     - y = 105.37 to 155.48 um for cell 0, 18.78 to 97.88 um for cell 1, fe_update and eq_valid
+       between them
+   * - South pins (ring, scan, clocks, resets), M5
+     - x = 113.72 to 140.03 um
+   * - Reserved M7 tracks
+     - 728, centred at x = 1.104 + 0.192 n um (n = 0 to 727)
+   * - Power pins on M9
+     - 13 VDD and 13 VSS straps
+   * - Scan chain lengths
+     - 673 or 674 flops in each of chains 0 to 18, 837 in chain 19
+   * - Symbol of 273 RB, first to last accepted beat
+     - 1,637 cycles (LANES = 2)
+   * - Loop latency, last beat to fe_update
+     - 40 cycles
+   * - Power at the workload, SS
+     - 94.0 mW (estimate)
+   * - Static IR drop, worst rail
+     - 0.79 percent, 5.0 mV (estimate)
+   * - DRC and LVS
+     - 0 violations on 66 of 330 windows, LVS clean
+
+Positions are in the block's own coordinates, with the origin at the die's lower left corner.
+
+3 Hand-off Views
+================
+
+The views are written from the final routed database by ``make views``, which builds the layout
+first if it is missing. They land in ``build/views/`` and are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - File
+     - Content
+   * - bunburia_ftl.gds
+     - Layout of the block, with the standard cells merged from the kit and the SRAM macros as
+       their abstracts
+   * - bunburia_ftl.lef
+     - Abstract (CLASS BLOCK) with the signal pins, the power pins, the obstructions of section 4.2
+       and every reserved M7 track kept open
+   * - bunburia_ftl_ss.lib, bunburia_ftl_ff.lib
+     - Timing models of the func mode at SS and FF, with no power data
+   * - bunburia_ftl.v
+     - Final netlist, including the scan flops, clock trees and port buffers
+   * - bunburia_ftl_ss.spef, bunburia_ftl_ff.spef
+     - Parasitics of the final layout for flat timing with the netlist
+   * - bunburia_ftl_func.sdc, bunburia_ftl_shift.sdc
+     - Constraints of the func and shift modes, written with propagated clocks
+
+The kit has one set of extraction rules, so both SPEF files hold the same parasitics. The timing
+models are written without the port driver that the constraints assume, because the top adds its
+own, and cover the func mode only. The SDC of each mode is written from the final layout after
+reading ``constraints/func.sdc`` or ``constraints/shift.sdc`` onto it. The sources take their clock
+reference from the sign-off command's SDC helpers, but the written files name the chosen clock pin,
+so each reads with the netlist alone.
+
+``make views`` then checks that every view is present and starts with its format's header, and
+reads the views back in a new session. The LEF, both timing models and the netlist must have the
+same signal pins. The LEF must obstruct M1 to M6 over the whole die apart from the pin notches of
+section 4.2, keep every reserved M7 track clear and obstruct the rest of M7. Each SDC must read
+without a warning in a session that has not loaded the sign-off helpers, and must create the clocks
+of its source with the same periods. ``make views-fails`` shows that check refusing a timing model
+with its bus pins removed and an abstract with its M3 obstruction removed. The loop
+report lists every single-cycle loop path with its logic depth, Vt and slack at both corners.
+``make loop-report`` regenerates it from the same database as the document Loop Report, and writes
+a text copy to ``build/views/``.
+
+4 Outline and Pins
+==================
+
+4.1 Pins
+--------
+
+The core is a rectangle, 2 wide to 3 high, and its size is given in section 2. Each interface has
+one edge, as listed in the table below. The pins are 24 nm wide on the preferred layer of their
+edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 52 14 22
+
+   * - Edge
+     - Interfaces
+     - Layer
+     - Pins
+   * - West
+     - pilot\_
+     - M4
+     - 263
+   * - East
+     - fe\_, eq\_
+     - M4
+     - 174
+   * - South
+     - ring_in\_, ring_out\_, scan\_, core_clk, ring_clk, core_rst_n, ring_rst_n
+     - M5
+     - 148
+   * - North
+     - none
+     -
+     - 0
+
+The west pins lie between the two macro rows, where the input band is placed, and the south pins
+lie east of the southern macro row. Their spans are given in section 2.
+
+4.2 Routing Layers and Reserved Tracks
+--------------------------------------
+
+The block routes its signals on M1 to M7, and M8 and M9 carry its power grid only. The chip must
+not route over the block on M1 to M6, nor on M7 except on the reserved tracks. Every third M7 track,
+counted from the first track at or east of the core's west edge, is reserved for the modem's sample
+buses crossing above the block. M7 is vertical with a 64 nm pitch, so the reserved tracks are
+192 nm apart and run the full die height. No wire, pin, strap or via of the block lands on them.
+
+The block's M7 tracks lie 16 nm plus a multiple of 64 nm from its origin, as the kit's track grid
+does, so the block must be placed at an x position that keeps them on the chip's M7 tracks. The
+abstract obstructs M7 with strips between the reserved tracks, each kept one spacing (32 nm) away
+from them. M8 is obstructed over the core, and M9 over the power straps only.
+
+M1 to M6 are obstructed over the whole die. Each signal pin keeps a notch in the obstruction of its
+own layer, one pitch (48 nm) wider than the pin on every side and open to the die edge, so the chip
+router reaches the pins on M4 and M5 from outside the die. Every obstruction on M1 to M7 states the
+layer's minimum width as its DESIGNRULEWIDTH. A router would otherwise take the merged obstructions
+as wide metal and keep 72 nm from them, which closes the pin notches and the reserved tracks.
+
+4.3 Power Pins
+--------------
+
+VDD and VSS are pins on M9. Each is a set of vertical straps 1.6 um wide that run the core height,
+in pairs 1.0 um apart at a pitch of 10.8 um, and their number is given in section 2. The grid below
+them steps down through M8 (straps 5.4 um apart) and thin M7 straps on unreserved tracks to the M5
+and M6 straps and the rails. The chip grid must connect to every M9 strap.
+
+5 Clocks, Modes and Resets
+==========================
+
+5.1 Clocks and Modes
+--------------------
+
+The block has two clocks, asynchronous to each other, and two modes. The clock periods are given in
+the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Clock
+     - func
+     - shift
+   * - core_clk
+     - 1474.56 MHz (0.678168 ns)
+     - 100 MHz (10 ns)
+   * - ring_clk
+     - 200 MHz (5 ns)
+     - 100 MHz (10 ns)
+
+In func, scan_en and scan_mode are held at 0. In shift, both are 1, both resets are held high, and
+every chain shifts at 100 MHz. Chains 0 to 18 are clocked by core_clk and chain 19 by ring_clk. Every
+crossing between the clocks is inside the block and is constrained in its own SDC.
+
+Each clock has its own tree inside the block, and its insertion delay is in the timing models. The
+port budgets of section 6 count from the mean clock arrival at the block's registers. The chip's
+tree must therefore balance each clock pin of the block, with that insertion delay, against the
+neighbours' flops.
+
+5.2 Resets
+----------
+
+core_rst_n and ring_rst_n are active low and can be asserted at any time, asynchronously. Both edges
+of each are synchronized inside the block. Each reset must be held low for at least 8 ring_clk
+cycles (40 ns), and the ring master must wait 8 ring_clk cycles after a release before its first
+flit (Bunburia-FTL Interface, section 5, derived in Bunburia-FTL Plan, section 6.4).
+
+Power-up counts as a reset of both domains. The configuration is then lost, ERROR.CONFIG_LOST reads
+1, and pilot_tready stays 0 until software writes CONTROL.ENABLE = 1. Software loads the slot
+registers and the reference banks before it sets ENABLE. The behaviour at the ports during and
+after each reset alone is given in Bunburia-FTL Interface, section 5.
+
+6 Port Budgets
+==============
+
+Every output port is driven by a flop and every data input is captured by a flop first, so each
+budget below covers the neighbour's part of a flop-to-flop path. An input delay is what the
+neighbour may spend on clock-to-output and wire up to the block's pin. An output delay is what the
+neighbour may spend on wire from the block's pin and setup at its own flop. The budgets are listed
+in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 16 16 26
+
+   * - Ports
+     - Mode
+     - Input delay
+     - Output delay
+     - Neighbour
+   * - pilot_tdata, pilot_tvalid, pilot_tlast, pilot_tuser, pilot_tready
+     - func
+     - 270 ps
+     - 270 ps
+     - FFT, adjacent
+   * - fe\_
+     - func
+     -
+     - 370 ps
+     - Front end, across the die
+   * - eq\_
+     - func
+     -
+     - 305 ps
+     - Equalizer
+   * - ring_in\_, ring_out\_
+     - func
+     - 2.5 ns
+     - 2.5 ns
+     - Ring nodes
+   * - scan_in, scan_out 0 to 18
+     - func
+     - 270 ps
+     - 270 ps
+     - Test controller
+   * - scan_in, scan_out 19
+     - func
+     - 2.5 ns
+     - 2.5 ns
+     - Test controller
+   * - Every clocked port
+     - shift
+     - 2.0 ns
+     - 2.0 ns
+     - Tester
+
+The minimum delays are 0 ps in every mode. The block accepts inputs that change right at the clock
+edge, and its outputs change no earlier than the edge at their pins, so a neighbour's flop must need
+no more hold than the wire from the block's pin gives it. The block was closed with a
+BUFx4_ASAP7_75t_R driving every input and 5 fF on every port. A weaker driver or a heavier load must
+be timed at the top with the timing models.
+
+The budgets are set in the constraints of each mode (``constraints/func.sdc``,
+``constraints/shift.sdc``) and checked in sign-off against the same figures in the block's sign-off
+configuration.
+
+7 Register Ring
+===============
+
+The block is one node of the daisy-chained register ring, clocked by ring_clk. Its flits, register
+map and acceptance rules are given in Bunburia-FTL Interface, section 4. The chip must keep the
+following rules when it closes the ring through the block:
+
+* ring_out\_ of the previous node connects to ring_in\_ of the block, and ring_out\_ of the block to
+  ring_in\_ of the next node, field by field. Every node of the ring is clocked by the same ring_clk.
+* The block registers every flit once, so it adds one ring_clk cycle to the ring, and there is no
+  path from a ring_in\_ port to a ring_out\_ port without a flop. Each link between nodes is timed
+  against the 2.5 ns budgets of section 6.
+* NODE_ID is fixed at 0xB in the hard macro, and the block answers only flits whose
+  ring_in_addr[15:12] is 0xB and whose ring_in_ack is 0. No other node may use node number 0xB.
+* A flit that the block refuses, or that is for another node, passes unchanged with its ack bit as
+  it came. The ring master must retry an access that returns with ring_out_ack at 0.
+* While the block's ring domain is in reset, ring_out_valid is 0, so every flit passing through is
+  dropped, including flits for other nodes. After the release the master waits as in section 5.2.
+
+8 Power and IR Drop
+===================
+
+The block is powered at 0.63 V at SS. The power and IR-drop figures in section 2 are estimates. They
+take the cells at the activity of the testbench's workload run, and the SRAM macros at the powers
+that the specification gives, 2.0 mW per 256x64 macro and 1.2 mW per 256x32 macro. The SRAM timing
+model of the kit is typical only. The block's constraints derate the macros' own delays by 10
+percent each way at every corner to cover it, so the timing through the macros rests on that
+derating.
+
+The static IR drop was computed on the block's own grid from the M9 pins down, and the
+specification's limit of 3 percent per rail (18.9 mV) was applied to that grid alone. The drop of
+the chip's grid down to the M9 pins adds to the block's, so the limit must be shared out at the top,
+with the block's measured drop (section 2) as its part.
+
+9 Limits of This Release
+========================
+
+The items below were not signed off to the specification's figures, or rest on estimates:
+
+* The block has more cells than the 80,000 of the plan (section 2). It is built at two lanes, the
+  lane count whose placed design comes nearest that size, and the rotators and angle units came
+  out larger than estimated.
+* Power, IR drop and every path through a macro rest on the SRAM figures of section 8.
+* The sign-off DRC deck ran on the sample of windows given in section 2, not on the whole die. The
+  antenna check was not applicable in the sign-off run.
+* The timing models cover the func mode only and carry no power data. No typical-corner view is
+  written.
+* The kit has no layout of the SRAM macros, so the GDS holds their abstracts, and the chip must
+  merge their layout where it is available.

@@ -3,73 +3,77 @@
 Bunburia-FTL is the dual-cell Doppler and sampling-clock-offset tracking loop of a 5G handset modem,
 built as one flat hard macro, `bunburia_ftl`, on the ASAP7 kit. It takes pilot resource elements from the
 shared FFT on a 256-bit AXI4-Stream, separates the serving and target cells' channel estimates by an
-exact 2x2 solve per pilot pair, correlates each estimate with the previous pilot symbol in eight lanes
-backed by eight history SRAMs, removes the predicted phase ramp, and closes a proportional-integral loop
-per cell for the frequency and timing words of the front end. `core_clk` runs at 1474.56 MHz and the
-register ring at 200 MHz.
+exact 2x2 solve per pilot pair, correlates each estimate with the previous pilot symbol in two
+correlator lanes backed by eight history SRAMs, removes the predicted phase ramp, and closes a
+proportional-integral loop per cell for the frequency and timing words of the front end. `core_clk`
+runs at 1474.56 MHz and the register ring at 200 MHz.
 
 ![Routed layout](doc/layout.png)
 
-## Status
-
-The design is signed off. `make signoff` in a fresh clone of commit 0ad9328 (run R09) rebuilt the
-design from the committed files, passed every one of the project's own checks, and the whole
-sign-off run gave SIGNOFF PASS with 29 checks passed and the rest not applicable (see runs/). Every
-commit since 0074a80 rebuilds the same layout, byte for byte. The RTL is frozen at commit
-d0f93dd and the outline at a core of 147.15 x 221.40 um, fixed from its synthesized area.
-
-What is closed: timing in func and shift at SS and FF, port budgets, clock skew and slew, crossings,
-equivalence (final netlist against the synthesized netlist and the RTL), gate simulation, coverage,
-mutants, DRC, LVS, routing, grid, IR drop, power, the bench's throughput and latency goals, the layout
-checks (outline, pins, macros, M7 reservation, SLVT share, chains) and the scan shift simulation.
-
-What is open, in signoff/pending: the size is 104,473 placed cells against the plan's 80,000, because
-the 410-cycle symbol needs all eight lanes and the rotators and angle units came out larger than
-estimated; and the SRAM clock pins arrive 25 to 30 ps after their lane registers instead of ahead of
-them. IR drop and power rest on the SRAM powers that the specification gives (2.0 and 1.2 mW per macro)
-and on a typical-only SRAM timing model, so those figures are estimates. The DRC deck ran on 69 of the
-345 windows of the die, which is the sign-off command's sample.
+## Targets and measured figures
 
 The table below compares each target of the specification with the figure measured on the design.
-The runs named are recorded in runs/. R08 and R09 are whole sign-off runs on the layout that the
-current commit rebuilds (R09 from a clean checkout), and R06 is the flow run that made it.
+Unless a row says otherwise, the figures come from run R12, the whole sign-off run with `--record`
+on the layout that commit 86f5da5 builds (runs/). The release run of section Release repeats them
+from a clean clone.
 
-| Target | Specification | Measured | Source |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk, setup at SS (0.63 V, 100 C), 5% OCV, 20 ps uncertainty | 1474.56 MHz (0.678168 ns) | +18.2 ps slack | R08 |
-| Hold at FF, 8 ps uncertainty | no negative slack | +6.8 ps (func and shift) | R08 |
-| ring_clk, asynchronous | 200 MHz | met | R08 |
-| Shift mode, every chain | 100 MHz | +7,033 ps setup at SS | R08 |
-| Pilot stream input delay | 270 ps | met (in the setup figure) | R08 |
-| Front-end word output delay | 370 ps | met | R08 |
-| Equalizer status output delay | 305 ps | met | R08 |
-| Ring ports | 2.5 ns | met | R08 |
-| Clock skew at the port registers | 5% of the period or 30 ps | 6.1 ps | R08 |
-| Loop latency, last beat to both cells' words | at most 40 cycles | 38 cycles in every bench run | R08 |
-| 273-RB symbol, first to last accepted beat | at most 410 cycles | 410 cycles | R08 |
-| SLVT cells | at most 28% | 7.0% of placed cells | R06, check-layout |
-| Outline | 2:3 at 62% starting utilization | 147.15 x 221.40 um core, 62.0% at floorplan, 68.6% routed | R08 |
-| Pin sides | pilot west, fe/eq east, ring, scan, clocks south | as specified | R06, check-layout |
-| Signal layers and M7 reservation | M1 to M7, every third M7 track free, M8 and M9 power | no signal above M7, no shape on a reserved track | R08, check-layout |
-| Static IR drop per rail | at most 3% | 0.89% (5.6 mV), estimate | R08 |
-| DRC and LVS | no error beyond a stock block | 0 violations, LVS clean | R08 |
-| Full scan and clock gating | every flop but the synchronizers | 20 chains (19 of 729 or 730 in core_clk, 837 in ring_clk), shift simulation passes | R06 |
-| Size (plan) | about 80,000 placed cells | 104,473 placed (95,028 synthesized) | R08, open |
-| Power at the workload | | 109.5 mW (70.2 mW of it the SRAMs' stated power) | R08 |
+| core_clk, setup at SS (0.63 V, 100 C), 5% OCV, 20 ps uncertainty | 1474.56 MHz (0.678168 ns) | +15.0 ps slack | R12 |
+| Hold at FF, 8 ps uncertainty | no negative slack | +5.4 ps (func and shift) | R12 |
+| ring_clk, asynchronous | 200 MHz | met | R12 |
+| Shift mode, every chain | 100 MHz | +6,942 ps setup at SS | R12 |
+| Pilot stream input delay | 270 ps | met (in the setup figure) | R12 |
+| Front-end word output delay | 370 ps | met, +93.7 ps | R12 |
+| Equalizer status output delay | 305 ps | met | R12 |
+| Ring ports | 2.5 ns | met | R12 |
+| Clock skew at the port registers | 5% of the period or 30 ps | 14.4 ps | R12 |
+| Loop latency, last beat to both cells' words | at most 40 cycles at every lane count | 40 cycles in every bench run (LANES = 2) | R12 |
+| 273-RB symbol, first to last accepted beat, times LANES | at most 3287 | 1637 cycles x 2 = 3274 | R12 |
+| Lane runs at 2 to 8 lanes, latency and pace | 40 cycles, 3287 | 38 to 40 cycles, 3270 to 3280 | R10 |
+| SLVT cells | at most 28% | 8.6% of placed cells | R12, check-layout |
+| Outline | 2:3 at 62% starting utilization | 138.62 x 208.44 um core, 61.8% at floorplan, 68.9% routed | R12 |
+| Pin sides | pilot west, fe/eq east, ring, scan, clocks south | as specified | R12, check-layout |
+| Signal layers and M7 reservation | M1 to M7, every third M7 track free, M8 and M9 power | no signal above M7, no shape on a reserved track | R12, check-layout |
+| Static IR drop per rail | at most 3% | 0.79% (5.0 mV), estimate | R12 |
+| DRC and LVS | no error beyond a stock block | 0 violations, LVS clean | R12 |
+| Full scan and clock gating | every flop but the synchronizers | 20 chains, shift simulation passes | R12, scan-sim |
+| Size | about 80,000 placed cells, LANES nearest that size | LANES = 2: 87,406 placed (77,657 synthesized), the nearest of 2 to 8 lanes | R12, R10 |
+| Power at the workload | | 94.0 mW, estimate (70.0 mW of it the SRAM macros) | R12 |
+
+## Status
+
+The design is signed off at LANES = 2. The whole sign-off run R12 gave SIGNOFF PASS with
+28 checks passed and the rest not applicable, and every one of the project's own checks passes
+(scan shift simulation, four-state reset run, equivalence of the final netlist, views, layout checks).
+The RTL was frozen at commit b1bbbb8, and the outline was fixed then from its synthesized netlist:
+a core of 138.62 x 208.44 um and a die of 140.78 x 210.60 um.
+
+LANES is set by the specification's size rule: every count from 2 to 8 was synthesized and placed
+(R10), and two lanes give the placed design nearest 80,000 cells with every limit met. At 86,558
+placed cells in R10 it is still 8% over the planned size, because the rotators and angle units came
+out larger than the plan's first estimate. The design was neither padded nor cut to reach 80,000.
+
+Estimates and limits of the sign-off: IR drop and power rest on the SRAM powers that the specification
+gives (2.0 and 1.2 mW per macro) and on a typical-only SRAM timing model. The DRC deck ran on the sign-off
+command's sample of windows. The sign-off command's netlist-against-RTL comparison left 1,004 of
+41,999 compare points of the lanes' multipliers to 20,000 random cycles rather than a proof; the
+equivalence check of the project (`make equiv`) proves the final netlist against the RTL in full.
+No item is open, so the project has no signoff/pending list.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| doc/ | The specification (plan.rst, interface.rst), the design review, the loop report |
+| doc/ | The specification (plan.rst, interface.rst), the integration notes, the design review, the loop report |
 | model/ | The bit-exact reference model and the generator of the test cases |
 | rtl/ | The SystemVerilog RTL, one module per file |
 | tb/ | The self-checking testbench, its models of the macros and the clock gate |
 | tests/ | The model's own tests and the generated cases of the bench |
 | constraints/ | The constraints of the func and shift modes, and the layout flow's copy |
-| flow/ | The layout flow, one Tcl script per stage |
+| flow/ | The layout flow, one Tcl script per stage, ECO stage included |
 | scripts/ | Checks, reports, views and the GDS merge |
-| signoff/ | The sign-off configuration, the locked limits and the pending list |
+| signoff/ | The sign-off configuration and the locked limits |
 | runs/ | The table of runs and a record of each run that decided something |
 | tools/ | Everything that names the team's tools: command lines, the synthesis script, their versions |
 
@@ -81,9 +85,9 @@ tools/README.rst. The ASAP7 platform is taken from `$FLOW_HOME/platforms/asap7`.
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command: model tests, bench, coverage and mutants, the flow to detailed routing with its checks, the early constraint check, layout checks and equivalence |
-| `make finish` | Synthesis, floorplan, placement, clock trees, routing, fill and the GDS in build/pnr |
-| `make views` | The hand-off views in build/views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC |
+| `make ci` | The test command: model tests, bench, coverage and mutants, lane runs, the flow through the ECO stage with its checks, the early constraint check, layout checks and equivalence |
+| `make finish` | Synthesis, floorplan, placement, clock trees, routing, the ECO stage, fill and the GDS in build/pnr |
+| `make views` | The hand-off views in build/views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of func and shift |
 | `make loop-report` | The single-cycle loop report, doc/loop_report.rst |
 | `make signoff` | Everything from a clean checkout, then the whole sign-off run; passes only on SIGNOFF PASS |
 
