@@ -164,3 +164,22 @@ through a recovery from both resets, and checks that none is accepted before ENA
 The history store's hazard hold (DR-4) never engages in any run, because the start hold keeps a new
 symbol behind the previous evaluation, so the rule is checked only through its results in the
 lengths and gaps runs.
+
+The following weaknesses remain and are listed so that they are not mistaken for covered cases.
+
+* The loop latency has no margin. It is exactly 40 cycles at two and three lanes, and for a
+  sustained symbol at five to seven lanes.
+* The pacing rule of the product stream is held twice, in pilot_input (the forecast behind
+  pilot_tready) and in product_stream (the issue of items). Both copies agreed in every cycle of
+  every lane run, but only a check outside the committed bench compared them, and the bench does
+  not.
+* The 40-cycle bound assumes that the skid buffer is empty when a last beat arrives. After a
+  malformed symbol or a history hold it need not be, and no run drives a last beat there.
+* At five lanes two lanes take their operands through a three- or four-way select, which no other
+  count has. The five-lane build was placed (R10) but not routed.
+* Two conflict rules of Bunburia-FTL Interface whose order is free, a register write and a bank
+  selection racing a waiting first beat, have no check, because the model gives only one outcome.
+* The sign-off command's netlist-against-RTL comparison settled 1,004 compare points of the lanes'
+  multipliers by random simulation (R12); the project's equivalence check proves them.
+* The ECO stage's recovery from a pin without an access point never ran from the stage, because
+  the router did not stop on one in any run (runs/, ECO stage).
