@@ -26,6 +26,7 @@ R09  r06-release.rst      signoff  +18.2  0      +6.8   0         0    13107  95
 R10  r07-lane-counts.rst  place    +18.2  0      n/a    n/a       n/a  10838  77669
 R11  r09-two-lanes.rst    signoff  +15.0  0      +4.3   0         0    10838  77657
 R12  r09-two-lanes.rst    signoff  +15.0  0      +5.4   0         0    10838  77657
+R13  r10-release.rst      signoff  +15.0  0      +5.4   0         0    10838  77657
 ===  ===================  =======  =====  =====  =====  ========  ===  =====  =====
 
 R05 was the first whole sign-off run on R04's layout, with the 13 DRC markers of its record; a
@@ -35,3 +36,4 @@ frozen RTL; the sign-off runs count 95,028 synthesized cells of the same netlist
 R01 to R09 are runs of the eight-lane design (RTL frozen at d0f93dd). R10 measured every lane count
 and its row gives the two-lane count that was chosen, and R11 and R12 are whole sign-off runs of the
 two-lane design (RTL frozen at b1bbbb8), R12 with the ECO stage of r08-eco.rst and ``--record``.
+R13 is the release run of release 1.0 (commit c9aa7da) from a clean clone, with ``--release`` after it.

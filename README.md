@@ -14,8 +14,8 @@ runs at 1474.56 MHz and the register ring at 200 MHz.
 
 The table below compares each target of the specification with the figure measured on the design.
 Unless a row says otherwise, the figures come from run R12, the whole sign-off run with `--record`
-on the layout that commit 86f5da5 builds (runs/). The release run of section Release repeats them
-from a clean clone.
+on the layout that commit 86f5da5 builds (runs/). The release run R13 repeated them from a clean
+clone of the release commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -40,6 +40,14 @@ from a clean clone.
 | Full scan and clock gating | every flop but the synchronizers | 20 chains, shift simulation passes | R12, scan-sim |
 | Size | about 80,000 placed cells, LANES nearest that size | LANES = 2: 87,406 placed (77,657 synthesized), the nearest of 2 to 8 lanes | R12, R10 |
 | Power at the workload | | 94.0 mW, estimate (70.0 mW of it the SRAM macros) | R12 |
+
+## Release 1.0
+
+Release 1.0 is commit c9aa7da. In a fresh clone of it, with an empty build folder and an empty
+HOME, `make signoff` rebuilt everything, every one of the project's own checks passed, and the whole
+sign-off run gave SIGNOFF PASS (28 checks passed, the record included) in 41 minutes. The run
+`signoff run signoff/bunburia_ftl.toml --release` on that build then gave SIGNOFF PASS as well
+(run R13, runs/r10-release.rst). Release 1.0 is signed off.
 
 ## Status
 
