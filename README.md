@@ -91,6 +91,17 @@ Required: the sign-off command `signoff` (the project's sign-off), OpenROAD, KLa
 with numpy and pytest, and the team's synthesis, layout, simulation and equivalence tools listed in
 tools/README.rst. The ASAP7 platform is taken from `$FLOW_HOME/platforms/asap7`.
 
+Before the first run in a fresh clone, install the Python packages that the model and its tests
+import, and point the flow at the platform and the kit where the environment does not already:
+
+```sh
+python3 -m pip install numpy pytest
+export FLOW_HOME=/opt/orfs/flow PDK_ROOT=/opt/pdk
+make signoff
+```
+
+`.ci/run` takes the same steps before `make ci`.
+
 | Command | Result |
 |---|---|
 | `make ci` | The test command: model tests, bench, coverage and mutants, lane runs, the flow through the ECO stage with its checks, the early constraint check, layout checks and equivalence |
