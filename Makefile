@@ -162,6 +162,25 @@ function:
 lanes:
 	scripts/run_lanes.sh
 
+# The bench must refuse a race in which the case allows only symbols that
+# took part of a register write.
+ORDER_FAILS := $(BUILD)/order-fails
+
+.PHONY: order-fails
+order-fails:
+	@mkdir -p $(ORDER_FAILS)
+	python3 tb/bench_cases.py --damaged $(ORDER_FAILS)
+	verilator --binary --timing -Wno-fatal -j 2 --top-module bunburia_ftl_tb -Mdir $(ORDER_FAILS)/obj \
+		-f tb/bench.f > $(ORDER_FAILS)/build.log 2>&1 || { tail -20 $(ORDER_FAILS)/build.log; exit 1; }
+	@if $(ORDER_FAILS)/obj/Vbunburia_ftl_tb +test=order +cases=$(ORDER_FAILS) > $(ORDER_FAILS)/run.log 2>&1 \
+			&& grep -q '^BENCH PASS' $(ORDER_FAILS)/run.log; then \
+		echo "the bench accepted a symbol that took part of a write"; exit 1; \
+	elif grep -q '^BENCH FAIL order: race 1 (C4), .* is no allowed outcome' $(ORDER_FAILS)/run.log; then \
+		grep -m 1 '^BENCH FAIL' $(ORDER_FAILS)/run.log; echo "order-fails: the bench refused the damaged race, as it must"; \
+	else \
+		tail -20 $(ORDER_FAILS)/run.log; echo "the bench failed, but not on the damaged race"; exit 1; \
+	fi
+
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR)/place.def --out $(SIGNOFF_OUT)/early
 

@@ -75,11 +75,11 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_min",
-      "+test=lengths",
+      "+test=lengths,queued",
       "+test=bursts",
       "+test=recovery",
       "+test=offsets",
-      "+test=overlap"
+      "+test=overlap,order"
     ],
     "timescale": "1ns/1ps"
   },

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------
 
 # Usage: scripts/run_lanes.sh [LANES ...]   (default 2 3 4 5 6 7 8)
+# CASES (default "lanes queued") names the cases run at each count.
 # FILE_LIST (default tb/bench.f) and WORK_DIR (default build/lanes)
 # change the sources and the build folder.
 
@@ -11,6 +12,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 lane_counts=${*:-2 3 4 5 6 7 8}
+cases=${CASES:-lanes queued}
 file_list=${FILE_LIST:-tb/bench.f}
 work_dir=${WORK_DIR:-build/lanes}
 failed=""
@@ -29,19 +31,22 @@ for lanes in $lane_counts; do
         continue
     fi
 
-    # Run
-    "$work/Vlanes_tb" +test=lanes > "$work/run.log" 2>&1
-    grep -E '^(FIGURE|lanes [0-9]|loop latency)' "$work/run.log" | sed "s/^/  /"
-    grep '^%Error' "$work/run.log" | head -5 | sed "s/^/  /"
-    verdict=$(grep '^BENCH ' "$work/run.log")
-    echo "lanes $lanes: ${verdict:-no verdict}"
-    if [ "$verdict" != "BENCH PASS" ] || grep -q '%Error' "$work/run.log"; then
-        failed="$failed $lanes"
-    fi
+    # Run each case
+    for name in $cases; do
+        log=$work/$name.log
+        "$work/Vlanes_tb" +test="$name" > "$log" 2>&1
+        grep -E '^(FIGURE|lanes [0-9]|loop latency)' "$log" | sed "s/^/  /"
+        grep '^%Error' "$log" | head -5 | sed "s/^/  /"
+        verdict=$(grep '^BENCH ' "$log")
+        echo "lanes $lanes, $name: ${verdict:-no verdict}"
+        if [ "$verdict" != "BENCH PASS" ] || grep -q '%Error' "$log"; then
+            failed="$failed $lanes/$name"
+        fi
+    done
 done
 
 if [ -n "$failed" ]; then
     echo "lane runs failed:$failed"
     exit 1
 fi
-echo "lane runs passed: $lane_counts"
+echo "lane runs passed: $lane_counts ($cases)"
