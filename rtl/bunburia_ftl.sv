@@ -333,7 +333,9 @@ module bunburia_ftl #(
     // Loop
     // ---------------------------------------------------------------
 
-    loop_engine u_loop_engine (
+    loop_engine #(
+        .LANES (LANES)
+    ) u_loop_engine (
         .clock               (core_clk),
         .reset_n             (core_reset_n),
         .scan_en             (scan_en),

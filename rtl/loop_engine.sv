@@ -2,7 +2,9 @@
 // loop_engine.sv : per-cell tracking loops and output ports
 // ----------------------------------------------------------------
 
-module loop_engine (
+module loop_engine #(
+    parameter int LANES = 8
+) (
     input  logic                  clock,
     input  logic                  reset_n,
     input  logic                  scan_en,
@@ -62,6 +64,9 @@ module loop_engine (
     logic [1:0][15:0] freq_error;
     logic [1:0][15:0] time_error;
     logic [1:0][5:0]  level;
+    logic [1:0]       cell_result;
+    logic [1:0]       cell_counted;
+    logic             quiet;
 
     // ================================================================
     // Cells
@@ -172,6 +177,9 @@ module loop_engine (
             .upper_counted (upper_counted)
         );
 
+        assign cell_result[c]  = result_valid;
+        assign cell_counted[c] = lower_counted | upper_counted;
+
         logic        angle_valid;
         logic [1:0]  angle_vector;
         logic [15:0] angle;
@@ -180,7 +188,7 @@ module loop_engine (
             .clock        (clock),
             .reset_n      (reset_n),
             .scan_en      (scan_en),
-            .start        (result_valid),
+            .start        (result_valid && !quiet),
             .total_real   (total_real),
             .total_imag   (total_imag),
             .upper_real   (upper_real),
@@ -220,6 +228,48 @@ module loop_engine (
     assign phase_ready = &cell_phase_ready;
 
     // ================================================================
+    // Evaluations without a counted pair
+    // ================================================================
+
+    // From five lanes on, a symbol in which no pair counted bypasses the
+    // angle units and the filters, since its words stay unchanged and its
+    // errors and levels are 0. Every symbol that cuts another short is such
+    // a symbol. Its first beat can be accepted unseen and then waits at the
+    // head for the phase ramp, which the full path has no cycles for.
+    logic             outputs_valid;
+    logic [1:0][15:0] outputs_freq_error;
+    logic [1:0][15:0] outputs_time_error;
+    logic [1:0][5:0]  outputs_level;
+
+    if (LANES >= 5) begin : g_quiet
+        logic quiet_update;
+
+        assign quiet = cell_result[0] && cell_counted == 2'b00;
+
+        always_ff @(posedge clock) begin
+            if (!reset_n) begin
+                quiet_update <= 1'b0;
+            end else begin
+                quiet_update <= quiet;
+            end
+        end
+
+        assign outputs_valid      = update_valid[0] || quiet_update;
+        assign outputs_freq_error = quiet_update ? '0 : freq_error;
+        assign outputs_time_error = quiet_update ? '0 : time_error;
+        assign outputs_level      = quiet_update ? '0 : level;
+
+    end else begin : g_full
+
+        assign quiet              = 1'b0;
+        assign outputs_valid      = update_valid[0];
+        assign outputs_freq_error = freq_error;
+        assign outputs_time_error = time_error;
+        assign outputs_level      = level;
+
+    end
+
+    // ================================================================
     // Port registers
     // ================================================================
 
@@ -228,15 +278,15 @@ module loop_engine (
     loop_outputs u_loop_outputs (
         .clock            (clock),
         .reset_n          (reset_n),
-        .update_valid     (update_valid[0]),
+        .update_valid     (outputs_valid),
         .update_evaluate  (update_evaluate[0]),
         .freq_run         (freq_run),
         .time_run         (time_run),
         .next_freq        (next_freq),
         .next_time        (next_time),
-        .freq_error       (freq_error),
-        .time_error       (time_error),
-        .level            (level),
+        .freq_error       (outputs_freq_error),
+        .time_error       (outputs_time_error),
+        .level            (outputs_level),
         .fe_update        (fe_update),
         .fe_c0_freq       (fe_c0_freq),
         .fe_c0_time       (fe_c0_time),

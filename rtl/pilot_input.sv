@@ -128,7 +128,9 @@ module pilot_input #(
     // boundary is 1 while the next beat to arrive may open a symbol. Such a
     // beat is accepted only after it has been seen unaccepted on the pins
     // and its symbol has started, so the hold of a first beat happens
-    // before acceptance and the symbol then streams without a stall.
+    // before acceptance and the symbol then streams without a stall. A
+    // first beat seen inside a symbol, which cuts that symbol short, is
+    // held the same way, because it may also be a last beat.
     logic boundary;
     logic boundary_now;
     logic boundary_after_pending;
@@ -144,7 +146,7 @@ module pilot_input #(
         end
     end
 
-    assign peek_first = input_pending && !pilot_tready && input_user[3] && boundary_now && skid_empty;
+    assign peek_first = input_pending && !pilot_tready && input_user[3] && skid_empty;
     assign peek_slot  = input_user[1:0];
 
     // ================================================================
@@ -210,7 +212,10 @@ module pilot_input #(
         // A beat that waits on the pins shows whether it is a last beat.
         // After an accepted beat or an idle cycle the next one is unseen and
         // may be a last beat. A beat left in the skid buffer would be taken
-        // late, so ready waits until the buffer drains.
+        // late, so ready waits until the buffer drains. Ready also stays low
+        // while the pins are idle, and after a first beat taken inside a
+        // symbol, so that the beats after a gap, and the second beat of a
+        // symbol that cuts another short, are seen before they are accepted.
         logic accepted_now;
         logic waiting_now;
         logic queued;
@@ -227,7 +232,7 @@ module pilot_input #(
             end else begin
                 pace_open = fits[take][0];
             end
-            if (queued) begin
+            if (queued || !pilot_tvalid || (accepted_now && pilot_tuser[3] && !boundary_now)) begin
                 pace_open = 1'b0;
             end
         end
@@ -249,8 +254,10 @@ module pilot_input #(
             admit = !boundary_after_pending;
         end else if (pilot_tready) begin
             admit = !boundary_now;
+        end else if (input_pending) begin
+            admit = !input_user[3] || start_accept;
         end else begin
-            admit = !boundary_now || (input_pending && (!input_user[3] || start_accept));
+            admit = !boundary_now && !(pilot_tvalid && pilot_tuser[3]);
         end
     end
 

@@ -95,7 +95,7 @@ module symbol_control (
     assign next_symbol_slot    = head_mode ? head_slot : peek_slot;
     assign symbol_start        = next_symbol_waiting && phase_ready && (head_mode || intake_open);
     assign symbol_slot         = next_symbol_slot;
-    assign start_accept        = symbol_start && !head_mode;
+    assign start_accept        = (symbol_start && !head_mode) || (started && !head_valid);
 
     always_ff @(posedge clock) begin
         if (symbol_start) begin
