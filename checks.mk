@@ -119,3 +119,114 @@ xprop-fails:
 	else \
 		tail -20 $(VERIFY)/xprop-damaged/simulation.log; echo "xprop failed, but not on an unknown output"; exit 1; \
 	fi
+
+# ================================================================
+# Assertions and the phase FIFO case
+# ================================================================
+
+.PHONY: pacing-fails fifo fifo-mutant history-hold history-hold-fails head-mode-mutant
+
+# bench NAME FILE_LIST PLUSARGS: the main testbench built from the file
+# list in $(VERIFY)/NAME and run once, with its log in run.log.
+bench = rm -rf $(VERIFY)/$(1)/obj && mkdir -p $(VERIFY)/$(1) && \
+	verilator --binary --timing -Wno-fatal -j $(VERIFY_THREADS) --top-module bunburia_ftl_tb \
+		-Mdir $(VERIFY)/$(1)/obj -f $(2) > $(VERIFY)/$(1)/build.log 2>&1 && \
+	{ $(VERIFY)/$(1)/obj/Vbunburia_ftl_tb $(3) > $(VERIFY)/$(1)/run.log 2>&1; status=$$?; \
+	grep -E '^(summary|BENCH)' $(VERIFY)/$(1)/run.log; \
+	[ $$status -eq 0 ] && ! grep -q '%Error' $(VERIFY)/$(1)/run.log && grep -q '^BENCH PASS' $(VERIFY)/$(1)/run.log; }
+
+# A copy of pilot_input.sv whose forecast counts one item less for a beat
+# that joins an empty stream must stop the workload run on pacing_copies.
+pacing-fails:
+	@mkdir -p $(VERIFY)/pacing-damaged
+	sed "s/return count + COUNT_BITS'(8 - LANES);/return count + COUNT_BITS'(7 - LANES);/" rtl/pilot_input.sv \
+		> $(VERIFY)/pacing-damaged/pilot_input.sv
+	@! cmp -s rtl/pilot_input.sv $(VERIFY)/pacing-damaged/pilot_input.sv \
+		|| { echo "pacing-fails: the forecast rule was not found"; exit 1; }
+	sed 's#^rtl/pilot_input.sv$$#$(VERIFY)/pacing-damaged/pilot_input.sv#' tb/bench.f > $(VERIFY)/pacing-damaged/bench.f
+	@if $(call bench,pacing-damaged,$(VERIFY)/pacing-damaged/bench.f,+test=workload); then \
+		echo "pacing-fails: the run accepted a pilot_input with its own forecast rule"; exit 1; \
+	elif grep -q 'Assertion failed.*pacing_copies' $(VERIFY)/pacing-damaged/run.log; then \
+		grep -m 1 'pacing_copies' $(VERIFY)/pacing-damaged/run.log; \
+		echo "pacing-fails: pacing_copies stopped the run, as it must"; \
+	else \
+		tail -20 $(VERIFY)/pacing-damaged/build.log $(VERIFY)/pacing-damaged/run.log; \
+		echo "pacing-fails: the run failed, but not on pacing_copies"; exit 1; \
+	fi
+
+# The phase FIFO case, written by tb/fifo_cases.py
+fifo:
+	@$(call bench,fifo,tb/bench.f,+test=fifo) || { echo "fifo: FAIL"; exit 1; }
+	@echo "fifo: PASS"
+
+# A copy of phase_generator.sv in which bit 168 of fifo_entry reads
+# inverted at the register's output, its own hold path included, as the
+# mutant has it, must fail the fifo case on an evaluation.
+fifo-mutant:
+	@mkdir -p $(VERIFY)/fifo-mutant
+	sed -e 's/^\( *\)logic \[DEPTH-1:0\]\[31:0\] fifo_entry;/&\n\1logic [DEPTH-1:0][31:0] fifo_register;\n\1assign fifo_entry = fifo_register ^ (256'"'"'d1 << 168);/' \
+		-e 's/fifo_entry\[i\] <=/fifo_register[i] <=/' \
+		-e '/fifo_register\[i\] <= fifo_shifted\[i\];/{n;s/end$$/end else begin\n                fifo_register[i] <= fifo_entry[i];\n            end/}' \
+		rtl/phase_generator.sv > $(VERIFY)/fifo-mutant/phase_generator.sv
+	@test $$(grep -c 'fifo_register' $(VERIFY)/fifo-mutant/phase_generator.sv) -eq 5 \
+		|| { echo "fifo-mutant: the FIFO register was not found"; exit 1; }
+	sed 's#^rtl/phase_generator.sv$$#$(VERIFY)/fifo-mutant/phase_generator.sv#' tb/bench.f > $(VERIFY)/fifo-mutant/bench.f
+	@if $(call bench,fifo-mutant,$(VERIFY)/fifo-mutant/bench.f,+test=fifo); then \
+		echo "fifo-mutant: the fifo case passed with bit 168 of fifo_entry inverted"; exit 1; \
+	elif grep -q '^BENCH FAIL evaluation' $(VERIFY)/fifo-mutant/run.log; then \
+		grep -m 2 '%Error: evaluation' $(VERIFY)/fifo-mutant/run.log | cut -c1-160; \
+		echo "fifo-mutant: the fifo case caught the mutant, as it must"; \
+	else \
+		tail -20 $(VERIFY)/fifo-mutant/build.log $(VERIFY)/fifo-mutant/run.log; \
+		echo "fifo-mutant: the run failed, but not on an evaluation"; exit 1; \
+	fi
+
+# The history hold against every input sequence, at 2 and 8 lanes. Only
+# exit 0 with a PASS for both tasks passes.
+history-hold:
+	@rm -rf $(VERIFY)/history-hold_lanes2 $(VERIFY)/history-hold_lanes8 && mkdir -p $(VERIFY)
+	@cd tb && sby -f --prefix $(abspath $(VERIFY))/history-hold history_hold.sby > $(abspath $(VERIFY))/history-hold.log 2>&1 \
+		|| { tail -20 $(abspath $(VERIFY))/history-hold.log; echo "history-hold: FAIL"; exit 1; }
+	@test $$(grep -c 'DONE (PASS' $(VERIFY)/history-hold.log) -eq 2 || { echo "history-hold: not proved"; exit 1; }
+	@echo "history-hold: PASS"
+
+# A copy of phase_generator.sv whose phase_ready skips the 14 start steps
+# must give a trace in which the hold stops a beat.
+history-hold-fails:
+	@rm -rf $(VERIFY)/history-hold-damaged && mkdir -p $(VERIFY)/history-hold-damaged
+	sed 's/^\( *assign phase_ready = \)computed && /\1/' rtl/phase_generator.sv \
+		> $(VERIFY)/history-hold-damaged/phase_generator.sv
+	@! cmp -s rtl/phase_generator.sv $(VERIFY)/history-hold-damaged/phase_generator.sv \
+		|| { echo "history-hold-fails: phase_ready was not found"; exit 1; }
+	sed -e 's#^\.\./rtl/phase_generator.sv$$#phase_generator.sv#' -e 's#^\.\./#$(CURDIR)/#' \
+		-e 's#^history_hold_proof.sv$$#$(CURDIR)/tb/history_hold_proof.sv#' -e '/^lanes8/d' \
+		tb/history_hold.sby > $(VERIFY)/history-hold-damaged/history_hold.sby
+	@cd $(VERIFY)/history-hold-damaged && if sby -f history_hold.sby lanes2 > run.log 2>&1; then \
+		echo "history-hold-fails: the proof passed with phase_ready ahead of the start steps"; exit 1; \
+	elif grep -q 'Assert failed in history_hold_proof: history_hold_idle' run.log; then \
+		grep -m 1 'failed assertion' run.log; \
+		echo "history-hold-fails: the hold stops a beat in the trace, as it must"; \
+	else \
+		tail -20 run.log; echo "history-hold-fails: the proof failed, but not on history_hold_idle"; exit 1; \
+	fi
+
+# The '!started' term of head_mode stuck at 0 acts only where a first
+# beat can be accepted before its symbol starts, which is from five lanes
+# on. The lane run at eight lanes must fail on such a copy.
+head-mode-mutant:
+	@mkdir -p $(VERIFY)/head-mode-mutant
+	sed 's/^\( *assign head_mode = head_valid && head_first && \)!started;/\11'"'"'b0;/' rtl/symbol_control.sv \
+		> $(VERIFY)/head-mode-mutant/symbol_control.sv
+	@! cmp -s rtl/symbol_control.sv $(VERIFY)/head-mode-mutant/symbol_control.sv \
+		|| { echo "head-mode-mutant: the head_mode term was not found"; exit 1; }
+	sed 's#^rtl/symbol_control.sv$$#$(VERIFY)/head-mode-mutant/symbol_control.sv#' tb/bench.f \
+		> $(VERIFY)/head-mode-mutant/bench.f
+	@if CASES=queued FILE_LIST=$(VERIFY)/head-mode-mutant/bench.f WORK_DIR=$(VERIFY)/head-mode-mutant/lanes \
+			scripts/run_lanes.sh 8 > $(VERIFY)/head-mode-mutant/run.log 2>&1; then \
+		cat $(VERIFY)/head-mode-mutant/run.log; echo "head-mode-mutant: the lane run passed with head_mode stuck"; exit 1; \
+	elif grep -q '^lane runs failed: *8' $(VERIFY)/head-mode-mutant/run.log; then \
+		grep -m 2 -E 'BENCH FAIL|watchdog' $(VERIFY)/head-mode-mutant/lanes/L8/*.log | cut -c1-160; \
+		echo "head-mode-mutant: the lane run at eight lanes caught the mutant, as it must"; \
+	else \
+		tail -20 $(VERIFY)/head-mode-mutant/run.log; echo "head-mode-mutant: the lane run did not finish"; exit 1; \
+	fi

@@ -70,7 +70,7 @@
     "plusargs": [
       "+test=workload",
       "+test=gaps +bubbles=3 +seed=7",
-      "+test=corners",
+      "+test=corners,fifo",
       "+test=ring",
       "+test=reset_core",
       "+test=reset_ring",

@@ -378,6 +378,36 @@ module bunburia_ftl #(
     );
 
     // ---------------------------------------------------------------
+    // Checks
+    // ---------------------------------------------------------------
+
+    // The issue rule of the lanes is held twice, in pilot_input behind
+    // pilot_tready and in product_stream. A beat taken now must find the
+    // forecast count of items when its estimate reaches the stream, 5
+    // cycles later. At eight lanes nothing is paced. The checks below are
+    // off while the reset is unknown, as it is in a four-state run before
+    // the synchronizer has filled.
+    if (LANES < 8) begin : g_pacing_check
+        pacing_copies : assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
+            {$past(core_reset_n, 1), $past(core_reset_n, 2), $past(core_reset_n, 3),
+             $past(core_reset_n, 4), $past(core_reset_n, 5)} === 5'b11111
+            |-> u_front_correlator.u_stream.g_shared.count
+                == $past(u_front_input.u_pilot_input.g_paced.forecast, 5))
+            else $error("pacing_copies: %0d items in product_stream, %0d forecast by pilot_input",
+                        u_front_correlator.u_stream.g_shared.count,
+                        $past(u_front_input.u_pilot_input.g_paced.forecast, 5));
+    end
+
+    // The history hold lasts while the last words of a symbol are written,
+    // from 6 cycles after its last beat is taken. The next first beat waits
+    // for evaluation_done and then for the 14 steps of the start phase, so
+    // it is taken 18 cycles after the last beat at the earliest and the
+    // hold never stops a beat.
+    history_hold_idle : assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
+        !(u_front_input.u_symbol_control.takeable && (|u_front_correlator.history_hold)))
+        else $error("history_hold_idle: the history hold stops a beat at the head");
+
+    // ---------------------------------------------------------------
     // Scan
     // ---------------------------------------------------------------
 

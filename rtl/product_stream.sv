@@ -231,6 +231,11 @@ module product_stream #(
             end
         end
 
+        // The credit count and the operand buffer must describe the same items
+        stream_items : assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
+            int'(count) == 8 * int'(entries) - int'(offset))
+            else $error("stream_items: count %0d, %0d entries from offset %0d", count, entries, offset);
+
         // Lane l issues the held operand, or else item l - s of the arriving
         // estimate behind s older items.
         logic [LANES-1:0][23:0] held_current;

@@ -17,6 +17,7 @@ sys.path.insert(0, os.path.join(ROOT, "tb"))
 
 import bunburia_model as model
 import bench_cases
+import fifo_cases
 import generate_cases
 from bunburia_model import (BANK_SELECT, CONFIG_LOST, CONTROL, ERROR, ID, ID_VALUE, REF_REFUSED,
                             STATUS, Block, ModelError, reference_index, ring_address)
@@ -340,7 +341,7 @@ def test_timing_loop_holds_without_upper_half():
 # -- Generated files ---------------------------------------------
 
 def test_cases_are_current(tmp_path):
-    for build in generate_cases.CASES + bench_cases.CASES:
+    for build in generate_cases.CASES + bench_cases.CASES + fifo_cases.CASES:
         case = build()
         case.write_files(str(tmp_path))
         for suffix in (".cmd.hex", ".exp.hex"):
