@@ -13,6 +13,7 @@ include tools/tools.mk
 .DEFAULT_GOAL := all
 include checks.mk
 include views.mk
+include eco.mk
 
 RTL_FILES   := $(sort $(wildcard rtl/*.sv))
 NETLIST     := $(SYNTH)/$(TOP).v
@@ -67,13 +68,24 @@ cts: place
 	$(call run_stage,$(PNR)/cts,$(PNR)/place.odb $(FLOW_COMMON) flow/cts.tcl scripts/report_clocks.tcl,\
 		$(LAYOUT) flow/cts.tcl)
 
+# Release 1.1 is the release 1.0 layout with a functional patch to the
+# current RTL (eco.mk), which takes the place of the stages up to routing.
+# LAYOUT_START=fresh lays the current RTL out again on the same floorplan.
+LAYOUT_START ?= eco
+
+ifeq ($(LAYOUT_START),eco)
+route: eco-function
+ECO_KEEP_PLACES := 1
+else
 route: cts
 	$(call run_stage,$(PNR)/route,$(PNR)/cts.odb $(FLOW_COMMON) flow/route.tcl,\
 		$(LAYOUT) flow/route.tcl)
+ECO_KEEP_PLACES := 0
+endif
 
 eco: route
 	$(call run_stage,$(PNR)/eco,$(PNR)/route.odb $(PNR)/route.def $(PNR)/route_summary.txt $(FLOW_COMMON) flow/eco.tcl,\
-		$(LAYOUT) flow/eco.tcl)
+		ECO_KEEP_PLACES=$(ECO_KEEP_PLACES) $(LAYOUT) flow/eco.tcl)
 	@cat $(PNR)/eco_report.txt
 
 finish: eco
@@ -127,7 +139,13 @@ flow-ci-fails: eco
 # Checks
 # ================================================================
 
+ifeq ($(LAYOUT_START),eco)
+LAYOUT_DEF ?= $(PNR)/route.def
+EARLY_DEF  := $(RELEASE_PNR)/place.def
+else
 LAYOUT_DEF ?= $(PNR)/place.def
+EARLY_DEF  := $(PNR)/place.def
+endif
 CHECK = LAYOUT_DEF=$(1) SCAN_CHAIN_FILE=$(PNR)/scan_chains.txt \
 	openroad -exit -no_init -no_splash -threads $(THREADS) scripts/check_layout.tcl
 
@@ -181,8 +199,13 @@ order-fails:
 		tail -20 $(ORDER_FAILS)/run.log; echo "the bench failed, but not on the damaged race"; exit 1; \
 	fi
 
+ifeq ($(LAYOUT_START),eco)
+early: frozen-start
+else
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(PNR)/place.def --out $(SIGNOFF_OUT)/early
+endif
+early:
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) --out $(SIGNOFF_OUT)/early
 
 check-final: finish
 	$(call CHECK,$(PNR)/6_final.def)
@@ -192,16 +215,17 @@ check-final: finish
 # ================================================================
 
 ci:
-	scripts/run_steps.sh $(BUILD)/ci model-test function lanes flow-ci flow-ci-fails check-layout check-layout-fails \
-		early check-final equiv
+	scripts/run_steps.sh $(BUILD)/ci model-test function lanes order-fails pacing-fails fifo-mutant history-hold \
+		history-hold-fails flow-ci flow-ci-fails check-layout check-layout-fails early check-final equiv
 
 # Only SIGNOFF PASS counts here; an open or failed run fails the target.
-signoff-run: finish
+signoff-run: finish frozen-start
 	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_OUT)/$(TOP) | tee $(BUILD)/signoff-run.log
 	@tail -1 $(BUILD)/signoff-run.log | grep -q '^SIGNOFF PASS'
 
 signoff:
-	scripts/run_steps.sh $(BUILD)/signoff-steps model-test lanes finish check-final equiv scan-sim \
+	scripts/run_steps.sh $(BUILD)/signoff-steps model-test lanes order-fails pacing-fails fifo-mutant \
+		head-mode-mutant history-hold history-hold-fails finish eco-report check-final equiv scan-sim \
 		xprop views views-fails loop-report signoff-run
 
 clean:

@@ -136,7 +136,7 @@ LOOP_LIBERTY := $(foreach vt,LVT SLVT RVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/as
                 $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 
 # The last commit that changed what the layout is built from
-LAYOUT_COMMIT = $(shell git log -1 --format=%h -- rtl constraints flow tools/synth.tcl tools/tools.mk 2>/dev/null || echo unknown)
+LAYOUT_COMMIT = $(shell git log -1 --format=%h -- rtl constraints flow eco.mk scripts/netlist_patch.py tools/synth.tcl tools/tools.mk 2>/dev/null || echo unknown)
 
 # Two phase-ramp and twelve correlation accumulator buses
 FIXED_LOOP_BUSES := 14

@@ -136,12 +136,35 @@ proc pin_places {block} {
 }
 
 set pins_before [pin_places $block]
+set masters_before {}
+foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
 
 global_route -start_incremental
+
+# On extracted wires the repair changes only a few cells at a time,
+# which leaves the cones of a functional patch (ECO_KEEP_PLACES=1)
+# far short, so there it times on the global routes instead.
+if {[info exists ::env(ECO_KEEP_PLACES)] && $::env(ECO_KEEP_PLACES)} {
+    estimate_parasitics -global_routing
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin -max_utilization [expr {100 * $max_utilization}]
 repair_timing -hold  -hold_margin $hold_margin -hold_missed_only -max_utilization [expr {100 * $max_utilization}]
+
+# After a functional ECO (ECO_KEEP_PLACES=1) the cells that the repair
+# neither added nor resized stay where they are.
+set locked {}
+if {[info exists ::env(ECO_KEEP_PLACES)] && $::env(ECO_KEEP_PLACES)} {
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters_before $name]} continue
+        if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
 
 # Nets whose pins changed or moved lose their wires, so the router

@@ -16,6 +16,16 @@ def   = "$pnr_dir/6_final.def"
 gds   = "$pnr_dir/6_final.gds"
 
 # ------------------------------------------------------------------
+# Release 1.0 layout
+# ------------------------------------------------------------------
+
+# make frozen-start rebuilds the release 1.0 layout from its own commit.
+[frozen]
+start  = "build/release-1.0/pnr/6_final.def"
+keep   = ["pins", "pin_order", "outline"]
+reason = "release 1.1 keeps the outline and the pins of release 1.0, so that it takes the same place at the top"
+
+# ------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------
 

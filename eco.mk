@@ -1,0 +1,71 @@
+# ----------------------------------------------------------------
+# eco.mk : functional ECO on the release 1.0 layout
+# ----------------------------------------------------------------
+
+RELEASE_COMMIT := c9aa7daebaa15428b749249deea1708d38334948
+RELEASE        := $(BUILD)/release-1.0
+RELEASE_PNR    := $(RELEASE)/pnr
+RELEASE_SYNTH  := $(RELEASE)/synth
+
+# The patch goes from the release's netlist to the netlist of the current
+# RTL, into the layout folder of the flow.
+ECO_SYNTH := $(SYNTH)
+ECO_PNR   := $(PNR)
+
+.PHONY: frozen-start eco-function eco-report
+
+# ================================================================
+# Release database
+# ================================================================
+
+# The release tree is rebuilt from its own commit, with its own make and
+# the thread count of the release run, so that its layout repeats
+# exactly. The stamp holds the commit, so the build runs once. The inner
+# make is called by name, not as $(MAKE), so that make -n does not run it
+# and none of this make's variables reach it.
+frozen-start:
+	@if [ "$$(cat $(RELEASE)/release.stamp 2>/dev/null)" = "$(RELEASE_COMMIT)" ] \
+			&& [ -s $(RELEASE_PNR)/6_final.odb ]; then \
+		echo "frozen-start: release $(RELEASE_COMMIT) is built in $(RELEASE)"; \
+	else \
+		rm -rf $(RELEASE) && mkdir -p $(RELEASE)/src && \
+		git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE)/src && \
+		start=$$(date +%s) && \
+		( cd $(RELEASE)/src && env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL \
+			make finish BUILD=$(abspath $(RELEASE)) THREADS=8 ) > $(RELEASE)/build.log 2>&1 \
+			|| { tail -20 $(RELEASE)/build.log; exit 1; }; \
+		echo "frozen-start: $$(( $$(date +%s) - start )) s" | tee $(RELEASE)/build.time; \
+		echo $(RELEASE_COMMIT) > $(RELEASE)/release.stamp; \
+	fi
+
+# ================================================================
+# Functional patch
+# ================================================================
+
+ECO_LEF     := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+               $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+               $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+ECO_LIBERTY  = $(VERIFY_LIBERTY) $(KIT_NLDM)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+ECO_SESSION  = PNR_DIR=$(ECO_PNR) ECO_START_DB=$(RELEASE_PNR)/6_final.odb \
+	ECO_START_CHAINS=$(RELEASE_PNR)/scan_chains.txt ECO_PATCH_FILE=$(ECO_PNR)/patch.tcl
+
+# Changed endpoints and their new cones; a change that the patch cannot
+# carry stops here with its reason.
+eco-function: frozen-start synth
+	$(call run_stage,$(ECO_PNR)/diff,$(RELEASE_SYNTH)/$(TOP).v $(ECO_SYNTH)/$(TOP).v $(RELEASE_PNR)/6_final.v scripts/netlist_patch.py,\
+		python3 scripts/netlist_patch.py diff --old $(RELEASE_SYNTH)/$(TOP).v --new $(ECO_SYNTH)/$(TOP).v \
+			--layout $(RELEASE_PNR)/6_final.v \
+			--top $(TOP) --lef $(ECO_LEF) --liberty $(ECO_LIBERTY) \
+			--patch $(ECO_PNR)/patch.tcl --summary $(ECO_PNR)/endpoints.txt)
+	@head -20 $(ECO_PNR)/endpoints.txt
+	$(call run_stage,$(ECO_PNR)/route,$(RELEASE_PNR)/6_final.odb $(ECO_PNR)/patch.tcl $(FLOW_COMMON) flow/eco_function.tcl,\
+		$(ECO_SESSION) $(LAYOUT) flow/eco_function.tcl)
+	@head -12 $(ECO_PNR)/function_report.txt
+
+# Cells and wires of the final layout against the release, and timing
+eco-report: finish
+	$(call run_stage,$(ECO_PNR)/report,$(RELEASE_PNR)/6_final.def $(ECO_PNR)/6_final.def $(ECO_PNR)/eco_summary.txt scripts/netlist_patch.py,\
+		python3 scripts/netlist_patch.py report --start $(RELEASE_PNR) --eco $(ECO_PNR) \
+			--output $(ECO_PNR)/eco_function_report.txt --frozen $(ECO_PNR)/frozen.toml \
+			--start-file $(RELEASE_PNR)/6_final.def)
+	@cat $(ECO_PNR)/eco_function_report.txt
