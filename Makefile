@@ -76,11 +76,13 @@ LAYOUT_START ?= eco
 ifeq ($(LAYOUT_START),eco)
 route: eco-function
 ECO_KEEP_PLACES := 1
+ROUTE_KIND      := incremental
 else
 route: cts
 	$(call run_stage,$(PNR)/route,$(PNR)/cts.odb $(FLOW_COMMON) flow/route.tcl,\
 		$(LAYOUT) flow/route.tcl)
 ECO_KEEP_PLACES := 0
+ROUTE_KIND      := full
 endif
 
 eco: route
@@ -121,14 +123,14 @@ picture: finish
 # of the ECO's database against the pending list: an unrouted net, a
 # router violation or negative slack fails unless signoff/pending names it.
 flow-ci: eco
-	tclsh scripts/check_route.tcl $(PNR)/eco_summary.txt signoff/pending $(TOP)
+	tclsh scripts/check_route.tcl $(PNR)/eco_summary.txt signoff/pending $(TOP) $(ROUTE_KIND)
 
 # A copy of the figures with a setup miss and a router violation must be refused.
 flow-ci-fails: eco
 	@mkdir -p $(BUILD)/check
 	sed -e 's#^setup/func/SS .*#setup/func/SS      -12.5#' -e 's#^router_violations .*#router_violations  3#' \
 		$(PNR)/eco_summary.txt > $(BUILD)/check/eco_summary.txt
-	@if tclsh scripts/check_route.tcl $(BUILD)/check/eco_summary.txt signoff/pending $(TOP) \
+	@if tclsh scripts/check_route.tcl $(BUILD)/check/eco_summary.txt signoff/pending $(TOP) $(ROUTE_KIND) \
 			> $(BUILD)/check/eco_summary.log 2>&1; then \
 		echo "flow-ci accepted a damaged summary"; exit 1; \
 	else \

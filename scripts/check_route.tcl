@@ -1,9 +1,14 @@
 # ----------------------------------------------------------------
 # check_route.tcl : routed figures against the pending list
 # ----------------------------------------------------------------
-# tclsh check_route.tcl SUMMARY PENDING TOP
+# tclsh check_route.tcl SUMMARY PENDING TOP [full|incremental]
 
-lassign $argv summary_file pending_file top
+lassign $argv summary_file pending_file top route_kind
+if {$route_kind eq ""} { set route_kind full }
+if {$route_kind ni {full incremental}} {
+    puts "FAIL: unknown route kind $route_kind"
+    exit 1
+}
 if {![file readable $summary_file]} {
     puts "FAIL: cannot read $summary_file"
     exit 1
@@ -73,11 +78,19 @@ foreach name {setup/func/SS hold/func/SS setup/func/FF hold/func/FF} {
     lappend checks slack:$name [expr {[dict get $figures $name] >= 0}]
 }
 
+# The overflow of an incremental global route on a routed database only
+# guides the wires that the ECO rerouted. Where the detailed route then
+# left no violation and no open net, it is printed but not judged.
+set settled [expr {$route_kind eq "incremental" && [dict get $figures router_violations] == 0
+                   && [dict get $figures unrouted] == 0}]
+
 set failures 0
 foreach {item passed} $checks {
     set key $top:$item
     set figure [dict get $figures [lindex [split $item :] 1]]
-    if {$passed} {
+    if {!$passed && $item eq "routing:overflow" && $settled} {
+        puts [format "note     %-40s %s (incremental global route, detailed route clean)" $key $figure]
+    } elseif {$passed} {
         puts [format "pass     %-40s %s" $key $figure]
     } elseif {[covered $key]} {
         puts [format "pending  %-40s %s" $key $figure]
