@@ -77,22 +77,31 @@ ifeq ($(LAYOUT_START),eco)
 route: eco-function
 ECO_KEEP_PLACES := 1
 ROUTE_KIND      := incremental
+FINAL_ECO       := eco2
 else
 route: cts
 	$(call run_stage,$(PNR)/route,$(PNR)/cts.odb $(FLOW_COMMON) flow/route.tcl,\
 		$(LAYOUT) flow/route.tcl)
 ECO_KEEP_PLACES := 0
 ROUTE_KIND      := full
+FINAL_ECO       := eco
 endif
 
+# After a functional ECO a second round repairs what the first one's
+# routing left, on its own database.
 eco: route
 	$(call run_stage,$(PNR)/eco,$(PNR)/route.odb $(PNR)/route.def $(PNR)/route_summary.txt $(FLOW_COMMON) flow/eco.tcl,\
 		ECO_KEEP_PLACES=$(ECO_KEEP_PLACES) $(LAYOUT) flow/eco.tcl)
 	@cat $(PNR)/eco_report.txt
+ifeq ($(FINAL_ECO),eco2)
+	$(call run_stage,$(PNR)/eco2,$(PNR)/eco.odb $(PNR)/eco.def $(PNR)/eco_summary.txt $(FLOW_COMMON) flow/eco.tcl,\
+		ECO_KEEP_PLACES=1 ECO_INPUT=eco ECO_OUTPUT=eco2 $(LAYOUT) flow/eco.tcl)
+	@cat $(PNR)/eco2_report.txt
+endif
 
 finish: eco
-	$(call run_stage,$(PNR)/finish,$(PNR)/eco.odb $(FLOW_COMMON) flow/finish.tcl scripts/report_ir.tcl scripts/report_clocks.tcl scripts/report_sram_clocks.tcl $(PNR)/eco.spef,\
-		$(LAYOUT) flow/finish.tcl)
+	$(call run_stage,$(PNR)/finish,$(PNR)/$(FINAL_ECO).odb $(FLOW_COMMON) flow/finish.tcl scripts/report_ir.tcl scripts/report_clocks.tcl scripts/report_sram_clocks.tcl $(PNR)/$(FINAL_ECO).spef,\
+		FINISH_INPUT=$(FINAL_ECO) $(LAYOUT) flow/finish.tcl)
 	$(call run_stage,$(PNR)/gds,$(PNR)/6_final.def scripts/def2gds.py,\
 		$(STREAM_GDS))
 
@@ -123,13 +132,13 @@ picture: finish
 # of the ECO's database against the pending list: an unrouted net, a
 # router violation or negative slack fails unless signoff/pending names it.
 flow-ci: eco
-	tclsh scripts/check_route.tcl $(PNR)/eco_summary.txt signoff/pending $(TOP) $(ROUTE_KIND)
+	tclsh scripts/check_route.tcl $(PNR)/$(FINAL_ECO)_summary.txt signoff/pending $(TOP) $(ROUTE_KIND)
 
 # A copy of the figures with a setup miss and a router violation must be refused.
 flow-ci-fails: eco
 	@mkdir -p $(BUILD)/check
 	sed -e 's#^setup/func/SS .*#setup/func/SS      -12.5#' -e 's#^router_violations .*#router_violations  3#' \
-		$(PNR)/eco_summary.txt > $(BUILD)/check/eco_summary.txt
+		$(PNR)/$(FINAL_ECO)_summary.txt > $(BUILD)/check/eco_summary.txt
 	@if tclsh scripts/check_route.tcl $(BUILD)/check/eco_summary.txt signoff/pending $(TOP) $(ROUTE_KIND) \
 			> $(BUILD)/check/eco_summary.log 2>&1; then \
 		echo "flow-ci accepted a damaged summary"; exit 1; \

@@ -64,8 +64,8 @@ eco-function: frozen-start synth
 
 # Cells and wires of the final layout against the release, and timing
 eco-report: finish
-	$(call run_stage,$(ECO_PNR)/report,$(RELEASE_PNR)/6_final.def $(ECO_PNR)/6_final.def $(ECO_PNR)/eco_summary.txt scripts/netlist_patch.py,\
-		python3 scripts/netlist_patch.py report --start $(RELEASE_PNR) --eco $(ECO_PNR) \
+	$(call run_stage,$(ECO_PNR)/report,$(RELEASE_PNR)/6_final.def $(ECO_PNR)/6_final.def $(ECO_PNR)/$(FINAL_ECO)_summary.txt scripts/netlist_patch.py,\
+		python3 scripts/netlist_patch.py report --start $(RELEASE_PNR) --eco $(ECO_PNR) --summary $(FINAL_ECO)_summary.txt \
 			--output $(ECO_PNR)/eco_function_report.txt --frozen $(ECO_PNR)/frozen.toml \
 			--start-file $(RELEASE_PNR)/6_final.def)
 	@cat $(ECO_PNR)/eco_function_report.txt

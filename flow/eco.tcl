@@ -5,7 +5,12 @@
 source [file join [file dirname [info script]] load.tcl]
 set pnr_dir $::env(PNR_DIR)
 
-read_db $pnr_dir/route.odb
+# A second round after a functional ECO starts from the first round's
+# database, and writes its own.
+set eco_input  [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "route"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "eco"}]
+
+read_db $pnr_dir/${eco_input}.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -73,15 +78,15 @@ proc write_report {file before after {note ""}} {
 # ================================================================
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $pnr_dir/eco.spef
+write_spef $pnr_dir/${eco_output}.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $pnr_dir/eco.spef
+    read_spef -corner $corner $pnr_dir/${eco_output}.spef
 }
 set before [report_violations before]
 
 # Figures of the route stage
 set routed [dict create]
-set file [open $pnr_dir/route_summary.txt]
+set file [open $pnr_dir/${eco_input}_summary.txt]
 foreach line [split [read $file] \n] {
     if {[llength $line] == 2} { dict set routed {*}$line }
 }
@@ -102,11 +107,11 @@ set clean [expr {[dict get $before setup/SS/margin] == 0 && [dict get $before ho
 if {$clean} {
     set note "routed database is clean; no change"
     puts "eco: $note"
-    file copy -force $pnr_dir/route.odb $pnr_dir/eco.odb
-    file copy -force $pnr_dir/route.def $pnr_dir/eco.def
-    write_summary $pnr_dir/eco_summary.txt [dict get $routed overflow] \
+    file copy -force $pnr_dir/${eco_input}.odb $pnr_dir/${eco_output}.odb
+    file copy -force $pnr_dir/${eco_input}.def $pnr_dir/${eco_output}.def
+    write_summary $pnr_dir/${eco_output}_summary.txt [dict get $routed overflow] \
         [dict get $routed unrouted] [dict get $routed router_violations]
-    write_report  $pnr_dir/eco_report.txt $before $before $note
+    write_report  $pnr_dir/${eco_output}_report.txt $before $before $note
     exit
 }
 
@@ -181,11 +186,11 @@ dict for {name pins} [pin_places $block] {
 }
 puts "eco: $changed nets changed, wires of $destroyed more destroyed here"
 
-file delete $pnr_dir/eco_congestion.rpt
-global_route -end_incremental -congestion_report_file $pnr_dir/eco_congestion.rpt
+file delete $pnr_dir/${eco_output}_congestion.rpt
+global_route -end_incremental -congestion_report_file $pnr_dir/${eco_output}_congestion.rpt
 set overflow [dict get $routed overflow]
-if {[file exists $pnr_dir/eco_congestion.rpt]} {
-    set report [open $pnr_dir/eco_congestion.rpt]
+if {[file exists $pnr_dir/${eco_output}_congestion.rpt]} {
+    set report [open $pnr_dir/${eco_output}_congestion.rpt]
     foreach line [split [read $report] \n] {
         if {[string match violation* [string trim $line]]} { incr overflow }
     }
@@ -198,7 +203,7 @@ if {[file exists $pnr_dir/eco_congestion.rpt]} {
 
 set_thread_count $thread_count
 set route_options [list \
-    -output_drc $pnr_dir/eco_drc.rpt \
+    -output_drc $pnr_dir/${eco_output}_drc.rpt \
     -bottom_routing_layer [lindex [split $signal_layers -] 0] \
     -top_routing_layer    [lindex [split $signal_layers -] 1] \
     -verbose 1]
@@ -217,8 +222,8 @@ if {[catch {detailed_route {*}$route_options} message]} {
 }
 
 # Written ahead of extraction, which drops the router's patches
-write_db  $pnr_dir/eco.odb
-write_def $pnr_dir/eco.def
+write_db  $pnr_dir/${eco_output}.odb
+write_def $pnr_dir/${eco_output}.def
 
 # ================================================================
 # Results
@@ -239,8 +244,8 @@ if {$unrouted > 0} {
 }
 
 set violations 0
-if {[file exists $pnr_dir/eco_drc.rpt]} {
-    set report [open $pnr_dir/eco_drc.rpt]
+if {[file exists $pnr_dir/${eco_output}_drc.rpt]} {
+    set report [open $pnr_dir/${eco_output}_drc.rpt]
     foreach line [split [read $report] \n] {
         if {[string match violation* [string trim $line]]} { incr violations }
     }
@@ -248,12 +253,12 @@ if {[file exists $pnr_dir/eco_drc.rpt]} {
 }
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $pnr_dir/eco.spef
+write_spef $pnr_dir/${eco_output}.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $pnr_dir/eco.spef
+    read_spef -corner $corner $pnr_dir/${eco_output}.spef
 }
 set after [report_violations after]
 
-write_summary $pnr_dir/eco_summary.txt $overflow $unrouted $violations
-write_report  $pnr_dir/eco_report.txt $before $after
+write_summary $pnr_dir/${eco_output}_summary.txt $overflow $unrouted $violations
+write_report  $pnr_dir/${eco_output}_report.txt $before $after
 report_design_area

@@ -190,6 +190,18 @@ foreach {patch_net leaf} $leaves {
             set bterm [$block findBTerm [lindex $leaf 1]]
             if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "eco_function: no port [lindex $leaf 1]" }
             set net [$bterm getNet]
+
+            # An input that the flow buffered at its port feeds new logic
+            # from behind that buffer, as it feeds the old.
+            set loads [$net getITerms]
+            if {[$bterm getIoType] eq "INPUT" && [llength $loads] == 1} {
+                set buffer [[lindex $loads 0] getInst]
+                if {[string match BUF* [[$buffer getMaster] getName]]} {
+                    foreach iterm [$buffer getITerms] {
+                        if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+                    }
+                }
+            }
         }
         macro {
             lassign $leaf kind name pin

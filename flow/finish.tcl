@@ -5,7 +5,9 @@
 source [file join [file dirname [info script]] load.tcl]
 set pnr_dir $::env(PNR_DIR)
 
-read_db $pnr_dir/eco.odb
+set finish_input [expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "eco"}]
+
+read_db $pnr_dir/${finish_input}.odb
 
 # ================================================================
 # Fill
@@ -36,7 +38,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
-    read_spef -corner $corner $pnr_dir/eco.spef
+    read_spef -corner $corner $pnr_dir/${finish_input}.spef
 }
 report_power -corner slow > $pnr_dir/power.rpt
 

@@ -1065,7 +1065,7 @@ def report(arguments):
 
     patch = read_figures(eco_dir / "function_report.txt")
     before = read_figures(start_dir / "eco_summary.txt")
-    after = read_figures(eco_dir / "eco_summary.txt")
+    after = read_figures(eco_dir / arguments.summary)
     lines = ["Functional ECO on the release database", ""]
     lines.append("Endpoints and cones")
     lines.append("")
@@ -1115,6 +1115,7 @@ def main():
     layout.add_argument("--output", required=True)
     layout.add_argument("--frozen", required=True, help="frozen table with the removed cells")
     layout.add_argument("--start-file", required=True, help="start layout as the frozen table names it")
+    layout.add_argument("--summary", default="eco_summary.txt", help="figures of the last ECO round in the ECO folder")
     arguments = parser.parse_args()
     return diff(arguments) if arguments.command == "diff" else report(arguments)
 
