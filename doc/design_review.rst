@@ -5,8 +5,8 @@ Bunburia-FTL Design Review
 Each fault below was shown on a concrete case against an earlier version of the plan, and the table
 gives its severity, the fix now in Bunburia-FTL Plan and Bunburia-FTL Interface, and the run that
 covers it. Rows DR-1 to DR-8 come from the review of the architecture, rows R2-1 to R2-5 from a
-second review of the plan, and rows LC-1 to LC-5 from the review of the lane count and closure
-changes. Every case held and was fixed. The named runs are those of the
+second review of the plan, rows LC-1 to LC-5 from the review of the lane count and closure
+changes, and rows V-1 to V-7 from closing the verification gaps of release 1.0 for release 1.1. Every case held and was fixed. The named runs are those of the
 testbench, the parameter runs are started by ``scripts/run_lanes.sh``, and the four-state reset run
 is ``tb/xprop_tb.sv``.
 
@@ -150,6 +150,63 @@ is ``tb/xprop_tb.sv``.
        routes the changed nets again and reports the violations before and after. A clean database
        passes through unchanged.
      - make flow-ci, runs/ ECO stage
+   * - V-1
+     - Mutant 32 of the whole run R12 inverts bit 8 of entry 5 of a rotation FIFO at the register's
+       output. The register's hold path reads that output, so while the entry holds, the bit flips
+       every cycle. The FIFO is full on every symbol at two lanes, and pairs leave it every 4 cycles
+       (6 for the first), so each phase left entry 5 after an even number of cycles and the mutant
+       never showed.
+     - Low
+     - The fifo case stretches single pair spacings to 5 to 8 cycles with gaps inside the symbols,
+       while the FIFO stays full. A copy of phase_generator.sv with the mutant fails it.
+     - corners,fifo run, make fifo-mutant
+   * - V-2
+     - A first beat that arrives inside a symbol was accepted at once and then waited about 16
+       cycles at the head for its start phase. A one-beat symbol that cuts another short, or a
+       two-beat one from five lanes on, then gave its fe_update 55 to 56 cycles after its last beat,
+       at every lane count.
+     - High
+     - A first beat seen waiting inside a symbol is held on the pins until its symbol starts, as at
+       a boundary. Below five lanes pilot_tready stays low while the pins are idle, and after a first
+       beat taken inside a symbol the next beat is seen before it is accepted. From five lanes on a
+       first beat can still be taken unseen. Its symbol counts no pair, so the loop engine evaluates
+       it without the angle units and filters. The layout took the change as a functional ECO (V-7).
+     - lengths,queued run, lane runs (queued case)
+   * - V-3
+     - The issue rule of the product stream is held twice, in pilot_input behind pilot_tready and in
+       product_stream. A change to one copy alone showed only through the latency and pace checks, and
+       only at some lane counts.
+     - Medium
+     - The assertion pacing_copies compares the stream's item count with pilot_input's forecast
+       five cycles earlier, in every cycle of every run below eight lanes, and stream_items ties the
+       count to the operand buffer. A pilot_input with its own rule stops the workload run.
+     - every run, make pacing-fails
+   * - V-4
+     - A configuration write (C4) and a bank selection (C11) racing a waiting first beat had no
+       check, because the model gives one outcome.
+     - Medium
+     - The order case runs the model for both outcomes of each race, and the bench accepts an
+       evaluation that matches any outcome still possible and refuses any other. 24 races of each
+       rule took both outcomes. A case that allows only a symbol with part of a write is refused.
+     - overlap,order run, make order-fails
+   * - V-5
+     - The history store's hazard hold (DR-4) never engaged in any run, so its rule was untested.
+     - Low
+     - The hold is 1 in the cycle in which a symbol's last words are written, 6 cycles after its last
+       beat is taken. The next first beat waits for evaluation_done and then for the 14 steps of the
+       start phase, so it is taken at least 18 cycles after the last beat (57 in the runs), and no
+       input reaches the hold. It stays as a guard. The assertion history_hold_idle checks this in
+       every run, and a proof covers every input sequence at two and eight lanes. Without the 14
+       steps the proof finds a trace in 10 cycles.
+     - every run, make history-hold, make history-hold-fails
+   * - V-6
+     - After V-2, a first beat is never taken at the head before its symbol starts at two lanes, so
+       the '!started' term of head_mode is dead there. The mutant that ties it to 0 survives the
+       two-lane bench.
+     - Low
+     - No change: the term serves from five lanes on, where the lane run at eight lanes hangs on
+       the mutant.
+     - make head-mode-mutant
 
 Every named run passes on the frozen two-lane RTL, in the bench of the whole sign-off run R12 and
 in the gate simulations of its final netlist. The lane runs at 2 to 8 lanes give 38 to 40 cycles of
@@ -161,25 +218,25 @@ SS by 15.0 ps (R12).
 
 The overlap run keeps beats offered at the pins during register accesses, after power-up and
 through a recovery from both resets, and checks that none is accepted before ENABLE is written.
-The history store's hazard hold (DR-4) never engages in any run, because the start hold keeps a new
-symbol behind the previous evaluation, so the rule is checked only through its results in the
-lengths and gaps runs.
+The history store's hazard hold (DR-4) never engages, because the start hold keeps a new symbol
+at least 18 cycles behind the previous last beat (V-5).
 
 The following weaknesses remain and are listed so that they are not mistaken for covered cases.
 
 * The loop latency has no margin. It is exactly 40 cycles at two and three lanes, and for a
-  sustained symbol at five to seven lanes.
-* The pacing rule of the product stream is held twice, in pilot_input (the forecast behind
-  pilot_tready) and in product_stream (the issue of items). Both copies agreed in every cycle of
-  every lane run, but only a check outside the committed bench compared them, and the bench does
-  not.
-* The 40-cycle bound assumes that the skid buffer is empty when a last beat arrives. After a
-  malformed symbol or a history hold it need not be, and no run drives a last beat there.
+  sustained symbol at five to seven lanes, with beats queued or not (queued case).
+* pacing_copies compares the two copies' item counts, not their limits. A limit changed in one copy
+  alone shows only through product_stream's hold and the latency and pace checks.
+* The order case is tuned for two lanes. At five lanes every race took one outcome, so the case is
+  not part of the lane runs. A symbol that takes part of a write is refused only on a damaged
+  expected file, since no RTL was built that applies a write in part.
+* The assertions name instances and generate blocks by their hierarchical paths, so a rename stops
+  the build rather than the check.
 * At five lanes two lanes take their operands through a three- or four-way select, which no other
-  count has. The five-lane build was placed (R10) but not routed.
-* Two conflict rules of Bunburia-FTL Interface whose order is free, a register write and a bank
-  selection racing a waiting first beat, have no check, because the model gives only one outcome.
+  count has. The five-lane build was placed (R10) but not routed, and the evaluation bypass of V-2,
+  which exists only from five lanes on, is not timed in any layout.
 * The sign-off command's netlist-against-RTL comparison settled 1,004 compare points of the lanes'
   multipliers by random simulation (R12); the project's equivalence check proves them.
-* The ECO stage's recovery from a pin without an access point never ran from the stage, because
-  the router did not stop on one in any run (runs/, ECO stage).
+* The recovery of the ECO stages from a pin without an access point never ran, because the router
+  did not stop on one in any run. The functional ECO's paths for a register that holds its value
+  through a new enable, or moves to another clock, never ran on a real change.

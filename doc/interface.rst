@@ -375,15 +375,19 @@ boundary, and the symbol in progress continues when ENABLE is set again. pilot_t
 for three internal reasons, and the stream then waits without loss:
 
 * A first beat is held until no earlier evaluation is in flight and the new loop words are ready
-  for it (Bunburia-FTL Plan, section 4.7).
+  for it (Bunburia-FTL Plan, section 4.7). A first beat that arrives inside a symbol and cuts it
+  short is held on the pins in the same way whenever it is seen waiting there.
 * A history read of a word whose write is still pending holds the datapath until the write is done.
-* With LANES below 8, beats are paced by the free product slots of the lanes. Below five lanes a
-  beat usually waits on the pins for a few cycles, and a last beat (pilot_tlast = 1) is accepted
-  only when the beats ahead of it have been issued to the lanes, so that its loop latency stays
-  within 40 cycles.
+* With LANES below 8, beats are paced by the free product slots of the lanes. Below five lanes
+  every beat waits on the pins for at least one cycle, pilot_tready is 0 while the pins are idle,
+  and a last beat (pilot_tlast = 1) is accepted only when the beats ahead of it have been issued to
+  the lanes, so that its loop latency stays within 40 cycles. After a first beat accepted inside a
+  symbol, the next beat is seen on the pins before it is accepted.
 
 At LANES = 8 no beat of a symbol after its first is held, and the throughput is specified in
-Bunburia-FTL Plan, section 5. At every value of LANES, a 410-beat symbol that follows a last beat and
+Bunburia-FTL Plan, section 5. From five lanes on, a first beat that cuts a symbol short can be
+accepted before it is seen. Its symbol counts no pair (section 2.3), so its evaluation bypasses the
+angle units and still gives its pulse within 40 cycles (section 3). At every value of LANES, a 410-beat symbol that follows a last beat and
 is offered with pilot_tvalid held at 1 takes at most 3287 / LANES cycles from the acceptance of its
 first beat to the acceptance of its last, both included.
 
@@ -826,7 +830,7 @@ that begins its failure message.
        sent while a first beat may be waiting lands in either this symbol or the next one, never in
        part. To avoid the race, software changes the configuration only while the stream is idle.
      - Free
-     - Not checked
+     - order
    * - C5
      - A beat against ENABLE at 0
      - The beat waits at the pins with pilot_tready at 0, and it is accepted once the ENABLE write
@@ -868,7 +872,7 @@ that begins its failure message.
        the core in the cycle of a first beat, the swap takes place at this first beat or at the next
        one.
      - Free at the exact boundary
-     - Not checked
+     - order
    * - C12
      - A history read against a pending write of the same word
      - The read returns the word as written, because the datapath, and pilot_tready with it, is held

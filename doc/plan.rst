@@ -271,14 +271,20 @@ symbol (3280 products) takes about 3280 / LANES cycles, and the history stores a
 keep their full size. The block is built at LANES = 2 (section 9.1).
 
 Below eight lanes the product path adds issue cycles to the loop latency, ceil(8 / LANES) - 1 of
-them for a beat that starts on a cycle boundary. Three measures keep the 40-cycle limit at every lane
-count, because the equalizer's schedule does not change with it.
+them for a beat that starts on a cycle boundary. The measures below keep the 40-cycle limit at every
+lane count, because the equalizer's schedule does not change with it.
 
 * pilot_tready is paced by a forecast of the items that a beat will find ahead of it in the
   product stream when its estimate arrives, five cycles after it is taken. Below five lanes a beat
   can wait on the pins without slowing the stream, and a last beat (pilot_tlast) is accepted only
   when the stream will be empty on its arrival. From five lanes on a beat is accepted while the
   items ahead and its own eight fit in three issue cycles.
+* A first beat that arrives inside a symbol, and so cuts it short, is held on the pins until its
+  symbol starts, as at a boundary, because it may also be a last beat. Below five lanes pilot_tready
+  stays low while the pins are idle, so every beat is seen before it is accepted. From five lanes on
+  such a first beat can still be accepted unseen and then waits at the head for the start phase. Its
+  symbol counts no pair, so its evaluation bypasses the angle units and filters, and its pulse comes
+  at most 33 cycles after the beat.
 * When nothing waits, the estimate and the stored pair go straight to the multipliers, and later
   slices come from operand registers loaded one cycle ahead, so no buffer register lies in the
   path.
