@@ -207,6 +207,16 @@ is ``tb/xprop_tb.sv``.
      - No change: the term serves from five lanes on, where the lane run at eight lanes hangs on
        the mutant.
      - make head-mode-mutant
+   * - V-7
+     - The fix of V-2 changes the symbol start, which loads 776 registers. A patch of the release 1.0
+       layout whose endpoints were judged by random patterns changed three registers and seven gate
+       enables, and the equivalence check refused it, because the start's change needs 32 bits of
+       slot parameters to match.
+     - High
+     - Every endpoint is judged by an exact miter of its two cones, and old nets are reused only
+       where proved equal. The patch copies 1,687 cells into the release database, and two timing
+       rounds close it at +14.2 ps. The outline, the pins and their order stay those of release 1.0.
+     - make equiv, [frozen] in the sign-off run, runs/ functional ECO
 
 Every named run passes on the frozen two-lane RTL, in the bench of the whole sign-off run R12 and
 in the gate simulations of its final netlist. The lane runs at 2 to 8 lanes give 38 to 40 cycles of

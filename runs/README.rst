@@ -11,23 +11,25 @@ ps at SS for setup and at FF for hold (placement: SS, before the clock
 tree), area is the standard-cell area of the synthesized netlist in um2,
 and the cells column counts synthesized cells.
 
-===  ===================  =======  =====  =====  =====  ========  ===  =====  =====
-Run  Record               Stage    WNS    TNS    Hold   Overflow  DRC  Area   Cells
-===  ===================  =======  =====  =====  =====  ========  ===  =====  =====
-R01  r01-trial.rst        place    -58.3  -7737  -14.6  n/a       n/a  13132  95280
-R02  r02-adders.rst       place    -29.0  -1305  -14.5  n/a       n/a  11718  84055
-R03  r02-adders.rst       place    +14.4  0      -14.3  n/a       n/a  12856  93776
-R04  r03-first-route.rst  route    +11.3  0      +4.6   0         0    12822  93592
-R05  r04-signoff-1.rst    signoff  +14.8  0      +6.8   0         13   12822  93592
-R06  r05-signoff-2.rst    route    +15.1  0      +7.1   0         0    13107  95040
-R07  r05-signoff-2.rst    signoff  +18.2  0      +6.8   0         0    13107  95028
-R08  r05-signoff-2.rst    signoff  +18.2  0      +6.8   0         0    13107  95028
-R09  r06-release.rst      signoff  +18.2  0      +6.8   0         0    13107  95028
-R10  r07-lane-counts.rst  place    +18.2  0      n/a    n/a       n/a  10838  77669
-R11  r09-two-lanes.rst    signoff  +15.0  0      +4.3   0         0    10838  77657
-R12  r09-two-lanes.rst    signoff  +15.0  0      +5.4   0         0    10838  77657
-R13  r10-release.rst      signoff  +15.0  0      +5.4   0         0    10838  77657
-===  ===================  =======  =====  =====  =====  ========  ===  =====  =====
+===  ======================  =======  =====  =====  =====  ========  ===  =====  =====
+Run  Record                  Stage    WNS    TNS    Hold   Overflow  DRC  Area   Cells
+===  ======================  =======  =====  =====  =====  ========  ===  =====  =====
+R01  r01-trial.rst           place    -58.3  -7737  -14.6  n/a       n/a  13132  95280
+R02  r02-adders.rst          place    -29.0  -1305  -14.5  n/a       n/a  11718  84055
+R03  r02-adders.rst          place    +14.4  0      -14.3  n/a       n/a  12856  93776
+R04  r03-first-route.rst     route    +11.3  0      +4.6   0         0    12822  93592
+R05  r04-signoff-1.rst       signoff  +14.8  0      +6.8   0         13   12822  93592
+R06  r05-signoff-2.rst       route    +15.1  0      +7.1   0         0    13107  95040
+R07  r05-signoff-2.rst       signoff  +18.2  0      +6.8   0         0    13107  95028
+R08  r05-signoff-2.rst       signoff  +18.2  0      +6.8   0         0    13107  95028
+R09  r06-release.rst         signoff  +18.2  0      +6.8   0         0    13107  95028
+R10  r07-lane-counts.rst     place    +18.2  0      n/a    n/a       n/a  10838  77669
+R11  r09-two-lanes.rst       signoff  +15.0  0      +4.3   0         0    10838  77657
+R12  r09-two-lanes.rst       signoff  +15.0  0      +5.4   0         0    10838  77657
+R13  r10-release.rst         signoff  +15.0  0      +5.4   0         0    10838  77657
+R14  r11-functional-eco.rst  eco      +14.2  0      +7.6   281       0    10751  78186
+R15  r11-functional-eco.rst  signoff  +20.2  0      +4.6   0         0    10751  78186
+===  ======================  =======  =====  =====  =====  ========  ===  =====  =====
 
 R05 was the first whole sign-off run on R04's layout, with the 13 DRC markers of its record; a
 partial run on the next layout is described there too. The cell count of R06 and later is that of the
@@ -37,3 +39,9 @@ R01 to R09 are runs of the eight-lane design (RTL frozen at d0f93dd). R10 measur
 and its row gives the two-lane count that was chosen, and R11 and R12 are whole sign-off runs of the
 two-lane design (RTL frozen at b1bbbb8), R12 with the ECO stage of r08-eco.rst and ``--record``.
 R13 is the release run of release 1.0 (commit c9aa7da) from a clean clone, with ``--release`` after it.
+
+R14 is the functional ECO that carries the cut-symbol fix (RTL of 0d28fdf)
+into the release 1.0 database; its overflow is that of an incremental
+global route which the detailed route closed with no violation. R15 laid
+the same RTL out afresh on the release 1.0 floorplan for comparison and was
+not taken. Both records are in r11-functional-eco.rst.

@@ -79,7 +79,7 @@ No item is open, so the project has no signoff/pending list.
 | tb/ | The self-checking testbench, its models of the macros and the clock gate |
 | tests/ | The model's own tests and the generated cases of the bench |
 | constraints/ | The constraints of the func and shift modes, and the layout flow's copy |
-| flow/ | The layout flow, one Tcl script per stage, ECO stage included |
+| flow/ | The layout flow, one Tcl script per stage, the timing and functional ECO stages included |
 | scripts/ | Checks, reports, views and the GDS merge |
 | signoff/ | The sign-off configuration and the locked limits |
 | runs/ | The table of runs and a record of each run that decided something |
@@ -104,8 +104,10 @@ make signoff
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command: model tests, bench, coverage and mutants, lane runs, the flow through the ECO stage with its checks, the early constraint check, layout checks and equivalence |
-| `make finish` | Synthesis, floorplan, placement, clock trees, routing, the ECO stage, fill and the GDS in build/pnr |
+| `make ci` | The test command: model tests, bench, coverage and mutants, lane runs, the refusal checks of the bench and its assertions, the history-hold proof, the layout through the ECO stages with their checks, the early constraint check, layout checks and equivalence |
+| `make frozen-start` | The release 1.0 layout, rebuilt once from its own commit in build/release-1.0 |
+| `make finish` | Synthesis, the functional ECO from the release 1.0 layout to the current RTL, two timing rounds, fill and the GDS in build/pnr (`LAYOUT_START=fresh` lays the RTL out again from the floorplan) |
+| `make eco-report` | Cells added, removed, resized and moved, nets rerouted and timing, against release 1.0 |
 | `make views` | The hand-off views in build/views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of func and shift |
 | `make loop-report` | The single-cycle loop report, doc/loop_report.rst |
 | `make signoff` | Everything from a clean checkout, then the whole sign-off run; passes only on SIGNOFF PASS |
