@@ -13,33 +13,51 @@ runs at 1474.56 MHz and the register ring at 200 MHz.
 ## Targets and measured figures
 
 The table below compares each target of the specification with the figure measured on the design.
-Unless a row says otherwise, the figures come from run R12, the whole sign-off run with `--record`
-on the layout that commit 86f5da5 builds (runs/). The release run R13 repeated them from a clean
-clone of the release commit.
+Unless a row says otherwise, the figures come from run R16, `make signoff` in a clean clone of commit
+e5e3724 (release 1.1), on the layout that the functional ECO builds from the release 1.0 database
+(runs/).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk, setup at SS (0.63 V, 100 C), 5% OCV, 20 ps uncertainty | 1474.56 MHz (0.678168 ns) | +15.0 ps slack | R12 |
-| Hold at FF, 8 ps uncertainty | no negative slack | +5.4 ps (func and shift) | R12 |
-| ring_clk, asynchronous | 200 MHz | met | R12 |
-| Shift mode, every chain | 100 MHz | +6,942 ps setup at SS | R12 |
-| Pilot stream input delay | 270 ps | met (in the setup figure) | R12 |
-| Front-end word output delay | 370 ps | met, +93.7 ps | R12 |
-| Equalizer status output delay | 305 ps | met | R12 |
-| Ring ports | 2.5 ns | met | R12 |
-| Clock skew at the port registers | 5% of the period or 30 ps | 14.4 ps | R12 |
-| Loop latency, last beat to both cells' words | at most 40 cycles at every lane count | 40 cycles in every bench run (LANES = 2) | R12 |
-| 273-RB symbol, first to last accepted beat, times LANES | at most 3287 | 1637 cycles x 2 = 3274 | R12 |
-| Lane runs at 2 to 8 lanes, latency and pace | 40 cycles, 3287 | 38 to 40 cycles, 3270 to 3280 | R10 |
-| SLVT cells | at most 28% | 8.6% of placed cells | R12, check-layout |
-| Outline | 2:3 at 62% starting utilization | 138.62 x 208.44 um core, 61.8% at floorplan, 68.9% routed | R12 |
-| Pin sides | pilot west, fe/eq east, ring, scan, clocks south | as specified | R12, check-layout |
-| Signal layers and M7 reservation | M1 to M7, every third M7 track free, M8 and M9 power | no signal above M7, no shape on a reserved track | R12, check-layout |
-| Static IR drop per rail | at most 3% | 0.79% (5.0 mV), estimate | R12 |
-| DRC and LVS | no error beyond a stock block | 0 violations, LVS clean | R12 |
-| Full scan and clock gating | every flop but the synchronizers | 20 chains, shift simulation passes | R12, scan-sim |
-| Size | about 80,000 placed cells, LANES nearest that size | LANES = 2: 87,406 placed (77,657 synthesized), the nearest of 2 to 8 lanes | R12, R10 |
-| Power at the workload | | 94.0 mW, estimate (70.0 mW of it the SRAM macros) | R12 |
+| core_clk, setup at SS (0.63 V, 100 C), 5% OCV, 20 ps uncertainty | 1474.56 MHz (0.678168 ns) | +19.8 ps slack | R16 |
+| Hold at FF, 8 ps uncertainty | no negative slack | +5.3 ps (func and shift) | R16 |
+| ring_clk, asynchronous | 200 MHz | met | R16 |
+| Shift mode, every chain | 100 MHz | +6,935 ps setup at SS | R16 |
+| Pilot stream input delay | 270 ps | met (in the setup figure) | R16 |
+| Front-end word output delay | 370 ps | met, +94.7 ps | R16 |
+| Equalizer status output delay | 305 ps | met | R16 |
+| Ring ports | 2.5 ns | met | R16 |
+| Clock skew at the port registers | 5% of the period or 30 ps | 14.0 ps | R16 |
+| Loop latency, last beat to both cells' words | at most 40 cycles at every lane count | 40 cycles in every bench run (LANES = 2), with beats queued too | R16 |
+| 273-RB symbol, first to last accepted beat, times LANES | at most 3287 | 1637 cycles x 2 = 3274 | R16 |
+| Lane runs at 2 to 8 lanes, latency and pace | 40 cycles, 3287 | 38 to 40 cycles with beats queued, 3270 to 3280 | R16 (lanes step) |
+| SLVT cells | at most 28% | 11.3% of placed cells | R16, check-final |
+| Outline | 2:3 at 62% starting utilization, die at most 29,648 um2 | 140.78 x 210.60 um die (29,648 um2), 138.62 x 208.44 um core, 69.1% routed | R16 |
+| Pin sides | pilot west, fe/eq east, ring, scan, clocks south | as specified, unchanged from release 1.0 | R16 (frozen), check-final |
+| Signal layers and M7 reservation | M1 to M7, every third M7 track free, M8 and M9 power | no signal above M7, no shape on a reserved track | R16, check-final |
+| Static IR drop per rail | at most 3% | 0.79% (5.0 mV), estimate | R16 |
+| DRC and LVS | no error beyond a stock block | 0 violations, LVS clean | R16 |
+| Full scan and clock gating | every flop but the synchronizers | 20 chains, shift simulation passes | R16, scan-sim |
+| Size | about 80,000 placed cells, LANES nearest that size | LANES = 2: 87,640 placed (78,174 synthesized), the nearest of 2 to 8 lanes | R16, R10 |
+| Power at the workload | | 94.4 mW, estimate (70.0 mW of it the SRAM macros) | R16 |
+
+## Release 1.1
+
+Release 1.1 closes the verification gaps of release 1.0 and fixes the fault that they found. A short
+symbol that cuts another short was accepted at once and waited for its start, so its loop latency
+was 55 to 56 cycles at every lane count. The fix holds such a first beat on the pins until its symbol
+starts (design review, V-2), and it was laid into the release 1.0 layout as a functional ECO (R14,
+runs/r11-functional-eco.rst): 2,113 cells added, 1,879 removed, 5,602 resized, 17,388 nets
+rerouted, with the outline, the pins and their order unchanged. The final netlist is proved
+equivalent to the RTL.
+
+Release 1.1 is commit e5e3724. In a fresh clone of it, with the locked limits beside it and an empty
+build folder and HOME, `make signoff` rebuilt release 1.0 from its own commit, applied the ECO, and
+passed every one of the project's own checks in 51 minutes (R16). Its whole sign-off run passed 29
+checks, the locked die-area goal included (29,648 um2, at most 29,648), and failed only the record:
+the ECO's rerouting made the wire length 465,103 um, 7.9% over the 430,870 um of runs/signoff.csv.
+The record is being written again from the same build (R17), and the release bars follow (R18); both
+are recorded in runs/ when they end.
 
 ## Release 1.0
 
@@ -51,23 +69,34 @@ sign-off run gave SIGNOFF PASS (28 checks passed, the record included) in 41 min
 
 ## Status
 
-The design is signed off at LANES = 2. The whole sign-off run R12 gave SIGNOFF PASS with
-28 checks passed and the rest not applicable, and every one of the project's own checks passes
-(scan shift simulation, four-state reset run, equivalence of the final netlist, views, layout checks).
-The RTL was frozen at commit b1bbbb8, and the outline was fixed then from its synthesized netlist:
-a core of 138.62 x 208.44 um and a die of 140.78 x 210.60 um.
+Release 1.0 is signed off. Release 1.1 passes every one of the project's own checks and every check
+of the sign-off command but the record, whose figures the ECO moved (R16); it is signed off once the
+record is written again (R17) and the release bars pass (R18). The RTL of release 1.1 is that of
+commit 0d28fdf with the assertions of e8f9946, and its layout keeps the outline of release 1.0: a
+core of 138.62 x 208.44 um and a die of 140.78 x 210.60 um.
 
 LANES is set by the specification's size rule: every count from 2 to 8 was synthesized and placed
-(R10), and two lanes give the placed design nearest 80,000 cells with every limit met. At 86,558
-placed cells in R10 it is still 8% over the planned size, because the rotators and angle units came
-out larger than the plan's first estimate. The design was neither padded nor cut to reach 80,000.
+(R10), and two lanes give the placed design nearest 80,000 cells with every limit met. At 87,640
+placed cells it is 10% over the planned size, because the rotators and angle units came out larger
+than the plan's first estimate. The design was neither padded nor cut to reach 80,000.
+
+Open and weak points, each in doc/design_review.rst:
+
+* The loop latency is exactly 40 cycles at two lanes, so it has no margin.
+* The mutant that ties '!started' in head_mode to 0 survives the two-lane bench of R16, since that
+  term serves only from five lanes on; the lane run at eight lanes catches it (V-6).
+* The functional ECO's two timing rounds resized 5,602 cells, so the release 1.0 placement is not
+  kept, and [frozen] holds only the pins, their order and the outline. The incremental global route
+  left 281 gcell edges over their adjusted capacity, all with free tracks, which the detailed route
+  closed with no violation.
+* The evaluation bypass that serves five lanes and more exists in no layout and is not timed.
 
 Estimates and limits of the sign-off: IR drop and power rest on the SRAM powers that the specification
 gives (2.0 and 1.2 mW per macro) and on a typical-only SRAM timing model. The DRC deck ran on the sign-off
-command's sample of windows. The sign-off command's netlist-against-RTL comparison left 1,004 of
+command's sample of windows. The sign-off command's netlist-against-RTL comparison left 743 of
 41,999 compare points of the lanes' multipliers to 20,000 random cycles rather than a proof; the
 equivalence check of the project (`make equiv`) proves the final netlist against the RTL in full.
-No item is open, so the project has no signoff/pending list.
+Nothing is listed in signoff/pending.
 
 ## Layout of the repository
 
