@@ -218,13 +218,14 @@ is ``tb/xprop_tb.sv``.
        rounds close it at +14.2 ps. The outline, the pins and their order stay those of release 1.0.
      - make equiv, [frozen] in the sign-off run, runs/ functional ECO
 
-Every named run passes on the frozen two-lane RTL, in the bench of the whole sign-off run R12 and
-in the gate simulations of its final netlist. The lane runs at 2 to 8 lanes give 38 to 40 cycles of
-loop latency and 3,270 to 3,280 lane cycles per 273-RB symbol (R10). The eight-lane design's first
+Every named run passes on the two-lane RTL of release 1.1, in the bench of the whole sign-off run
+R16 and in the gate simulations of its final netlist. The lane runs at 2 to 8 lanes give 38 to 40
+cycles of loop latency, with beats queued or not, and 3,270 to 3,280 lane cycles per 273-RB symbol
+(R16, lanes step). The eight-lane design's first
 placed timing run (R01) missed by 58 ps, on the rotator's first multiply stage and on paths from the
 estimator into the lanes, not in the angle unit. After the loop engine was reduced and the slow adder
 cells were barred, placement met by 14 ps (R03), and the routed two-lane design meets 1474.56 MHz at
-SS by 15.0 ps (R12).
+SS by 15.0 ps (R12), and by 19.8 ps after the functional ECO of release 1.1 (R16).
 
 The overlap run keeps beats offered at the pins during register accesses, after power-up and
 through a recovery from both resets, and checks that none is accepted before ENABLE is written.
@@ -235,6 +236,11 @@ The following weaknesses remain and are listed so that they are not mistaken for
 
 * The loop latency has no margin. It is exactly 40 cycles at two and three lanes, and for a
   sustained symbol at five to seven lanes, with beats queued or not (queued case).
+* The mutant of V-6 survives the mutant check of R16, as its one survivor (19 of 20 control
+  mutants caught), because the term it changes is dead at two lanes.
+* The functional ECO's timing rounds resized 5,602 cells and lengthened the wiring by 7.9 percent,
+  so the release 1.0 placement is not kept. A patch at the changed nets rather than whole register
+  cones was not built.
 * pacing_copies compares the two copies' item counts, not their limits. A limit changed in one copy
   alone shows only through product_stream's hold and the latency and pace checks.
 * The order case is tuned for two lanes. At five lanes every race took one outcome, so the case is

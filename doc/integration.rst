@@ -16,34 +16,35 @@ Every figure of the layout is kept in the table of section 2, and the other sect
 2 Figures of This Release
 =========================
 
-The figures below come from run R12, the whole sign-off run on the layout that commit 86f5da5
-builds with LANES = 2, and the release run of the README repeats them from a clean clone. Timing
-holds at SS (0.63 V, 100 C) with 5 percent OCV, and hold also at FF.
+The figures below come from run R16, ``make signoff`` of release 1.1 in a clean clone of commit
+e5e3724, with LANES = 2. Release 1.1 is the release 1.0 layout with a functional ECO, and keeps its
+outline, pins and pin order. Timing holds at SS (0.63 V, 100 C) with 5 percent OCV, and hold also
+at FF.
 
 .. list-table::
    :header-rows: 1
    :widths: 44 56
 
    * - Figure
-     - R12
+     - R16
    * - Sign-off result
-     - SIGNOFF PASS, 28 checks passed, the rest not applicable
+     - 29 checks passed; the record alone failed, on the wire length that the ECO moved
    * - Die outline
      - 140.78 x 210.60 um (29,648 um2)
    * - Core outline
      - 138.62 x 208.44 um, 1.08 um inside the die on every side
    * - Placed cells
-     - 87,406 (77,657 synthesized), 68.9 percent utilization routed
+     - 87,640 (78,174 synthesized), 69.1 percent utilization routed
    * - SLVT cells
-     - 8.6 percent of placed cells
+     - 11.3 percent of placed cells
    * - Setup slack at SS, func
-     - +15.0 ps
+     - +19.8 ps
    * - Setup slack at SS, shift
-     - +6,942 ps
+     - +6,935 ps
    * - Hold slack at FF, func and shift
-     - +5.4 ps
+     - +5.3 ps
    * - Clock skew at the port registers
-     - 14.4 ps
+     - 14.0 ps
    * - West pins (pilot\_), M4
      - y = 50.36 to 166.43 um
    * - East pins (fe\_, eq\_), M4
@@ -62,7 +63,7 @@ holds at SS (0.63 V, 100 C) with 5 percent OCV, and hold also at FF.
    * - Loop latency, last beat to fe_update
      - 40 cycles
    * - Power at the workload, SS
-     - 94.0 mW (estimate)
+     - 94.4 mW (estimate)
    * - Static IR drop, worst rail
      - 0.79 percent, 5.0 mV (estimate)
    * - DRC and LVS
