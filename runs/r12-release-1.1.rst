@@ -60,3 +60,12 @@ The wire length is 7.9% over the record of R12, because the ECO rerouted
 17,388 nets around the cells it placed and resized. The record is therefore
 written again from this build in a run of its own (R17), and the release
 bars are applied after it (R18).
+
+R17 Record
+==========
+
+``signoff run signoff/bunburia_ftl.toml --record`` ran on the same build in
+the clone, on six cores, in 1,522 s. It gave SIGNOFF PASS (29 passed; the
+record not applicable, since it was being written) with the figures of R16,
+and wrote them to runs/signoff.csv, which commit the record of this release
+carries.
