@@ -56,8 +56,8 @@ build folder and HOME, `make signoff` rebuilt release 1.0 from its own commit, a
 passed every one of the project's own checks in 51 minutes (R16). Its whole sign-off run passed 29
 checks, the locked die-area goal included (29,648 um2, at most 29,648), and failed only the record:
 the ECO's rerouting made the wire length 465,103 um, 7.9% over the 430,870 um of runs/signoff.csv.
-The record is being written again from the same build (R17), and the release bars follow (R18); both
-are recorded in runs/ when they end.
+R17 then wrote the record again from the same build and gave SIGNOFF PASS with the same figures
+(runs/r12-release-1.1.rst). The release bars (R18) run on that build next.
 
 ## Release 1.0
 
@@ -69,9 +69,9 @@ sign-off run gave SIGNOFF PASS (28 checks passed, the record included) in 41 min
 
 ## Status
 
-Release 1.0 is signed off. Release 1.1 passes every one of the project's own checks and every check
-of the sign-off command but the record, whose figures the ECO moved (R16); it is signed off once the
-record is written again (R17) and the release bars pass (R18). The RTL of release 1.1 is that of
+Release 1.0 is signed off. Release 1.1 passes every one of the project's own checks (R16), and its
+whole sign-off run with the record written again gives SIGNOFF PASS (R17); the run under the release
+bars (R18) has not ended yet. The RTL of release 1.1 is that of
 commit 0d28fdf with the assertions of e8f9946, and its layout keeps the outline of release 1.0: a
 core of 138.62 x 208.44 um and a die of 140.78 x 210.60 um.
 
