@@ -31,6 +31,7 @@ R14  r11-functional-eco.rst  eco      +14.2  0      +7.6   281       0    10751 
 R15  r11-functional-eco.rst  signoff  +20.2  0      +4.6   0         0    10751  78186
 R16  r12-release-1.1.rst    signoff  +19.8  0      +5.3   0         0    10751  78186
 R17  r12-release-1.1.rst    signoff  +19.8  0      +5.3   0         0    10751  78186
+R18  r12-release-1.1.rst    signoff  +19.8  0      +5.3   0         0    10751  78186
 ===  ======================  =======  =====  =====  =====  ========  ===  =====  =====
 
 R05 was the first whole sign-off run on R04's layout, with the 13 DRC markers of its record; a
@@ -49,4 +50,5 @@ the same RTL out afresh on the release 1.0 floorplan for comparison and was
 not taken. Both records are in r11-functional-eco.rst.
 R16 is ``make signoff`` of release 1.1 (commit e5e3724) from a clean clone; it
 failed only the record, which R17 writes again. R17 wrote the record from the same
-build and gave SIGNOFF PASS.
+build and gave SIGNOFF PASS. R18 applied the release bars to
+that build and gave SIGNOFF PASS: release 1.1 is commit 77b9a2f.

@@ -69,3 +69,29 @@ the clone, on six cores, in 1,522 s. It gave SIGNOFF PASS (29 passed; the
 record not applicable, since it was being written) with the figures of R16,
 and wrote them to runs/signoff.csv, which commit the record of this release
 carries.
+
+R18 Release bars
+================
+
+``signoff run signoff/bunburia_ftl.toml --release`` then ran on the same
+build, with the record of R17 and the locked limits beside the clone, in
+1,568 s. Its report holds release = true and the verdict below, with the
+figures of R16::
+
+    PASS  lock         2 of 2 items passed
+    PASS  frozen       3 of 3 items passed
+    PASS  goals        3 of 3 items passed
+        pass die_area_um2: 29648 (at most 29648)
+    PASS  mutants      2 of 2 items passed
+        note: survivor 92 (control): rtl/symbol_control.sv:91: '!started' stuck at 0
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS bunburia_ftl: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.1 is therefore signed off. The release commit is 77b9a2f, which
+differs from e5e3724, the commit that R16 built, only in documents, run
+records and the record file that R17 wrote. Nothing was open. The one
+mutant survivor is listed in the design review (V-6), with the lane run
+that catches it.
+
+CI (``.ci/run``) on a clean clone of f1394ee passed its 15 steps in
+1,206 s.
