@@ -85,6 +85,7 @@ module bunburia_ftl #(
     logic [31:0]            reference_data;
 
     logic [1:0]             reference_read;
+    logic [1:0]             reference_window;
     logic [1:0][7:0]        reference_read_address;
     logic [1:0][31:0]       reference_read_data;
 
@@ -246,6 +247,7 @@ module bunburia_ftl #(
             .scan_en       (scan_en),
             .active_bank   (bank_active[c]),
             .read          (reference_read[c]),
+            .read_window   (reference_window[c]),
             .read_address  (reference_read_address[c]),
             .read_data     (reference_read_data[c]),
             .write         (reference_write & (reference_cell == c[0])),
@@ -282,6 +284,7 @@ module bunburia_ftl #(
         .slot_split          (slot_split),
         .slot_spacing        (slot_spacing),
         .reference_read      (reference_read),
+        .reference_window    (reference_window),
         .reference_address   (reference_read_address),
         .reference_data      (reference_read_data),
         .beat_taken          (beat_taken),

@@ -31,6 +31,7 @@ module front_input #(
 
     // Reference reads
     output logic [1:0]            reference_read,
+    output logic [1:0]            reference_window,
     output logic [1:0][7:0]       reference_address,
     input  logic [1:0][31:0]      reference_data,
 
@@ -123,6 +124,7 @@ module front_input #(
         .evaluation_done     (evaluation_done),
         .malformed           (malformed),
         .reference_read      (reference_read),
+        .reference_window    (reference_window),
         .reference_address   (reference_address),
         .reference_data      (reference_data),
         .beat_taken          (beat_taken),

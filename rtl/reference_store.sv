@@ -7,6 +7,7 @@ module reference_store (
     input  logic        scan_en,
     input  logic        active_bank,
     input  logic        read,
+    input  logic        read_window,
     input  logic [7:0]  read_address,
     output logic [31:0] read_data,
     input  logic        write,
@@ -16,6 +17,7 @@ module reference_store (
 );
 
     logic [1:0]       bank_read;
+    logic [1:0]       bank_window;
     logic [1:0]       bank_write;
     logic [1:0][7:0]  bank_address;
     logic [1:0][31:0] bank_data;
@@ -27,6 +29,7 @@ module reference_store (
     always_comb begin
         for (int b = 0; b < 2; b++) begin
             bank_read[b]    = read & (active_bank == b[0]);
+            bank_window[b]  = read_window & (active_bank == b[0]);
             bank_write[b]   = write & (write_bank == b[0]);
             bank_address[b] = (active_bank == b[0]) ? read_address : write_address;
         end
@@ -37,6 +40,7 @@ module reference_store (
             .clock      (clock),
             .scan_en    (scan_en),
             .read       (bank_read[b]),
+            .read_window (bank_window[b]),
             .write      (bank_write[b]),
             .address    (bank_address[b]),
             .write_data (write_data),

@@ -13,18 +13,31 @@ module sram_history (
 );
 
     logic        chip_enable;
+    logic        macro_clock;
     logic        read_delayed;
     logic        capture_clock;
     logic [63:0] macro_data;
 
     assign chip_enable = read | write;
 
+    // Macro clock gate
+    // The macro sees a clock edge only in a cycle that reads or writes it;
+    // read and write come straight from the store's port registers. The
+    // test enable is tied low: the macro is in no scan chain, so in shift
+    // and in capture its clock follows the enable like in function.
+    clock_gate u_macro_gate (
+        .clock       (clock),
+        .enable      (chip_enable),
+        .test_enable (1'b0),
+        .gated_clock (macro_clock)
+    );
+
     fakeram_256x64 u_macro (
         .rd_out  (macro_data),
         .addr_in (address),
         .we_in   (write),
         .wd_in   (write_data),
-        .clk     (clock),
+        .clk     (macro_clock),
         .ce_in   (chip_enable)
     );
 

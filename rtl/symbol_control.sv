@@ -28,6 +28,7 @@ module symbol_control (
     output logic                  malformed,
 
     output logic [1:0]            reference_read,
+    output logic [1:0]            reference_window,
     output logic [1:0][7:0]       reference_address,
     input  logic [1:0][31:0]      reference_data,
 
@@ -189,14 +190,21 @@ module symbol_control (
     // beat waits until it is primed. Every later word is read with the last
     // beat of the word before, so it lands just behind that beat.
     logic       read_first;
+    logic       read_window_next;
     logic       read_next;
     logic [5:0] read_word;
 
-    assign read_first = started && !primed;
-    assign read_next  = take && (beat_index[2:0] == 3'd7) && !head_last && (beat_index[8:3] != 6'd63);
-    assign read_word  = read_first ? 6'd0 : (beat_index[8:3] + 6'd1);
+    assign read_first       = started && !primed;
+    assign read_window_next = takeable && (beat_index[2:0] == 3'd7) && !head_last && (beat_index[8:3] != 6'd63);
+    assign read_next        = read_window_next && !datapath_hold;
+    assign read_word        = read_first ? 6'd0 : (beat_index[8:3] + 6'd1);
 
+    // The read window leaves out the history hold, which comes from both
+    // macro rows and arrives late. It enables the reference macros' clock
+    // gates. The hold never stops a takeable beat (history_hold_idle), so
+    // the window is the read itself in every reachable cycle.
     assign reference_read       = {2{read_first || read_next}};
+    assign reference_window     = {2{read_first || read_window_next}};
     assign reference_address[0] = {slot, read_word};
     assign reference_address[1] = {slot, read_word};
 
