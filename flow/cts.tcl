@@ -15,17 +15,25 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # ================================================================
-# SRAM clock pins off the tree
+# SRAM clock gates off the tree
 # ================================================================
 
-# The tree builder would put the twelve SRAMs on a tree of their own,
-# balanced apart from the registers. Their clock pins are taken off here
-# and hung on the register tree once it stands.
-set sram_clock {}
+# Each SRAM's clock comes from a clock gate of its own, whose output drives
+# nothing else. The tree builder would balance the twelve gates as a tree
+# of their own, so their clock pins are taken off here and hung on the
+# register tree once it stands.
+set sram_gates {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $macro_masters} continue
-    set pin [$inst findITerm clk]
-    dict set sram_clock $inst [$pin getNet]
+    set gate ""
+    foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} { set gate [$iterm getInst] }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "cts: [$inst getName] is not clocked by a clock gate of its own"
+    }
+    set pin [$gate findITerm CLK]
+    dict set sram_gates $gate [list $inst [$pin getNet]]
     $pin disconnect
 }
 
@@ -43,15 +51,11 @@ clock_tree_synthesis \
     -apply_ndr  root_only
 
 # ================================================================
-# SRAM clock pins on the register tree
+# SRAM clock gates on the register tree
 # ================================================================
 
-# Each SRAM gets a strong buffer of its own beside its clock pin, whose
-# 25 fF would slow a shared net. The buffer is fed from the tree one
-# level above the leaves, over the net that reaches closest, so the SRAM
-# is clocked with the registers around it rather than on a tree of its
-# own. Only nets reached from the SRAM's old clock net through buffers
-# qualify, so the clock stays ungated and of the same polarity.
+# Nets of the tree below a clock root, through buffers only, so that the
+# gate's clock stays of the same polarity and ungated.
 proc tree_nets {root} {
     set nets [list $root]
     for {set i 0} {$i < [llength $nets]} {incr i} {
@@ -66,26 +70,6 @@ proc tree_nets {root} {
     return $nets
 }
 
-# Nets of the tree that drive a buffer which drives no further buffer.
-proc above_leaf_nets {nets} {
-    set found {}
-    foreach net $nets {
-        foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] ne "INPUT"} continue
-            set inst [$iterm getInst]
-            if {![string match BUF* [[$inst getMaster] getName]]} continue
-            set leaf 1
-            foreach load [[[$inst findITerm Y] getNet] getITerms] {
-                if {[$load getIoType] eq "INPUT" && [string match BUF* [[[$load getInst] getMaster] getName]]} {
-                    set leaf 0
-                }
-            }
-            if {$leaf} { lappend found $net; break }
-        }
-    }
-    return $found
-}
-
 proc net_distance {net x y} {
     set best Inf
     foreach iterm [$net getITerms] {
@@ -95,37 +79,94 @@ proc net_distance {net x y} {
     return $best
 }
 
-set trees    {}
-set branches {}
-set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
-set gap [expr {round(($macro_halo + 0.5) * [$block getDbUnitsPerMicron])}]
-set count 0
-foreach {inst clock_net} $sram_clock {
+proc net_driver_pin {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    return [get_ports [$net getName]]
+}
+
+# Registers that write the macro and that take its read data
+proc macro_register_arrival {macro} {
+    set cell    [get_cells [$macro getName]]
+    set inputs  [get_pins -of_objects $cell -filter "direction == input && name != clk"]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    set pins [lsort -unique [concat \
+        [register_clock_pins [get_fanin -to $inputs -startpoints_only]] \
+        [register_clock_pins [get_fanout -from $outputs -endpoints_only]]]]
+    set latencies {}
+    foreach pin $pins {
+        set latency [clock_latency $pin core_clk slow]
+        if {$latency ne ""} { lappend latencies $latency }
+    }
+    if {[llength $latencies] == 0} { error "cts: no registers found around [$macro getName]" }
+    expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}
+}
+
+source [file join [file dirname [info script]] .. scripts report_clocks.tcl]
+
+# Each gate is upsized for the 25 fF of the macro pin and placed just
+# outside the halo, on the pin's side, where nothing else drives the pin.
+set gate_master [[ord::get_db] findMaster $sram_clock_gate]
+set dbu [$block getDbUnitsPerMicron]
+set gap [expr {round(($macro_halo + 0.5) * $dbu)}]
+set trees {}
+dict for {gate found} $sram_gates {
+    lassign $found inst clock_net
+    $gate swapMaster $gate_master
+    lassign [[$inst findITerm clk] getAvgXY] ok x y
+    set box [$inst getBBox]
+    set gate_x [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - $gap - [$gate_master getWidth] : [$box xMax] + $gap}]
+    $gate setLocation $gate_x $y
+    $gate setPlacementStatus PLACED
     if {![dict exists $trees $clock_net]} {
         dict set trees $clock_net [tree_nets $clock_net]
-        dict set branches $clock_net [above_leaf_nets [dict get $trees $clock_net]]
-    }
-    lassign [[$inst findITerm clk] getAvgXY] found x y
-    set target $clock_net
-    set best Inf
-    foreach net [dict get $branches $clock_net] {
-        set distance [net_distance $net $x $y]
-        if {$distance < $best} { set best $distance; set target $net }
     }
 
-    # The buffer stands just outside the halo, on the pin's side.
-    set box [$inst getBBox]
-    set buffer_x [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - $gap - [$buffer_master getWidth] : [$box xMax] + $gap}]
-    set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$count]
-    set net    [odb::dbNet_create $block sram_clock_$count]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $target
-    [$buffer findITerm Y] connect $net
-    [$inst findITerm clk] connect $net
-    $buffer setLocation $buffer_x $y
-    $buffer setPlacementStatus PLACED
-    incr count
-    puts "cts: [$inst getName] clocked from [$target getName]"
+    # Nearest tree net first
+    set best Inf
+    foreach net [dict get $trees $clock_net] {
+        set distance [net_distance $net $x $y]
+        if {$distance < $best} { set best $distance; set tap $net }
+    }
+    [$gate findITerm CLK] connect $tap
+    dict set sram_gates $gate [list $inst $clock_net $tap]
+}
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Each gate is tried on the tree nets within reach of the macro, nearest
+# first, and stays on the one that clocks the macro closest to the mean
+# arrival of the registers around it. The wire to a far tap adds as much
+# delay as the gate itself, so every try is timed with its parasitics.
+set reach [expr {round($sram_gate_reach * $dbu)}]
+dict for {gate found} $sram_gates {
+    lassign $found inst clock_net tap
+    set target [macro_register_arrival $inst]
+    set clock_pin [get_pins [$inst getName]/clk]
+    lassign [[$gate findITerm CLK] getAvgXY] ok x y
+    set candidates {}
+    foreach net [dict get $trees $clock_net] {
+        set distance [net_distance $net $x $y]
+        if {$distance <= $reach} { lappend candidates [list $distance $net] }
+    }
+    set best Inf
+    foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 [expr {$sram_gate_tries - 1}]] {
+        set net [lindex $candidate 1]
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm CLK] connect $net
+        estimate_parasitics -placement
+        set miss [expr {abs([clock_latency $clock_pin core_clk slow] - $target)}]
+        if {$miss < $best} { set best $miss; set tap $net }
+    }
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $tap
+    estimate_parasitics -placement
+    puts [format "cts: %s gated from %s, registers at %.1f ps, macro at %.1f ps" \
+        [$inst getName] [$tap getName] $target [clock_latency $clock_pin core_clk slow]]
 }
 global_connect
 

@@ -96,7 +96,13 @@ set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_slew     50
 set clock_max_skew     25
 set clock_cluster_size 24
-set sram_clock_buffer  BUFx12f_ASAP7_75t_L
+
+# The SRAM clock gate drives the macro's 25 fF pin alone: ICGx5 gives
+# about 65 ps of slew there at SS, ICGx1 about 130. Its tap is the best
+# of the nearest tree nets within reach, in um.
+set sram_clock_gate    ICGx5_ASAP7_75t_L
+set sram_gate_reach    60
+set sram_gate_tries    30
 
 # ================================================================
 # Routing
