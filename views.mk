@@ -126,6 +126,67 @@ views-fails: $(VIEWS)/views.ok
 	$(call refuse,$(VIEWS)/damaged_abstract,^FAIL: M3 obstructions leave the die open,the abstract without an M3 obstruction)
 
 # ================================================================
+# Abstract against release 1.1
+# ================================================================
+
+ABSTRACT_RELEASE   := 77b9a2f
+ABSTRACT_REFERENCE := tests/cases/release-1.1/$(TOP).lef
+ABSTRACT_OBS       ?= routing
+ABSTRACT_COMPARE    = python3 scripts/compare_abstract.py --obs $(ABSTRACT_OBS) $(ABSTRACT_REFERENCE)
+
+# One M4 track
+ABSTRACT_SHIFT := 0.048
+
+.PHONY: abstract-compare abstract-compare-fails abstract-reference
+
+# The outline, every pin and its shapes, and the obstructions on metal
+# and cut layers must equal those of release 1.1. The implant obstructions
+# follow the placed cells, so they are listed but do not fail
+# (ABSTRACT_OBS=compare counts them too).
+abstract-compare: $(VIEWS)/$(TOP).lef $(ABSTRACT_REFERENCE) scripts/compare_abstract.py
+	$(ABSTRACT_COMPARE) $(VIEWS)/$(TOP).lef
+
+# refuse_abstract LEF,PATTERN,DAMAGE: the comparison must fail on LEF,
+# with a line that matches PATTERN.
+define refuse_abstract
+	@if $(ABSTRACT_COMPARE) $(1) > $(1:.lef=.log) 2>&1; then \
+		echo "abstract-compare accepted $(3)"; exit 1; \
+	elif grep -q '$(2)' $(1:.lef=.log); then \
+		grep -E '$(2)' $(1:.lef=.log); echo "abstract-compare refused $(3), as it must"; \
+	else \
+		tail -20 $(1:.lef=.log); echo "abstract-compare failed on $(3), but not as expected"; exit 1; \
+	fi
+endef
+
+# Two damaged copies of the current abstract must be refused: one with
+# pilot_tvalid moved up one track, and one cut off halfway.
+abstract-compare-fails: $(VIEWS)/$(TOP).lef $(ABSTRACT_REFERENCE) scripts/compare_abstract.py
+	@mkdir -p $(VIEWS)/damaged_pins
+	awk -v shift=$(ABSTRACT_SHIFT) '$$1 == "PIN" { pin = $$2 } \
+		pin == "pilot_tvalid" && $$1 == "RECT" { \
+			$$3 = sprintf("%.3f", $$3 + shift); $$5 = sprintf("%.3f", $$5 + shift); moved++ } \
+		$$1 == "END" && $$2 == pin { pin = "" } \
+		{ print } END { exit !moved }' $(VIEWS)/$(TOP).lef > $(VIEWS)/damaged_pins/moved.lef
+	$(call refuse_abstract,$(VIEWS)/damaged_pins/moved.lef,^DIFF pin pilot_tvalid: shape .* only in candidate,a moved pilot_tvalid)
+	head -n $$(( $$(wc -l < $(VIEWS)/$(TOP).lef) / 2 )) $(VIEWS)/$(TOP).lef > $(VIEWS)/damaged_pins/truncated.lef
+	$(call refuse_abstract,$(VIEWS)/damaged_pins/truncated.lef,^FAIL: .*unexpected end of file,an abstract cut off halfway)
+
+# The reference is written from the final database of release 1.1, which
+# must be given (RELEASE_FINAL_DB=...) so that the current build never
+# becomes its own reference. The writer's header line gives way to one
+# naming the release.
+abstract-reference:
+	@test -s "$(RELEASE_FINAL_DB)" || { echo "FAIL: RELEASE_FINAL_DB must name the final database of release 1.1"; exit 1; }
+	@mkdir -p $(VIEWS)/release-1.1
+	THREADS=$(VIEW_THREADS) FINAL_DB=$(RELEASE_FINAL_DB) VIEW_CORNERS=slow VIEW_MODES="$(VIEW_MODES)" \
+		VIEW_LEF=$(VIEWS)/release-1.1/$(TOP).lef VIEW_SDC_PREFIX=$(VIEWS)/release-1.1/$(TOP) \
+		$(LAYOUT) scripts/write_abstract.tcl > $(VIEWS)/release-1.1/abstract.log 2>&1 \
+		|| { tail -20 $(VIEWS)/release-1.1/abstract.log; exit 1; }
+	{ echo "# Abstract of release 1.1 (commit $(ABSTRACT_RELEASE)) written by scripts/write_abstract.tcl"; \
+	  echo "# from the final layout of that release, with make abstract-reference"; \
+	  grep -v '^#' $(VIEWS)/release-1.1/$(TOP).lef; } > $(ABSTRACT_REFERENCE)
+
+# ================================================================
 # Loop report
 # ================================================================
 
