@@ -68,10 +68,10 @@ cts: place
 	$(call run_stage,$(PNR)/cts,$(PNR)/place.odb $(FLOW_COMMON) flow/cts.tcl scripts/report_clocks.tcl,\
 		$(LAYOUT) flow/cts.tcl)
 
-# Release 1.1 is the release 1.0 layout with a functional patch to the
-# current RTL (eco.mk), which takes the place of the stages up to routing.
-# LAYOUT_START=fresh lays the current RTL out again on the same floorplan.
-LAYOUT_START ?= eco
+# Release 1.2 is laid out afresh on the release 1.0 floorplan, since its
+# clock tree changed at every SRAM. LAYOUT_START=eco instead patches the
+# release 1.0 layout to the current RTL (eco.mk), as release 1.1 was built.
+LAYOUT_START ?= fresh
 
 ifeq ($(LAYOUT_START),eco)
 route: eco-function

@@ -124,7 +124,7 @@ xprop-fails:
 # Assertions and the phase FIFO case
 # ================================================================
 
-.PHONY: pacing-fails fifo fifo-mutant history-hold history-hold-fails head-mode-mutant
+.PHONY: pacing-fails fifo fifo-mutant history-hold history-hold-fails head-mode-mutant window-fails
 
 # bench NAME FILE_LIST PLUSARGS: the main testbench built from the file
 # list in $(VERIFY)/NAME and run once, with its log in run.log.
@@ -229,4 +229,23 @@ head-mode-mutant:
 		echo "head-mode-mutant: the lane run at eight lanes caught the mutant, as it must"; \
 	else \
 		tail -20 $(VERIFY)/head-mode-mutant/run.log; echo "head-mode-mutant: the lane run did not finish"; exit 1; \
+	fi
+
+# A copy of symbol_control.sv whose reference window leaves out the read
+# of word 0 must stop the workload run on read_in_window.
+window-fails:
+	@mkdir -p $(VERIFY)/window-damaged
+	sed 's/^\( *assign reference_window *= \){2{read_first || read_window_next}};/\1{2{read_window_next}};/' \
+		rtl/symbol_control.sv > $(VERIFY)/window-damaged/symbol_control.sv
+	@! cmp -s rtl/symbol_control.sv $(VERIFY)/window-damaged/symbol_control.sv \
+		|| { echo "window-fails: the reference window was not found"; exit 1; }
+	sed 's#^rtl/symbol_control.sv$$#$(VERIFY)/window-damaged/symbol_control.sv#' tb/bench.f > $(VERIFY)/window-damaged/bench.f
+	@if $(call bench,window-damaged,$(VERIFY)/window-damaged/bench.f,+test=workload); then \
+		echo "window-fails: the run accepted reads outside the reference window"; exit 1; \
+	elif grep -q 'read_in_window' $(VERIFY)/window-damaged/run.log; then \
+		grep -m 1 'read_in_window' $(VERIFY)/window-damaged/run.log; \
+		echo "window-fails: read_in_window stopped the run, as it must"; \
+	else \
+		tail -20 $(VERIFY)/window-damaged/build.log $(VERIFY)/window-damaged/run.log; \
+		echo "window-fails: the run failed, but not on read_in_window"; exit 1; \
 	fi
