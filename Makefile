@@ -14,6 +14,7 @@ include tools/tools.mk
 include checks.mk
 include views.mk
 include eco.mk
+include power.mk
 
 RTL_FILES   := $(sort $(wildcard rtl/*.sv))
 NETLIST     := $(SYNTH)/$(TOP).v

@@ -1,0 +1,79 @@
+# ----------------------------------------------------------------
+# power.mk : SRAM macro access counts and power comparison
+# ----------------------------------------------------------------
+
+POWER_BUILD   := $(BUILD)/power
+MACRO_ACCESS  := $(POWER_BUILD)/macro_access.txt
+
+# The run gets the first clock's period, as the sign-off bench runs do.
+MACRO_PERIOD   = $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+
+# The whole sign-off run's table, and the refused pair: a table in which
+# every macro is clocked in every cycle, against the current access counts.
+MACRO_TABLE        ?= $(BUILD)/signoff/$(TOP)/power/instances.tsv
+MACRO_BAD_TABLE    ?= tests/cases/macro_power_r11.tsv
+MACRO_BAD_ACCESS   ?= $(MACRO_ACCESS)
+
+MACRO_POWER = python3 scripts/macro_power.py compare --liberty-dir $(PLATFORM_DIR)/lib/NLDM \
+	--settings flow/settings.tcl --design design.json
+
+.PHONY: macro-access macro-power macro-power-fails power-breakdown
+
+# ================================================================
+# Access counts
+# ================================================================
+
+# The workload run of the testbench, with a counter bound into each SRAM
+# wrapper. The window is the whole run, as in the sign-off power run.
+macro-access:
+	@rm -rf $(POWER_BUILD)/access && mkdir -p $(POWER_BUILD)/access
+	{ cat tb/bench.f; echo power/macro_access.sv; } > $(POWER_BUILD)/access/files.f
+	verilator --binary --timing -Wno-fatal -j 4 --top-module bunburia_ftl_tb -Mdir $(POWER_BUILD)/access/obj \
+		-f $(POWER_BUILD)/access/files.f > $(POWER_BUILD)/access/build.log 2>&1 \
+		|| { tail -20 $(POWER_BUILD)/access/build.log; exit 1; }
+	$(POWER_BUILD)/access/obj/Vbunburia_ftl_tb +test=workload +period_ns=$(MACRO_PERIOD) \
+		> $(POWER_BUILD)/access/run.log 2>&1 || { tail -20 $(POWER_BUILD)/access/run.log; exit 1; }
+	@grep -q '^BENCH PASS' $(POWER_BUILD)/access/run.log || { tail -20 $(POWER_BUILD)/access/run.log; exit 1; }
+	@{ echo "# written by make macro-access (power/macro_access.sv), workload run, window 0 ns to the end of the run"; \
+		grep '^MACRO_ACCESS ' $(POWER_BUILD)/access/run.log; } > $(MACRO_ACCESS)
+	@test $$(grep -c '^MACRO_ACCESS ' $(MACRO_ACCESS)) -eq 12 || { echo "macro-access: not 12 macros counted"; exit 1; }
+	@cat $(MACRO_ACCESS)
+
+# ================================================================
+# Power comparison
+# ================================================================
+
+macro-power: macro-access
+	$(MACRO_POWER) --table $(MACRO_TABLE) --access $(MACRO_ACCESS)
+
+# Exit 1 alone is not enough: the refusal must name the deviation.
+macro-power-fails: macro-access
+	@mkdir -p $(POWER_BUILD)
+	@if $(MACRO_POWER) --table $(MACRO_BAD_TABLE) --access $(MACRO_BAD_ACCESS) > $(POWER_BUILD)/bad.log 2>&1; then \
+		cat $(POWER_BUILD)/bad.log; echo "macro-power accepted a table of ungated macros"; exit 1; \
+	elif grep -q '^FAIL .* off by ' $(POWER_BUILD)/bad.log; then \
+		grep '^FAIL' $(POWER_BUILD)/bad.log; echo "macro-power refused the table of ungated macros, as it must"; \
+	else \
+		cat $(POWER_BUILD)/bad.log; echo "macro-power failed, but not on a deviation"; exit 1; \
+	fi
+
+# ================================================================
+# Power split of a sign-off run
+# ================================================================
+
+# Register power is taken apart at the clock pin in a session of its own,
+# with the run's parasitics and activity; the rest comes from the run's
+# power table and netlist.
+POWER_RUN     ?= $(BUILD)/signoff/$(TOP)
+POWER_LIBERTY  = $(VERIFY_LIBERTY) $(KIT_NLDM)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+
+power-breakdown:
+	@mkdir -p $(POWER_BUILD)
+	POWER_LIBERTY="$(POWER_LIBERTY)" POWER_LEF="$(KIT_LEF)" POWER_DEF=$(POWER_RUN)/layout/final.def \
+		POWER_SPEF=$(POWER_RUN)/parasitics/SS.spef POWER_SDC=$(POWER_RUN)/power/ports.sdc \
+		POWER_ACTIVITY=$(POWER_RUN)/activity/activity.tcl POWER_OUTPUT=$(POWER_BUILD)/flops.tsv \
+		$(LAYOUT) power/flop_power.tcl > $(POWER_BUILD)/flops.log 2>&1 || { tail -20 $(POWER_BUILD)/flops.log; exit 1; }
+	python3 power/power_breakdown.py --netlist $(POWER_RUN)/layout/final.v --table $(POWER_RUN)/power/instances.tsv \
+		--activity $(POWER_RUN)/activity/activity.tcl --flops $(POWER_BUILD)/flops.tsv \
+		--liberty $(POWER_LIBERTY) --settings flow/settings.tcl > $(POWER_BUILD)/breakdown.txt
+	@cat $(POWER_BUILD)/breakdown.txt
