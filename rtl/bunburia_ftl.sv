@@ -267,6 +267,7 @@ module bunburia_ftl #(
         .clock               (core_clk),
         .reset_n             (core_reset_n),
         .reset_next_n        (core_reset_next_n),
+        .scan_en             (scan_en),
         .pilot_tdata         (pilot_tdata),
         .pilot_tvalid        (pilot_tvalid),
         .pilot_tready        (pilot_tready),

@@ -8,6 +8,7 @@ module front_input #(
     input  logic                  clock,
     input  logic                  reset_n,
     input  logic                  reset_next_n,
+    input  logic                  scan_en,
 
     // Pilot stream
     input  logic [255:0]          pilot_tdata,
@@ -67,6 +68,8 @@ module front_input #(
     logic                 pop;
     logic                 start_accept;
     logic [3:0][63:0]     antenna_data;
+    logic                 beat_takeable;
+    logic [3:0]           stage_valid;
     logic [1:0][1:0][1:0] reference_symbol;
     logic signed [1:0]    weight_real;
     logic signed [1:0]    weight_imag;
@@ -81,6 +84,7 @@ module front_input #(
         .clock         (clock),
         .reset_n       (reset_n),
         .reset_next_n  (reset_next_n),
+        .scan_en       (scan_en),
         .pilot_tdata   (pilot_tdata),
         .pilot_tvalid  (pilot_tvalid),
         .pilot_tready  (pilot_tready),
@@ -98,6 +102,7 @@ module front_input #(
         .intake_open   (intake_open),
         .pop           (pop),
         .take          (beat_taken),
+        .takeable      (beat_takeable),
         .start_accept  (start_accept),
         .antenna_data  (antenna_data)
     );
@@ -128,11 +133,13 @@ module front_input #(
         .reference_address   (reference_address),
         .reference_data      (reference_data),
         .beat_taken          (beat_taken),
+        .beat_takeable       (beat_takeable),
         .beat_index          (beat_index),
         .datapath_hold       (datapath_hold),
         .reference_symbol    (reference_symbol),
         .weight_real         (weight_real),
         .weight_imag         (weight_imag),
+        .stage_valid         (stage_valid),
         .estimate_valid      (estimate_valid),
         .estimate_index      (estimate_index),
         .estimate_pair_valid (estimate_pair_valid),
@@ -149,6 +156,8 @@ module front_input #(
 
         joint_estimator u_joint_estimator (
             .clock            (clock),
+            .scan_en          (scan_en),
+            .stage_valid      (stage_valid),
             .pair_data        (antenna_data[a]),
             .reference_symbol (reference_symbol),
             .weight_real      (weight_real),

@@ -4,12 +4,31 @@
 
 module joint_estimator (
     input  logic                  clock,
+    input  logic                  scan_en,
+    input  logic [3:0]            stage_valid,
     input  logic [63:0]           pair_data,
     input  logic [1:0][1:0][1:0]  reference_symbol,
     input  logic signed [1:0]     weight_real,
     input  logic signed [1:0]     weight_imag,
     output logic [1:0][23:0]      estimate
 );
+
+    // ================================================================
+    // Stage clocks
+    // ================================================================
+
+    // Each stage is clocked only in the cycle its beat arrives, as marked
+    // by stage_valid.
+    logic [3:0] stage_clock;
+
+    for (genvar k = 0; k < 4; k++) begin : g_stage_gate
+        clock_gate u_clock_gate (
+            .clock       (clock),
+            .enable      (stage_valid[k]),
+            .test_enable (scan_en),
+            .gated_clock (stage_clock[k])
+        );
+    end
 
     // ================================================================
     // Element sums
@@ -20,7 +39,7 @@ module joint_estimator (
     logic signed [16:0] element_sum        [2];
     logic signed [16:0] element_difference [2];
 
-    always_ff @(posedge clock) begin
+    always_ff @(posedge stage_clock[0]) begin
         for (int e = 0; e < 2; e++) begin
             element_sum[e]  <= 17'(signed'(pair_data[32*e +: 16])) + 17'(signed'(pair_data[32*e+16 +: 16]));
             element_difference[e] <= 17'(signed'(pair_data[32*e +: 16])) - 17'(signed'(pair_data[32*e+16 +: 16]));
@@ -78,7 +97,7 @@ module joint_estimator (
         code_minus[1] <= reference_symbol[0][1];
     end
 
-    always_ff @(posedge clock) begin
+    always_ff @(posedge stage_clock[1]) begin
         for (int c = 0; c < 2; c++) begin
             numerator_real[c] <= signed_pair(
                 real_operand(code_plus[c], element_sum[c], element_difference[c]), code_plus[c][0],
@@ -143,7 +162,7 @@ module joint_estimator (
         control_imag <= weight_control(weight_real, weight_imag);
     end
 
-    always_ff @(posedge clock) begin
+    always_ff @(posedge stage_clock[2]) begin
         for (int c = 0; c < 2; c++) begin
             weighted_real[c] <= weighted_sum(numerator_real[c], numerator_imag[c], control_real.zero_first,
                                              control_real.zero_second, control_real.invert_second);
@@ -178,7 +197,7 @@ module joint_estimator (
         end
     endfunction
 
-    always_ff @(posedge clock) begin
+    always_ff @(posedge stage_clock[3]) begin
         for (int c = 0; c < 2; c++) begin
             estimate[c] <= {round_saturate(weighted_imag[c], negate_imag), round_saturate(weighted_real[c], negate_real)};
         end

@@ -8,6 +8,7 @@ module pilot_input #(
     input  logic                 clock,
     input  logic                 reset_n,
     input  logic                 reset_next_n,
+    input  logic                 scan_en,
 
     input  logic [255:0]         pilot_tdata,
     input  logic                 pilot_tvalid,
@@ -28,6 +29,7 @@ module pilot_input #(
     output logic                 intake_open,
     input  logic                 pop,
     input  logic                 take,
+    input  logic                 takeable,
     input  logic                 start_accept,
 
     output logic [3:0][63:0]     antenna_data
@@ -117,7 +119,19 @@ module pilot_input #(
     assign head_slot   = head_user[1:0];
 
     // Per-antenna copy
-    always_ff @(posedge clock) begin
+    // Clocked only with a beat that can be taken. The late history hold is
+    // left out of the enable, since it never stops a takeable beat
+    // (history_hold_idle).
+    logic copy_clock;
+
+    clock_gate u_copy_gate (
+        .clock       (clock),
+        .enable      (takeable),
+        .test_enable (scan_en),
+        .gated_clock (copy_clock)
+    );
+
+    always_ff @(posedge copy_clock) begin
         antenna_data <= head_data;
     end
 

@@ -33,6 +33,7 @@ module symbol_control (
     input  logic [1:0][31:0]      reference_data,
 
     output logic                  beat_taken,
+    output logic                  beat_takeable,
     output logic [8:0]            beat_index,
     input  logic                  datapath_hold,
 
@@ -40,6 +41,7 @@ module symbol_control (
     output logic signed [1:0]     weight_real,
     output logic signed [1:0]     weight_imag,
 
+    output logic [3:0]            stage_valid,
     output logic                  estimate_valid,
     output logic [8:0]            estimate_index,
     output logic                  estimate_pair_valid,
@@ -76,7 +78,8 @@ module symbol_control (
     assign pop      = take || discard;
     assign complete = take && head_last;
 
-    assign beat_taken = take;
+    assign beat_taken    = take;
+    assign beat_takeable = takeable;
     assign beat_index = head_first ? 9'd0 : beat_count[8:0];
 
     // ================================================================
@@ -213,7 +216,6 @@ module symbol_control (
     // ================================================================
 
     // Copy, sums, numerators, weight and round stages
-    logic [3:0]        stage_valid;
     logic [3:0][8:0]   stage_index;
     logic [1:0]        stage_present;
     logic [1:0]        stage_pair_valid;
