@@ -222,6 +222,26 @@ early:
 check-final: finish
 	$(call CHECK,$(PNR)/6_final.def)
 
+# The SRAM clock report of the finish stage: each macro's clock within
+# 12 ps of its registers, and every SRAM path and gate enable met.
+.PHONY: sram-clocks sram-clocks-fails
+sram-clocks: finish
+	python3 scripts/check_sram_clocks.py $(PNR)/sram_clocks.rpt
+
+# A copy in which one history macro is clocked 15 ps after its registers
+# must be refused.
+sram-clocks-fails: finish
+	@mkdir -p $(BUILD)/check
+	awk '!done && $$1 ~ /u_history/ { $$3 = sprintf("%.1f", $$4 + 15.0); $$5 = "-15.0"; done = 1 } { print }' \
+		$(PNR)/sram_clocks.rpt > $(BUILD)/check/sram_clocks.rpt
+	@if python3 scripts/check_sram_clocks.py $(BUILD)/check/sram_clocks.rpt > $(BUILD)/check/sram_clocks.log 2>&1; then \
+		echo "sram-clocks accepted a macro clocked 15 ps late"; exit 1; \
+	elif grep -q '^FAIL: .*clock -15.0 ps from its registers' $(BUILD)/check/sram_clocks.log; then \
+		grep '^FAIL' $(BUILD)/check/sram_clocks.log; echo "sram-clocks refused the late macro clock, as it must"; \
+	else \
+		cat $(BUILD)/check/sram_clocks.log; echo "sram-clocks failed, but not on the late clock"; exit 1; \
+	fi
+
 # ================================================================
 # Continuous integration and sign-off
 # ================================================================
