@@ -16,14 +16,15 @@ def   = "$pnr_dir/6_final.def"
 gds   = "$pnr_dir/6_final.gds"
 
 # ------------------------------------------------------------------
-# Release 1.0 layout
+# Released layout
 # ------------------------------------------------------------------
 
-# make frozen-start rebuilds the release 1.0 layout from its own commit.
+# make frozen-start rebuilds the release 1.0 layout from its own commit;
+# release 1.1 kept its pins and outline.
 [frozen]
 start  = "build/release-1.0/pnr/6_final.def"
 keep   = ["pins", "pin_order", "outline"]
-reason = "release 1.1 keeps the outline and the pins of release 1.0, so that it takes the same place at the top"
+reason = "release 1.2 keeps the outline and the pins of releases 1.0 and 1.1, so that it takes the same place at the top"
 
 # ------------------------------------------------------------------
 # Modes
