@@ -8,10 +8,12 @@ MACRO_ACCESS  := $(POWER_BUILD)/macro_access.txt
 # The run gets the first clock's period, as the sign-off bench runs do.
 MACRO_PERIOD   = $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
 
-# The whole sign-off run's table, and the refused pair: a table in which
-# every macro is clocked in every cycle, against the current access counts.
+# The whole sign-off run's table, and the refused pair: the table of a
+# build with one history macro's gate held open (open-gate-table), against
+# the current access counts. tests/cases/macro_power_r11.tsv, where every
+# macro is clocked in every cycle, serves as well.
 MACRO_TABLE        ?= $(BUILD)/signoff/$(TOP)/power/instances.tsv
-MACRO_BAD_TABLE    ?= tests/cases/macro_power_r11.tsv
+MACRO_BAD_TABLE    ?= tests/cases/macro_power_open_gate.tsv
 MACRO_BAD_ACCESS   ?= $(MACRO_ACCESS)
 
 MACRO_POWER = python3 scripts/macro_power.py compare --liberty-dir $(PLATFORM_DIR)/lib/NLDM \
@@ -50,9 +52,9 @@ macro-power: macro-access
 macro-power-fails: macro-access
 	@mkdir -p $(POWER_BUILD)
 	@if $(MACRO_POWER) --table $(MACRO_BAD_TABLE) --access $(MACRO_BAD_ACCESS) > $(POWER_BUILD)/bad.log 2>&1; then \
-		cat $(POWER_BUILD)/bad.log; echo "macro-power accepted a table of ungated macros"; exit 1; \
+		cat $(POWER_BUILD)/bad.log; echo "macro-power accepted $(MACRO_BAD_TABLE)"; exit 1; \
 	elif grep -q '^FAIL .* off by ' $(POWER_BUILD)/bad.log; then \
-		grep '^FAIL' $(POWER_BUILD)/bad.log; echo "macro-power refused the table of ungated macros, as it must"; \
+		grep '^FAIL' $(POWER_BUILD)/bad.log; echo "macro-power refused $(MACRO_BAD_TABLE), as it must"; \
 	else \
 		cat $(POWER_BUILD)/bad.log; echo "macro-power failed, but not on a deviation"; exit 1; \
 	fi
@@ -77,3 +79,26 @@ power-breakdown:
 		--activity $(POWER_RUN)/activity/activity.tcl --flops $(POWER_BUILD)/flops.tsv \
 		--liberty $(POWER_LIBERTY) --settings flow/settings.tcl > $(POWER_BUILD)/breakdown.txt
 	@cat $(POWER_BUILD)/breakdown.txt
+
+# ================================================================
+# A build with one gate held open
+# ================================================================
+
+# The final layout with the clock gate of one history macro held open by
+# a tie cell, and the sign-off power group run on it; its macro rows go
+# to tests/cases as the refused input of macro-power-fails.
+OPEN_GATE       := $(POWER_BUILD)/open-gate
+OPEN_GATE_NAME  := u_front_correlator.g_cell[0].g_antenna[0].u_history.u_sram.u_macro_gate.u_cell
+OPEN_GATE_TABLE := tests/cases/macro_power_open_gate.tsv
+
+.PHONY: open-gate-table
+open-gate-table: finish
+	@rm -rf $(OPEN_GATE) && mkdir -p $(OPEN_GATE)/pnr
+	OPEN_GATE_INPUT=$(PNR)/6_final.odb OPEN_GATE_NAME='$(OPEN_GATE_NAME)' OPEN_GATE_OUTPUT=$(OPEN_GATE)/pnr \
+		$(LAYOUT) scripts/open_gate.tcl > $(OPEN_GATE)/open_gate.log 2>&1 || { tail -20 $(OPEN_GATE)/open_gate.log; exit 1; }
+	cp $(PNR)/6_final.gds $(OPEN_GATE)/pnr/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) --only power -D pnr_dir=$(OPEN_GATE)/pnr -j 4 --out $(OPEN_GATE)/signoff \
+		| tee $(OPEN_GATE)/signoff.log
+	python3 scripts/macro_power.py excerpt --table $(OPEN_GATE)/signoff/power/instances.tsv --settings flow/settings.tcl \
+		--source "instances.tsv of the sign-off power group on a copy of the release 1.2 layout whose $(OPEN_GATE_NAME) is held open by a tie cell (make open-gate-table, scripts/open_gate.tcl)" \
+		--output $(OPEN_GATE_TABLE)
