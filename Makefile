@@ -57,9 +57,12 @@ synth:
 		$(SYNTHESIZE) $(SYNTH) $(SYNTH)/rtl.list $(THREADS))
 	@cat $(SYNTH)/cell_counts.txt
 
+# The pins are those of the release 1.1 abstract, shape for shape.
+PIN_ABSTRACT := release/1.1/$(TOP).lef
+
 floorplan: synth
-	$(call run_stage,$(PNR)/floorplan,$(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl,\
-		$(LAYOUT) flow/floorplan.tcl)
+	$(call run_stage,$(PNR)/floorplan,$(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(PIN_ABSTRACT),\
+		PIN_ABSTRACT=$(PIN_ABSTRACT) $(LAYOUT) flow/floorplan.tcl)
 
 place: floorplan
 	$(call run_stage,$(PNR)/place,$(PNR)/floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl scripts/report_paths.tcl,\

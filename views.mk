@@ -130,7 +130,7 @@ views-fails: $(VIEWS)/views.ok
 # ================================================================
 
 ABSTRACT_RELEASE   := 77b9a2f
-ABSTRACT_REFERENCE := tests/cases/release-1.1/$(TOP).lef
+ABSTRACT_REFERENCE := release/1.1/$(TOP).lef
 ABSTRACT_OBS       ?= routing
 ABSTRACT_COMPARE    = python3 scripts/compare_abstract.py --obs $(ABSTRACT_OBS) $(ABSTRACT_REFERENCE)
 

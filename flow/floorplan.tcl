@@ -194,26 +194,53 @@ foreach {inst x y orient} $placements {
 # Pins
 # ================================================================
 
-# The pilot pins stay between the macro rows, where the input band lies.
-set lower_row_top    [expr {$core_y0 + $macro_height + $macro_halo}]
-set upper_row_bottom [expr {$core_y1 - $macro_height - $macro_halo}]
-set die_x1 [expr {double([$die xMax]) / $dbu}]
+# A later release keeps the pins of the released abstract, shape for
+# shape. Its macro is read as a library cell of the block's own name.
+if {[info exists ::env(PIN_ABSTRACT)] && $::env(PIN_ABSTRACT) ne ""} {
+    read_lef $::env(PIN_ABSTRACT)
+    set released [[ord::get_db] findMaster [$block getName]]
+    if {$released eq "NULL"} { error "floorplan: $::env(PIN_ABSTRACT) holds no macro [$block getName]" }
+    set pin_count 0
+    foreach mterm [$released getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set bterm [$block findBTerm [$mterm getName]]
+        if {$bterm eq "NULL"} { error "floorplan: released pin [$mterm getName] is not a port" }
+        foreach mpin [$mterm getMPins] {
+            set bpin [odb::dbBPin_create $bterm]
+            foreach box [$mpin getGeometry] {
+                odb::dbBox_create $bpin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            }
+            $bpin setPlacementStatus PLACED
+        }
+        incr pin_count
+    }
+    foreach bterm [$block getBTerms] {
+        if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+        if {[llength [$bterm getBPins]] == 0} { error "floorplan: port [$bterm getName] has no released pin" }
+    }
+    puts "floorplan: $pin_count pins from $::env(PIN_ABSTRACT)"
+} else {
+    # The pilot pins stay between the macro rows, where the input band lies.
+    set lower_row_top    [expr {$core_y0 + $macro_height + $macro_halo}]
+    set upper_row_bottom [expr {$core_y1 - $macro_height - $macro_halo}]
+    set die_x1 [expr {double([$die xMax]) / $dbu}]
 
-set_io_pin_constraint -region [format "left:%.2f-%.2f" $lower_row_top $upper_row_bottom] \
-    -pin_names [get_ports {pilot_*}]
-# Each cell's words leave from its own half of the east edge, beside
-# its back-end band.
-set die_y0 [expr {double([$die yMin]) / $dbu}]
-set die_y1 [expr {double([$die yMax]) / $dbu}]
-set_io_pin_constraint -region [format "right:%.2f-%.2f" $centre_y $die_y1] \
-    -pin_names [get_ports {fe_c0_* eq_c0_*}]
-set_io_pin_constraint -region [format "right:%.2f-%.2f" $die_y0 $centre_y] \
-    -pin_names [get_ports {fe_c1_* eq_c1_*}]
-set_io_pin_constraint -region right:* -pin_names [get_ports {fe_update eq_valid}]
-set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $macro_row_end(1) $die_x1] \
-    -pin_names [get_ports {ring_* scan_* core_clk core_rst_n ring_clk ring_rst_n}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-    -min_distance $pin_spacing_tracks -min_distance_in_tracks
+    set_io_pin_constraint -region [format "left:%.2f-%.2f" $lower_row_top $upper_row_bottom] \
+        -pin_names [get_ports {pilot_*}]
+    # Each cell's words leave from its own half of the east edge, beside
+    # its back-end band.
+    set die_y0 [expr {double([$die yMin]) / $dbu}]
+    set die_y1 [expr {double([$die yMax]) / $dbu}]
+    set_io_pin_constraint -region [format "right:%.2f-%.2f" $centre_y $die_y1] \
+        -pin_names [get_ports {fe_c0_* eq_c0_*}]
+    set_io_pin_constraint -region [format "right:%.2f-%.2f" $die_y0 $centre_y] \
+        -pin_names [get_ports {fe_c1_* eq_c1_*}]
+    set_io_pin_constraint -region right:* -pin_names [get_ports {fe_update eq_valid}]
+    set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $macro_row_end(1) $die_x1] \
+        -pin_names [get_ports {ring_* scan_* core_clk core_rst_n ring_clk ring_rst_n}]
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+        -min_distance $pin_spacing_tracks -min_distance_in_tracks
+}
 
 # ================================================================
 # Taps and power grid
