@@ -6,7 +6,9 @@ Each fault below was shown on a concrete case against an earlier version of the 
 gives its severity, the fix now in Bunburia-FTL Plan and Bunburia-FTL Interface, and the run that
 covers it. Rows DR-1 to DR-8 come from the review of the architecture, rows R2-1 to R2-5 from a
 second review of the plan, rows LC-1 to LC-5 from the review of the lane count and closure
-changes, and rows V-1 to V-7 from closing the verification gaps of release 1.0 for release 1.1. Every case held and was fixed. The named runs are those of the
+changes, rows V-1 to V-7 from closing the verification gaps of release 1.0 for release 1.1, and
+rows PW-1 and PR-1 to PR-3 from the power plan of release 1.2. Every case held and was fixed. The
+named runs are those of the
 testbench, the parameter runs are started by ``scripts/run_lanes.sh``, and the four-state reset run
 is ``tb/xprop_tb.sv``.
 
@@ -217,15 +219,53 @@ is ``tb/xprop_tb.sv``.
        where proved equal. The patch copies 1,687 cells into the release database, and two timing
        rounds close it at +14.2 ps. The outline, the pins and their order stay those of release 1.0.
      - make equiv, [frozen] in the sign-off run, runs/ functional ECO
+   * - PW-1
+     - Every macro is clocked in every cycle, and the kit's model charges 2.69 pJ a cycle whether
+       ce_in is high or not. A history macro is accessed in 21.4 percent of the workload's cycles,
+       an active reference bank in 2.9 percent and an idle bank never, so about 40 mW of the
+       workload's 94.4 mW is spent on cycles with no access.
+     - Medium
+     - Each macro is clocked through a clock gate of its own, enabled by that cycle's access. The
+       workload's power falls to 52.1 mW, and each macro's row in the power table lies within
+       0.5 percent of its access rate times 3.97 mW plus its leakage.
+     - R19 and R21 power, make macro-power
+   * - PR-1
+     - A gate in front of the SRAM clock, with the clock-tree stage of release 1.1, puts leaf, gate
+       and the macro's own buffer between the tree and the macro, about 20 to 25 ps later at FF,
+       against +9.7 ps of hold at the history macro inputs.
+     - High
+     - The gate drives the macro pin alone, upsized to ICGx5 and placed beside the pin, and its clock
+       input hangs on the tree net that clocks the macro closest to its registers. The macro clocks
+       arrive within 6.3 ps of their registers at SS, and hold into the macros is met at FF by at
+       least 15.4 ps in the flow.
+     - make sram-clocks, hold at FF in the sign-off run
+   * - PR-2
+     - The reference gate's enable taken from the take of the beat includes the history hold, ORed
+       from both macro rows, so the gate's enable setup of 41 to 54 ps at SS meets the block's
+       longest macro-input path.
+     - Medium
+     - The reference gate's enable is the read window, which leaves the hold out, and ce_in stays
+       exact. read_in_window checks that every read lies in the window, and the history-hold proof
+       shows the two equal in every reachable cycle. The enable keeps at least 112 ps of setup at SS.
+     - make sram-clocks, make window-fails, make history-hold
+   * - PR-3
+     - The 65 mW ceiling passes a gate stuck open, which adds 3 mW for a history macro and about 8 mW
+       for both idle reference banks.
+     - Medium
+     - Each macro's power is compared with its expected figure and refused beyond 10 percent. A build
+       whose first history gate is held open gives 55.19 mW, under the ceiling, and that macro at
+       6.11 mW against 2.98 mW expected (+105 percent), which the comparison refuses.
+     - make macro-power, make macro-power-fails
 
-Every named run passes on the two-lane RTL of release 1.1, in the bench of the whole sign-off run
-R16 and in the gate simulations of its final netlist. The lane runs at 2 to 8 lanes give 38 to 40
+Every named run passes on the two-lane RTL of release 1.2, in the bench of the whole sign-off run
+R21 and in the gate simulations of its final netlist. The lane runs at 2 to 8 lanes give 38 to 40
 cycles of loop latency, with beats queued or not, and 3,270 to 3,280 lane cycles per 273-RB symbol
-(R16, lanes step). The eight-lane design's first
+(R21, lanes step). The eight-lane design's first
 placed timing run (R01) missed by 58 ps, on the rotator's first multiply stage and on paths from the
 estimator into the lanes, not in the angle unit. After the loop engine was reduced and the slow adder
 cells were barred, placement met by 14 ps (R03), and the routed two-lane design meets 1474.56 MHz at
-SS by 15.0 ps (R12), and by 19.8 ps after the functional ECO of release 1.1 (R16).
+SS by 15.0 ps (R12), by 19.8 ps after the functional ECO of release 1.1 (R16), and by 20.1 ps with
+the gated SRAM clocks of release 1.2 (R21).
 
 The overlap run keeps beats offered at the pins during register accesses, after power-up and
 through a recovery from both resets, and checks that none is accepted before ENABLE is written.
@@ -236,11 +276,21 @@ The following weaknesses remain and are listed so that they are not mistaken for
 
 * The loop latency has no margin. It is exactly 40 cycles at two and three lanes, and for a
   sustained symbol at five to seven lanes, with beats queued or not (queued case).
-* The mutant of V-6 survives the mutant check of R16, as its one survivor (19 of 20 control
+* The mutant of V-6 survives the mutant checks of R16 and R21, as their one survivor (19 of 20 control
   mutants caught), because the term it changes is dead at two lanes.
-* The functional ECO's timing rounds resized 5,602 cells and lengthened the wiring by 7.9 percent,
-  so the release 1.0 placement is not kept. A patch at the changed nets rather than whole register
+* Release 1.2 is laid out afresh, so no placement of an earlier release is kept. The functional ECO
+  of release 1.1 (resized 5,602 cells, wiring 7.9 percent longer) is kept as ``LAYOUT_START=eco``
+  but was not run on the release 1.2 RTL. A patch at the changed nets rather than whole register
   cones was not built.
+* The power saved by the SRAM clock gates is the clock energy of the kit's SRAM model. A compiled
+  SRAM that gates its own clock would not show most of that saving.
+* The SRAM clock gates' test enable is tied low, so a macro is clocked in shift and capture only
+  when the shifted state happens to enable it. No memory test runs through scan, and none was
+  planned.
+* The core_clk tree of release 1.2 has 123 buffers more than a trial with its pins placed anew,
+  about 1 mW, and the cause was not analysed.
+* The phase generator's FIFO (512 registers) and the pilot port register (256) are still clocked in
+  every cycle. The FIFO's enable is late, and the port register's would come from the pins.
 * pacing_copies compares the two copies' item counts, not their limits. A limit changed in one copy
   alone shows only through product_stream's hold and the latency and pace checks.
 * The order case is tuned for two lanes. At five lanes every race took one outcome, so the case is

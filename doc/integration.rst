@@ -16,35 +16,35 @@ Every figure of the layout is kept in the table of section 2, and the other sect
 2 Figures of This Release
 =========================
 
-The figures below come from run R16, ``make signoff`` of release 1.1 in a clean clone of commit
-e5e3724, with LANES = 2. Release 1.1 is the release 1.0 layout with a functional ECO, and keeps its
-outline, pins and pin order. Timing holds at SS (0.63 V, 100 C) with 5 percent OCV, and hold also
-at FF.
+The figures below come from run R21, the whole sign-off run of release 1.2 with ``--record``, on
+the layout that ``make finish`` builds from commit 7d435da with LANES = 2. Release 1.2 is laid out
+afresh on the floorplan of release 1.0, with the pins, pin order and outline of releases 1.0 and
+1.1. Timing holds at SS (0.63 V, 100 C) with 5 percent OCV, and hold also at FF.
 
 .. list-table::
    :header-rows: 1
    :widths: 44 56
 
    * - Figure
-     - R16
+     - R21
    * - Sign-off result
-     - 29 checks passed; the record alone failed, on the wire length that the ECO moved
+     - SIGNOFF PASS, 29 checks passed
    * - Die outline
      - 140.78 x 210.60 um (29,648 um2)
    * - Core outline
      - 138.62 x 208.44 um, 1.08 um inside the die on every side
    * - Placed cells
-     - 87,640 (78,174 synthesized), 69.1 percent utilization routed
+     - 86,459 (77,247 synthesized), 69.0 percent utilization routed
    * - SLVT cells
-     - 11.3 percent of placed cells
+     - 9.0 percent of placed cells
    * - Setup slack at SS, func
-     - +19.8 ps
+     - +20.1 ps
    * - Setup slack at SS, shift
-     - +6,935 ps
+     - +7,091 ps
    * - Hold slack at FF, func and shift
-     - +5.3 ps
+     - +7.7 ps
    * - Clock skew at the port registers
-     - 14.0 ps
+     - 6.9 ps
    * - West pins (pilot\_), M4
      - y = 50.36 to 166.43 um
    * - East pins (fe\_, eq\_), M4
@@ -63,9 +63,9 @@ at FF.
    * - Loop latency, last beat to fe_update
      - 40 cycles
    * - Power at the workload, SS
-     - 94.4 mW (estimate)
+     - 53.45 mW (estimate), 94.4 mW in release 1.1
    * - Static IR drop, worst rail
-     - 0.79 percent, 5.0 mV (estimate)
+     - 0.57 percent, 3.6 mV (estimate), 0.79 percent in release 1.1
    * - DRC and LVS
      - 0 violations on 66 of 330 windows, LVS clean
 
@@ -115,6 +115,14 @@ with its bus pins removed and an abstract with its M3 obstruction removed. The l
 report lists every single-cycle loop path with its logic depth, Vt and slack at both corners.
 ``make loop-report`` regenerates it from the same database as the document Loop Report, and writes
 a text copy to ``build/views/``.
+
+Each timing model is written in a session that loads its own corner alone, so the fast model holds
+fast delays only. The abstract of release 1.2 equals that of release 1.1 in its outline, its pin
+names, layers and shapes and its obstructions on the metal and cut layers. ``make abstract-compare``
+compares the two, shape for shape, with the release 1.1 abstract kept in ``release/1.1/``, and
+``make abstract-compare-fails`` shows it refusing an abstract with pilot_tvalid moved by one track.
+Only the implant obstructions differ, since they follow the placed cells. The timing models of 1.2
+meet every port budget in the sign-off run, as in section 6.
 
 4 Outline and Pins
 ==================
@@ -314,16 +322,29 @@ following rules when it closes the ring through the block:
 ===================
 
 The block is powered at 0.63 V at SS. The power and IR-drop figures in section 2 are estimates. They
-take the cells at the activity of the testbench's workload run, and the SRAM macros at the powers
-that the specification gives, 2.0 mW per 256x64 macro and 1.2 mW per 256x32 macro. The SRAM timing
-model of the kit is typical only. The block's constraints derate the macros' own delays by 10
-percent each way at every corner to cover it, so the timing through the macros rests on that
-derating.
+take the cells at the activity of the testbench's workload run. The SRAM macros are taken at the
+kit's Liberty model, and the specification's powers, 2.0 mW per 256x64 macro and 1.2 mW per 256x32
+macro (20.8 mW in all), are added to them unchanged. The SRAM timing model of the kit is typical
+only. The block's constraints derate the macros' own delays by 10 percent each way at every corner
+to cover it, so the timing through the macros rests on that derating.
+
+Release 1.2 clocks each macro through a clock gate of its own, enabled only in a cycle in which the
+macro is read or written. In the workload a history macro is accessed in 21.4 percent of the cycles,
+an active reference bank in 2.9 percent and an idle bank never. The power at the workload fell from
+94.4 mW to 53.45 mW, and 40.6 mW of that fall is the clock energy of the SRAM model, which charges
+1.345 pJ on every edge of the macro's clock whether ce_in is high or not. The saving is only as good
+as that model. A compiled SRAM that gates its own clock while it is not enabled would not spend most
+of that energy in the first place, so with such a macro the block's power would be close to the new
+figure both with and without the gates, and the gates would save little. The rest of the fall,
+0.35 mW net, is the 1.6 mW that the registers of the estimator pipeline save behind their new clock
+gates, less the gates themselves and a larger clock tree (Bunburia-FTL Plan, section 9.6).
 
 The static IR drop was computed on the block's own grid from the M9 pins down, and the
-specification's limit of 3 percent per rail (18.9 mV) was applied to that grid alone. The drop of
-the chip's grid down to the M9 pins adds to the block's, so the limit must be shared out at the top,
-with the block's measured drop (section 2) as its part.
+specification's limit of 3 percent per rail (18.9 mV) was applied to that grid alone. It fell with
+the power, to 0.57 percent on VDD and 0.36 percent on VSS. The drop of the chip's grid down to the M9
+pins adds to the block's, so the limit must be shared out at the top, with the block's measured drop
+(section 2) as its part. The macros' supply current now follows their accesses, so the chip's grid
+sees current steps at the start and end of each symbol. Those steps were not analysed.
 
 9 Limits of This Release
 ========================
@@ -333,7 +354,8 @@ The items below were not signed off to the specification's figures, or rest on e
 * The block has more cells than the 80,000 of the plan (section 2). It is built at two lanes, the
   lane count whose placed design comes nearest that size, and the rotators and angle units came
   out larger than estimated.
-* Power, IR drop and every path through a macro rest on the SRAM figures of section 8.
+* Power, IR drop and every path through a macro rest on the SRAM figures of section 8. Most of the
+  power saved in release 1.2 is the SRAM model's clock energy, and a compiled SRAM may not spend it.
 * The sign-off DRC deck ran on the sample of windows given in section 2, not on the whole die. The
   antenna check was not applicable in the sign-off run.
 * The timing models cover the func mode only and carry no power data. No typical-corner view is

@@ -470,6 +470,34 @@ delayed by one cycle. The platform's behavioural model of these macros ORs a wri
 and gives X when ce_in is 0. The testbench therefore uses a correct model of its own, and the RTL
 captures rd_out only in the cycle after a read.
 
+Each macro's clock comes from a clock gate of its own in the wrapper, so the macro sees a clock edge
+only in a cycle in which it is accessed. The kit's SRAM models charge 1.345 pJ on every edge of clk,
+whatever ce_in is, which at 1474.56 MHz is 3.97 mW for a macro clocked in every cycle. The gate's
+enable is listed below for each wrapper.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Wrapper
+     - Gate enable
+     - Source
+   * - sram_history
+     - read or write, equal to ce_in
+     - the history store's port registers
+   * - sram_reference
+     - read window of the active bank, or write
+     - symbol_control's read window, the ring's write
+
+The reference read also waits for the history hold, which is ORed from both macro rows and arrives
+late. The read window leaves that hold out, so the gate's enable settles well before the read. Every
+read lies inside the window, which the assertion read_in_window checks in every run. Since the hold
+never stops a beat that can be taken (proved by ``make history-hold``), the window is the read itself
+in every reachable cycle. The gates' test enable is tied low, because the macros are in no scan chain.
+In shift and in capture the macro clock follows the enable as in function, and the pin register
+shifts through its own gate. In the workload run a history macro is accessed in 21.4 percent of the
+cycles, an active reference bank in 2.9 percent and an idle bank never.
+
 8 Scan and Clock Gating
 =======================
 
@@ -480,8 +508,12 @@ global placement. In the RTL, scan_out is tied to 0 and scan_in is unread. The s
 plain flops outside the chains, so no chain begins or ends on a synchronizer stage.
 
 Clock gates are integrated clock-gating cells (ICGx1_ASAP7_75t_L) behind the clock_gate wrapper,
-with their test enable on scan_en, so every gated register shifts in shift mode. Synthesis may infer
-further gates with the same cell. scan_en is distributed by a buffer tree.
+with their test enable on scan_en, so every gated register shifts in shift mode. The RTL gates the
+angle units' pipelines, the SRAM pin registers, the per-antenna copy of the head beat and each of
+the four joint estimator stages, which load only with a beat. Synthesis infers further gates with
+the same cell for registers with an enable of eight bits or more. Three quarters of the registers
+are then clocked through a gate. The SRAM clock gates are the only ones with the test enable tied
+low (section 7). scan_en is distributed by a buffer tree.
 
 9 Floorplan and Clocking
 ========================
@@ -628,16 +660,92 @@ is signed off as one level, so the whole limit applies to its own grid from the 
 ----------------------
 
 core_clk and ring_clk enter on the south edge. Each has its own tree, built to meet its targets at the
-slow corner. Each SRAM clock pin has a buffer of its own beside the macro, fed from the register tree
-one level above the leaves, so the SRAM is clocked with the registers around it. A first plan had the
-SRAM clocks slightly ahead of their registers, to ease the 50 ps input hold of the macros. It was
-changed because the layout needs no lead. The SRAM clock pins arrive within 12 ps of the registers
-that write and read them at SS, the read paths keep at least 356 ps of setup slack at SS, the write
-paths at least 58 ps, and the hold into the macros is met at FF with a few buffers (worst +9.7 ps).
-These are the flow's own figures on the final layout of run R12, from the finish stage's SRAM clock
-report (``sram_clocks.rpt``). Paths between the two
-clocks pass only through synchronizers or through data held stable by a handshake, and their data
+slow corner. Each SRAM's clock gate (section 7) drives the macro's clock pin alone and stands just
+outside the macro's halo, beside the pin. The tree builder would balance the twelve gates as a tree
+of their own, so their clock inputs are taken off before the tree is built and hung on the register
+tree afterwards. Each gate is tried on the nearest tree nets within 60 um and stays on the one that
+clocks the macro closest to the mean arrival of the registers that write and read it. The gate is
+upsized to ICGx5 in the layout, because ICGx1 would give about 140 ps of slew into the macro's 25 fF
+pin at SS, and ICGx5 about 65 ps. The gate takes the place of the buffer that each SRAM had in
+release 1.1, so no buffer stands between gate and macro.
+
+The finish stage's SRAM clock report (``sram_clocks.rpt``) gives, for every macro, the arrival at
+the gate and at the macro, the mean arrival of its registers, the gate's enable setup at SS and hold
+at FF, and the read, write and input hold slack. ``make sram-clocks`` requires every macro's clock
+within 12 ps of its registers and every slack met. On the final layout of release 1.2 the macro
+clocks arrive within 6.3 ps of their registers at SS. The gates' enables keep at least 112 ps of
+setup at SS and 75 ps of hold at FF, the read paths 365 ps of setup, the write paths 67 ps, and the
+hold into the macros is met at FF by at least 15.4 ps.
+
+Paths between the two clocks pass only through synchronizers or through data held stable by a handshake, and their data
 delay is bounded to one core_clk period so that held data settles before its request is seen.
+
+9.6 Power at the Workload
+-------------------------
+
+The power figure is the sign-off command's estimate on the final netlist and parasitics, at the
+activity of the workload run (23,030 core_clk cycles), at SS. Release 1.2 must stay at or below
+65 mW there, with every other figure of release 1.1 held. The table below splits the figure for
+release 1.1 (run R19) and for release 1.2 (run R21). Macro rows hold the table's clock-pin, other and
+leakage power, and the specified per-macro power is listed apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Part
+     - 1.1 (mW)
+     - 1.2 (mW)
+     - Change (mW)
+   * - Macros, clock pins and leakage
+     - 49.25
+     - 8.65
+     - -40.60
+   * - Macros, specified power (8 x 2.0 + 4 x 1.2)
+     - 20.80
+     - 20.80
+     - 0
+   * - Registers
+     - 10.34
+     - 8.72
+     - -1.62
+   * - Clock buffers and inverters
+     - 5.45
+     - 6.44
+     - +0.99
+   * - Clock gates
+     - 1.31
+     - 1.86
+     - +0.55
+   * - Combinational cells
+     - 7.25
+     - 6.98
+     - -0.27
+   * - Total
+     - 94.40
+     - 53.45
+     - -40.95
+
+A macro clocked in every cycle draws 2.69 pJ a cycle in the kit's model. With its clock gated, it
+draws that energy only in the cycles in which it is accessed, so its expected power is its access
+rate times 3.97 mW, plus its leakage and its specified power. ``make macro-power`` compares each
+macro's row with that figure and refuses a macro more than 10 percent off, since a gate held open
+would still leave the total under 65 mW (a history macro's gate held open adds 3.1 mW). In R21 every
+macro lies within 0.5 percent of its figure.
+
+The logic's largest share spent for no work was the 4,567 registers clocked in every cycle with no
+gate, whose clock pins took 6.95 mW. Of them, the 1,344 registers of the per-antenna copy and the
+joint estimator stages carry data only with a beat, and are now clocked through 17 gates in the RTL,
+enabled by that beat. The registers without a gate fall to 3,215 and 4.44 mW. Gates that synthesis
+infers for the same enables serve groups of eight registers and cost about half of what they save
+(run R20). The largest groups left are the phase generator's FIFO (512 registers), whose enable is
+late, and the pilot port register (256), whose enable would come from the pins.
+
+The core_clk tree of the final layout has 657 buffers in nine levels, against 534 in eight levels in
+the trial layout R20c, whose pins were placed anew. It starts from the released core_clk pin near
+the south-east corner. The extra buffers cost about 1 mW and are why the clock buffers take more
+than in release 1.1 (585 buffers in both trees, from the same pin). Their cause was not analysed
+further.
 
 10 Timing Budgets
 =================

@@ -98,7 +98,7 @@ set clock_max_skew     25
 set clock_cluster_size 24
 
 # The SRAM clock gate drives the macro's 25 fF pin alone: ICGx5 gives
-# about 65 ps of slew there at SS, ICGx1 about 130. Its tap is the best
+# about 65 ps of slew there at SS, ICGx1 about 140. Its tap is the best
 # of the nearest tree nets within reach, in um.
 set sram_clock_gate    ICGx5_ASAP7_75t_L
 set sram_gate_reach    60

@@ -32,6 +32,9 @@ R15  r11-functional-eco.rst  signoff  +20.2  0      +4.6   0         0    10751 
 R16  r12-release-1.1.rst    signoff  +19.8  0      +5.3   0         0    10751  78186
 R17  r12-release-1.1.rst    signoff  +19.8  0      +5.3   0         0    10751  78186
 R18  r12-release-1.1.rst    signoff  +19.8  0      +5.3   0         0    10751  78186
+R19  r13-power-measure.rst   power    n/a    n/a    n/a    n/a       n/a  10751  78186
+R20  r14-release-1.2.rst     route    +19.3  0      +8.2   0         0    10825  77259
+R21  r14-release-1.2.rst     signoff  +20.1  0      +7.7   0         0    10825  77247
 ===  ======================  =======  =====  =====  =====  ========  ===  =====  =====
 
 R05 was the first whole sign-off run on R04's layout, with the 13 DRC markers of its record; a
@@ -52,3 +55,9 @@ R16 is ``make signoff`` of release 1.1 (commit e5e3724) from a clean clone; it
 failed only the record, which R17 writes again. R17 wrote the record from the same
 build and gave SIGNOFF PASS. R18 applied the release bars to
 that build and gave SIGNOFF PASS: release 1.1 is commit 77b9a2f.
+R19 is the sign-off command's power group alone on the release 1.1 layout,
+which takes the power of release 1.1 apart before its macros' clocks are
+gated. R20 is three layouts of the gated design, laid out afresh, each
+with its power; its row gives R20c, whose RTL was kept. R21 lays release
+1.2 out with the pins of release 1.1 and gives SIGNOFF PASS with
+``--record``; its power is 53.45 mW.

@@ -13,33 +13,51 @@ runs at 1474.56 MHz and the register ring at 200 MHz.
 ## Targets and measured figures
 
 The table below compares each target of the specification with the figure measured on the design.
-Unless a row says otherwise, the figures come from run R16, `make signoff` in a clean clone of commit
-e5e3724, the build of release 1.1, on the layout that the functional ECO builds from the release 1.0
-database (runs/). R17 and R18 gave the same figures on that build.
+Unless a row says otherwise, the figures come from run R21 of release 1.2: the layout that
+`make finish` builds from commit 7d435da, every own check of `make signoff`, and the whole sign-off
+run with `--record`, which gave SIGNOFF PASS (runs/r14-release-1.2.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk, setup at SS (0.63 V, 100 C), 5% OCV, 20 ps uncertainty | 1474.56 MHz (0.678168 ns) | +19.8 ps slack | R16 |
-| Hold at FF, 8 ps uncertainty | no negative slack | +5.3 ps (func and shift) | R16 |
-| ring_clk, asynchronous | 200 MHz | met | R16 |
-| Shift mode, every chain | 100 MHz | +6,935 ps setup at SS | R16 |
-| Pilot stream input delay | 270 ps | met (in the setup figure) | R16 |
-| Front-end word output delay | 370 ps | met, +94.7 ps | R16 |
-| Equalizer status output delay | 305 ps | met | R16 |
-| Ring ports | 2.5 ns | met | R16 |
-| Clock skew at the port registers | 5% of the period or 30 ps | 14.0 ps | R16 |
-| Loop latency, last beat to both cells' words | at most 40 cycles at every lane count | 40 cycles in every bench run (LANES = 2), with beats queued too | R16 |
-| 273-RB symbol, first to last accepted beat, times LANES | at most 3287 | 1637 cycles x 2 = 3274 | R16 |
-| Lane runs at 2 to 8 lanes, latency and pace | 40 cycles, 3287 | 38 to 40 cycles with beats queued, 3270 to 3280 | R16 (lanes step) |
-| SLVT cells | at most 28% | 11.3% of placed cells | R16, check-final |
-| Outline | 2:3 at 62% starting utilization, die at most 29,648 um2 | 140.78 x 210.60 um die (29,648 um2), 138.62 x 208.44 um core, 69.1% routed | R16 |
-| Pin sides | pilot west, fe/eq east, ring, scan, clocks south | as specified, unchanged from release 1.0 | R16 (frozen), check-final |
-| Signal layers and M7 reservation | M1 to M7, every third M7 track free, M8 and M9 power | no signal above M7, no shape on a reserved track | R16, check-final |
-| Static IR drop per rail | at most 3% | 0.79% (5.0 mV), estimate | R16 |
-| DRC and LVS | no error beyond a stock block | 0 violations, LVS clean | R16 |
-| Full scan and clock gating | every flop but the synchronizers | 20 chains, shift simulation passes | R16, scan-sim |
-| Size | about 80,000 placed cells, LANES nearest that size | LANES = 2: 87,640 placed (78,174 synthesized), the nearest of 2 to 8 lanes | R16, R10 |
-| Power at the workload | | 94.4 mW, estimate (70.0 mW of it the SRAM macros) | R16 |
+| core_clk, setup at SS (0.63 V, 100 C), 5% OCV, 20 ps uncertainty | 1474.56 MHz (0.678168 ns) | +20.1 ps slack | R21 |
+| Hold at FF, 8 ps uncertainty | no negative slack | +7.7 ps (func and shift) | R21 |
+| ring_clk, asynchronous | 200 MHz | met | R21 |
+| Shift mode, every chain | 100 MHz | +7,091 ps setup at SS | R21 |
+| Pilot stream input delay | 270 ps | met (in the setup figure) | R21 |
+| Front-end word output delay | 370 ps | met, +99.5 ps | R21 |
+| Equalizer status output delay | 305 ps | met | R21 |
+| Ring ports | 2.5 ns | met | R21 |
+| Clock skew at the port registers | 5% of the period or 30 ps | 6.9 ps | R21 |
+| Loop latency, last beat to both cells' words | at most 40 cycles at every lane count | 40 cycles in every bench run (LANES = 2), with beats queued too | R21 |
+| 273-RB symbol, first to last accepted beat, times LANES | at most 3287 | 1637 cycles x 2 = 3274 | R21 |
+| Lane runs at 2 to 8 lanes, latency and pace | 40 cycles, 3287 | 38 to 40 cycles with beats queued, 3270 to 3280 | R21 (lanes step) |
+| SLVT cells | at most 28% | 9.0% of placed cells | R21, check-final |
+| Outline | 2:3 at 62% starting utilization, die at most 29,648 um2 | 140.78 x 210.60 um die (29,648 um2), 138.62 x 208.44 um core, 69.0% routed | R21 |
+| Pin sides | pilot west, fe/eq east, ring, scan, clocks south | as specified; pins, layers and shapes equal to release 1.1 | R21 (frozen), abstract-compare |
+| Signal layers and M7 reservation | M1 to M7, every third M7 track free, M8 and M9 power | no signal above M7, no shape on a reserved track | R21, check-final |
+| Static IR drop per rail | at most 3% | 0.57% (3.6 mV), estimate | R21 |
+| DRC and LVS | no error beyond a stock block | 0 violations, LVS clean | R21 |
+| Full scan and clock gating | every flop but the synchronizers | 20 chains, shift simulation passes; 76% of flops behind a clock gate | R21, scan-sim |
+| Size | about 80,000 placed cells, LANES nearest that size | LANES = 2: 86,459 placed (77,247 synthesized), the nearest of 2 to 8 lanes | R21, R10 |
+| Power at the workload (release 1.2 target: at most 65 mW) | | 53.45 mW, estimate (94.4 mW in release 1.1) | R21 |
+| Macro power against access rate (release 1.2) | each macro within 10% | every macro within 0.5% | R21, macro-power |
+
+## Release 1.2
+
+Release 1.2 recovers the power that the macros spent on cycles with no access. The kit's SRAM model
+charges 2.69 pJ on every clock cycle, enabled or not, and every macro was clocked in every cycle:
+47.6 mW of release 1.1's 94.4 mW (R19, runs/r13-power-measure.rst). Each macro is now clocked
+through a clock gate of its own, enabled by its access, upsized and placed beside the macro's clock
+pin, with its clock taken from the tree net that clocks the macro closest to its registers. The
+per-antenna copy of the pilot beat and the four joint estimator stages, 1,344 registers that took a
+clock in every cycle, are clocked only with a beat. The block is laid out afresh on the release 1.0
+floorplan, with every pin of the release 1.1 abstract. Function, bench, latency and pace, timing,
+outline and pins are those of release 1.1.
+
+The power at the workload is 53.45 mW (R21), and each macro's power lies within 0.5% of its
+access rate times 2.69 pJ a cycle, plus its leakage and specified power. Most of the saving is the
+SRAM model's clock energy, which a compiled SRAM that gates its own clock would not spend
+(doc/integration.rst, section 8). The release run from a clean clone follows R21.
 
 ## Release 1.1
 
@@ -71,34 +89,33 @@ sign-off run gave SIGNOFF PASS (28 checks passed, the record included) in 41 min
 
 ## Status
 
-Releases 1.0 and 1.1 are signed off. Release 1.1 passes every one of the project's own checks (R16),
-and its whole sign-off run gives SIGNOFF PASS with the record written again (R17) and under the
-release bars (R18). CI passed on a clean clone in 20 minutes. The RTL of release 1.1 is that of
-commit 0d28fdf with the assertions of e8f9946, and its layout keeps the outline of release 1.0: a
-core of 138.62 x 208.44 um and a die of 140.78 x 210.60 um.
+Releases 1.0 and 1.1 are signed off. Release 1.2 passes every one of the project's own checks and
+its whole sign-off run gives SIGNOFF PASS with the record written again (R21, in the working tree).
+Its release run from a clean clone has not been made yet. The RTL of release 1.2 is that of commit
+4354edd, and its layout keeps the outline and pins of release 1.0: a core of 138.62 x 208.44 um and
+a die of 140.78 x 210.60 um.
 
 LANES is set by the specification's size rule: every count from 2 to 8 was synthesized and placed
-(R10), and two lanes give the placed design nearest 80,000 cells with every limit met. At 87,640
-placed cells it is 10% over the planned size, because the rotators and angle units came out larger
+(R10), and two lanes give the placed design nearest 80,000 cells with every limit met. At 86,459
+placed cells it is 8% over the planned size, because the rotators and angle units came out larger
 than the plan's first estimate. The design was neither padded nor cut to reach 80,000.
 
 Open and weak points, each in doc/design_review.rst:
 
 * The loop latency is exactly 40 cycles at two lanes, so it has no margin.
-* The mutant that ties '!started' in head_mode to 0 survives the two-lane bench of R16, since that
+* The mutant that ties '!started' in head_mode to 0 survives the two-lane bench of R21, since that
   term serves only from five lanes on; the lane run at eight lanes catches it (V-6).
-* The functional ECO's two timing rounds resized 5,602 cells, so the release 1.0 placement is not
-  kept, and [frozen] holds only the pins, their order and the outline. The incremental global route
-  left 281 gcell edges over their adjusted capacity, all with free tracks, which the detailed route
-  closed with no violation.
+* Most of the power saved in release 1.2 is the SRAM model's clock energy. With a compiled SRAM that
+  gates its own clock the saving would be far smaller.
+* The core_clk tree has 123 buffers more than a trial layout whose pins were placed anew, about
+  1 mW, and the cause was not analysed. The phase generator's FIFO (512 registers) and the pilot port
+  register (256) are still clocked in every cycle.
 * The evaluation bypass that serves five lanes and more exists in no layout and is not timed.
 
-Estimates and limits of the sign-off: IR drop and power rest on the SRAM powers that the specification
-gives (2.0 and 1.2 mW per macro) and on a typical-only SRAM timing model. The DRC deck ran on the sign-off
-command's sample of windows. The sign-off command's netlist-against-RTL comparison left 743 of
-41,999 compare points of the lanes' multipliers to 20,000 random cycles rather than a proof; the
-equivalence check of the project (`make equiv`) proves the final netlist against the RTL in full.
-Nothing is listed in signoff/pending.
+Estimates and limits of the sign-off: IR drop and power rest on the kit's SRAM model, on the SRAM
+powers that the specification gives (2.0 and 1.2 mW per macro) and on a typical-only SRAM timing
+model. The DRC deck ran on the sign-off command's sample of windows. Nothing is listed in
+signoff/pending.
 
 ## Layout of the repository
 
@@ -110,6 +127,8 @@ Nothing is listed in signoff/pending.
 | tb/ | The self-checking testbench, its models of the macros and the clock gate |
 | tests/ | The model's own tests and the generated cases of the bench |
 | constraints/ | The constraints of the func and shift modes, and the layout flow's copy |
+| release/ | The abstract of release 1.1, whose pins later releases keep |
+| power/ | The macro access counter and the power split of a sign-off run |
 | flow/ | The layout flow, one Tcl script per stage, the timing and functional ECO stages included |
 | scripts/ | Checks, reports, views and the GDS merge |
 | signoff/ | The sign-off configuration and the locked limits |
@@ -135,13 +154,15 @@ make signoff
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command: model tests, bench, coverage and mutants, lane runs, the refusal checks of the bench and its assertions, the history-hold proof, the layout through the ECO stages with their checks, the early constraint check, layout checks and equivalence |
-| `make frozen-start` | The release 1.0 layout, rebuilt once from its own commit in build/release-1.0 |
-| `make finish` | Synthesis, the functional ECO from the release 1.0 layout to the current RTL, two timing rounds, fill and the GDS in build/pnr (`LAYOUT_START=fresh` lays the RTL out again from the floorplan) |
-| `make eco-report` | Cells added, removed, resized and moved, nets rerouted and timing, against release 1.0 |
+| `make ci` | The test command: model tests, bench, coverage and mutants, lane runs, the refusal checks of the bench and its assertions, the history-hold proof, the layout with its checks, the SRAM clock report, the early constraint check, layout checks, equivalence, the abstract against release 1.1 and the refusal of a macro power table with a gate held open |
+| `make finish` | Synthesis and the layout on the release 1.0 floorplan with the pins of release 1.1, fill and the GDS in build/pnr (`LAYOUT_START=eco` patches the release 1.0 layout instead, as release 1.1 was built) |
+| `make frozen-start` | The release 1.0 layout, rebuilt once from its own commit in build/release-1.0, for the [frozen] check |
+| `make sram-clocks` | Every macro clock within 12 ps of its registers, every SRAM path and gate enable met |
 | `make views` | The hand-off views in build/views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of func and shift |
+| `make abstract-compare` | The abstract against release 1.1: outline, pins, layers, shapes, metal obstructions |
+| `make macro-power` | Each macro's power in the sign-off run against its access rate (after `make signoff-run`) |
 | `make loop-report` | The single-cycle loop report, doc/loop_report.rst |
-| `make signoff` | Everything from a clean checkout, then the whole sign-off run; passes only on SIGNOFF PASS |
+| `make signoff` | Everything from a clean checkout, then the whole sign-off run and the macro power comparison; the run passes only on SIGNOFF PASS |
 
 Every stage of the flow is redone only when the content of its inputs changes. `build/` may be a link to a
 folder outside the checkout.
