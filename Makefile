@@ -252,7 +252,8 @@ sram-clocks-fails: finish
 ci:
 	scripts/run_steps.sh $(BUILD)/ci model-test function lanes order-fails pacing-fails fifo-mutant history-hold \
 		history-hold-fails window-fails flow-ci flow-ci-fails check-layout check-layout-fails early check-final \
-		sram-clocks sram-clocks-fails equiv abstract-compare abstract-compare-fails macro-power-fails
+		sram-clocks sram-clocks-fails equiv abstract-compare abstract-compare-fails model-budgets \
+		model-budgets-fails macro-power-fails
 
 # Only SIGNOFF PASS counts here; an open or failed run fails the target.
 signoff-run: finish frozen-start
@@ -263,7 +264,7 @@ signoff:
 	scripts/run_steps.sh $(BUILD)/signoff-steps model-test lanes order-fails pacing-fails fifo-mutant \
 		head-mode-mutant history-hold history-hold-fails window-fails finish check-final sram-clocks \
 		sram-clocks-fails equiv scan-sim xprop views views-fails abstract-compare abstract-compare-fails \
-		loop-report macro-power-fails signoff-run macro-power
+		model-budgets model-budgets-fails loop-report macro-power-fails signoff-run macro-power
 
 clean:
 	rm -rf $(SYNTH) $(PNR) $(BUILD)/check

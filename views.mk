@@ -49,10 +49,10 @@ $(VIEWS)/model.sdc: constraints/func.sdc
 	@mkdir -p $(VIEWS)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
-$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(FINAL_DB) $(VIEWS)/model.sdc \
-		scripts/view_load.tcl scripts/write_timing_view.tcl flow/settings.tcl
+$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef $(VIEWS)/$(TOP)_%_clocks.txt: $(FINAL_DB) $(VIEWS)/model.sdc \
+		scripts/view_load.tcl scripts/write_timing_view.tcl scripts/report_clocks.tcl flow/settings.tcl
 	$(VIEW_SESSION) VIEW_CORNERS=$(if $(filter ss,$*),slow,fast) \
-		VIEW_SPEF=$(VIEWS)/$(TOP)_$*.spef VIEW_SDC=$(VIEWS)/model.sdc \
+		VIEW_SPEF=$(VIEWS)/$(TOP)_$*.spef VIEW_SDC=$(VIEWS)/model.sdc VIEW_CLOCKS=$(VIEWS)/$(TOP)_$*_clocks.txt \
 		VIEW_LIBRARY=$(TOP)_$* VIEW_LIBERTY=$(VIEWS)/$(TOP)_$*.lib \
 		$(LAYOUT) scripts/write_timing_view.tcl > $(VIEWS)/$(TOP)_$*.log 2>&1 \
 		|| { tail -20 $(VIEWS)/$(TOP)_$*.log; exit 1; }
@@ -185,6 +185,56 @@ abstract-reference:
 	{ echo "# Abstract of release 1.1 (commit $(ABSTRACT_RELEASE)) written by scripts/write_abstract.tcl"; \
 	  echo "# from the final layout of that release, with make abstract-reference"; \
 	  grep -v '^#' $(VIEWS)/release-1.1/$(TOP).lef; } > $(ABSTRACT_REFERENCE)
+
+# ================================================================
+# Port budgets on the timing models
+# ================================================================
+
+.PHONY: model-budgets model-budgets-fails
+
+# The functional constraints without the sign-off helpers, whose
+# at_mean_arrival the check supplies, and with the port driver on the
+# data inputs only: the mean clock arrival is measured without one, as
+# the model is written. And a top around the model.
+$(VIEWS)/budget.sdc: constraints/func.sdc
+	@mkdir -p $(VIEWS)
+	grep -v '^[[:space:]]*source /opt/signoff/sdc.tcl' $< \
+		| sed '/^[[:space:]]*set_driving_cell/s/\[all_inputs\]/[budget_data_inputs]/' > $@
+	@test $$(grep -c 'source /opt/signoff/sdc.tcl\|budget_data_inputs' $< $@ | awk -F: '{s += $$2} END {print s}') -eq 2 \
+		|| { echo "budget.sdc: the helpers' source line or the driving cell was not found"; exit 1; }
+
+$(VIEWS)/budget_top.v: $(VIEWS)/$(TOP).v scripts/model_wrapper.py
+	python3 scripts/model_wrapper.py $< --top $(TOP) --wrapper budget_top --output $@
+
+# budgets CORNER,MODEL,SDC,REPORT: every budgeted port of the model timed
+# and met at one corner.
+# The driving cell of the constraints comes from the kit's RVT buffers.
+budgets = MODEL_CORNER=$(1) MODEL_LIBERTY=$(VIEWS)/$(TOP)_$(2).lib MODEL_CLOCKS=$(VIEWS)/$(TOP)_$(2)_clocks.txt \
+	MODEL_DRIVER=$(KIT_NLDM)/asap7sc7p5t_INVBUF_RVT_$(if $(filter ss,$(2)),SS,FF)_nldm_220122.lib.gz \
+	MODEL_WRAPPER=$(VIEWS)/budget_top.v MODEL_SDC=$(3) MODEL_REPORT=$(4) \
+	$(LAYOUT) scripts/check_model_budgets.tcl
+
+model-budgets: $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib $(VIEWS)/$(TOP)_ss_clocks.txt $(VIEWS)/$(TOP)_ff_clocks.txt \
+		$(VIEWS)/budget.sdc $(VIEWS)/budget_top.v scripts/check_model_budgets.tcl
+	$(call budgets,slow,ss,$(VIEWS)/budget.sdc,$(VIEWS)/budgets_ss.txt) > $(VIEWS)/budgets_ss.log 2>&1 \
+		|| { tail -20 $(VIEWS)/budgets_ss.log; exit 1; }
+	$(call budgets,fast,ff,$(VIEWS)/budget.sdc,$(VIEWS)/budgets_ff.txt) > $(VIEWS)/budgets_ff.log 2>&1 \
+		|| { tail -20 $(VIEWS)/budgets_ff.log; exit 1; }
+	@grep -h '^model budgets' $(VIEWS)/budgets_ss.log $(VIEWS)/budgets_ff.log
+	@sort -k3 -g $(VIEWS)/budgets_ss.txt | head -3; sort -k3 -g $(VIEWS)/budgets_ff.txt | head -3
+
+# A copy of the constraints that gives the pilot inputs 500 ps in place of
+# 270 must be refused at SS.
+model-budgets-fails: $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ss_clocks.txt $(VIEWS)/budget.sdc $(VIEWS)/budget_top.v
+	sed 's/-max 270 \$$pilot_inputs/-max 500 $$pilot_inputs/' $(VIEWS)/budget.sdc > $(VIEWS)/budget_damaged.sdc
+	@! cmp -s $(VIEWS)/budget.sdc $(VIEWS)/budget_damaged.sdc || { echo "model-budgets-fails: the pilot budget was not found"; exit 1; }
+	@if $(call budgets,slow,ss,$(VIEWS)/budget_damaged.sdc,$(VIEWS)/budgets_damaged.txt) > $(VIEWS)/budgets_damaged.log 2>&1; then \
+		echo "model-budgets accepted pilot inputs 500 ps late"; exit 1; \
+	elif grep -q '^pilot_t.* max *-' $(VIEWS)/budgets_damaged.txt; then \
+		grep -m 3 '^pilot_t.* max *-' $(VIEWS)/budgets_damaged.txt; echo "model-budgets refused the late pilot inputs, as it must"; \
+	else \
+		tail -20 $(VIEWS)/budgets_damaged.log; echo "model-budgets failed, but not on the pilot inputs"; exit 1; \
+	fi
 
 # ================================================================
 # Loop report
