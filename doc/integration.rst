@@ -16,8 +16,8 @@ Every figure of the layout is kept in the table of section 2, and the other sect
 2 Figures of This Release
 =========================
 
-The figures below come from run R21, the whole sign-off run of release 1.2 with ``--record``, on
-the layout that ``make finish`` builds from commit 7d435da with LANES = 2. Release 1.2 is laid out
+The figures below come from run R22, ``make signoff`` of release 1.2 in a clean clone of commit
+1c8b576, with LANES = 2. Release 1.2 is laid out
 afresh on the floorplan of release 1.0, with the pins, pin order and outline of releases 1.0 and
 1.1. Timing holds at SS (0.63 V, 100 C) with 5 percent OCV, and hold also at FF.
 
@@ -26,9 +26,9 @@ afresh on the floorplan of release 1.0, with the pins, pin order and outline of 
    :widths: 44 56
 
    * - Figure
-     - R21
+     - R22
    * - Sign-off result
-     - SIGNOFF PASS, 29 checks passed
+     - SIGNOFF PASS, 30 checks passed, the record included
    * - Die outline
      - 140.78 x 210.60 um (29,648 um2)
    * - Core outline
@@ -121,8 +121,16 @@ fast delays only. The abstract of release 1.2 equals that of release 1.1 in its 
 names, layers and shapes and its obstructions on the metal and cut layers. ``make abstract-compare``
 compares the two, shape for shape, with the release 1.1 abstract kept in ``release/1.1/``, and
 ``make abstract-compare-fails`` shows it refusing an abstract with pilot_tvalid moved by one track.
-Only the implant obstructions differ, since they follow the placed cells. The timing models of 1.2
-meet every port budget in the sign-off run, as in section 6.
+Only the implant obstructions differ, since they follow the placed cells.
+
+``make model-budgets`` times every port budget of section 6 on the timing models themselves. The
+block stands as one instance of its SS or FF model, in a session of each corner, under the
+functional constraints, and each neighbour is clocked at the block's mean register clock arrival,
+which the view session writes beside the model (``bunburia_ftl_ss_clocks.txt``). On the views of
+release 1.2 all 581 budgeted ports meet setup at SS, the worst by +74.2 ps (fe_c0_freq[15]), and the
+579 with a hold budget meet hold at FF, the worst by +19.4 ps (ring_in_addr[14]). The resets are
+free of hold by the constraints. ``make model-budgets-fails`` shows the check refusing pilot inputs
+that arrive 230 ps later than their budget.
 
 4 Outline and Pins
 ==================

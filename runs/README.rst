@@ -35,6 +35,8 @@ R18  r12-release-1.1.rst    signoff  +19.8  0      +5.3   0         0    10751  
 R19  r13-power-measure.rst   power    n/a    n/a    n/a    n/a       n/a  10751  78186
 R20  r14-release-1.2.rst     route    +19.3  0      +8.2   0         0    10825  77259
 R21  r14-release-1.2.rst     signoff  +20.1  0      +7.7   0         0    10825  77247
+R22  r14-release-1.2.rst     signoff  +20.1  0      +7.7   0         0    10825  77247
+R23  r14-release-1.2.rst     signoff  +20.1  0      +7.7   0         0    10825  77247
 ===  ======================  =======  =====  =====  =====  ========  ===  =====  =====
 
 R05 was the first whole sign-off run on R04's layout, with the 13 DRC markers of its record; a
@@ -61,3 +63,6 @@ gated. R20 is three layouts of the gated design, laid out afresh, each
 with its power; its row gives R20c, whose RTL was kept. R21 lays release
 1.2 out with the pins of release 1.1 and gives SIGNOFF PASS with
 ``--record``; its power is 53.45 mW.
+R22 is ``make signoff`` of release 1.2 (commit 1c8b576) from a clean clone,
+with SIGNOFF PASS and the record of R21 met, and R23 applied the release
+bars to that build.

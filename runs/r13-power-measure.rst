@@ -270,9 +270,10 @@ scripts/macro_power.py compares each macro's power in a sign-off table
 (table total plus the specified power) with its access rate times the clk
 energy of the kit's Liberty (1.345 pJ rise plus 1.345 pJ fall), at
 1474.56 MHz, plus the table's leakage and the specified power, and fails
-any macro more than 10% off. ``make macro-power-fails`` gives it the 12 macro
-rows of R19 (tests/cases/macro_power_r11.tsv) with the access counts of
-the current RTL, and the check refuses them::
+any macro more than 10% off. ``make macro-power-fails
+MACRO_BAD_TABLE=tests/cases/macro_power_r11.tsv`` gives it the 12 macro
+rows of R19 with the access counts of the gated RTL, and the check refuses
+them (the target's default input is now the open-gate table of R20)::
 
     FAIL g_reference[0].u_reference_store.g_bank[0].u_sram.u_macro: measured 5.296 mW, expected 1.329 mW, off by +298.6%
     FAIL g_reference[0].u_reference_store.g_bank[1].u_sram.u_macro: measured 5.298 mW, expected 1.445 mW, off by +266.6%

@@ -177,14 +177,106 @@ hold +8.2 ps at FF, with no overflow and no router violation. The SRAM
 clock report puts every macro clock within 6.3 ps of its registers, with
 the gates' enables at +112.0 ps of setup at SS and +75.2 ps of hold at FF,
 and the macro input hold at +15.4 ps at FF. ``make macro-power`` on the
-run's table found every macro within 0.5 percent of its access rate:
+run's table found every macro within 0.5 percent of its expected power,
+which is its access rate times 2.69 pJ a cycle at 1474.56 MHz, plus its
+leakage (0.129 mW) and its specified power. The macros are grouped below
+by access rate, with release 1.1's figure (R19) beside them.
 
-    u_front_correlator.g_cell[1].g_antenna[0].u_history.u_sram.u_macro   0.2136   2.990 mW   2.976 mW   +0.5%
-    g_reference[0].u_reference_store.g_bank[0].u_sram.u_macro            0.0000   1.329 mW   1.329 mW   +0.0%
-    macro-power: PASS (12 macros within 10%)
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 18 18
+
+   * - Macros
+     - Access rate
+     - 1.1 measured (mW)
+     - 1.2 expected (mW)
+     - 1.2 measured (mW)
+   * - 8 history macros
+     - 0.2136
+     - 6.11
+     - 2.976
+     - 2.986 to 2.990
+   * - 2 active reference banks
+     - 0.0294
+     - 5.30
+     - 1.445
+     - 1.447
+   * - 2 idle reference banks
+     - 0
+     - 5.30
+     - 1.329
+     - 1.329
 
 The [frozen] check against release 1.0 counts every cell as added, removed,
 resized or moved, since the layout is new, and finds no change of pins, pin
 order or outline. ``make abstract-compare`` finds the abstract equal to
 release 1.1's in its 587 pins and 611 pin shapes and its metal
 obstructions.
+
+R22 Release 1.2, make signoff
+=============================
+
+R22 is ``make signoff`` in a fresh clone of commit 1c8b576, placed beside
+the locked limits, with an empty home folder and an empty build folder, on
+eight threads. It rebuilt release 1.0 from commit c9aa7da for the [frozen]
+check, synthesized and laid out the RTL of release 1.2, ran every own check
+and then the whole sign-off run, in 2,766 s (46 minutes). Its final DEF is
+byte for byte that of R21, and the only tracked file that changed is the
+loop report, which names commit 1c8b576 as its source. The steps are given
+below::
+
+    model-test             PASS    12 s
+    lanes                  PASS   125 s
+    order-fails            PASS    21 s
+    pacing-fails           PASS    13 s
+    fifo-mutant            PASS    13 s
+    head-mode-mutant       PASS    16 s
+    history-hold           PASS     1 s
+    history-hold-fails     PASS     1 s
+    window-fails           PASS    12 s
+    finish                 PASS   190 s
+    check-final            PASS    42 s
+    sram-clocks            PASS     0 s
+    sram-clocks-fails      PASS     1 s
+    equiv                  PASS    25 s
+    scan-sim               PASS    14 s
+    xprop                  PASS     0 s
+    views                  PASS    28 s
+    views-fails            PASS     1 s
+    abstract-compare       PASS     2 s
+    abstract-compare-fails PASS     1 s
+    model-budgets          PASS     2 s
+    model-budgets-fails    PASS     0 s
+    loop-report            PASS    22 s
+    macro-power-fails      PASS    12 s
+    signoff-run            PASS  2198 s
+    macro-power            PASS    14 s
+
+The whole sign-off run gave SIGNOFF PASS with the record of R21 compared
+and met::
+
+    PASS  frozen       3 of 3 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS bunburia_ftl: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures equal those of R21. The sign-off command's netlist-against-RTL
+comparison left 1,003 of 42,011 compare points of the lanes' multipliers
+to 20,000 random cycles, as in earlier releases; ``make equiv`` proves the
+final netlist in full. Before R22, ``make finish`` in a fresh clone of
+release 1.1 (commit 77b9a2f) rebuilt its layout in 486 s: the DEF equals
+that of the release 1.1 build, and the GDS differs only in the dates of its
+library and structure headers.
+
+R23 Release 1.2, release bars
+=============================
+
+R23 is ``signoff run signoff/bunburia_ftl.toml --release`` on the build of
+R22, in the same clone, in 2,175 s. It gave SIGNOFF PASS with 30 checks
+passed, the lock and the record included, and the figures of R22::
+
+    PASS  lock         3 of 3 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS bunburia_ftl: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.2 is commit 1c8b576. CI (``.ci/run``) on another clean clone of
+that commit passed 23 of 23 steps in 894 s.

@@ -13,34 +13,35 @@ runs at 1474.56 MHz and the register ring at 200 MHz.
 ## Targets and measured figures
 
 The table below compares each target of the specification with the figure measured on the design.
-Unless a row says otherwise, the figures come from run R21 of release 1.2: the layout that
-`make finish` builds from commit 7d435da, every own check of `make signoff`, and the whole sign-off
-run with `--record`, which gave SIGNOFF PASS (runs/r14-release-1.2.rst).
+Unless a row says otherwise, the figures come from run R22, `make signoff` in a clean clone of
+commit 1c8b576, the build of release 1.2 (runs/r14-release-1.2.rst). R21, which wrote the record
+from the same layout in the working tree, and R23, the release bars on the R22 build, gave the same
+figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk, setup at SS (0.63 V, 100 C), 5% OCV, 20 ps uncertainty | 1474.56 MHz (0.678168 ns) | +20.1 ps slack | R21 |
-| Hold at FF, 8 ps uncertainty | no negative slack | +7.7 ps (func and shift) | R21 |
-| ring_clk, asynchronous | 200 MHz | met | R21 |
-| Shift mode, every chain | 100 MHz | +7,091 ps setup at SS | R21 |
-| Pilot stream input delay | 270 ps | met (in the setup figure) | R21 |
-| Front-end word output delay | 370 ps | met, +99.5 ps | R21 |
-| Equalizer status output delay | 305 ps | met | R21 |
-| Ring ports | 2.5 ns | met | R21 |
-| Clock skew at the port registers | 5% of the period or 30 ps | 6.9 ps | R21 |
-| Loop latency, last beat to both cells' words | at most 40 cycles at every lane count | 40 cycles in every bench run (LANES = 2), with beats queued too | R21 |
-| 273-RB symbol, first to last accepted beat, times LANES | at most 3287 | 1637 cycles x 2 = 3274 | R21 |
-| Lane runs at 2 to 8 lanes, latency and pace | 40 cycles, 3287 | 38 to 40 cycles with beats queued, 3270 to 3280 | R21 (lanes step) |
-| SLVT cells | at most 28% | 9.0% of placed cells | R21, check-final |
-| Outline | 2:3 at 62% starting utilization, die at most 29,648 um2 | 140.78 x 210.60 um die (29,648 um2), 138.62 x 208.44 um core, 69.0% routed | R21 |
-| Pin sides | pilot west, fe/eq east, ring, scan, clocks south | as specified; pins, layers and shapes equal to release 1.1 | R21 (frozen), abstract-compare |
-| Signal layers and M7 reservation | M1 to M7, every third M7 track free, M8 and M9 power | no signal above M7, no shape on a reserved track | R21, check-final |
-| Static IR drop per rail | at most 3% | 0.57% (3.6 mV), estimate | R21 |
-| DRC and LVS | no error beyond a stock block | 0 violations, LVS clean | R21 |
-| Full scan and clock gating | every flop but the synchronizers | 20 chains, shift simulation passes; 76% of flops behind a clock gate | R21, scan-sim |
-| Size | about 80,000 placed cells, LANES nearest that size | LANES = 2: 86,459 placed (77,247 synthesized), the nearest of 2 to 8 lanes | R21, R10 |
-| Power at the workload (release 1.2 target: at most 65 mW) | | 53.45 mW, estimate (94.4 mW in release 1.1) | R21 |
-| Macro power against access rate (release 1.2) | each macro within 10% | every macro within 0.5% | R21, macro-power |
+| core_clk, setup at SS (0.63 V, 100 C), 5% OCV, 20 ps uncertainty | 1474.56 MHz (0.678168 ns) | +20.1 ps slack | R22 |
+| Hold at FF, 8 ps uncertainty | no negative slack | +7.7 ps (func and shift) | R22 |
+| ring_clk, asynchronous | 200 MHz | met | R22 |
+| Shift mode, every chain | 100 MHz | +7,091 ps setup at SS | R22 |
+| Pilot stream input delay | 270 ps | met (in the setup figure) | R22 |
+| Front-end word output delay | 370 ps | met, +99.5 ps | R22 |
+| Equalizer status output delay | 305 ps | met | R22 |
+| Ring ports | 2.5 ns | met | R22 |
+| Clock skew at the port registers | 5% of the period or 30 ps | 6.9 ps | R22 |
+| Loop latency, last beat to both cells' words | at most 40 cycles at every lane count | 40 cycles in every bench run (LANES = 2), with beats queued too | R22 |
+| 273-RB symbol, first to last accepted beat, times LANES | at most 3287 | 1637 cycles x 2 = 3274 | R22 |
+| Lane runs at 2 to 8 lanes, latency and pace | 40 cycles, 3287 | 38 to 40 cycles with beats queued, 3270 to 3280 | R22 (lanes step) |
+| SLVT cells | at most 28% | 9.0% of placed cells | R22, check-final |
+| Outline | 2:3 at 62% starting utilization, die at most 29,648 um2 | 140.78 x 210.60 um die (29,648 um2), 138.62 x 208.44 um core, 69.0% routed | R22 |
+| Pin sides | pilot west, fe/eq east, ring, scan, clocks south | as specified; pins, layers and shapes equal to release 1.1 | R22 (frozen), abstract-compare |
+| Signal layers and M7 reservation | M1 to M7, every third M7 track free, M8 and M9 power | no signal above M7, no shape on a reserved track | R22, check-final |
+| Static IR drop per rail | at most 3% | 0.57% (3.6 mV), estimate | R22 |
+| DRC and LVS | no error beyond a stock block | 0 violations, LVS clean | R22 |
+| Full scan and clock gating | every flop but the synchronizers | 20 chains, shift simulation passes; 76% of flops behind a clock gate | R22, scan-sim |
+| Size | about 80,000 placed cells, LANES nearest that size | LANES = 2: 86,459 placed (77,247 synthesized), the nearest of 2 to 8 lanes | R22, R10 |
+| Power at the workload (release 1.2 target: at most 65 mW) | | 53.45 mW, estimate (94.4 mW in release 1.1) | R22 |
+| Macro power against access rate (release 1.2) | each macro within 10% | every macro within 0.5% | R22, macro-power |
 
 ## Release 1.2
 
@@ -54,10 +55,19 @@ clock in every cycle, are clocked only with a beat. The block is laid out afresh
 floorplan, with every pin of the release 1.1 abstract. Function, bench, latency and pace, timing,
 outline and pins are those of release 1.1.
 
-The power at the workload is 53.45 mW (R21), and each macro's power lies within 0.5% of its
+The power at the workload is 53.45 mW (R22), and each macro's power lies within 0.5% of its
 access rate times 2.69 pJ a cycle, plus its leakage and specified power. Most of the saving is the
 SRAM model's clock energy, which a compiled SRAM that gates its own clock would not spend
-(doc/integration.rst, section 8). The release run from a clean clone follows R21.
+(doc/integration.rst, section 8). The timing models meet every port budget (`make model-budgets`),
+and the abstract equals release 1.1's in its outline, pins, layers and shapes
+(`make abstract-compare`).
+
+Release 1.2 is commit 1c8b576. In a fresh clone of it, with the locked limits beside it and an empty
+build folder and HOME, `make signoff` passed every one of the project's own checks, 26 of 26, and its
+whole sign-off run gave SIGNOFF PASS with 30 checks passed, the record and the lock included, in 46
+minutes (R22). `signoff run signoff/bunburia_ftl.toml --release` on that build then gave SIGNOFF
+PASS as well, with 30 checks passed (R23). CI (`.ci/run`) passed 23 of 23 steps on a clean clone of
+the same commit in 15 minutes. Release 1.2 is signed off.
 
 ## Release 1.1
 
@@ -89,11 +99,12 @@ sign-off run gave SIGNOFF PASS (28 checks passed, the record included) in 41 min
 
 ## Status
 
-Releases 1.0 and 1.1 are signed off. Release 1.2 passes every one of the project's own checks and
-its whole sign-off run gives SIGNOFF PASS with the record written again (R21, in the working tree).
-Its release run from a clean clone has not been made yet. The RTL of release 1.2 is that of commit
-4354edd, and its layout keeps the outline and pins of release 1.0: a core of 138.62 x 208.44 um and
-a die of 140.78 x 210.60 um.
+Releases 1.0, 1.1 and 1.2 are signed off. Release 1.2 passes every one of the project's own checks
+(R22), and its whole sign-off run gives SIGNOFF PASS with the record written again (R21), from a
+clean clone (R22) and under the release bars (R23). CI passed on a clean clone. The RTL of release
+1.2 is that of commit 4354edd, and its layout keeps the outline and pins of releases 1.0 and 1.1: a
+core of 138.62 x 208.44 um and a die of 140.78 x 210.60 um. Release 1.1 still builds from its own
+commit to the same layout (R22 record).
 
 LANES is set by the specification's size rule: every count from 2 to 8 was synthesized and placed
 (R10), and two lanes give the placed design nearest 80,000 cells with every limit met. At 86,459
@@ -103,7 +114,7 @@ than the plan's first estimate. The design was neither padded nor cut to reach 8
 Open and weak points, each in doc/design_review.rst:
 
 * The loop latency is exactly 40 cycles at two lanes, so it has no margin.
-* The mutant that ties '!started' in head_mode to 0 survives the two-lane bench of R21, since that
+* The mutant that ties '!started' in head_mode to 0 survives the two-lane bench of R22, since that
   term serves only from five lanes on; the lane run at eight lanes catches it (V-6).
 * Most of the power saved in release 1.2 is the SRAM model's clock energy. With a compiled SRAM that
   gates its own clock the saving would be far smaller.
@@ -114,8 +125,10 @@ Open and weak points, each in doc/design_review.rst:
 
 Estimates and limits of the sign-off: IR drop and power rest on the kit's SRAM model, on the SRAM
 powers that the specification gives (2.0 and 1.2 mW per macro) and on a typical-only SRAM timing
-model. The DRC deck ran on the sign-off command's sample of windows. Nothing is listed in
-signoff/pending.
+model. The DRC deck ran on the sign-off command's sample of windows. The sign-off command's
+netlist-against-RTL comparison left 1,003 of 42,011 compare points of the lanes' multipliers to
+20,000 random cycles rather than a proof; the project's equivalence check (`make equiv`) proves the
+final netlist against the RTL in full. Nothing is listed in signoff/pending.
 
 ## Layout of the repository
 
@@ -154,12 +167,13 @@ make signoff
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command: model tests, bench, coverage and mutants, lane runs, the refusal checks of the bench and its assertions, the history-hold proof, the layout with its checks, the SRAM clock report, the early constraint check, layout checks, equivalence, the abstract against release 1.1 and the refusal of a macro power table with a gate held open |
+| `make ci` | The test command: model tests, bench, coverage and mutants, lane runs, the refusal checks of the bench and its assertions, the history-hold proof, the layout with its checks, the SRAM clock report, the early constraint check, layout checks, equivalence, the abstract against release 1.1, the port budgets on the timing models and the refusal of a macro power table with a gate held open |
 | `make finish` | Synthesis and the layout on the release 1.0 floorplan with the pins of release 1.1, fill and the GDS in build/pnr (`LAYOUT_START=eco` patches the release 1.0 layout instead, as release 1.1 was built) |
 | `make frozen-start` | The release 1.0 layout, rebuilt once from its own commit in build/release-1.0, for the [frozen] check |
 | `make sram-clocks` | Every macro clock within 12 ps of its registers, every SRAM path and gate enable met |
 | `make views` | The hand-off views in build/views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of func and shift |
 | `make abstract-compare` | The abstract against release 1.1: outline, pins, layers, shapes, metal obstructions |
+| `make model-budgets` | Every port budget timed on the SS and FF timing models |
 | `make macro-power` | Each macro's power in the sign-off run against its access rate (after `make signoff-run`) |
 | `make loop-report` | The single-cycle loop report, doc/loop_report.rst |
 | `make signoff` | Everything from a clean checkout, then the whole sign-off run and the macro power comparison; the run passes only on SIGNOFF PASS |
