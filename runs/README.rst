@@ -9,35 +9,36 @@ Every run that decided something has a short record in this folder. The
 table below gives each run's figures at the stage it reached. Slack is in
 ps at SS for setup and at FF for hold (placement: SS, before the clock
 tree), area is the standard-cell area of the synthesized netlist in um2,
-and the cells column counts synthesized cells.
+the cells column counts synthesized cells, and power is the sign-off
+estimate at the workload in mW, where the run gave one.
 
-===  ======================  =======  =====  =====  =====  ========  ===  =====  =====
-Run  Record                  Stage    WNS    TNS    Hold   Overflow  DRC  Area   Cells
-===  ======================  =======  =====  =====  =====  ========  ===  =====  =====
-R01  r01-trial.rst           place    -58.3  -7737  -14.6  n/a       n/a  13132  95280
-R02  r02-adders.rst          place    -29.0  -1305  -14.5  n/a       n/a  11718  84055
-R03  r02-adders.rst          place    +14.4  0      -14.3  n/a       n/a  12856  93776
-R04  r03-first-route.rst     route    +11.3  0      +4.6   0         0    12822  93592
-R05  r04-signoff-1.rst       signoff  +14.8  0      +6.8   0         13   12822  93592
-R06  r05-signoff-2.rst       route    +15.1  0      +7.1   0         0    13107  95040
-R07  r05-signoff-2.rst       signoff  +18.2  0      +6.8   0         0    13107  95028
-R08  r05-signoff-2.rst       signoff  +18.2  0      +6.8   0         0    13107  95028
-R09  r06-release.rst         signoff  +18.2  0      +6.8   0         0    13107  95028
-R10  r07-lane-counts.rst     place    +18.2  0      n/a    n/a       n/a  10838  77669
-R11  r09-two-lanes.rst       signoff  +15.0  0      +4.3   0         0    10838  77657
-R12  r09-two-lanes.rst       signoff  +15.0  0      +5.4   0         0    10838  77657
-R13  r10-release.rst         signoff  +15.0  0      +5.4   0         0    10838  77657
-R14  r11-functional-eco.rst  eco      +14.2  0      +7.6   281       0    10751  78186
-R15  r11-functional-eco.rst  signoff  +20.2  0      +4.6   0         0    10751  78186
-R16  r12-release-1.1.rst    signoff  +19.8  0      +5.3   0         0    10751  78186
-R17  r12-release-1.1.rst    signoff  +19.8  0      +5.3   0         0    10751  78186
-R18  r12-release-1.1.rst    signoff  +19.8  0      +5.3   0         0    10751  78186
-R19  r13-power-measure.rst   power    n/a    n/a    n/a    n/a       n/a  10751  78186
-R20  r14-release-1.2.rst     route    +19.3  0      +8.2   0         0    10825  77259
-R21  r14-release-1.2.rst     signoff  +20.1  0      +7.7   0         0    10825  77247
-R22  r14-release-1.2.rst     signoff  +20.1  0      +7.7   0         0    10825  77247
-R23  r14-release-1.2.rst     signoff  +20.1  0      +7.7   0         0    10825  77247
-===  ======================  =======  =====  =====  =====  ========  ===  =====  =====
+===  ======================  =======  =====  =====  =====  ========  ===  =====  =====  =====
+Run  Record                  Stage    WNS    TNS    Hold   Overflow  DRC  Area   Cells  Power
+===  ======================  =======  =====  =====  =====  ========  ===  =====  =====  =====
+R01  r01-trial.rst           place    -58.3  -7737  -14.6  n/a       n/a  13132  95280  n/a
+R02  r02-adders.rst          place    -29.0  -1305  -14.5  n/a       n/a  11718  84055  n/a
+R03  r02-adders.rst          place    +14.4  0      -14.3  n/a       n/a  12856  93776  n/a
+R04  r03-first-route.rst     route    +11.3  0      +4.6   0         0    12822  93592  n/a
+R05  r04-signoff-1.rst       signoff  +14.8  0      +6.8   0         13   12822  93592  n/a
+R06  r05-signoff-2.rst       route    +15.1  0      +7.1   0         0    13107  95040  n/a
+R07  r05-signoff-2.rst       signoff  +18.2  0      +6.8   0         0    13107  95028  n/a
+R08  r05-signoff-2.rst       signoff  +18.2  0      +6.8   0         0    13107  95028  n/a
+R09  r06-release.rst         signoff  +18.2  0      +6.8   0         0    13107  95028  109.5
+R10  r07-lane-counts.rst     place    +18.2  0      n/a    n/a       n/a  10838  77669  n/a
+R11  r09-two-lanes.rst       signoff  +15.0  0      +4.3   0         0    10838  77657  n/a
+R12  r09-two-lanes.rst       signoff  +15.0  0      +5.4   0         0    10838  77657  94.0
+R13  r10-release.rst         signoff  +15.0  0      +5.4   0         0    10838  77657  94.0
+R14  r11-functional-eco.rst  eco      +14.2  0      +7.6   281       0    10751  78186  n/a
+R15  r11-functional-eco.rst  signoff  +20.2  0      +4.6   0         0    10751  78186  95.7
+R16  r12-release-1.1.rst     signoff  +19.8  0      +5.3   0         0    10751  78186  94.4
+R17  r12-release-1.1.rst     signoff  +19.8  0      +5.3   0         0    10751  78186  94.4
+R18  r12-release-1.1.rst     signoff  +19.8  0      +5.3   0         0    10751  78186  94.4
+R19  r13-power-measure.rst   power    n/a    n/a    n/a    n/a       n/a  10751  78186  94.4
+R20  r14-release-1.2.rst     route    +19.3  0      +8.2   0         0    10825  77259  52.05
+R21  r14-release-1.2.rst     signoff  +20.1  0      +7.7   0         0    10825  77247  53.45
+R22  r14-release-1.2.rst     signoff  +20.1  0      +7.7   0         0    10825  77247  53.45
+R23  r14-release-1.2.rst     signoff  +20.1  0      +7.7   0         0    10825  77247  53.45
+===  ======================  =======  =====  =====  =====  ========  ===  =====  =====  =====
 
 R05 was the first whole sign-off run on R04's layout, with the 13 DRC markers of its record; a
 partial run on the next layout is described there too. The cell count of R06 and later is that of the
