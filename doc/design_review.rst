@@ -287,8 +287,8 @@ The following weaknesses remain and are listed so that they are not mistaken for
 * The SRAM clock gates' test enable is tied low, so a macro is clocked in shift and capture only
   when the shifted state happens to enable it. No memory test runs through scan, and none was
   planned.
-* The core_clk tree of release 1.2 has 123 buffers more than a trial with its pins placed anew,
-  about 1 mW, and the cause was not analysed.
+* The core_clk tree of release 1.2 has 123 buffers more than a trial with its other pins placed
+  anew and the same core_clk pin, about 1 mW. What in the placement causes them was not analysed.
 * The phase generator's FIFO (512 registers) and the pilot port register (256) are still clocked in
   every cycle. The FIFO's enable is late, and the port register's would come from the pins.
 * pacing_copies compares the two copies' item counts, not their limits. A limit changed in one copy

@@ -742,10 +742,10 @@ infers for the same enables serve groups of eight registers and cost about half 
 late, and the pilot port register (256), whose enable would come from the pins.
 
 The core_clk tree of the final layout has 657 buffers in nine levels, against 534 in eight levels in
-the trial layout R20c, whose pins were placed anew. It starts from the released core_clk pin near
-the south-east corner. The extra buffers cost about 1 mW and are why the clock buffers take more
-than in release 1.1 (585 buffers in both trees, from the same pin). Their cause was not analysed
-further.
+the trial layout R20c. Both trees start from the same core_clk pin. The trial placed the other pins
+anew, so its registers were placed differently, and the tree builder made 129 fewer leaf buffers for
+them. The extra buffers cost about 1 mW and are why the clock buffers take more than in release 1.1
+(585 buffers in both trees). What in the placement causes them was not analysed further.
 
 10 Timing Budgets
 =================

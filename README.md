@@ -118,8 +118,8 @@ Open and weak points, each in doc/design_review.rst:
   term serves only from five lanes on; the lane run at eight lanes catches it (V-6).
 * Most of the power saved in release 1.2 is the SRAM model's clock energy. With a compiled SRAM that
   gates its own clock the saving would be far smaller.
-* The core_clk tree has 123 buffers more than a trial layout whose pins were placed anew, about
-  1 mW, and the cause was not analysed. The phase generator's FIFO (512 registers) and the pilot port
+* The core_clk tree has 123 buffers more than a trial layout with the same core_clk pin whose other
+  pins were placed anew, about 1 mW. What in the placement causes them was not analysed. The phase generator's FIFO (512 registers) and the pilot port
   register (256) are still clocked in every cycle.
 * The evaluation bypass that serves five lanes and more exists in no layout and is not timed.
 
