@@ -72,6 +72,10 @@ set sources {}
 foreach line [split [string trim [read [open $rtl_list]]] \n] {
     if {[string trim $line] ne ""} { lappend sources [string trim $line] }
 }
+
+# Packages first
+set sources [concat [lsearch -all -inline -glob $sources *_pkg.sv] [lsearch -all -inline -not -glob $sources *_pkg.sv]]
+
 # LANES from the environment serves the lane-count measurements only; a
 # build takes the RTL's default.
 if {[info exists ::env(LANES)] && $::env(LANES) ne ""} {
@@ -79,6 +83,23 @@ if {[info exists ::env(LANES)] && $::env(LANES) ne ""} {
 }
 read_rtl -top $top {*}$sources
 read_sdc -read_dir /opt/signoff [file join [pwd] constraints/func.sdc]
+
+# ================================================================
+# Revision ties
+# ================================================================
+
+# Each ID bit keeps both of its ties and its own net into the read mux,
+# so that a metal revision can move the bit. Without dont_touch the
+# unused tie of each pair goes as unread, and the used one may be
+# folded into the mux as a constant. dont_touch on the nets keeps them
+# although they are constant, and the mux reads them as signals.
+set revision_cells [get_cells u_ring_node/u_revision.g_bit*.u_*]
+set revision_nets  [get_nets u_ring_node/revision*]
+if {[llength $revision_cells] != 32 || [llength $revision_nets] != 16} {
+    error "revision ties: [llength $revision_cells] cells and [llength $revision_nets] nets found, 32 and 16 expected"
+}
+set_dont_touch $revision_cells
+set_dont_touch $revision_nets
 
 synthesize -effort medium -stages $out_dir/stages
 
