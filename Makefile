@@ -15,6 +15,7 @@ include checks.mk
 include views.mk
 include eco.mk
 include power.mk
+include revision.mk
 
 RTL_FILES   := $(sort $(wildcard rtl/*.sv))
 NETLIST     := $(SYNTH)/$(TOP).v
@@ -253,7 +254,7 @@ ci:
 	scripts/run_steps.sh $(BUILD)/ci model-test function lanes order-fails pacing-fails fifo-mutant history-hold \
 		history-hold-fails window-fails flow-ci flow-ci-fails check-layout check-layout-fails early check-final \
 		sram-clocks sram-clocks-fails equiv abstract-compare abstract-compare-fails model-budgets \
-		model-budgets-fails macro-power-fails
+		model-budgets-fails macro-power-fails revision-ties revision-ties-fails revision-bench-fails
 
 # Only SIGNOFF PASS counts here; an open or failed run fails the target.
 signoff-run: finish frozen-start

@@ -1,6 +1,7 @@
 {
   "top": "bunburia_ftl",
   "files": [
+    "rtl/release_pkg.sv",
     "rtl/angle_unit.sv",
     "rtl/antenna_sum.sv",
     "rtl/bit_synchronizer.sv",
@@ -24,6 +25,7 @@
     "rtl/reference_fifo.sv",
     "rtl/reference_store.sv",
     "rtl/reset_synchronizer.sv",
+    "rtl/revision_ties.sv",
     "rtl/ring_node.sv",
     "rtl/snapshot_channel.sv",
     "rtl/sram_history.sv",
@@ -59,6 +61,8 @@
     "top": "bunburia_ftl_tb",
     "files": [
       "tb/models/ICGx1_ASAP7_75t_L.sv",
+      "tb/models/TIEHIx1_ASAP7_75t_L.sv",
+      "tb/models/TIELOx1_ASAP7_75t_L.sv",
       "tb/ftl_bench.sv",
       "tb/bunburia_ftl_tb.sv"
     ],

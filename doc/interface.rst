@@ -472,8 +472,8 @@ indexes are never acknowledged. Unused bits read 0, and writes to them are ignor
    * - 0x000
      - ID
      - RO
-     - 0x42460001
-     - Block identity
+     - 0x42461300
+     - Block identity and release
    * - 0x001
      - CONTROL
      - RW
@@ -545,6 +545,13 @@ indexes are never acknowledged. Unused bits read 0, and writes to them are ignor
      -
      - Reference words
 
+ID[15:0] gives the release, so software can tell which behaviour the block has. Releases 1.0 to
+1.2 read 0x42460001, which the release encoding never gives, since its major number is at least 1.
+Release 1.3 reads 0x42461300. A metal revision changes only METAL, so release 1.3 after its first
+metal-only fix reads 0x42461301. Each ID[15:0] bit is driven by one of a pair of tie cells, and a
+metal revision moves the bit's net to the other cell of its pair (Bunburia-FTL Integration Notes,
+section 10).
+
 RW registers read back the ring copy. Snapshot registers hold the value of the latest status
 snapshot returned from the core, and they cannot be written. Writes to ID and to snapshot registers,
 and reads of REFERENCE, are not acknowledged. ERROR bits are cleared by writing 1 to them.
@@ -559,6 +566,22 @@ The fields are given in the table below. Signed fields are two's complement.
      - Bits
      - Field
      - Description
+   * - ID
+     - [31:16]
+     - BLOCK
+     - 0x4246 in every release
+   * - ID
+     - [15:12]
+     - MAJOR
+     - Release major number (1)
+   * - ID
+     - [11:8]
+     - MINOR
+     - Release minor number (3)
+   * - ID
+     - [7:0]
+     - METAL
+     - Metal revision of the release, 0 for the base layers' first tape-out
    * - CONTROL
      - [0]
      - ENABLE

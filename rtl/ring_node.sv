@@ -48,8 +48,6 @@ module ring_node #(
     // Constants
     // ---------------------------------------------------------------
 
-    localparam logic [31:0] ID_VALUE         = 32'h4246_0001;
-
     localparam logic [4:0]  CODE_CONTROL     = 5'd0;
     localparam logic [4:0]  CODE_BANK_SELECT = 5'd1;
     localparam logic [4:0]  CODE_COMMIT      = 5'd2;
@@ -150,6 +148,7 @@ module ring_node #(
     logic               write_accept;
     logic               refuse_reference;
     logic [31:0]        read_value;
+    logic [15:0]        revision;
 
     // ---------------------------------------------------------------
     // Flit decode
@@ -225,9 +224,15 @@ module ring_node #(
     assign view_config_valid = view[132];
     assign view_enable       = view[133];
 
+    // The release number comes from tie cells, so that a metal revision can
+    // change it. It must stay a signal into this mux.
+    revision_ties u_revision (
+        .revision (revision)
+    );
+
     always_comb begin
         if (select_id) begin
-            read_value = ID_VALUE;
+            read_value = {16'h4246, revision};
         end else if (select_status) begin
             read_value = {27'd0, view_status};
         end else if (select_error) begin
