@@ -1,0 +1,28 @@
+# ------------------------------------------------------------------
+# bunburia_ftl_metal.toml : sign-off of the metal-only change
+# ------------------------------------------------------------------
+
+include = "signoff/bunburia_ftl.common.toml"
+design  = "$metal_dir/src/design.json"
+
+[vars]
+metal_dir = "build/metal"
+base_dir  = "build/pnr"
+
+[files]
+synth = "$metal_dir/synth/bunburia_ftl.v"
+def   = "$metal_dir/6_final.def"
+gds   = "$metal_dir/6_final.gds"
+
+# ------------------------------------------------------------------
+# Base layout
+# ------------------------------------------------------------------
+
+# The layers named here keep every wire and via of the base. The changed
+# nets are routed on M2 to M4 alone, so M1 to M4 and the vias between
+# them may change, and V0 and every mask from V4 up must not.
+[frozen]
+start  = "$base_dir/6_final.def"
+keep   = ["base_layers", "pins", "outline"]
+layers = ["V0", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "a metal revision reconnects tie and spare cells on M1 to M4 and keeps every cell, every pin and every other mask"
