@@ -16,6 +16,8 @@ include views.mk
 include eco.mk
 include power.mk
 include revision.mk
+include spares.mk
+include metal.mk
 
 RTL_FILES   := $(sort $(wildcard rtl/*.sv))
 NETLIST     := $(SYNTH)/$(TOP).v
@@ -66,11 +68,11 @@ floorplan: synth
 		PIN_ABSTRACT=$(PIN_ABSTRACT) $(LAYOUT) flow/floorplan.tcl)
 
 place: floorplan
-	$(call run_stage,$(PNR)/place,$(PNR)/floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl scripts/report_paths.tcl,\
+	$(call run_stage,$(PNR)/place,$(PNR)/floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl scripts/report_paths.tcl,\
 		$(LAYOUT) flow/place.tcl)
 
 cts: place
-	$(call run_stage,$(PNR)/cts,$(PNR)/place.odb $(FLOW_COMMON) flow/cts.tcl scripts/report_clocks.tcl,\
+	$(call run_stage,$(PNR)/cts,$(PNR)/place.odb $(FLOW_COMMON) flow/cts.tcl scripts/report_clocks.tcl scripts/report_clock_leaves.tcl,\
 		$(LAYOUT) flow/cts.tcl)
 
 # Release 1.2 is laid out afresh on the release 1.0 floorplan, since its
@@ -252,9 +254,10 @@ sram-clocks-fails: finish
 
 ci:
 	scripts/run_steps.sh $(BUILD)/ci model-test function lanes order-fails pacing-fails fifo-mutant history-hold \
-		history-hold-fails window-fails flow-ci flow-ci-fails check-layout check-layout-fails early check-final \
-		sram-clocks sram-clocks-fails equiv abstract-compare abstract-compare-fails model-budgets \
-		model-budgets-fails macro-power-fails revision-ties revision-ties-fails revision-bench-fails
+		history-hold-fails window-fails revision-ties revision-ties-fails revision-bench-fails flow-ci flow-ci-fails \
+		check-layout check-layout-fails early check-final check-layout-unchained-fails spares spares-fails \
+		revision-ties-final revision-ties-final-fails sram-clocks sram-clocks-fails equiv abstract-compare \
+		abstract-compare-fails model-budgets model-budgets-fails macro-power-fails
 
 # Only SIGNOFF PASS counts here; an open or failed run fails the target.
 signoff-run: finish frozen-start
@@ -263,9 +266,11 @@ signoff-run: finish frozen-start
 
 signoff:
 	scripts/run_steps.sh $(BUILD)/signoff-steps model-test lanes order-fails pacing-fails fifo-mutant \
-		head-mode-mutant history-hold history-hold-fails window-fails finish check-final sram-clocks \
-		sram-clocks-fails equiv scan-sim xprop views views-fails abstract-compare abstract-compare-fails \
-		model-budgets model-budgets-fails loop-report macro-power-fails signoff-run macro-power
+		head-mode-mutant history-hold history-hold-fails window-fails revision-ties revision-ties-fails \
+		revision-bench-fails finish check-final check-layout-unchained-fails spares spares-fails \
+		revision-ties-final revision-ties-final-fails sram-clocks sram-clocks-fails equiv scan-sim xprop views \
+		views-fails abstract-compare abstract-compare-fails model-budgets model-budgets-fails loop-report \
+		macro-power-fails signoff-run macro-power metal-eco-fails metal-signoff
 
 clean:
 	rm -rf $(SYNTH) $(PNR) $(BUILD)/check

@@ -165,9 +165,46 @@ dict for {gate found} $sram_gates {
     [$gate findITerm CLK] disconnect
     [$gate findITerm CLK] connect $tap
     estimate_parasitics -placement
+
+    # Taps lie a buffer's delay apart, so a macro clocked early by more
+    # than sram_gate_fit gets a clock buffer of its own in front of its
+    # gate, of the size that brings it closest to its registers.
+    set arrival [clock_latency $clock_pin core_clk slow]
+    if {$target - $arrival > $sram_gate_fit} {
+        set name   [$gate getName]_delay
+        set net    [odb::dbNet_create $block ${name}_clock]
+        $net setSigType CLOCK
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 0]] $name]
+        lassign [$gate getLocation] gate_x gate_y
+        $buffer setLocation $gate_x $gate_y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $tap
+        [$buffer findITerm Y] connect $net
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm CLK] connect $net
+        set best     [expr {$target - $arrival}]
+        set best_fit ""
+        foreach master $clock_buffers {
+            $buffer swapMaster [[ord::get_db] findMaster $master]
+            estimate_parasitics -placement
+            set miss [expr {abs([clock_latency $clock_pin core_clk slow] - $target)}]
+            if {$miss < $best} { set best $miss; set best_fit $master }
+        }
+        if {$best_fit eq ""} {
+            [$gate findITerm CLK] disconnect
+            [$gate findITerm CLK] connect $tap
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+        } else {
+            $buffer swapMaster [[ord::get_db] findMaster $best_fit]
+            puts "cts: [$inst getName] clocked through a $best_fit of its own"
+        }
+        estimate_parasitics -placement
+    }
     puts [format "cts: %s gated from %s, registers at %.1f ps, macro at %.1f ps" \
         [$inst getName] [$tap getName] $target [clock_latency $clock_pin core_clk slow]]
 }
+detailed_placement
 global_connect
 
 # ================================================================
@@ -200,6 +237,48 @@ report_design_area
 
 source [file join [file dirname [info script]] .. scripts report_clocks.tcl]
 report_port_clocks $pnr_dir/cts_clocks.rpt
+source [file join [file dirname [info script]] .. scripts report_clock_leaves.tcl]
+report_clock_leaves core_clk $pnr_dir/cts_clocks.rpt
+
+# ================================================================
+# Spare flops off the trees
+# ================================================================
+
+# A sink is any clock pin that a clock port reaches through buffers,
+# inverters and clock gates. The spares' clock pins are tied, so none
+# of them may be found here.
+set report [open $pnr_dir/cts_clocks.rpt a]
+puts $report ""
+set found 0
+foreach clock {core_clk ring_clk} {
+    set nets  [list [[$block findBTerm $clock] getNet]]
+    set sinks 0
+    set spares {}
+    for {set i 0} {$i < [llength $nets]} {incr i} {
+        foreach iterm [[lindex $nets $i] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp $spare_pattern [$inst getName]]} { lappend spares [$inst getName] }
+            if {[regexp {^(BUF|INV|CKINV|HB)} $master] || ([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+                }
+            } else {
+                incr sinks
+            }
+        }
+    }
+    set line [format "%-9s spare flops among clock sinks: %d of %d sinks" $clock [llength $spares] $sinks]
+    puts "cts: $line"
+    puts $report $line
+    if {[llength $spares]} {
+        puts "cts: $clock reaches [lrange $spares 0 9]"
+        incr found [llength $spares]
+    }
+}
+close $report
+if {$found} { error "cts: $found spare cells on the clock trees" }
 
 write_db  $pnr_dir/cts.odb
 write_def $pnr_dir/cts.def

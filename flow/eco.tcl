@@ -11,9 +11,6 @@ set eco_input  [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "rout
 set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "eco"}]
 
 read_db $pnr_dir/${eco_input}.odb
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use [concat $dont_use_cells *_ASAP7_75t_R]
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -82,6 +79,15 @@ write_spef $pnr_dir/${eco_output}.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $pnr_dir/${eco_output}.spef
 }
+
+# The port budgets count from the register nearest the mean clock
+# arrival, which the SDC picks as it is read, so it is read only once
+# the extracted parasitics are in. Read before them, it took a register
+# 9 ps late on a tree with 25 ps of skew, and a scan_in hold that
+# sign-off found 0.3 ps short was passed here with 9 ps to spare.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 set before [report_violations before]
 
 # Figures of the route stage

@@ -27,6 +27,13 @@ write_def $pnr_dir/global_place.def
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # ================================================================
+# Spare cells and revision ties
+# ================================================================
+
+# After the stitch, so that no spare flop joins a chain
+source [file join [file dirname [info script]] spares.tcl]
+
+# ================================================================
 # Repair and legalize
 # ================================================================
 

@@ -85,6 +85,42 @@ set max_utilization  0.80
 set max_fanout       24
 set scan_chain_count 20
 set ring_chain       19
+set flop_pattern     {^(DFF|SDF|DHL|DLL)}
+
+# ================================================================
+# Spare cells
+# ================================================================
+
+# A cluster serves one metal fix: a changed compare of two bits (XOR2
+# into the NAND2 and NOR2 of its tree), an extra enable term (AOI22,
+# OAI22), a sticky error bit and its capture stage (two scan flops,
+# with NAND2 and INV for the hold), a gated register group (the clock
+# gate) and a BUF for a long wire.
+# Every input is tied low by the cluster's tie.
+set spare_cells      {NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L
+                      INVx1_ASAP7_75t_L INVx1_ASAP7_75t_L AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L
+                      XOR2x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L BUFx2_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+                      SDFHx1_ASAP7_75t_L ICGx1_ASAP7_75t_L}
+set spare_tie        TIELOx1_ASAP7_75t_L
+set spare_pattern    {^spare_(\d+)_}
+
+# Rows of a cluster, preferred first; grid pitch and reach in um, and
+# the share of the standard-cell area
+set spare_rows       {3 2 4}
+set spare_pitch      17.5
+set spare_reach      20.0
+set spare_share      {0.01 0.02}
+
+# Units that get a cluster of their own where their cells were placed
+set spare_units      {u_front_input.u_symbol_control
+                      u_loop_engine.g_cell[0].u_loop_filter
+                      u_loop_engine.g_cell[1].u_loop_filter
+                      u_ring_node}
+
+# Revision field: a TIEHI and TIELO pair per bit of the ID register
+set revision_ties    1
+set revision_bits    16
+set revision_name    {u_ring_node.u_revision.g_bit[%d].u_%s}
 
 # ================================================================
 # Clock tree
@@ -94,15 +130,22 @@ set ring_chain       19
 set clock_root_buffer  BUFx16f_ASAP7_75t_L
 set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_slew     50
-set clock_max_skew     25
+# The skew limit lies above the 18 to 27 ps that the balanced tree
+# reaches by itself and below the 33.9 ps that a port register may lie
+# from the mean. At 25 ps the tree builder rebuilt the ungated leaves at
+# about half their fill in 7 of 12 placements tried, for up to 175 more
+# buffers and 2.4 mW of clock power.
+set clock_max_skew     30
 set clock_cluster_size 24
 
 # The SRAM clock gate drives the macro's 25 fF pin alone: ICGx5 gives
 # about 65 ps of slew there at SS, ICGx1 about 140. Its tap is the best
-# of the nearest tree nets within reach, in um.
+# of the nearest tree nets within reach, in um. A macro clocked more
+# than sram_gate_fit ps before its registers gets a buffer.
 set sram_clock_gate    ICGx5_ASAP7_75t_L
 set sram_gate_reach    60
 set sram_gate_tries    30
+set sram_gate_fit      4.0
 
 # ================================================================
 # Routing

@@ -271,7 +271,8 @@ if {[catch {
     # ================================================================
 
     # Nets that a chain net reaches through repair buffers and inverter
-    # pairs, with the number of inversions on the way.
+    # pairs, with the number of inversions on the way. Repair also takes
+    # clock inverters (CKINVDC) as repeaters.
     proc reach {net} {
         set found [dict create $net 0]
         set queue [list $net 0]
@@ -281,8 +282,8 @@ if {[catch {
                 if {![$iterm isInputSignal]} continue
                 set inst [$iterm getInst]
                 set master [[$inst getMaster] getName]
-                if {![regexp {^(BUF|HB|INV)} $master]} continue
-                set turn [string match INV* $master]
+                if {![regexp {^(BUF|HB|INV|CKINV)} $master]} continue
+                set turn [regexp {^(CK)?INV} $master]
                 foreach out [$inst getITerms] {
                     if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
                     set next [$out getNet]
@@ -317,13 +318,20 @@ if {[catch {
     close $file
 
     if {[dict size $chains] != $scan_chain_count} { fail "[dict size $chains] chains, expected $scan_chain_count" }
+
+    # A spare flop that a metal fix put to use is spliced into a chain,
+    # which then holds one flop more than its neighbours.
     set lengths {}
+    set chained {}
     dict for {chain entry} $chains {
         lassign $entry clock length flops
         set expected [expr {$chain == $ring_chain ? "ring_clk" : "core_clk"}]
         if {$clock ne $expected} { fail "chain $chain shifts in $clock, expected $expected" }
         if {$length != [llength $flops]} { fail "chain $chain lists [llength $flops] flops, header says $length" }
-        if {$chain != $ring_chain} { lappend lengths $length }
+        set spliced [llength [lsearch -all -regexp $flops $spare_pattern]]
+        if {$spliced > 1} { fail "chain $chain holds $spliced spare flops, at most one may be spliced in" }
+        if {$chain != $ring_chain} { lappend lengths [expr {$length - $spliced}] }
+        foreach name $flops { dict set chained $name $chain }
         set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
         foreach name $flops {
             set inst [$block findInst $name]
@@ -337,7 +345,25 @@ if {[catch {
     if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
         fail "core_clk chain lengths differ: [lsort -integer $lengths]"
     }
-    puts "scan: [dict size $chains] chains, core_clk lengths [lsort -integer -unique $lengths]"
+    puts "scan: [dict size $chains] chains, core_clk lengths [lsort -integer -unique $lengths] without spliced spares"
+
+    # ================================================================
+    # Flops in no chain
+    # ================================================================
+
+    # Every flop shifts in a chain but the synchronizers and the spares.
+    set unchained 0
+    set spares 0
+    foreach inst [$block getInsts] {
+        if {![regexp $flop_pattern [[$inst getMaster] getName]]} continue
+        set name [$inst getName]
+        if {[dict exists $chained $name]} continue
+        if {[regexp $synchronizer_pattern [string map {\\ {}} $name]]} continue
+        if {[regexp $spare_pattern $name]} { incr spares; continue }
+        if {[incr unchained] <= 5} { fail "flop $name is in no chain" }
+    }
+    if {$unchained > 5} { fail "[expr {$unchained - 5}] more flops in no chain" }
+    puts "scan: $unchained flops in no chain, $spares spare flops unused"
 } message]} {
     puts "FAIL: check could not run: $message"
     exit 1

@@ -1,0 +1,33 @@
+# ----------------------------------------------------------------
+# picture_spares.tcl : layout picture with spares and revision ties
+# ----------------------------------------------------------------
+# Run in the GUI (openroad -gui): highlights are drawn only there.
+
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach tag [concat $vt_tags R] {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+foreach master $macro_masters {
+    read_lef $platform_dir/lef/$master.lef
+}
+read_def $::env(LAYOUT_DEF)
+
+# Spare clusters in the first highlight colour, revision ties in the second
+set spares [select -type Inst -name spare_* -highlight 0]
+set ties   [select -type Inst -name [join [lrange [split $revision_name .] 0 end-2] .].* -highlight 1]
+puts "picture: $spares spare cells and $ties revision ties highlighted"
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set area  [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $dbu} }]
+save_image -area $area \
+    -width $::env(PICTURE_WIDTH) \
+    -display_option {Nets/Signal false} \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Nets/Clock false} \
+    $::env(PICTURE)
+exit
