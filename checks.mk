@@ -62,9 +62,10 @@ equiv-synth: synth
 
 # shift NAME NETLIST: every chain of the chain file through the netlist,
 # as one shell command so that a damaged run can be expected to fail.
+# Unused spare flops stay out of the chains.
 shift = rm -rf $(VERIFY)/$(1) && mkdir -p $(VERIFY)/$(1) && \
 	python3 scripts/scan_sim.py prepare --netlist $(2) --chains $(SCAN_CHAINS) --out $(VERIFY)/$(1) \
-		--liberty $(VERIFY_LIBERTY) --model $(MACRO_MODELS) && \
+		--liberty $(VERIFY_LIBERTY) --model $(MACRO_MODELS) --spares '^spare_[0-9]+_' && \
 	( cd $(VERIFY)/$(1) && $(RUN_GATE_SIM) -f files.f --top scan_tb > simulation.log 2>&1 \
 		|| { tail -20 simulation.log; echo "$(1): the simulation failed"; false; } ) && \
 	python3 scripts/scan_sim.py check --chains $(SCAN_CHAINS) --out $(VERIFY)/$(1) \

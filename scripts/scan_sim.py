@@ -496,8 +496,12 @@ def prepare(arguments):
         if cells[flop] not in scan_flops:
             raise ScanError(f"{flop} is in a chain but is a {cells[flop]}")
     unchained = sorted(name for name, master in cells.items() if master in scan_flops and name not in chained)
+    spare = re.compile(arguments.spares) if arguments.spares else None
+    spares = [name for name in unchained if spare and spare.search(name)]
+    unchained = [name for name in unchained if name not in spares]
     if unchained:
         raise ScanError(f"{len(unchained)} scan flops in no chain, such as {unchained[0]}")
+    print(f"scan_sim: {len(spares)} unused spare scan flops stay out of the chains")
     plain = sum(master in flops and master not in scan_flops for master in cells.values())
     print(f"scan_sim: {plain} flops without scan input stay out of the chains")
     cycles, columns = stimulus(chains)
@@ -604,6 +608,7 @@ def main():
     command.add_argument("--out", required=True)
     command.add_argument("--liberty", nargs="*", default=[])
     command.add_argument("--model", nargs="*", default=[])
+    command.add_argument("--spares", default="", help="pattern of the spare flops' names")
 
     command = commands.add_parser("check")
     command.add_argument("--chains", required=True)
