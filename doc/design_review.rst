@@ -7,7 +7,8 @@ gives its severity, the fix now in Bunburia-FTL Plan and Bunburia-FTL Interface,
 covers it. Rows DR-1 to DR-8 come from the review of the architecture, rows R2-1 to R2-5 from a
 second review of the plan, rows LC-1 to LC-5 from the review of the lane count and closure
 changes, rows V-1 to V-7 from closing the verification gaps of release 1.0 for release 1.1, and
-rows PW-1 and PR-1 to PR-3 from the power plan of release 1.2. Every case held and was fixed. The
+rows PW-1 and PR-1 to PR-3 from the power plan of release 1.2, and rows ER-1 to ER-5 from the
+plan of release 1.3 for metal-only changes. Every case held and was fixed. The
 named runs are those of the
 testbench, the parameter runs are started by ``scripts/run_lanes.sh``, and the four-state reset run
 is ``tb/xprop_tb.sv``.
@@ -256,16 +257,67 @@ is ``tb/xprop_tb.sv``.
        whose first history gate is held open gives 55.19 mW, under the ceiling, and that macro at
        6.11 mW against 2.98 mW expected (+105 percent), which the comparison refuses.
      - make macro-power, make macro-power-fails
+   * - ER-1
+     - The release value 0x1300 puts bit 8 on its TIEHI and bit 0 on its TIELO, and the other tie of
+       each pair drives nothing. Synthesis removes the unread ties and passes the kept constants
+       through the wrapper into the ring node's read mux. Equivalence and the netlist simulation
+       still read 0x1300 and pass, and no metal change can move a bit.
+     - High
+     - Synthesis keeps all 32 ties and the 16 revision nets, and the layout holds the 16 nets as
+       they are, since repair also folded three of them into their readers. A check of the
+       synthesized and the final netlist requires each pair complete, each ID bit driven from a
+       tie of its own pair into its read register, and both ties of a pair side by side. It refuses
+       a netlist with the ties folded into constants, which equivalence passes.
+     - make revision-ties, revision-ties-final and their -fails targets; the metal-only run R27
+   * - ER-2
+     - The plan placed the spares before global placement and kept them out of resizing and repair
+       by dont_touch. A dont_touch flop present at clock tree synthesis stops the tree builder.
+     - Medium
+     - The spares are created after global placement and placed fixed, and no spare cell is marked
+       dont_touch. Only the clusters' tie nets are held, because repair gave each tied input a
+       movable tie of its own. The clock tree stage counts the spare flops among each tree's sinks
+       and stops on any.
+     - The clock tree stage's log and clock report of R26: 0 spare flops among 12,828 core_clk and
+       851 ring_clk sinks
+   * - ER-3
+     - A home-made comparison of the GDS below the first metal left out the threshold implants, the
+       gate cut and two other base layers, so a later Vt swap would change two implant masks and
+       pass. It counted no metal masks, and the router moves neighbouring wires and clock trunks.
+     - Medium
+     - No own comparison. The metal-only change has its own sign-off configuration, whose [frozen]
+       table starts from the release 1.3 layout, keeps its base layers, pins and outline, and holds
+       every via and metal layer that the change may not touch. The changed nets are routed with
+       every other net held as special wiring, and the run record lists the masks that changed.
+     - The metal-only run R27 (SIGNOFF PASS with frozen, equivalence and timing)
+   * - ER-4
+     - A plain spare flop added after the scan stage could never join a chain, so a fix that used
+       one would leave the block short of full scan, and the chain checks walk only the chain file.
+     - Medium
+     - The spare flop is the kit's scan flop, with D, SI, SE and CLK tied low. The layout check
+       fails on a flop that is in no chain, unless it is a synchronizer or a spare, and allows a
+       chain one spliced spare more than the others.
+     - make check-final, make check-layout-unchained-fails
+   * - ER-5
+     - make passes the revision as a package parameter. A package parameter cannot be set from
+       outside, and the sign-off checks build the bench, the netlist simulation and the RTL
+       comparison from the source list alone, so a metal revision passes the project's own
+       equivalence check and fails sign-off's.
+     - Low
+     - The value is one constant in rtl/release_pkg.sv, which the source list names. A metal
+       revision changes it, and the bench's expected value, by a patch in eco/ that make applies to
+       a copy of the sources.
+     - The metal-only run R27, whose configuration builds from the patched copy
 
-Every named run passes on the two-lane RTL of release 1.2, in the bench of the whole sign-off run
-R21 and in the gate simulations of its final netlist. The lane runs at 2 to 8 lanes give 38 to 40
+Every named run passes on the two-lane RTL of release 1.3, in the bench of the whole sign-off run
+R26 and in the gate simulations of its final netlist. The lane runs at 2 to 8 lanes gave 38 to 40
 cycles of loop latency, with beats queued or not, and 3,270 to 3,280 lane cycles per 273-RB symbol
-(R21, lanes step). The eight-lane design's first
+on the RTL of release 1.2 (R21, lanes step). The eight-lane design's first
 placed timing run (R01) missed by 58 ps, on the rotator's first multiply stage and on paths from the
 estimator into the lanes, not in the angle unit. After the loop engine was reduced and the slow adder
 cells were barred, placement met by 14 ps (R03), and the routed two-lane design meets 1474.56 MHz at
 SS by 15.0 ps (R12), by 19.8 ps after the functional ECO of release 1.1 (R16), and by 20.1 ps with
-the gated SRAM clocks of release 1.2 (R21).
+the gated SRAM clocks of release 1.2 (R21), and by 23.6 ps with the spare cells and the wider
+clock tree skew limit of release 1.3 (R26).
 
 The overlap run keeps beats offered at the pins during register accesses, after power-up and
 through a recovery from both resets, and checks that none is accepted before ENABLE is written.
@@ -276,9 +328,9 @@ The following weaknesses remain and are listed so that they are not mistaken for
 
 * The loop latency has no margin. It is exactly 40 cycles at two and three lanes, and for a
   sustained symbol at five to seven lanes, with beats queued or not (queued case).
-* The mutant of V-6 survives the mutant checks of R16 and R21, as their one survivor (19 of 20 control
+* The mutant of V-6 survives the mutant checks of R16, R21 and R26, as their one survivor (19 of 20 control
   mutants caught), because the term it changes is dead at two lanes.
-* Release 1.2 is laid out afresh, so no placement of an earlier release is kept. The functional ECO
+* Releases 1.2 and 1.3 are laid out afresh, so no placement of an earlier release is kept. The functional ECO
   of release 1.1 (resized 5,602 cells, wiring 7.9 percent longer) is kept as ``LAYOUT_START=eco``
   but was not run on the release 1.2 RTL. A patch at the changed nets rather than whole register
   cones was not built.
@@ -287,8 +339,18 @@ The following weaknesses remain and are listed so that they are not mistaken for
 * The SRAM clock gates' test enable is tied low, so a macro is clocked in shift and capture only
   when the shifted state happens to enable it. No memory test runs through scan, and none was
   planned.
-* The core_clk tree of release 1.2 has 123 buffers more than a trial with its other pins placed
-  anew and the same core_clk pin, about 1 mW. What in the placement causes them was not analysed.
+* The metal-only stage was run on one change, a revision bit moved between its ties. No fix that
+  uses spare cells was made, so mapping logic onto a cluster, tying a spare flop's clock to a leaf
+  and splicing it into a chain were not exercised. No tool computes the mapping, and the change
+  list is written by hand.
+* The spare clusters' tie nets and the 16 revision nets are held against repair in the layout. The
+  spare cells themselves carry no dont_touch.
+* ``make spares-fails`` removes the last cluster, one of those added for reach. Removing a grid
+  cluster in the open core leaves every site within 20 um, so the reach has margin there but the
+  refusal rests on that one cluster.
+* The SRAM gate's tap is chosen on estimated parasitics, and one routed trial put a macro 21 ps
+  before its registers where the estimate gave 10. A gate that the best tap leaves more than 4 ps
+  early now gets a buffer of its own, and ``make sram-clocks`` holds the routed result to 12 ps.
 * The phase generator's FIFO (512 registers) and the pilot port register (256) are still clocked in
   every cycle. The FIFO's enable is late, and the port register's would come from the pins.
 * pacing_copies compares the two copies' item counts, not their limits. A limit changed in one copy

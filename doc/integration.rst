@@ -16,17 +16,17 @@ Every figure of the layout is kept in the table of section 2, and the other sect
 2 Figures of This Release
 =========================
 
-The figures below come from run R22, ``make signoff`` of release 1.2 in a clean clone of commit
-1c8b576, with LANES = 2. Release 1.2 is laid out
-afresh on the floorplan of release 1.0, with the pins, pin order and outline of releases 1.0 and
-1.1. Timing holds at SS (0.63 V, 100 C) with 5 percent OCV, and hold also at FF.
+The figures below come from run R26, the whole sign-off run of release 1.3 with ``--record`` on the
+layout built from commit 57be9c8, with LANES = 2. Release 1.3 is laid out afresh on the floorplan of release 1.0, with the
+pins, pin order and outline of releases 1.0 to 1.2. Timing holds at SS (0.63 V, 100 C) with 5
+percent OCV, and hold also at FF.
 
 .. list-table::
    :header-rows: 1
    :widths: 44 56
 
    * - Figure
-     - R22
+     - R26
    * - Sign-off result
      - SIGNOFF PASS, 30 checks passed, the record included
    * - Die outline
@@ -34,17 +34,17 @@ afresh on the floorplan of release 1.0, with the pins, pin order and outline of 
    * - Core outline
      - 138.62 x 208.44 um, 1.08 um inside the die on every side
    * - Placed cells
-     - 86,459 (77,247 synthesized), 69.0 percent utilization routed
+     - 88,738 (77,629 synthesized, 1,280 spare cells), 69.9 percent utilization routed
    * - SLVT cells
-     - 9.0 percent of placed cells
+     - 6.7 percent of placed cells
    * - Setup slack at SS, func
-     - +20.1 ps
+     - +23.6 ps
    * - Setup slack at SS, shift
-     - +7,091 ps
+     - +7,022 ps
    * - Hold slack at FF, func and shift
-     - +7.7 ps
+     - +6.5 ps
    * - Clock skew at the port registers
-     - 6.9 ps
+     - 13.9 ps
    * - West pins (pilot\_), M4
      - y = 50.36 to 166.43 um
    * - East pins (fe\_, eq\_), M4
@@ -63,11 +63,15 @@ afresh on the floorplan of release 1.0, with the pins, pin order and outline of 
    * - Loop latency, last beat to fe_update
      - 40 cycles
    * - Power at the workload, SS
-     - 53.45 mW (estimate), 94.4 mW in release 1.1
+     - 51.46 mW (estimate), 53.45 mW in release 1.2
    * - Static IR drop, worst rail
-     - 0.57 percent, 3.6 mV (estimate), 0.79 percent in release 1.1
+     - 0.55 percent, 3.4 mV (estimate), 0.57 percent in release 1.2
    * - DRC and LVS
      - 0 violations on 66 of 330 windows, LVS clean
+   * - ID register
+     - 0x42461300
+   * - Spare cells
+     - 80 clusters, 1,280 cells, 1.37 percent of the standard-cell area, every site within 17.8 um
 
 Positions are in the block's own coordinates, with the origin at the die's lower left corner.
 
@@ -117,7 +121,7 @@ report lists every single-cycle loop path with its logic depth, Vt and slack at 
 a text copy to ``build/views/``.
 
 Each timing model is written in a session that loads its own corner alone, so the fast model holds
-fast delays only. The abstract of release 1.2 equals that of release 1.1 in its outline, its pin
+fast delays only. The abstract of release 1.3 equals that of release 1.1 in its outline, its pin
 names, layers and shapes and its obstructions on the metal and cut layers. ``make abstract-compare``
 compares the two, shape for shape, with the release 1.1 abstract kept in ``release/1.1/``, and
 ``make abstract-compare-fails`` shows it refusing an abstract with pilot_tvalid moved by one track.
@@ -127,8 +131,8 @@ Only the implant obstructions differ, since they follow the placed cells.
 block stands as one instance of its SS or FF model, in a session of each corner, under the
 functional constraints, and each neighbour is clocked at the block's mean register clock arrival,
 which the view session writes beside the model (``bunburia_ftl_ss_clocks.txt``). On the views of
-release 1.2 all 581 budgeted ports meet setup at SS, the worst by +74.2 ps (fe_c0_freq[15]), and the
-579 with a hold budget meet hold at FF, the worst by +19.4 ps (ring_in_addr[14]). The resets are
+release 1.3 all 581 budgeted ports meet setup at SS, the worst by +76.8 ps (fe_c0_time[18]), and the
+579 with a hold budget meet hold at FF, the worst by +18.2 ps (ring_in_ack). The resets are
 free of hold by the constraints. ``make model-budgets-fails`` shows the check refusing pilot inputs
 that arrive 230 ps later than their budget.
 
@@ -370,3 +374,50 @@ The items below were not signed off to the specification's figures, or rest on e
   written.
 * The kit has no layout of the SRAM macros, so the GDS holds their abstracts, and the chip must
   merge their layout where it is available.
+
+10 Metal-Only Fixes
+===================
+
+10.1 Release Identity
+---------------------
+
+The ID register (ring index 0x000) tells releases apart. Its high half is 0x4246 in every release,
+and its low half is the release, major number in bits 15 to 12, minor in 11 to 8 and metal revision
+in 7 to 0. Release 1.3 reads 0x42461300. Releases 1.0 to 1.2 all read 0x42460001, so software
+cannot tell release 1.0, which takes a first beat that cuts a symbol short at once, from releases
+1.1 and 1.2, which hold that beat on the pins. The encoding never gives 0x0001, since its major
+number is at least 1, so a reading of 0x42460001 still marks one of those three releases.
+Each bit of the low half comes from one of a pair of tie cells placed side by side, so a metal
+revision changes the value read without a new base layer.
+
+10.2 Spare Cells
+----------------
+
+The layout holds spare cells for a fix made in metal (Bunburia-FTL Plan, section 9.7). The inventory
+below is generated from the final layout by scripts/spare_inventory.py (``make spare-inventory``).
+
+.. include:: spare_inventory.rst
+
+10.3 Making a Metal Revision
+----------------------------
+
+A metal revision is made as follows:
+
+1. The RTL change is written as a patch in eco/, together with the change of RELEASE in
+   rtl/release_pkg.sv (the metal revision field) and of the bench's expected ID. The patch is never
+   applied to the checkout.
+2. The logic that the patch adds is mapped by hand onto the cells of the nearest spare clusters,
+   and the change list in eco/ names every pin that moves. A bit of the revision field moves from
+   one tie of its pair to the other.
+3. ``make metal-eco`` routes the changed nets on M2 to M4, with every other net held, and writes
+   the final DEF, netlist, parasitics and GDS in build/metal. Its report lists the changed nets and
+   the layers that they use, and shows every other net's wiring equal to the release's.
+4. ``make metal-signoff`` runs the sign-off command on that layout with its own configuration. It
+   builds the bench, the netlist simulation and the equivalence reference from the patched copy of
+   the sources, and its [frozen] table holds the base layers, pins, outline and every mask from V4
+   up to the release layout.
+
+Such a revision changes at most the masks of M1 to M4 and V1 to V3, and only those that its wires
+use. Revision 1 of release 1.3, which moves ID bit 0 to its TIEHI so that the block reads
+0x42461301, changes the masks listed in run R27. It was made and signed off to prove the stage, and
+is not released.

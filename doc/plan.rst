@@ -660,11 +660,16 @@ is signed off as one level, so the whole limit applies to its own grid from the 
 ----------------------
 
 core_clk and ring_clk enter on the south edge. Each has its own tree, built to meet its targets at the
-slow corner. Each SRAM's clock gate (section 7) drives the macro's clock pin alone and stands just
+slow corner with a skew limit of 30 ps. The limit lies above the 18 to 27 ps that the balanced tree
+reaches by itself and below the 33.9 ps by which a port register may lie from the mean arrival. At
+25 ps the tree builder rebuilt the ungated leaves at half their fill whenever its first tree came
+near the limit, which cost up to 175 buffers and 2.4 mW (run R24). Each SRAM's clock gate (section 7) drives the macro's clock pin alone and stands just
 outside the macro's halo, beside the pin. The tree builder would balance the twelve gates as a tree
 of their own, so their clock inputs are taken off before the tree is built and hung on the register
 tree afterwards. Each gate is tried on the nearest tree nets within 60 um and stays on the one that
-clocks the macro closest to the mean arrival of the registers that write and read it. The gate is
+clocks the macro closest to the mean arrival of the registers that write and read it. The tree's
+taps lie about a buffer's delay apart, so a macro that the best tap still clocks more than 4 ps
+early gets a clock buffer of its own in front of its gate, of the size that brings it closest. The gate is
 upsized to ICGx5 in the layout, because ICGx1 would give about 140 ps of slew into the macro's 25 fF
 pin at SS, and ICGx5 about 65 ps. The gate takes the place of the buffer that each SRAM had in
 release 1.1, so no buffer stands between gate and macro.
@@ -741,11 +746,97 @@ infers for the same enables serve groups of eight registers and cost about half 
 (run R20). The largest groups left are the phase generator's FIFO (512 registers), whose enable is
 late, and the pilot port register (256), whose enable would come from the pins.
 
-The core_clk tree of the final layout has 657 buffers in nine levels, against 534 in eight levels in
-the trial layout R20c. Both trees start from the same core_clk pin. The trial placed the other pins
-anew, so its registers were placed differently, and the tree builder made 129 fewer leaf buffers for
-them. The extra buffers cost about 1 mW and are why the clock buffers take more than in release 1.1
-(585 buffers in both trees). What in the placement causes them was not analysed further.
+The core_clk tree of release 1.2 had 657 buffers in nine levels, against 534 in eight in the trial
+layout R20c with the same core_clk pin. The difference lay in the placement draw, not in the pins.
+Placed with six seeds each, both floorplans gave from 505 to 723 buffers, and in seven of the twelve
+draws the tree builder had rebuilt the ungated leaves at about half their fill to meet its 25 ps
+skew limit. With the limit at 30 ps (section 9.5) the release 1.2 placement takes 482 buffers, and
+the clock network 2.38 mW less (run R24). Release 1.3 must stay at or below 54.0 mW with its spares,
+whose leakage is about 0.01 mW. Its layout gives 51.46 mW, of which the clock network takes 6.16 mW
+against 8.31 mW in release 1.2, with 526 core_clk buffers (run R26).
+
+9.7 Spare Cells and Revision Ties
+---------------------------------
+
+The layout holds spare cells so that a functional fix after tape-out changes only metal and via
+masks. They are grouped in clusters, each sized for one fix of the kind this design is likely to
+need, as the table below shows. Every cell is an LVT x1 cell of the kit, every input is tied low,
+and every output is left open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Use in a fix
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - Terms of a changed compare or decode
+   * - INVx1
+     - 2
+     - Polarity, and the hold loop of a sticky bit
+   * - AOI22x1, OAI22x1
+     - 1 each
+     - An extra enable or clear term
+   * - XOR2x1
+     - 2
+     - A changed compare of two bits
+   * - BUFx2
+     - 1
+     - A long wire to a changed net
+   * - SDFHx1
+     - 2
+     - A sticky error bit and its capture stage, as scan flops
+   * - ICGx1
+     - 1
+     - A gated register group
+   * - TIELOx1
+     - 2
+     - Holds the cluster's 34 inputs, at most 24 on one net
+
+A cluster covers 2.23 um2. The clusters stand on a staggered grid of 17.5 um pitch, whose farthest
+point lies 0.625 x 17.5 = 10.9 um from a grid point. Grid points over a macro or its halo are left
+out, so clusters are added where a site still lies more than 20 um from every spare cell, and one
+more cluster stands over each of the units where a fix is most likely: the symbol control, the two
+loop filters and the ring node. The final layout has 69 clusters on the grid, 4 over those units and
+7 for reach, 1,280 cells and 178.5 um2, which is 1.37 percent of the standard-cell area. No site
+lies farther than 17.8 um from a spare cell. The pitch is set by the share rather than by the
+reach. A grid of 28 um pitch would reach the open core with about 30 clusters, near 0.5 percent of
+the area, and leave fewer spare cells within reach of any one fix.
+
+The spares are created after global placement and the scan stitch, on legal sites in the row's
+orientation, and placed fixed, so that detailed placement legalizes the logic around them. No spare
+cell is marked dont_touch, because a dont_touch flop stops the clock tree builder. The clusters'
+tie nets are held, since repair otherwise gives each tied input a movable tie of its own. The spare
+flops are scan flops with D, SI, SE and CLK tied low, so a fix that uses one can splice it into the
+nearest chain. The clock tree stage counts the spare flops among each tree's sinks and stops on any,
+and the layout check refuses every flop outside a chain but the synchronizers and unused spares.
+
+The low half of the ID register, the release, comes from 16 pairs of tie cells, one TIEHI and one
+TIELO a bit, behind the revision_ties wrapper. Each bit's net is on one tie of its pair, and the
+other tie drives nothing. Synthesis keeps all 32 ties and the 16 nets, and the read mux takes the
+nets as signals. The layout places each pair side by side, fixed, beside the cell that reads its
+bit, and holds the 16 nets as they are, because repair folded three of them into their readers.
+The value is the constant RELEASE of rtl/release_pkg.sv, the only place in the RTL that holds it.
+
+9.8 Metal-Only Changes
+----------------------
+
+A metal revision is made on the routed database of the release by the stage flow/eco_metal.tcl. It
+reads the final DEF and a change list from eco/, which moves pins from net to net (a revision bit to
+the other tie of its pair, or a spare's inputs from its tie to the logic), and moves, resizes, adds
+and removes no cell. Every other net is made special, with its wires and vias as special wiring,
+so that the router can neither move nor rip them up. The changed nets alone are routed, on M2 to
+M4, and their wiring is spliced into the release's DEF. The stage refuses a changed net whose old
+wiring reaches above M4, since removing it would change a mask that must stay. The RTL and bench
+side of the change is a patch in eco/, applied by make to a copy of the sources, which is also
+synthesized as the equivalence reference.
+
+The change has a sign-off configuration of its own, with the same limits. Its [frozen] table
+starts from the release layout, keeps the base layers, pins and outline, and holds V0 and every
+layer from V4 up, so the change may touch only M1 to M4 and V1 to V3. Revision 1 of release 1.3
+moves ID bit 0 from its TIELO to its TIEHI (run R27).
 
 10 Timing Budgets
 =================

@@ -38,6 +38,10 @@ R20  r14-release-1.2.rst     route    +19.3  0      +8.2   0         0    10825 
 R21  r14-release-1.2.rst     signoff  +20.1  0      +7.7   0         0    10825  77247  53.45
 R22  r14-release-1.2.rst     signoff  +20.1  0      +7.7   0         0    10825  77247  53.45
 R23  r14-release-1.2.rst     signoff  +20.1  0      +7.7   0         0    10825  77247  53.45
+R24  r15-clock-tree.rst      signoff  +19.2  0      +7.2   0         0    10825  77247  51.08
+R25  r16-release-1.3.rst     route    +19.7  0      +8.1   0         0    10763  77641  n/a
+R26  r16-release-1.3.rst     signoff  +23.6  0      +6.5   0         0    10763  77629  51.46
+R27  r16-release-1.3.rst     signoff  +23.6  0      +6.5   0         0    10762  77495  51.46
 ===  ======================  =======  =====  =====  =====  ========  ===  =====  =====  =====
 
 R05 was the first whole sign-off run on R04's layout, with the 13 DRC markers of its record; a
@@ -67,3 +71,9 @@ with its power; its row gives R20c, whose RTL was kept. R21 lays release
 R22 is ``make signoff`` of release 1.2 (commit 1c8b576) from a clean clone,
 with SIGNOFF PASS and the record of R21 met, and R23 applied the release
 bars to that build.
+R24 redoes the release 1.2 layout from its clock tree on with a skew limit
+of 30 ps, and its sign-off row is that of the timing, clock and power
+groups alone. R25 is four layouts of release 1.3 with spare cells; its row
+gives R25d, the one taken, at the end of the flow. R26 writes the record
+of release 1.3 from that layout with ``--record``, and R27 is the sign-off
+run of its metal revision 1, with a configuration of its own.

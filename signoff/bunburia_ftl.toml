@@ -19,8 +19,8 @@ gds   = "$pnr_dir/6_final.gds"
 # ------------------------------------------------------------------
 
 # make frozen-start rebuilds the release 1.0 layout from its own commit;
-# release 1.1 kept its pins and outline.
+# releases 1.1 and 1.2 kept its pins and outline.
 [frozen]
 start  = "build/release-1.0/pnr/6_final.def"
 keep   = ["pins", "pin_order", "outline"]
-reason = "release 1.2 keeps the outline and the pins of releases 1.0 and 1.1, so that it takes the same place at the top"
+reason = "release 1.3 keeps the outline and the pins of releases 1.0 to 1.2, so that it takes the same place at the top"

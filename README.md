@@ -13,35 +13,59 @@ runs at 1474.56 MHz and the register ring at 200 MHz.
 ## Targets and measured figures
 
 The table below compares each target of the specification with the figure measured on the design.
-Unless a row says otherwise, the figures come from run R22, `make signoff` in a clean clone of
-commit 1c8b576, the build of release 1.2 (runs/r14-release-1.2.rst). R21, which wrote the record
-from the same layout in the working tree, and R23, the release bars on the R22 build, gave the same
-figures.
+Unless a row says otherwise, the figures come from run R26, the whole sign-off run with `--record`
+on the release 1.3 layout in the working tree at commit 57be9c8 with the documents of this commit
+(runs/r16-release-1.3.rst), and R27, the sign-off run of the metal revision.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk, setup at SS (0.63 V, 100 C), 5% OCV, 20 ps uncertainty | 1474.56 MHz (0.678168 ns) | +20.1 ps slack | R22 |
-| Hold at FF, 8 ps uncertainty | no negative slack | +7.7 ps (func and shift) | R22 |
-| ring_clk, asynchronous | 200 MHz | met | R22 |
-| Shift mode, every chain | 100 MHz | +7,091 ps setup at SS | R22 |
-| Pilot stream input delay | 270 ps | met (in the setup figure) | R22 |
-| Front-end word output delay | 370 ps | met, +99.5 ps | R22 |
-| Equalizer status output delay | 305 ps | met | R22 |
-| Ring ports | 2.5 ns | met | R22 |
-| Clock skew at the port registers | 5% of the period or 30 ps | 6.9 ps | R22 |
-| Loop latency, last beat to both cells' words | at most 40 cycles at every lane count | 40 cycles in every bench run (LANES = 2), with beats queued too | R22 |
-| 273-RB symbol, first to last accepted beat, times LANES | at most 3287 | 1637 cycles x 2 = 3274 | R22 |
-| Lane runs at 2 to 8 lanes, latency and pace | 40 cycles, 3287 | 38 to 40 cycles with beats queued, 3270 to 3280 | R22 (lanes step) |
-| SLVT cells | at most 28% | 9.0% of placed cells | R22, check-final |
-| Outline | 2:3 at 62% starting utilization, die at most 29,648 um2 | 140.78 x 210.60 um die (29,648 um2), 138.62 x 208.44 um core, 69.0% routed | R22 |
-| Pin sides | pilot west, fe/eq east, ring, scan, clocks south | as specified; pins, layers and shapes equal to release 1.1 | R22 (frozen), abstract-compare |
-| Signal layers and M7 reservation | M1 to M7, every third M7 track free, M8 and M9 power | no signal above M7, no shape on a reserved track | R22, check-final |
-| Static IR drop per rail | at most 3% | 0.57% (3.6 mV), estimate | R22 |
-| DRC and LVS | no error beyond a stock block | 0 violations, LVS clean | R22 |
-| Full scan and clock gating | every flop but the synchronizers | 20 chains, shift simulation passes; 76% of flops behind a clock gate | R22, scan-sim |
-| Size | about 80,000 placed cells, LANES nearest that size | LANES = 2: 86,459 placed (77,247 synthesized), the nearest of 2 to 8 lanes | R22, R10 |
-| Power at the workload (release 1.2 target: at most 65 mW) | | 53.45 mW, estimate (94.4 mW in release 1.1) | R22 |
-| Macro power against access rate (release 1.2) | each macro within 10% | every macro within 0.5% | R22, macro-power |
+| core_clk, setup at SS (0.63 V, 100 C), 5% OCV, 20 ps uncertainty | 1474.56 MHz (0.678168 ns) | +23.6 ps slack | R26 |
+| Hold at FF, 8 ps uncertainty | no negative slack | +6.5 ps (func and shift) | R26 |
+| ring_clk, asynchronous | 200 MHz | met | R26 |
+| Shift mode, every chain | 100 MHz | +7,022 ps setup at SS | R26 |
+| Pilot stream input delay | 270 ps | met (in the setup figure) | R26 |
+| Front-end word output delay | 370 ps | met, +99.4 ps | R26 |
+| Equalizer status output delay | 305 ps | met | R26 |
+| Ring ports | 2.5 ns | met | R26 |
+| Clock skew at the port registers | 5% of the period or 30 ps | 13.9 ps | R26 |
+| Loop latency, last beat to both cells' words | at most 40 cycles at every lane count | 40 cycles in every bench run (LANES = 2), with beats queued too | R26 |
+| 273-RB symbol, first to last accepted beat, times LANES | at most 3287 | 1637 cycles x 2 = 3274 | R26 |
+| Lane runs at 2 to 8 lanes, latency and pace | 40 cycles, 3287 | 38 to 40 cycles with beats queued, 3270 to 3280 | R26 (lanes step) |
+| SLVT cells | at most 28% | 6.7% of placed cells | R26, check-final |
+| Outline | 2:3 at 62% starting utilization, die at most 29,648 um2 | 140.78 x 210.60 um die (29,648 um2), 138.62 x 208.44 um core, 69.9% routed | R26 |
+| Pin sides | pilot west, fe/eq east, ring, scan, clocks south | as specified; pins, layers and shapes equal to release 1.1 | R26 (frozen), abstract-compare |
+| Signal layers and M7 reservation | M1 to M7, every third M7 track free, M8 and M9 power | no signal above M7, no shape on a reserved track | R26, check-final |
+| Static IR drop per rail | at most 3% | 0.55% (3.4 mV), estimate | R26 |
+| DRC and LVS | no error beyond a stock block | 0 violations, LVS clean | R26 |
+| Full scan and clock gating | every flop but the synchronizers | 20 chains, shift simulation passes, no functional flop outside a chain | R26, scan-sim, check-final |
+| Size | about 80,000 placed cells, LANES nearest that size | LANES = 2: 88,738 placed, 87,458 without spares (77,629 synthesized) | R26, R10 |
+| Power at the workload (release 1.3 target: at most 54.0 mW) | | 51.46 mW, estimate (53.45 mW in release 1.2) | R26 |
+| Macro power against access rate | each macro within 10% | every macro within 0.4% | R26, macro-power |
+| Release identity (release 1.3) | ID reads 0x4246_1300 | 0x42461300 on the RTL and the final netlist | R26 (bench, gatesim) |
+| Spare cells (release 1.3) | 1% to 2% of the standard-cell area, every site within 20 um | 1.37% (80 clusters, 1,280 cells), farthest site 17.8 um | R26, spares |
+| Metal-only change (release 1.3) | SIGNOFF PASS of the metal revision | SIGNOFF PASS, ID reads 0x42461301, masks M1 to M3 and V1, V2 changed | R27 |
+
+## Release 1.3
+
+Release 1.3 makes the block ready for a fix made in the metal layers only. The ID register now gives
+the release: 0x42461300 for release 1.3, where releases 1.0 to 1.2 all read 0x42460001. Each bit of
+its low half comes from one of a pair of tie cells placed side by side, so a metal revision can
+change it. The layout holds 80 spare clusters of 16 LVT cells each, scan flops and clock gates among
+them, fixed and within 20 um of every site, and a layout stage routes a metal-only change with
+every other net held. Revision 1 of release 1.3 (ID bit 0 moved to its TIEHI, reading 0x42461301)
+was made by that stage and signed off with its own configuration, whose [frozen] table holds the
+base layers, pins, outline and every mask from V4 up (R27). It is the proof of the stage and is not
+released. Function other than the ID, latency, pace, timing, outline and pins are those of release
+1.2.
+
+The core_clk tree of release 1.2 had 123 buffers more than a trial layout because the tree builder,
+held to a 25 ps skew limit, rebuilt its ungated leaves at half their fill on some placement draws
+(R24, runs/r15-clock-tree.rst). The limit is now 30 ps, which stays under the port skew budget of
+33.9 ps, and the tree has 526 buffers against 657. With the spares in, the power at the workload is
+51.46 mW against 53.45 mW.
+
+The whole sign-off run of the release 1.3 layout gave SIGNOFF PASS with the record written (R26), and
+so did that of its metal revision (R27). The release run from a clean clone of this commit is next.
 
 ## Release 1.2
 
@@ -99,34 +123,39 @@ sign-off run gave SIGNOFF PASS (28 checks passed, the record included) in 41 min
 
 ## Status
 
-Releases 1.0, 1.1 and 1.2 are signed off. Release 1.2 passes every one of the project's own checks
-(R22), and its whole sign-off run gives SIGNOFF PASS with the record written again (R21), from a
-clean clone (R22) and under the release bars (R23). CI passed on a clean clone. The RTL of release
-1.2 is that of commit 4354edd, and its layout keeps the outline and pins of releases 1.0 and 1.1: a
-core of 138.62 x 208.44 um and a die of 140.78 x 210.60 um. Release 1.1 still builds from its own
-commit to the same layout (R22 record).
+Releases 1.0, 1.1 and 1.2 are signed off. Release 1.3 gives SIGNOFF PASS in its whole sign-off run
+with the record written (R26), and its metal revision 1 gives SIGNOFF PASS with its own
+configuration (R27); its release run from a clean clone is still to be made. The layout keeps the
+outline and pins of releases 1.0 to 1.2: a core of 138.62 x 208.44 um and a die of 140.78 x 210.60
+um. Releases 1.0 to 1.2 stay at their own commits, c9aa7da, 77b9a2f and 1c8b576, whose clean-clone
+builds are recorded in R13, R16 to R18 and R22.
 
 LANES is set by the specification's size rule: every count from 2 to 8 was synthesized and placed
-(R10), and two lanes give the placed design nearest 80,000 cells with every limit met. At 86,459
-placed cells it is 8% over the planned size, because the rotators and angle units came out larger
-than the plan's first estimate. The design was neither padded nor cut to reach 80,000.
+(R10), and two lanes give the placed design nearest 80,000 cells with every limit met. At 88,738
+placed cells, 1,280 of them spares, it is 11% over the planned size, because the rotators and angle
+units came out larger than the plan's first estimate. The design was neither padded nor cut to
+reach 80,000.
 
 Open and weak points, each in doc/design_review.rst:
 
 * The loop latency is exactly 40 cycles at two lanes, so it has no margin.
-* The mutant that ties '!started' in head_mode to 0 survives the two-lane bench of R22, since that
-  term serves only from five lanes on; the lane run at eight lanes catches it (V-6).
+* The mutant that ties '!started' in head_mode to 0 survives the two-lane bench, since that term
+  serves only from five lanes on; the lane run at eight lanes catches it (V-6).
 * Most of the power saved in release 1.2 is the SRAM model's clock energy. With a compiled SRAM that
   gates its own clock the saving would be far smaller.
-* The core_clk tree has 123 buffers more than a trial layout with the same core_clk pin whose other
-  pins were placed anew, about 1 mW. What in the placement causes them was not analysed. The phase generator's FIFO (512 registers) and the pilot port
-  register (256) are still clocked in every cycle.
+* The metal-only stage was proved on a revision bit moved between its ties. No fix that uses spare
+  cells was made, and the mapping of a fix onto spares is written by hand.
+* The spare clusters' tie nets and the 16 revision nets are held against repair; the spare cells
+  carry no dont_touch.
+* Hold at FF is +6.5 ps, 1.2 ps under release 1.2's, on a pilot input.
+* The phase generator's FIFO (512 registers) and the pilot port register (256) are still clocked in
+  every cycle.
 * The evaluation bypass that serves five lanes and more exists in no layout and is not timed.
 
 Estimates and limits of the sign-off: IR drop and power rest on the kit's SRAM model, on the SRAM
 powers that the specification gives (2.0 and 1.2 mW per macro) and on a typical-only SRAM timing
 model. The DRC deck ran on the sign-off command's sample of windows. The sign-off command's
-netlist-against-RTL comparison left 1,003 of 42,011 compare points of the lanes' multipliers to
+netlist-against-RTL comparison left 1,009 of 42,011 compare points of the lanes' multipliers to
 20,000 random cycles rather than a proof; the project's equivalence check (`make equiv`) proves the
 final netlist against the RTL in full. Nothing is listed in signoff/pending.
 
@@ -142,7 +171,8 @@ final netlist against the RTL in full. Nothing is listed in signoff/pending.
 | constraints/ | The constraints of the func and shift modes, and the layout flow's copy |
 | release/ | The abstract of release 1.1, whose pins later releases keep |
 | power/ | The macro access counter and the power split of a sign-off run |
-| flow/ | The layout flow, one Tcl script per stage, the timing and functional ECO stages included |
+| flow/ | The layout flow, one Tcl script per stage, the spare cells and the timing, functional and metal-only ECO stages included |
+| eco/ | Metal revision 1 of release 1.3: the patch of the sources and the list of changed pins |
 | scripts/ | Checks, reports, views and the GDS merge |
 | signoff/ | The sign-off configuration and the locked limits |
 | runs/ | The table of runs and a record of each run that decided something |
@@ -176,6 +206,10 @@ make signoff
 | `make model-budgets` | Every port budget timed on the SS and FF timing models |
 | `make macro-power` | Each macro's power in the sign-off run against its access rate (after `make signoff-run`) |
 | `make loop-report` | The single-cycle loop report, doc/loop_report.rst |
+| `make spares` | Spare count, area share and reach of the final layout (`spares-fails` removes a cluster) |
+| `make revision-ties`, `revision-ties-final` | The 16 revision tie pairs in the synthesized and final netlists, side by side in the layout |
+| `make spare-inventory`, `picture-spares` | The generated spare inventory (doc/spare_inventory.rst) and doc/layout_spares.png |
+| `make metal-eco`, `metal-signoff` | Metal revision 1 of the release in build/metal, from eco/, and its own sign-off run |
 | `make signoff` | Everything from a clean checkout, then the whole sign-off run and the macro power comparison; the run passes only on SIGNOFF PASS |
 
 Every stage of the flow is redone only when the content of its inputs changes. `build/` may be a link to a
