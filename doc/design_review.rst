@@ -268,7 +268,7 @@ is ``tb/xprop_tb.sv``.
        synthesized and the final netlist requires each pair complete, each ID bit driven from a
        tie of its own pair into its read register, and both ties of a pair side by side. It refuses
        a netlist with the ties folded into constants, which equivalence passes.
-     - make revision-ties, revision-ties-final and their -fails targets; the metal-only run R27
+     - make revision-ties, revision-ties-final and their -fails targets; the metal-only runs R27 and R28
    * - ER-2
      - The plan placed the spares before global placement and kept them out of resizing and repair
        by dont_touch. A dont_touch flop present at clock tree synthesis stops the tree builder.
@@ -288,7 +288,7 @@ is ``tb/xprop_tb.sv``.
        table starts from the release 1.3 layout, keeps its base layers, pins and outline, and holds
        every via and metal layer that the change may not touch. The changed nets are routed with
        every other net held as special wiring, and the run record lists the masks that changed.
-     - The metal-only run R27 (SIGNOFF PASS with frozen, equivalence and timing)
+     - The metal-only runs R27 and R28 (SIGNOFF PASS with frozen, equivalence and timing)
    * - ER-4
      - A plain spare flop added after the scan stage could never join a chain, so a fix that used
        one would leave the block short of full scan, and the chain checks walk only the chain file.
@@ -306,12 +306,12 @@ is ``tb/xprop_tb.sv``.
      - The value is one constant in rtl/release_pkg.sv, which the source list names. A metal
        revision changes it, and the bench's expected value, by a patch in eco/ that make applies to
        a copy of the sources.
-     - The metal-only run R27, whose configuration builds from the patched copy
+     - The metal-only runs R27 and R28, whose configuration builds from the patched copy
 
 Every named run passes on the two-lane RTL of release 1.3, in the bench of the whole sign-off run
-R26 and in the gate simulations of its final netlist. The lane runs at 2 to 8 lanes gave 38 to 40
+R28 and in the gate simulations of its final netlist. The lane runs at 2 to 8 lanes give 38 to 40
 cycles of loop latency, with beats queued or not, and 3,270 to 3,280 lane cycles per 273-RB symbol
-on the RTL of release 1.2 (R21, lanes step). The eight-lane design's first
+(R28, lanes step). The eight-lane design's first
 placed timing run (R01) missed by 58 ps, on the rotator's first multiply stage and on paths from the
 estimator into the lanes, not in the angle unit. After the loop engine was reduced and the slow adder
 cells were barred, placement met by 14 ps (R03), and the routed two-lane design meets 1474.56 MHz at

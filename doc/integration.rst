@@ -16,8 +16,8 @@ Every figure of the layout is kept in the table of section 2, and the other sect
 2 Figures of This Release
 =========================
 
-The figures below come from run R26, the whole sign-off run of release 1.3 with ``--record`` on the
-layout built from commit 57be9c8, with LANES = 2. Release 1.3 is laid out afresh on the floorplan of release 1.0, with the
+The figures below come from run R28, ``make signoff`` of release 1.3 in a clean clone of commit
+8244958, with LANES = 2. Release 1.3 is laid out afresh on the floorplan of release 1.0, with the
 pins, pin order and outline of releases 1.0 to 1.2. Timing holds at SS (0.63 V, 100 C) with 5
 percent OCV, and hold also at FF.
 
@@ -26,7 +26,7 @@ percent OCV, and hold also at FF.
    :widths: 44 56
 
    * - Figure
-     - R26
+     - R28
    * - Sign-off result
      - SIGNOFF PASS, 30 checks passed, the record included
    * - Die outline

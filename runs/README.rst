@@ -42,6 +42,8 @@ R24  r15-clock-tree.rst      signoff  +19.2  0      +7.2   0         0    10825 
 R25  r16-release-1.3.rst     route    +19.7  0      +8.1   0         0    10763  77641  n/a
 R26  r16-release-1.3.rst     signoff  +23.6  0      +6.5   0         0    10763  77629  51.46
 R27  r16-release-1.3.rst     signoff  +23.6  0      +6.5   0         0    10762  77495  51.46
+R28  r16-release-1.3.rst     signoff  +23.6  0      +6.5   0         0    10763  77629  51.46
+R29  r16-release-1.3.rst     signoff  +23.6  0      +6.5   0         0    10763  77629  51.46
 ===  ======================  =======  =====  =====  =====  ========  ===  =====  =====  =====
 
 R05 was the first whole sign-off run on R04's layout, with the 13 DRC markers of its record; a
@@ -76,4 +78,7 @@ of 30 ps, and its sign-off row is that of the timing, clock and power
 groups alone. R25 is four layouts of release 1.3 with spare cells; its row
 gives R25d, the one taken, at the end of the flow. R26 writes the record
 of release 1.3 from that layout with ``--record``, and R27 is the sign-off
-run of its metal revision 1, with a configuration of its own.
+run of its metal revision 1, with a configuration of its own. R28 is
+``make signoff`` of release 1.3 (commit 8244958) from a clean clone, with
+both sign-off runs at SIGNOFF PASS and the records of R26 and R27 met, and
+R29 applied the release bars to that build.

@@ -193,3 +193,36 @@ Timing, power and every layout figure equal R26's: setup +23.6 ps at SS, hold +6
 51.46 mW. A copy of its final DEF with one held net's wire moved by one unit is refused by the
 stage's own comparison (``make metal-eco-fails``). The revision was made to prove the stage and is
 not released.
+
+R28 Release run
+===============
+
+R28 is ``make signoff`` in a fresh clone of commit 8244958, with the locked limits beside it and an
+empty build folder and HOME. All 36 of its steps passed in 91 minutes. The layout was built afresh,
+the release 1.0 layout was rebuilt from its own commit for the [frozen] start, and both sign-off
+runs met the record of R26 and R27::
+
+    signoff-run            PASS  2320 s
+    macro-power            PASS    16 s
+    metal-eco-fails        PASS    90 s
+    metal-signoff          PASS  2334 s
+    SIGNOFF PASS bunburia_ftl: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bunburia_ftl_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The final DEFs of the block and of its metal revision equal those of R26 and R27 byte for byte, so
+every figure of those runs holds for R28. The lane runs gave 38 to 40 cycles of loop latency and
+3,270 to 3,280 lane cycles per 273-RB symbol at 2 to 8 lanes. On the hand-off views all 581
+budgeted ports meet setup at SS (worst +76.8 ps, fe_c0_time[18]) and the 579 with a hold budget
+meet hold at FF (worst +18.2 ps, ring_in_ack), and the abstract equals release 1.1's in outline,
+587 pins and 611 pin shapes. CI (``.ci/run``) passed its 31 steps on another clean clone of the
+same commit in 17 minutes.
+
+R29 Release bars
+================
+
+R29 is ``signoff run signoff/bunburia_ftl.toml --release`` on the R28 build, in the same clean
+clone. Nothing is listed in signoff/pending, and every check passed with the figures of R26::
+
+    SIGNOFF PASS bunburia_ftl: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.3 is commit 8244958.

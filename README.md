@@ -13,37 +13,38 @@ runs at 1474.56 MHz and the register ring at 200 MHz.
 ## Targets and measured figures
 
 The table below compares each target of the specification with the figure measured on the design.
-Unless a row says otherwise, the figures come from run R26, the whole sign-off run with `--record`
-on the release 1.3 layout in the working tree at commit 57be9c8 with the documents of this commit
-(runs/r16-release-1.3.rst), and R27, the sign-off run of the metal revision.
+Unless a row says otherwise, the figures come from run R28, `make signoff` in a clean clone of
+commit 8244958, the build of release 1.3 (runs/r16-release-1.3.rst). R26, which wrote the record
+from the same layout in the working tree, and R29, the release bars on the R28 build, gave the same
+figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk, setup at SS (0.63 V, 100 C), 5% OCV, 20 ps uncertainty | 1474.56 MHz (0.678168 ns) | +23.6 ps slack | R26 |
-| Hold at FF, 8 ps uncertainty | no negative slack | +6.5 ps (func and shift) | R26 |
-| ring_clk, asynchronous | 200 MHz | met | R26 |
-| Shift mode, every chain | 100 MHz | +7,022 ps setup at SS | R26 |
-| Pilot stream input delay | 270 ps | met (in the setup figure) | R26 |
-| Front-end word output delay | 370 ps | met, +99.4 ps | R26 |
-| Equalizer status output delay | 305 ps | met | R26 |
-| Ring ports | 2.5 ns | met | R26 |
-| Clock skew at the port registers | 5% of the period or 30 ps | 13.9 ps | R26 |
-| Loop latency, last beat to both cells' words | at most 40 cycles at every lane count | 40 cycles in every bench run (LANES = 2), with beats queued too | R26 |
-| 273-RB symbol, first to last accepted beat, times LANES | at most 3287 | 1637 cycles x 2 = 3274 | R26 |
-| Lane runs at 2 to 8 lanes, latency and pace | 40 cycles, 3287 | 38 to 40 cycles with beats queued, 3270 to 3280 | R26 (lanes step) |
-| SLVT cells | at most 28% | 6.7% of placed cells | R26, check-final |
-| Outline | 2:3 at 62% starting utilization, die at most 29,648 um2 | 140.78 x 210.60 um die (29,648 um2), 138.62 x 208.44 um core, 69.9% routed | R26 |
-| Pin sides | pilot west, fe/eq east, ring, scan, clocks south | as specified; pins, layers and shapes equal to release 1.1 | R26 (frozen), abstract-compare |
-| Signal layers and M7 reservation | M1 to M7, every third M7 track free, M8 and M9 power | no signal above M7, no shape on a reserved track | R26, check-final |
-| Static IR drop per rail | at most 3% | 0.55% (3.4 mV), estimate | R26 |
-| DRC and LVS | no error beyond a stock block | 0 violations, LVS clean | R26 |
-| Full scan and clock gating | every flop but the synchronizers | 20 chains, shift simulation passes, no functional flop outside a chain | R26, scan-sim, check-final |
-| Size | about 80,000 placed cells, LANES nearest that size | LANES = 2: 88,738 placed, 87,458 without spares (77,629 synthesized) | R26, R10 |
-| Power at the workload (release 1.3 target: at most 54.0 mW) | | 51.46 mW, estimate (53.45 mW in release 1.2) | R26 |
-| Macro power against access rate | each macro within 10% | every macro within 0.4% | R26, macro-power |
-| Release identity (release 1.3) | ID reads 0x4246_1300 | 0x42461300 on the RTL and the final netlist | R26 (bench, gatesim) |
-| Spare cells (release 1.3) | 1% to 2% of the standard-cell area, every site within 20 um | 1.37% (80 clusters, 1,280 cells), farthest site 17.8 um | R26, spares |
-| Metal-only change (release 1.3) | SIGNOFF PASS of the metal revision | SIGNOFF PASS, ID reads 0x42461301, masks M1 to M3 and V1, V2 changed | R27 |
+| core_clk, setup at SS (0.63 V, 100 C), 5% OCV, 20 ps uncertainty | 1474.56 MHz (0.678168 ns) | +23.6 ps slack | R28 |
+| Hold at FF, 8 ps uncertainty | no negative slack | +6.5 ps (func and shift) | R28 |
+| ring_clk, asynchronous | 200 MHz | met | R28 |
+| Shift mode, every chain | 100 MHz | +7,022 ps setup at SS | R28 |
+| Pilot stream input delay | 270 ps | met (in the setup figure) | R28 |
+| Front-end word output delay | 370 ps | met, +99.4 ps | R28 |
+| Equalizer status output delay | 305 ps | met | R28 |
+| Ring ports | 2.5 ns | met | R28 |
+| Clock skew at the port registers | 5% of the period or 30 ps | 13.9 ps | R28 |
+| Loop latency, last beat to both cells' words | at most 40 cycles at every lane count | 40 cycles in every bench run (LANES = 2), with beats queued too | R28 |
+| 273-RB symbol, first to last accepted beat, times LANES | at most 3287 | 1637 cycles x 2 = 3274 | R28 |
+| Lane runs at 2 to 8 lanes, latency and pace | 40 cycles, 3287 | 38 to 40 cycles with beats queued, 3270 to 3280 | R28 (lanes step) |
+| SLVT cells | at most 28% | 6.7% of placed cells | R28, check-final |
+| Outline | 2:3 at 62% starting utilization, die at most 29,648 um2 | 140.78 x 210.60 um die (29,648 um2), 138.62 x 208.44 um core, 69.9% routed | R28 |
+| Pin sides | pilot west, fe/eq east, ring, scan, clocks south | as specified; pins, layers and shapes equal to release 1.1 | R28 (frozen), abstract-compare |
+| Signal layers and M7 reservation | M1 to M7, every third M7 track free, M8 and M9 power | no signal above M7, no shape on a reserved track | R28, check-final |
+| Static IR drop per rail | at most 3% | 0.55% (3.4 mV), estimate | R28 |
+| DRC and LVS | no error beyond a stock block | 0 violations, LVS clean | R28 |
+| Full scan and clock gating | every flop but the synchronizers | 20 chains, shift simulation passes, no functional flop outside a chain | R28, scan-sim, check-final |
+| Size | about 80,000 placed cells, LANES nearest that size | LANES = 2: 88,738 placed, 87,458 without spares (77,629 synthesized) | R28, R10 |
+| Power at the workload (release 1.3 target: at most 54.0 mW) | | 51.46 mW, estimate (53.45 mW in release 1.2) | R28 |
+| Macro power against access rate | each macro within 10% | every macro within 0.4% | R28, macro-power |
+| Release identity (release 1.3) | ID reads 0x4246_1300 | 0x42461300 on the RTL and the final netlist | R28 (bench, gatesim) |
+| Spare cells (release 1.3) | 1% to 2% of the standard-cell area, every site within 20 um | 1.37% (80 clusters, 1,280 cells), farthest site 17.8 um | R28, spares |
+| Metal-only change (release 1.3) | SIGNOFF PASS of the metal revision | SIGNOFF PASS, ID reads 0x42461301, masks M1 to M3 and V1, V2 changed | R27, R28 |
 
 ## Release 1.3
 
@@ -56,7 +57,8 @@ every other net held. Revision 1 of release 1.3 (ID bit 0 moved to its TIEHI, re
 was made by that stage and signed off with its own configuration, whose [frozen] table holds the
 base layers, pins, outline and every mask from V4 up (R27). It is the proof of the stage and is not
 released. Function other than the ID, latency, pace, timing, outline and pins are those of release
-1.2.
+1.2. doc/layout_spares.png shows the final layout with the spare clusters in green and the revision
+ties in yellow.
 
 The core_clk tree of release 1.2 had 123 buffers more than a trial layout because the tree builder,
 held to a 25 ps skew limit, rebuilt its ungated leaves at half their fill on some placement draws
@@ -64,8 +66,12 @@ held to a 25 ps skew limit, rebuilt its ungated leaves at half their fill on som
 33.9 ps, and the tree has 526 buffers against 657. With the spares in, the power at the workload is
 51.46 mW against 53.45 mW.
 
-The whole sign-off run of the release 1.3 layout gave SIGNOFF PASS with the record written (R26), and
-so did that of its metal revision (R27). The release run from a clean clone of this commit is next.
+Release 1.3 is commit 8244958. In a fresh clone of it, with the locked limits beside it and an empty
+build folder and HOME, `make signoff` passed every one of the project's own checks in 91 minutes,
+and both the block's whole sign-off run and that of the metal revision gave SIGNOFF PASS (R28).
+`signoff run signoff/bunburia_ftl.toml --release` on that build gave SIGNOFF PASS as well (R29). CI
+(`.ci/run`) passed its 31 steps on a clean clone of the same commit in 17 minutes. Release 1.3 is
+signed off.
 
 ## Release 1.2
 
@@ -123,12 +129,12 @@ sign-off run gave SIGNOFF PASS (28 checks passed, the record included) in 41 min
 
 ## Status
 
-Releases 1.0, 1.1 and 1.2 are signed off. Release 1.3 gives SIGNOFF PASS in its whole sign-off run
-with the record written (R26), and its metal revision 1 gives SIGNOFF PASS with its own
-configuration (R27); its release run from a clean clone is still to be made. The layout keeps the
-outline and pins of releases 1.0 to 1.2: a core of 138.62 x 208.44 um and a die of 140.78 x 210.60
-um. Releases 1.0 to 1.2 stay at their own commits, c9aa7da, 77b9a2f and 1c8b576, whose clean-clone
-builds are recorded in R13, R16 to R18 and R22.
+Releases 1.0 to 1.3 are signed off. Release 1.3 passes every one of the project's own checks (R28),
+and its whole sign-off run gives SIGNOFF PASS with the record written again (R26), from a clean
+clone (R28) and under the release bars (R29). Its metal revision 1 gives SIGNOFF PASS with its own
+configuration (R27, R28). The layout keeps the outline and pins of releases 1.0 to 1.2: a core of
+138.62 x 208.44 um and a die of 140.78 x 210.60 um. Releases 1.0 to 1.2 stay at their own commits,
+c9aa7da, 77b9a2f and 1c8b576, whose clean-clone builds are recorded in R13, R16 to R18 and R22.
 
 LANES is set by the specification's size rule: every count from 2 to 8 was synthesized and placed
 (R10), and two lanes give the placed design nearest 80,000 cells with every limit met. At 88,738
