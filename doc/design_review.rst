@@ -5,13 +5,12 @@ Bunburia-FTL Design Review
 Each fault below was shown on a concrete case against an earlier version of the plan, and the table
 gives its severity, the fix now in Bunburia-FTL Plan and Bunburia-FTL Interface, and the run that
 covers it. Rows DR-1 to DR-8 come from the review of the architecture, rows R2-1 to R2-5 from a
-second review of the plan, rows LC-1 to LC-5 from the review of the lane count and closure
-changes, rows V-1 to V-7 from closing the verification gaps of release 1.0 for release 1.1, and
-rows PW-1 and PR-1 to PR-3 from the power plan of release 1.2, and rows ER-1 to ER-5 from the
-plan of release 1.3 for metal-only changes. Every case held and was fixed. The
-named runs are those of the
-testbench, the parameter runs are started by ``scripts/run_lanes.sh``, and the four-state reset run
-is ``tb/xprop_tb.sv``.
+second review of the plan, rows LC-1 to LC-5 from the review of the lane count and closure changes,
+rows V-1 to V-7 from closing the verification gaps of release 1.0 for release 1.1, rows PW-1 and
+PR-1 to PR-3 from the power plan of release 1.2, rows ER-1 to ER-5 from the plan of release 1.3 for
+metal-only changes, and rows MB-1 to MB-5 from the plan of the memory test of release 1.4. Every
+case held and was fixed. The named runs are those of the testbench, the parameter runs are started
+by ``scripts/run_lanes.sh``, and the four-state reset run is ``tb/xprop_tb.sv``.
 
 .. list-table::
    :header-rows: 1
@@ -307,6 +306,49 @@ is ``tb/xprop_tb.sv``.
        revision changes it, and the bench's expected value, by a patch in eco/ that make applies to
        a copy of the sources.
      - The metal-only runs R27 and R28, whose configuration builds from the patched copy
+   * - MB-1
+     - The test registers are clocked only during a test, and every register but the synchronizers
+       has a synchronous reset. A collar whose select starts at "test" after a random start or after
+       shift therefore keeps it through the core reset, and blocks or rewrites its macro.
+     - High
+     - The test clock gate is also enabled while the synchronized core reset is asserted, so every
+       register of the controller and the collars resets to idle (Bunburia-FTL Plan, section 9.5).
+     - Gate simulation from random starts, and in every run the check after the first reset that
+       MBIST_STATUS and MBIST_FAIL read 0 (mbist_reset)
+   * - MB-2
+     - START judged on the ring's snapshot view can be applied while the core is already enabled, or
+       inside a symbol paused by ENABLE = 0, and the test then rewrites the active bank and the
+       history words.
+     - High
+     - The ring accepts START only with ENABLE at 0 in its own copy and the channel idle, and the
+       core applies it only with its own ENABLE at 0 and its datapath idle. Otherwise the core
+       refuses it and sets MBIST_STATUS.REFUSED.
+     - mbist (START in the ring cycle after ENABLE = 1), mbist_refused (START in a paused symbol)
+   * - MB-3
+     - Both reference banks cannot be reloaded before an enable, because the active bank refuses
+       writes and a swap needs a first beat.
+     - Medium
+     - The reload is done in order: the idle bank, BANK_SELECT, ENABLE, and the other bank once
+       STATUS shows the swap (Bunburia-FTL Interface, section 4.6).
+     - mbist_refused and mbist_reset, each a test, the reload and symbols equal to the model, with
+       REF_REFUSED at 0
+   * - MB-4
+     - A test inside the workload run adds about 4.7 mW to the averaged power, past 52.5 mW.
+     - Medium
+     - No test runs in the workload run, so its power figure is that of the function alone. Power
+       and IR drop during a test are measured over a window of the test in a run of its own.
+     - The power figure and make macro-power of the release run, and the test-window power and IR
+       run @@MBIST_RUN@@
+   * - MB-5
+     - A fault-free memory passes March C- in any address order and with any background, so mutants
+       of the order, the background or one compare bit survive a fault-free bench.
+     - Medium
+     - MBIST_STATUS gives the test's cycle count, which every case that completes a test checks
+       exactly. Two runs plant a fault in history bits that the function never reads, a coupling
+       fault that only a descending element finds and a bridge that only the checkerboard finds,
+       and check MBIST_FAIL in full. Fault runs outside the bench cover every macro and fault kind.
+     - mbist and mbist_refused (CYCLES), mbist_coupling, mbist_bridge, the mutants check of the
+       release run, make mbist-faults
 
 Every named run passes on the two-lane RTL of release 1.3, in the bench of the whole sign-off run
 R28 and in the gate simulations of its final netlist. The lane runs at 2 to 8 lanes give 38 to 40
@@ -337,8 +379,9 @@ The following weaknesses remain and are listed so that they are not mistaken for
 * The power saved by the SRAM clock gates is the clock energy of the kit's SRAM model. A compiled
   SRAM that gates its own clock would not show most of that saving.
 * The SRAM clock gates' test enable is tied low, so a macro is clocked in shift and capture only
-  when the shifted state happens to enable it. No memory test runs through scan, and none was
-  planned.
+  when the shifted state happens to enable it. The macros are still in no scan chain. Release 1.4
+  adds a memory test of all twelve macros, but it is functional and runs over the register ring,
+  and it finds no data retention fault.
 * The metal-only stage was run on one change, a revision bit moved between its ties. No fix that
   uses spare cells was made, so mapping logic onto a cluster, tying a spare flop's clock to a leaf
   and splicing it into a chain were not exercised. No tool computes the mapping, and the change

@@ -244,8 +244,10 @@ flit (Bunburia-FTL Interface, section 5, derived in Bunburia-FTL Plan, section 6
 
 Power-up counts as a reset of both domains. The configuration is then lost, ERROR.CONFIG_LOST reads
 1, and pilot_tready stays 0 until software writes CONTROL.ENABLE = 1. Software loads the slot
-registers and the reference banks before it sets ENABLE. The behaviour at the ports during and
-after each reset alone is given in Bunburia-FTL Interface, section 5.
+registers before it sets ENABLE, and loads the reference banks in the order of Bunburia-FTL
+Interface, section 4.6, since only the idle bank of each cell can be written before a first beat.
+The behaviour at the ports during and after each reset alone is given in Bunburia-FTL Interface,
+section 5.
 
 6 Port Budgets
 ==============
@@ -349,7 +351,7 @@ as that model. A compiled SRAM that gates its own clock while it is not enabled 
 of that energy in the first place, so with such a macro the block's power would be close to the new
 figure both with and without the gates, and the gates would save little. The rest of the fall,
 0.35 mW net, is the 1.6 mW that the registers of the estimator pipeline save behind their new clock
-gates, less the gates themselves and a larger clock tree (Bunburia-FTL Plan, section 9.6).
+gates, less the gates themselves and a larger clock tree (Bunburia-FTL Plan, section 10.6).
 
 The static IR drop was computed on the block's own grid from the M9 pins down, and the
 specification's limit of 3 percent per rail (18.9 mV) was applied to that grid alone. It fell with
@@ -358,8 +360,98 @@ pins adds to the block's, so the limit must be shared out at the top, with the b
 (section 2) as its part. The macros' supply current now follows their accesses, so the chip's grid
 sees current steps at the start and end of each symbol. Those steps were not analysed.
 
-9 Limits of This Release
-========================
+9 Memory Test
+=============
+
+The block tests its twelve SRAM macros with a March C- controller of its own, at speed on core_clk,
+started and read over the register ring. The algorithm, the faults that it finds and its cost are
+given in Bunburia-FTL Plan, section 9, and the registers, the rules and the results in Bunburia-FTL
+Interface, sections 4.5 and 4.6.
+
+9.1 Running a Test
+------------------
+
+A test needs the loop disabled and the datapath idle, so it is run between pilot symbols, and
+pilot_tready stays 0 until the loop is enabled again. The register sequence is given in the table
+below. Every write is retried until it is acknowledged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 18 54
+
+   * - Step
+     - Access
+     - Register
+     - Value or condition
+   * - 1
+     - Write
+     - CONTROL
+     - 0x00000000, after the last beat of a symbol has been accepted
+   * - 2
+     - Write
+     - MBIST_CONTROL
+     - 0x00000001, or 0x00000003 to run with EXPECT_FAIL
+   * - 3
+     - Read, repeated
+     - MBIST_STATUS
+     - Until BUSY reads 0
+   * - 4
+     - Read
+     - MBIST_FAIL
+     - When MBIST_STATUS shows DONE with PASS at 0
+   * - 5
+     - Reload
+     - REFERENCE, BANK_SELECT, CONTROL, STATUS
+     - The steps of Bunburia-FTL Interface, section 4.6, which also enable the loop
+
+After step 3, PASS with DONE means that every read of every macro matched. A fail bit names a
+failing macro, and MBIST_FAIL gives the first failing read with its macro, address, March element
+and background. The instance of each macro number is listed in Bunburia-FTL Interface, section 4.5.
+REFUSED means that the core was not idle when the START arrived, because ENABLE was cleared inside a
+symbol or before its evaluation had ended. Nothing was changed then, and software repeats the
+sequence once the symbol and its evaluation have ended. A run with EXPECT_FAIL must fail every macro
+at its first read, with the values that the interface gives, and so shows that the compare and fail
+paths work.
+
+9.2 Test Time
+-------------
+
+A test takes 5,126 core_clk cycles, 3.476 us (Bunburia-FTL Plan, section 9.3). Seen from the ring,
+MBIST_STATUS reads BUSY = 0 about 3.52 us (about 704 ring_clk cycles) after the START was
+acknowledged, because the ring clears its mark only with a snapshot requested after the core took
+the START.
+
+9.3 Faults Covered
+------------------
+
+The test finds stuck-at, transition and address decoder faults, coupling faults between words, and
+bridges between the bits of a word that the checkerboard holds at opposite values, in every bit of
+all twelve macros. It does not find data retention faults, since no pause is made, nor faults that
+need more than one read, nor most neighbourhood pattern-sensitive faults. The macros are in no scan
+chain. The fault classes are listed in Bunburia-FTL Plan, section 9.2.
+
+9.4 Power and IR Drop During a Test
+-----------------------------------
+
+A test clocks all twelve macros in every cycle, which the workload never does, so the power at the
+workload in section 2 holds no test. Over a window of run @@MBIST_RUN@@ that holds only the test,
+the power at SS is @@MBIST_POWER@@ and the static IR drop on the worst rail is @@MBIST_IR@@. Both are
+estimates on the SRAM figures of section 8. The chip's grid sees the current of all twelve macros
+start and stop together at the ends of a test, and like the steps of section 8 this was not
+analysed.
+
+9.5 After a Test
+----------------
+
+The test overwrites every history word and both reference banks of each cell. BANK_SELECT and the
+bank state in STATUS are not changed, and the first symbol after the test correlates nothing. Both
+banks are reloaded in the order of Bunburia-FTL Interface, section 4.6, because the active bank
+refuses writes until the first beat has swapped it out. A core reset during a test stops it and
+leaves the same state, so the same reload follows the recovery. A ring reset leaves a running test
+alone, but it clears EXPECT_FAIL and loses a START that had not yet reached the core.
+
+10 Limits of This Release
+=========================
 
 The items below were not signed off to the specification's figures, or rest on estimates:
 
@@ -374,31 +466,34 @@ The items below were not signed off to the specification's figures, or rest on e
   written.
 * The kit has no layout of the SRAM macros, so the GDS holds their abstracts, and the chip must
   merge their layout where it is available.
+* The macros are still in no scan chain. They are tested only by the memory test of section 9,
+  which runs over the register ring and finds no data retention fault.
 
-10 Metal-Only Fixes
+11 Metal-Only Fixes
 ===================
 
-10.1 Release Identity
+11.1 Release Identity
 ---------------------
 
 The ID register (ring index 0x000) tells releases apart. Its high half is 0x4246 in every release,
 and its low half is the release, major number in bits 15 to 12, minor in 11 to 8 and metal revision
-in 7 to 0. Release 1.3 reads 0x42461300. Releases 1.0 to 1.2 all read 0x42460001, so software
-cannot tell release 1.0, which takes a first beat that cuts a symbol short at once, from releases
-1.1 and 1.2, which hold that beat on the pins. The encoding never gives 0x0001, since its major
-number is at least 1, so a reading of 0x42460001 still marks one of those three releases.
-Each bit of the low half comes from one of a pair of tie cells placed side by side, so a metal
-revision changes the value read without a new base layer.
+in 7 to 0. Release 1.3 reads 0x42461300, and release 1.4, which adds the memory test, reads
+0x42461400. Releases 1.0 to 1.2 all read 0x42460001, so software cannot tell release 1.0, which
+takes a first beat that cuts a symbol short at once, from releases 1.1 and 1.2, which hold that beat
+on the pins. The encoding never gives 0x0001, since its major number is at least 1, so a reading of
+0x42460001 still marks one of those three releases. Each bit of the low half comes from one of a
+pair of tie cells placed side by side, so a metal revision changes the value read without a new base
+layer.
 
-10.2 Spare Cells
+11.2 Spare Cells
 ----------------
 
-The layout holds spare cells for a fix made in metal (Bunburia-FTL Plan, section 9.7). The inventory
+The layout holds spare cells for a fix made in metal (Bunburia-FTL Plan, section 10.7). The inventory
 below is generated from the final layout by scripts/spare_inventory.py (``make spare-inventory``).
 
 .. include:: spare_inventory.rst
 
-10.3 Making a Metal Revision
+11.3 Making a Metal Revision
 ----------------------------
 
 A metal revision is made as follows:

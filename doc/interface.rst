@@ -472,7 +472,7 @@ indexes are never acknowledged. Unused bits read 0, and writes to them are ignor
    * - 0x000
      - ID
      - RO
-     - 0x42461300
+     - 0x42461400
      - Block identity and release
    * - 0x001
      - CONTROL
@@ -499,6 +499,16 @@ indexes are never acknowledged. Unused bits read 0, and writes to them are ignor
      - snapshot
      - from the core
      - Evaluations and malformed symbols
+   * - 0x006
+     - MBIST_CONTROL
+     - RW
+     - 0x00000000
+     - Memory test start and EXPECT_FAIL
+   * - 0x007
+     - MBIST_STATUS
+     - snapshot
+     - from the core
+     - Memory test state, fail bits and cycle count
    * - 0x008
      - C0_FREQ
      - snapshot
@@ -519,6 +529,11 @@ indexes are never acknowledged. Unused bits read 0, and writes to them are ignor
      - snapshot
      - from the core
      - T of cell 1
+   * - 0x00C
+     - MBIST_FAIL
+     - snapshot
+     - from the core
+     - First failing read of the memory test
    * - 0x010 + 4s
      - SLOT_DISTANCE(s)
      - RW
@@ -545,15 +560,16 @@ indexes are never acknowledged. Unused bits read 0, and writes to them are ignor
      -
      - Reference words
 
-ID[15:0] gives the release, so software can tell which behaviour the block has. Releases 1.0 to
-1.2 read 0x42460001, which the release encoding never gives, since its major number is at least 1.
-Release 1.3 reads 0x42461300. A metal revision changes only METAL, so release 1.3 after its first
-metal-only fix reads 0x42461301. Each ID[15:0] bit is driven by one of a pair of tie cells, and a
-metal revision moves the bit's net to the other cell of its pair (Bunburia-FTL Integration Notes,
-section 10).
+ID[15:0] gives the release, so software can tell which behaviour the block has. Releases 1.0 to 1.2
+read 0x42460001, which the release encoding never gives, since its major number is at least 1.
+Release 1.3 reads 0x42461300, and release 1.4, which adds the memory test, reads 0x42461400. A metal
+revision changes only METAL, so release 1.3 after its first metal-only fix reads 0x42461301. Each
+ID[15:0] bit is driven by one of a pair of tie cells, and a metal revision moves the bit's net to
+the other cell of its pair (Bunburia-FTL Integration Notes, section 11).
 
 RW registers read back the ring copy. Snapshot registers hold the value of the latest status
-snapshot returned from the core, and they cannot be written. Writes to ID and to snapshot registers,
+snapshot returned from the core, and they cannot be written. The one exception is MBIST_STATUS.BUSY,
+which also reads 1 while the ring marks a test (section 4.5). Writes to ID and to snapshot registers,
 and reads of REFERENCE, are not acknowledged. ERROR bits are cleared by writing 1 to them.
 
 The fields are given in the table below. Signed fields are two's complement.
@@ -577,7 +593,7 @@ The fields are given in the table below. Signed fields are two's complement.
    * - ID
      - [11:8]
      - MINOR
-     - Release minor number (3)
+     - Release minor number (4)
    * - ID
      - [7:0]
      - METAL
@@ -675,9 +691,10 @@ The fields are given in the table below. Signed fields are two's complement.
      - symbols
      - Sixteen QPSK symbols, element j of the word in bits [2j+1:2j]
 
-The index of a REFERENCE write selects the cell in bit 9, the bank in bit 8 and the word in bits
-[7:0]. Word ``s*64 + (k >> 4)`` of a bank holds element k of slot s. Bit 0 of a symbol set means
-I = -1, and bit 1 set means Q = -1.
+The fields of MBIST_CONTROL, MBIST_STATUS and MBIST_FAIL are given in section 4.5. The index of a
+REFERENCE write selects the cell in bit 9, the bank in bit 8 and the word in bits [7:0]. Word
+``s*64 + (k >> 4)`` of a bank holds element k of slot s. Bit 0 of a symbol set means I = -1, and bit
+1 set means Q = -1.
 
 4.3 Acceptance Rules
 --------------------
@@ -698,20 +715,24 @@ and software retries it. Only the refusal of a reference write because of its ba
    * - Read of a snapshot register
      - ring_copy_valid, the core domain is out of reset, and a snapshot taken since the core's last
        reset has returned
-   * - Write of CONTROL or SLOT_*
+   * - Write of SLOT_*
      - ring_copy_valid, the core domain is out of reset with its copy complete, and the configuration
        channel is idle (no transfer or replay in flight)
+   * - Write of CONTROL
+     - As for SLOT_*, and no test is marked (section 4.5)
    * - Write of BANK_SELECT
      - As for CONTROL, and the reference FIFO is empty as seen by the ring
+   * - Write of MBIST_CONTROL
+     - As for BANK_SELECT, and ENABLE is 0 in the ring copy
    * - Write of REFERENCE (cell c, bank b)
-     - ring_copy_valid, the core domain is out of reset, the bank selection is confirmed, the
-       reference FIFO is not full, and bank b is idle in the ring's snapshot view (b differs from
-       ACTIVE_c and PENDING_c is 0)
+     - ring_copy_valid, the core domain is out of reset, no test is marked, the bank selection is
+       confirmed, the reference FIFO is not full, and bank b is idle in the ring's snapshot view (b
+       differs from ACTIVE_c and PENDING_c is 0)
 
 A reference write refused only because bank b is active or pending in the ring's snapshot view sets
-ERROR.REF_REFUSED. A reference write refused for any other reason (unconfirmed selection, FIFO full,
-reset, invalid copy) sets nothing. REF_REFUSED and CONFIG_LOST are sticky. They are cleared only by a
-write of 1 or by a ring reset.
+ERROR.REF_REFUSED. A reference write refused for any other reason (a marked test, unconfirmed
+selection, FIFO full, reset, invalid copy) sets nothing. REF_REFUSED and CONFIG_LOST are sticky.
+They are cleared only by a write of 1 or by a ring reset.
 
 4.4 Reference Banks
 -------------------
@@ -727,6 +748,220 @@ into the named bank, which is idle at that time. After a BANK_SELECT write, the 
 unconfirmed until a snapshot taken after the core applied the write has returned to the ring. To load
 a bank, software writes the references into the idle bank, then writes BANK_SELECT, then polls
 STATUS until ACTIVE_c shows the new bank and PENDING_c is 0, which happens at the next first beat.
+
+4.5 Memory Test
+---------------
+
+The block tests its twelve SRAM macros with March C- at speed (Bunburia-FTL Plan, section 9). A test
+is started by a write of MBIST_CONTROL with START = 1, and its result is read in MBIST_STATUS and
+MBIST_FAIL. The macros are numbered as in the table below, and macro n has fail bit 4 + n in
+MBIST_STATUS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Number
+     - Macro
+     - Instance
+   * - 4c + a
+     - History of cell c, antenna a (fakeram_256x64)
+     - ``u_front_correlator.g_cell[c].g_antenna[a].u_history.u_sram.u_macro``
+   * - 8 + 2c + b
+     - Reference bank b of cell c (fakeram7_256x32)
+     - ``g_reference[c].u_reference_store.g_bank[b].u_sram.u_macro``
+
+The fields of MBIST_CONTROL are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 14 10 50
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Description
+   * - [0]
+     - START
+     - W, reads 0
+     - 0
+     - Writing 1 asks for a test. The bit is a command, which is not stored and never replayed.
+   * - [1]
+     - EXPECT_FAIL
+     - RW
+     - 0
+     - Every read of the test is compared with the inverse of its expected word. The test takes the
+       value written together with START. A ring reset clears the bit, and it is never replayed.
+   * - [31:2]
+     -
+     - reads 0
+     - 0
+     -
+
+The fields of MBIST_STATUS are given in the table below. Every field reads 0 after a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 14 10 50
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Description
+   * - [0]
+     - BUSY
+     - snapshot
+     - 0
+     - A test runs in the core, or the ring marks a test
+   * - [1]
+     - DONE
+     - snapshot
+     - 0
+     - The last test that was applied ran to its end
+   * - [2]
+     - PASS
+     - snapshot
+     - 0
+     - DONE, and no fail bit is set
+   * - [3]
+     - REFUSED
+     - snapshot
+     - 0
+     - The last START that reached the core was refused by it
+   * - [11:4]
+     - HISTORY_FAIL
+     - snapshot
+     - 0
+     - Bit 4 + n is set when a read of history macro n failed (n = 0 to 7)
+   * - [15:12]
+     - REFERENCE_FAIL
+     - snapshot
+     - 0
+     - Bit 4 + n is set when a read of reference macro n failed (n = 8 to 11)
+   * - [28:16]
+     - CYCLES
+     - snapshot
+     - 0
+     - core_clk cycles for which the core's BUSY was 1 in the last test, counting up while it runs
+   * - [31:29]
+     -
+     - reads 0
+     - 0
+     -
+
+The fields of MBIST_FAIL, which records the first failing read of the last test, are given in the
+table below. Every field reads 0 after a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 14 10 50
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Description
+   * - [3:0]
+     - MACRO
+     - snapshot
+     - 0
+     - Number of the failing macro, the lowest when several fail on the same read
+   * - [11:4]
+     - ADDRESS
+     - snapshot
+     - 0
+     - Word address of the read
+   * - [14:12]
+     - ELEMENT
+     - snapshot
+     - 0
+     - March element of the read, 1 to 5 (Bunburia-FTL Plan, section 9.1)
+   * - [15]
+     - BACKGROUND
+     - snapshot
+     - 0
+     - 0 for the solid background, 1 for the checkerboard
+   * - [16]
+     - VALID
+     - snapshot
+     - 0
+     - A failing read was recorded. Every other field is 0 while VALID is 0.
+   * - [31:17]
+     -
+     - reads 0
+     - 0
+     -
+
+A write of MBIST_CONTROL is acknowledged under the rule of section 4.3. An acknowledged write stores
+EXPECT_FAIL in the ring copy and sends both bits to the core, where a transfer with START = 0
+changes nothing. The core applies a START only when its own copy of ENABLE is 0 and its datapath is
+idle, with no symbol in progress or started, the skid buffer empty, no evaluation outstanding and
+every history write queue empty. Otherwise the START is refused. The effect of each event on the two
+registers is given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Event
+     - MBIST_STATUS
+     - MBIST_FAIL
+   * - START applied
+     - BUSY = 1, every other field 0, CYCLES then counts up
+     - 0
+   * - START refused
+     - REFUSED = 1, every other field unchanged
+     - Unchanged
+   * - Fault-free test ends, EXPECT_FAIL = 0
+     - 0x14060006 (DONE, PASS, CYCLES = 5126)
+     - 0x00000000
+   * - Fault-free test ends, EXPECT_FAIL = 1
+     - 0x1406FFF2 (DONE, every fail bit, CYCLES = 5126)
+     - 0x00011000 (VALID, ELEMENT 1, address 0, macro 0, solid)
+   * - Test ends with failing reads
+     - DONE, the fail bit of every failing macro, PASS = 0, CYCLES = 5126
+     - The first failing read
+   * - core_rst_n asserted, also during a test
+     - 0
+     - 0
+
+The ring marks a test from the acknowledged START until a snapshot that was requested after the core
+had taken the START (the configuration channel idle) shows the core's BUSY at 0. A snapshot that
+shows BUSY = 1 also sets the mark, which restores it after a ring reset. While the mark is set,
+writes of CONTROL, BANK_SELECT, MBIST_CONTROL and REFERENCE are not acknowledged and set no error
+bit, and MBIST_STATUS reads BUSY = 1. Software therefore polls MBIST_STATUS until BUSY reads 0, and
+every other field then belongs to the last START, applied or refused. While BUSY reads 1, the other
+fields may still hold the results of an earlier test.
+
+A SLOT_* write is acknowledged during a test. Its transfer waits in the core until the test ends,
+and the configuration channel stays busy meanwhile, so every later configuration write is refused
+until then. A configuration transfer or a reference word that reaches the core during a test waits
+for its end. ENABLE stays 0 through a test, so pilot_tready is 0.
+
+A test overwrites every history word and both reference banks of both cells, and it leaves
+BANK_SELECT, ACTIVE_c and PENDING_c unchanged. An applied START also clears the history
+qualification (prev_count), so the first symbol after a test correlates nothing, as after a core
+reset, and no word written by the test is used. The reference banks are reloaded as section 4.6
+gives.
+
+4.6 Reloading Both Reference Banks
+----------------------------------
+
+After a memory test, and after a core reset that met one, both banks of each cell hold test data.
+The active bank refuses writes, and a cell swaps banks only when a first beat is taken, which needs
+ENABLE = 1. Both banks therefore cannot be loaded before the loop is enabled, and software reloads
+them in the following order:
+
+1. Write the references of every slot in use into the idle bank of each cell.
+2. Write BANK_SELECT with those banks, so that each cell has a pending swap.
+3. Write CONTROL.ENABLE = 1. The first beat taken swaps every pending cell to its new bank.
+4. Poll STATUS until ACTIVE_c shows the new bank and PENDING_c is 0 for each cell, then write the
+   references into the other bank, which is now idle.
+
+The symbol of the first beat reads the reloaded bank, and it is not correlated (section 4.5). The same
+order loads both banks after power-up, when bank 0 of each cell is active.
 
 5 Resets at the Ports
 =====================
@@ -747,11 +982,14 @@ table below.
        beat is accepted from then until the core copy is complete again after the release. The ring
        keeps passing flits, but no access to the core side is acknowledged during the reset and until
        the replay has committed. After it, beats are discarded until the next first beat, and the first
-       symbol after it correlates nothing.
+       symbol after it correlates nothing. A memory test stops, the macros return to the function,
+       and MBIST_STATUS and MBIST_FAIL read 0.
    * - ring_rst_n
      - ring_out_valid is 0 between the edges of section 5.1. The core keeps tracking and the fe\_ and
        eq\_ ports keep updating. After the release only ID and ERROR are answered until the reload
        snapshot has returned, after which the RW registers and the bank state read as in the core.
+       A memory test runs on, MBIST_STATUS reads BUSY = 1 until it has ended, and EXPECT_FAIL
+       reads 0.
    * - Both, or one during the other's recovery
      - As above, then ERROR.CONFIG_LOST reads 1, every RW register reads 0, and pilot_tready stays
        0 until software writes CONTROL.ENABLE = 1. This is also the state after power-up.
@@ -759,7 +997,10 @@ table below.
 A reset of either domain clears both sides of every crossing. A configuration write or a reference
 write that was acknowledged but had not yet reached the core is lost by a ring reset, and a reference
 write still in the FIFO is lost by a core reset, so software reads the configuration back and reloads
-the idle bank after a reset.
+the idle bank after a reset. A START lost in this way starts no test, and MBIST_STATUS then reads
+BUSY = 0 with the fields of the test before it, so software repeats a test whose START met a ring
+reset. A core reset during a test leaves test data in both banks, which are reloaded as section 4.6
+gives.
 
 5.1 Edges of a Reset
 --------------------
@@ -938,3 +1179,56 @@ that begins its failure message.
        and ENABLE is 0.
      - Decided
      - recovery, overlap
+   * - C19
+     - A START against an ENABLE write acknowledged in the ring cycle before
+     - The START is not acknowledged, because the ENABLE write keeps the configuration channel busy,
+       and after ENABLE = 1 the ring copy's ENABLE is 1 as well. Software retries it. After
+       ENABLE = 0, the retried START reaches the core after ENABLE and is decided there (C20).
+     - Decided
+     - mbist
+   * - C20
+     - A START against a symbol paused by ENABLE = 0
+     - The ring acknowledges the START, and the core refuses it because its datapath is not idle.
+       REFUSED is set and nothing else changes. The symbol continues when ENABLE is set again.
+     - Decided
+     - mbist_refused
+   * - C21
+     - A write of CONTROL, BANK_SELECT, REFERENCE or MBIST_CONTROL against a running test
+     - Not acknowledged while the test is marked, and no error bit is set, REF_REFUSED included.
+       Software retries the write once MBIST_STATUS reads BUSY = 0.
+     - Decided
+     - mbist_refused
+   * - C22
+     - A SLOT_* write against a running test
+     - Acknowledged. The transfer waits in the core and is applied when the test ends. The channel
+       stays busy meanwhile, so every later configuration write is refused until then.
+     - Decided
+     - mbist_refused
+   * - C23
+     - A configuration transfer or a reference word that reaches the core during a test
+     - It waits until the test has ended and is then applied, so the function writes no macro during
+       a test. Under the rules of section 4.3 only a SLOT_* transfer can arrive then (C22), since a
+       START needs an empty reference FIFO and REFERENCE writes are refused while the test is marked.
+     - Decided
+     - mbist_refused (transfer), @@CASE@@ (reference word)
+   * - C24
+     - core_rst_n against a running test
+     - The test stops with the core's logic and the macros return to the function. After the replay
+       MBIST_STATUS and MBIST_FAIL read 0. The history and both reference banks hold test data in
+       part, and the banks are reloaded as section 4.6 gives.
+     - Decided
+     - mbist_reset
+   * - C25
+     - ring_rst_n against a running test
+     - The test runs to its end. The ring's mark is cleared with the ring copy, and the reload
+       snapshot, which shows BUSY = 1, sets it again before any write is acknowledged, so the writes
+       of C21 stay refused. EXPECT_FAIL reads 0 afterwards, and the result reads as after any test.
+     - Decided
+     - @@CASE@@
+   * - C26
+     - A memory test against the history and the reference banks
+     - The test overwrites every history word and both banks of both cells, and leaves BANK_SELECT,
+       ACTIVE_c and PENDING_c unchanged. The applied START clears the history qualification, so the
+       first symbol after the test correlates nothing. The banks are reloaded as section 4.6 gives.
+     - Decided
+     - mbist_refused, mbist_reset

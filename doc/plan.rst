@@ -10,7 +10,7 @@ cell (cell 0) and the target cell (cell 1), from tracking reference signals that
 resource elements. It is the hard macro ``bunburia_ftl`` on ASAP7, clocked by ``core_clk`` at
 1474.56 MHz (0.678168 ns, twelve times the 122.88 Msps sample rate), with twelve SRAM macros. It
 was planned at about 80,000 placed cells, and it is built at the lane count nearest that size, two
-lanes, with 86,558 placed cells (section 9.1).
+lanes, with 86,558 placed cells (section 10.1).
 
 Pilot elements arrive from the FFT as pairs of adjacent elements for four antennas on a 256-bit
 stream. Each pair is solved as an exact 2x2 system against both cells' QPSK references, which
@@ -20,7 +20,8 @@ the current loop words is removed. Two accumulators per cell collect a Doppler v
 sampling-offset vector over the symbol. At the end of the symbol an angle unit and a
 proportional-integral loop filter turn them into a new frequency word and timing word for the
 front end, and into error and level words for the equalizer. Configuration, status and the
-reference sequences are reached over a daisy-chained register ring clocked by ``ring_clk``.
+reference sequences are reached over a daisy-chained register ring clocked by ``ring_clk``, which
+also starts and reads a built-in test of the twelve macros (section 9).
 
 The ports, the register map and the behaviour seen at the ports are specified in Bunburia-FTL
 Interface. The requirements are in Bunburia-FTL Requirements.
@@ -268,7 +269,7 @@ With fewer lanes the eight products of consecutive beats form one stream that th
 order, LANES per cycle, so a beat may straddle two cycles. Stream item j is the product of cell
 j mod 2 and antenna j / 2, so at two lanes each cycle carries one antenna of both cells. A 410-beat
 symbol (3280 products) takes about 3280 / LANES cycles, and the history stores and every other unit
-keep their full size. The block is built at LANES = 2 (section 9.1).
+keep their full size. The block is built at LANES = 2 (section 10.1).
 
 Below eight lanes the product path adds issue cycles to the loop latency, ceil(8 / LANES) - 1 of
 them for a beat that starts on a cycle boundary. The measures below keep the 40-cycle limit at every
@@ -297,7 +298,7 @@ sum), and at most 40 at every other count, for a sustained 273-RB symbol and for
 an idle gap (runs/, lane counts).
 
 The loop latency counts from the cycle in which the last beat of a symbol is accepted (``tvalid &&
-tready``) to the cycle in which ``fe_update`` is 1. Its limit at eight lanes is in section 12, and
+tready``) to the cycle in which ``fe_update`` is 1. Its limit at eight lanes is in section 13, and
 the plan is shown in the table below.
 
 .. list-table::
@@ -339,7 +340,7 @@ The table gives the eight-lane path. The front input takes 5 cycles from an acce
 estimate, the correlator 5 more to the pair's antenna sum (7 at two lanes, as derived above), and the loop 28 cycles from there to fe_update. The rotator's 24-bit phase
 accumulator and the 40-bit correlation accumulators complete in one cycle each behind their load or
 clear select, and they must never be retimed. Every other row is pipelined to the stage rule of
-section 10. A row that grows must be paid for in another row, because the equalizer consumes both
+section 11. A row that grows must be paid for in another row, because the equalizer consumes both
 cells' updates on a fixed schedule.
 
 6 Clocks, Resets and Modes
@@ -398,13 +399,13 @@ effect of each reset is given in the table below.
      - Recovery
    * - core_rst_n alone
      - History qualification (prev_count), loop integrators and words, fe\_ and eq\_ outputs, bank
-       state, the core copy, counters, both sides of every crossing
+       state, the core copy, counters, a memory test and its results, both sides of every crossing
      - The ring replays every configuration register to the core, then commits. pilot_tready stays 0
        until the commit, and beats are discarded until the next first beat.
    * - ring_rst_n alone
-     - The ring copy (marked invalid), ERROR, both sides of every crossing
-     - The core keeps tracking. No core-side access is acknowledged until one snapshot has reloaded the
-       ring copy of the configuration and the bank state from the core.
+     - The ring copy (marked invalid, with EXPECT_FAIL), ERROR, both sides of every crossing
+     - The core keeps tracking, and a memory test runs on. No core-side access is acknowledged until
+       one snapshot has reloaded the ring copy of the configuration and the bank state from the core.
    * - Both, or one during the other's recovery
      - Both copies are lost
      - The ring loads the defaults (all zeros), sets ERROR.CONFIG_LOST and replays the defaults. ENABLE
@@ -463,12 +464,13 @@ words, 1,024 symbols each, which covers 273 RB at three pilots per RB. One refer
 eight beats.
 
 The wrappers (sram_history, sram_reference) drive ce_in from read or write and we_in from write, and
-never assert both in one cycle. Read data is captured two cycles after the read request in a register
-beside the macro pins, with no logic between rd_out and that register, because the access time is
-218 ps of a 678 ps period. That register is clocked through a clock gate enabled by the read request
-delayed by one cycle. The platform's behavioural model of these macros ORs a write into the old word
-and gives X when ce_in is 0. The testbench therefore uses a correct model of its own, and the RTL
-captures rd_out only in the cycle after a read.
+never assert both in one cycle. The memory test collar of section 9 selects between the function's
+access and the test's in front of the pins. Read data is captured two cycles after the read request
+in a register beside the macro pins, with no logic between rd_out and that register, because the
+access time is 218 ps of a 678 ps period. That register is clocked through a clock gate enabled by
+the read request delayed by one cycle. The platform's behavioural model of these macros ORs a write
+into the old word and gives X when ce_in is 0. The testbench therefore uses a correct model of its
+own, and the RTL captures rd_out only in the cycle after a read.
 
 Each macro's clock comes from a clock gate of its own in the wrapper, so the macro sees a clock edge
 only in a cycle in which it is accessed. The kit's SRAM models charge 1.345 pJ on every edge of clk,
@@ -484,10 +486,10 @@ enable is listed below for each wrapper.
      - Source
    * - sram_history
      - read or write, equal to ce_in
-     - the history store's port registers
+     - the history store's port registers, or the collar's command register
    * - sram_reference
-     - read window of the active bank, or write
-     - symbol_control's read window, the ring's write
+     - read window of the active bank, test read, or write
+     - symbol_control's read window, the collar's command register, the ring's write
 
 The reference read also waits for the history hold, which is ORed from both macro rows and arrives
 late. The read window leaves that hold out, so the gate's enable settles well before the read. Every
@@ -509,17 +511,353 @@ plain flops outside the chains, so no chain begins or ends on a synchronizer sta
 
 Clock gates are integrated clock-gating cells (ICGx1_ASAP7_75t_L) behind the clock_gate wrapper,
 with their test enable on scan_en, so every gated register shifts in shift mode. The RTL gates the
-angle units' pipelines, the SRAM pin registers, the per-antenna copy of the head beat and each of
-the four joint estimator stages, which load only with a beat. Synthesis infers further gates with
-the same cell for registers with an enable of eight bits or more. Three quarters of the registers
-are then clocked through a gate. The SRAM clock gates are the only ones with the test enable tied
-low (section 7). scan_en is distributed by a buffer tree.
+angle units' pipelines, the SRAM pin registers, the memory test logic (section 9.5), the per-antenna
+copy of the head beat and each of the four joint estimator stages, which load only with a beat.
+Synthesis infers further gates with the same cell for registers with an enable of eight bits or
+more. Three quarters of the registers are then clocked through a gate. The SRAM clock gates are the
+only ones with the test enable tied low (section 7). scan_en is distributed by a buffer tree.
 
-9 Floorplan and Clocking
-========================
+9 Memory Test
+=============
 
-9.1 Outline
------------
+The twelve macros are tested by a memory built-in self-test (MBIST) at speed on core_clk. One
+controller, mbist_controller, runs March C- on all twelve macros in parallel. A collar,
+mbist_collar, inside each SRAM wrapper applies the controller's commands to its macro and compares
+every word read. The test is started and read over the register ring through MBIST_CONTROL,
+MBIST_STATUS and MBIST_FAIL (Bunburia-FTL Interface, section 4.5). It needs the loop disabled and
+the datapath idle, and it overwrites every history word and both reference banks of each cell.
+
+9.1 Algorithm
+-------------
+
+The March C- elements are numbered 0 to 5, and MBIST_FAIL reports the element of a failing read by
+that number. They are listed in the table below, where 0 at an address stands for the background
+word of that address and 1 for its inverse.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Element
+     - Address order
+     - Operations at each address
+   * - 0
+     - Ascending
+     - w0
+   * - 1
+     - Ascending
+     - r0, w1
+   * - 2
+     - Ascending
+     - r1, w0
+   * - 3
+     - Descending (255 down to 0)
+     - r0, w1
+   * - 4
+     - Descending
+     - r1, w0
+   * - 5
+     - Ascending
+     - r0
+
+The whole March runs first on the solid background, in which every bit of the background word is 0,
+and then on the checkerboard, in which bit i of the word at address A is (i + A) mod 2. Address 0
+then holds 0xAAAA...AAAA and address 1 holds 0x5555...5555. One operation is issued in every
+core_clk cycle, with no gap between elements or backgrounds.
+
+Every read compares the whole word, 64 or 32 bits, including the history bits that the function
+always writes as 0. A read fails when its word differs from the expected word in any bit. Each
+macro's failing reads set its own fail bit, and the first failing read in test order is recorded
+with its macro, address, element and background. When several macros fail on the same read, the
+lowest macro number is recorded. With EXPECT_FAIL set, every read is compared with the inverse of
+its expected word, so a fault-free test fails every macro at its first read. This shows the
+compares and the fail path at work, which a passing test cannot show.
+
+9.2 Faults Covered
+------------------
+
+The fault classes that the test detects and those that it misses are given in the table below. A
+detected class is detected in every bit of a word, because every read compares the whole word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 12 50
+
+   * - Fault
+     - Detected
+     - Reason
+   * - Stuck-at
+     - Yes
+     - Every cell is read as 0 and as 1
+   * - Transition, rising and falling
+     - Yes
+     - Every cell is written from 0 to 1 and from 1 to 0, and read after each write
+   * - Address decoder faults, two addresses aliased
+     - Yes
+     - Every address is read after writes in both address orders
+   * - Coupling between cells of different words, of the idempotent, inversion and state kinds
+     - Yes
+     - Aggressors switch both ways in both address orders, and victims are read in both states
+   * - Bridge between two bits of one word whose indexes differ by an odd number (adjacent bits
+       among them)
+     - Yes
+     - The checkerboard holds the two bits at opposite values
+   * - Coupling within one word, and bridges between bits whose indexes differ by an even number
+     - No, in general
+     - A word is written as a whole, and such bits hold equal values in both backgrounds
+   * - Data retention
+     - No
+     - No pause lies between a write and its read
+   * - Dynamic and read-disturb faults that need more than one read
+     - No
+     - Every write is followed by one read only
+   * - Neighbourhood pattern-sensitive faults
+     - Mostly not
+     - Two backgrounds set few of the neighbourhood patterns
+   * - Faults in the macro's clock gate and in the collar's select
+     - In part
+     - Only as far as the test's own accesses exercise them, so their functional inputs are not tested
+
+The macros stay in no scan chain (section 7), so this test is their only one.
+
+9.3 Test Time
+-------------
+
+Each background takes 256 operations in element 0, 2 x 256 in each of elements 1 to 4 and 256 in
+element 5, so a test issues 2 x (256 + 4 x 512 + 256) = 5,120 operations. The edge that applies
+START sets BUSY, and MBIST_STATUS.CYCLES counts every core_clk edge after it up to the edge at
+which BUSY falls. The count is derived in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Edges
+     - Count
+     - Register loaded
+   * - 1 to 5,120
+     - 5,120
+     - Controller command register, one operation at each edge
+   * - 5,121 to 5,125
+     - 5
+     - For the last read: collar command register, macro, pin register, collar compare register,
+       controller fail register
+   * - 5,126
+     - 1
+     - Controller result registers, where BUSY falls
+   * - Total
+     - 5,126
+     -
+
+The first command is loaded one edge after the applied START, and every read's result reaches the
+result registers six edges after its command. A test therefore takes 5,126 cycles, which is
+3.476 us at 678.168 ps.
+
+A test clocks all twelve macros in every cycle, which no function does. No test runs in the workload
+run, so the power at the workload (section 10.6) remains that of the function alone. The power and
+IR drop during a test are measured over a window of the test and given in Bunburia-FTL Integration
+Notes, section 9.
+
+9.4 Controller and Collars
+--------------------------
+
+The controller's sequencer steps through the elements and addresses and sends one 14-bit command in
+every cycle to all twelve collars: select, read, write, compare, background, polarity and the 8-bit
+address. Each collar registers the command beside its macro. While select is 1, the collar drives
+the macro's read, write, address and write data from the command in place of the function's, and
+builds the write word from the background, the polarity and the parity of the address. Two check
+stages carry a read's compare flag, background, polarity and address parity to the cycle in which
+the pin register holds its word, and the collar's fail register is set when the word differs from
+the expected one. The twelve fail bits return to the controller's fail register. The controller
+keeps a 14-bit record of each operation (compare, last, background, element, address) in a shift
+register as deep as that path, so each read's result meets its own record.
+
+The controller's registers are counted by field in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 76 24
+
+   * - Field
+     - Registers
+   * - Sequencer: running, background, element, step, second operation of a pair, EXPECT_FAIL
+     - 15
+   * - Command to the collars
+     - 14
+   * - Record of the operation issued
+     - 14
+   * - Records of the reads in flight, five of 14 bits
+     - 70
+   * - Fail register, one bit per macro
+     - 12
+   * - Status: BUSY, DONE, PASS, REFUSED
+     - 4
+   * - Fail bits
+     - 12
+   * - CYCLES
+     - 13
+   * - First failure
+     - 17
+   * - Total
+     - 171
+
+A collar holds 23 registers: the command (14), two check stages of 4 bits and the fail bit. The
+twelve collars hold 276, and the test logic 447 in all. Their areas in the synthesis of release 1.4
+are given in the table below, with the rest of the block's change taken as the difference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part
+     - Area (um2)
+   * - Controller
+     - 89.6
+   * - History collars, 8 x 21.3
+     - 170.4
+   * - Reference collars, 4 x 18.2
+     - 72.8
+   * - Ring node, added registers and decode
+     - +41.1
+   * - Core registers, START decision
+     - +4.2
+   * - Rest of the block, by difference
+     - -21.5
+   * - Total change
+     - +356.6
+
+The synthesized netlist grows from 77,641 to 80,414 cells, and its area with the macros from
+17,785.2 to 18,141.8 um2. The outline fixed at RTL freeze is kept (section 10.1). The synthesized
+area fills 62.8 percent of its 28,894 um2 core, against 61.6 percent in release 1.3.
+
+9.5 Clock Gates
+---------------
+
+The controller and the collars are clocked through one test clock gate in the controller. The
+macros keep their own gates (section 7), whose enables now include the test's accesses. The gates
+concerned are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Gate
+     - Enable
+     - Test enable
+   * - Test clock gate (mbist_controller)
+     - A START applied or refused in this cycle, BUSY, or the synchronized core reset asserted
+     - scan_en
+   * - History macro gate (sram_history)
+     - ce_in, a read or write of the function or of the test
+     - Tied low
+   * - Reference macro gate (sram_reference)
+     - Read window of the active bank, a test read, or a write of the function or of the test
+     - Tied low
+   * - Pin register gate (both wrappers)
+     - A read in the cycle before, of the function or of the test
+     - scan_en
+
+The test logic is thus clocked only around a test and while the core reset is asserted. The reset
+term is needed because every register of the test logic has a synchronous reset. Without it, a
+collar whose select register comes up at 1 after power-up or after scan shift would keep it through
+the whole core reset, with its clock stopped, and would hold its macro and rewrite a word in every
+cycle (Bunburia-FTL Design Review, MB-1).
+
+9.6 Timing
+----------
+
+The collar's select adds one gate level in front of every macro input, and the reference gate's
+enable gains one term. Whether this fits without a pipeline stage was judged from the slack of every
+macro input path at SS in the sign-off run of release 1.3 (R28), which the table below gives by path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 74 26
+
+   * - Macro input path
+     - Slack at SS (ps)
+   * - Reference macro gate enable, from the pilot port register through the bank select
+     - +79.9
+   * - Reference addr_in
+     - +81.1
+   * - Reference ce_in
+     - +83.4
+   * - Reference we_in
+     - +214.2
+   * - Reference wd_in
+     - +264.3
+   * - History ce_in
+     - +270.2
+   * - History wd_in
+     - +308.3
+   * - History addr_in
+     - +332.2
+   * - History we_in
+     - +340.3
+
+One LVT gate level takes about 33 ps at SS (section 11), and every path keeps 40 ps or more. The
+select therefore stands directly in front of the macro pins, and the collar's command register
+presents a test access in the cycle in which the function's port registers would present theirs.
+The read data path is unchanged. rd_out still goes straight into the pin register, and the compare
+takes the pin register's word in the next cycle. No multicycle or false path is added, and
+no stage is added to the function.
+
+9.7 Placement
+-------------
+
+The command bus runs from the controller to twelve collars on both macro rows, and each collar must
+stay beside its macro's pins. Both are held by inclusive placement regions, created before global
+placement from the memory test settings of flow/settings.tcl. The controller's region is 20 x 20 um,
+centred on the core's centre line 74 um east of the core's west edge, between the macro rows and
+east of the correlator lanes, which lie between 30 and 62 um. Each collar's region runs along its
+macro's pin edge, 5 um into the channel, 20 um up the macro and 14 um out of the row toward the
+centre line.
+
+The positions that set the longest leg are given in the table below, in the block's coordinates
+with the origin at the die's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 28 36
+
+   * - Item
+     - x (um)
+     - y (um)
+   * - Controller region
+     - 65.1 to 85.1
+     - 95.3 to 115.3
+   * - Reference macro pin sides
+     - 5.1 (bank 0), 16.4 (bank 1)
+     - from 167.5 (upper row), up to 43.1 (lower row)
+   * - History macro pin sides
+     - 43.5, 51.5, 87.0, 95.0
+     - as the reference macros
+
+The largest distance lies between the far corner of the controller's region, (85.1, 95.3), and the
+nearest point of the pin side of reference bank 0 in the upper row, (5.1, 167.5), and likewise in
+the lower row. It is 80.0 um across and 72.2 um up or down, which is 107.8 um in a straight line
+and 152.2 um along the routing grid. The command and fail legs run from register to
+register with no logic between, so each leg has the whole cycle for about 150 um of wire.
+
+9.8 Interlocks
+--------------
+
+A test must never meet the function. The rules that keep them apart are specified in Bunburia-FTL
+Interface, sections 4.3, 4.5 and 6, and are summarized here. The ring accepts a START only with
+ENABLE at 0 in its own copy, the configuration channel idle, the reference FIFO empty and no test
+marked. The core applies it only when its own ENABLE is 0 and its datapath is idle, and otherwise
+refuses it (Bunburia-FTL Design Review, MB-2). From the START until a later snapshot shows the test
+ended, the ring refuses writes of CONTROL, BANK_SELECT, MBIST_CONTROL and REFERENCE, and a
+configuration transfer or reference word that reaches the core waits for the end of the test. An
+applied START clears the history qualification, so no word written by the test is ever correlated. A
+core reset stops a test. The reference banks hold test data after a test, and they are reloaded in
+the order that the interface gives (MB-3).
+
+10 Floorplan and Clocking
+=========================
+
+10.1 Outline
+------------
 
 The core is a rectangle, 2 wide to 3 high, sized for 62 percent utilization of cell and macro area.
 The first estimate is derived in the first table below. The outline is fixed at RTL freeze from the
@@ -571,8 +909,8 @@ its netlist is given in the table below. It is whole sites (0.054 um) and an eve
    * - Die area
      - 29,647.8 um2
 
-9.2 Macro Placement
--------------------
+10.2 Macro Placement
+--------------------
 
 Cell 0 occupies the upper half of the core and cell 1 the lower half, as mirror images about the
 horizontal center line. The pilot pins run along the west edge, and pilot_input and the four joint
@@ -605,8 +943,8 @@ cell. Antenna sum, rotator, accumulators, angle unit and loop filter form an eas
 cell, with the output registers against its half of the east edge. The ring node and the south pins
 lie in the 28 um gap east of the southern macro row.
 
-9.3 Pins
---------
+10.3 Pins
+---------
 
 Pins are grouped by interface, and each interface has one die edge. The number of pins on each edge
 is given in the table below.
@@ -639,8 +977,8 @@ is given in the table below.
 The densest edge is the west edge at about 0.78 um per pin, far above the minimum pitch, so the pin
 count does not constrain the outline. No pin is placed on a reserved M7 track.
 
-9.4 Routing Layers and Power
-----------------------------
+10.4 Routing Layers and Power
+-----------------------------
 
 Signals are routed on M1 to M7. Every third M7 track, counted from the core's west edge, is reserved
 for the modem's sample buses crossing above. The M7 tracks are numbered from 0, starting with the
@@ -656,8 +994,8 @@ macros are taken at 2.0 mW for each 256x64 and 1.2 mW for each 256x32 macro, whi
 1.2 = 20.8 mW, or 33 mA at 0.63 V. The cells are taken at the activity of the workload run. The block
 is signed off as one level, so the whole limit applies to its own grid from the M9 pins down.
 
-9.5 Clock Distribution
-----------------------
+10.5 Clock Distribution
+-----------------------
 
 core_clk and ring_clk enter on the south edge. Each has its own tree, built to meet its targets at the
 slow corner with a skew limit of 30 ps. The limit lies above the 18 to 27 ps that the balanced tree
@@ -685,8 +1023,8 @@ hold into the macros is met at FF by at least 15.4 ps.
 Paths between the two clocks pass only through synchronizers or through data held stable by a handshake, and their data
 delay is bounded to one core_clk period so that held data settles before its request is seen.
 
-9.6 Power at the Workload
--------------------------
+10.6 Power at the Workload
+--------------------------
 
 The power figure is the sign-off command's estimate on the final netlist and parasitics, at the
 activity of the workload run (23,030 core_clk cycles), at SS. Release 1.2 must stay at or below
@@ -750,13 +1088,13 @@ The core_clk tree of release 1.2 had 657 buffers in nine levels, against 534 in 
 layout R20c with the same core_clk pin. The difference lay in the placement draw, not in the pins.
 Placed with six seeds each, both floorplans gave from 505 to 723 buffers, and in seven of the twelve
 draws the tree builder had rebuilt the ungated leaves at about half their fill to meet its 25 ps
-skew limit. With the limit at 30 ps (section 9.5) the release 1.2 placement takes 482 buffers, and
+skew limit. With the limit at 30 ps (section 10.5) the release 1.2 placement takes 482 buffers, and
 the clock network 2.38 mW less (run R24). Release 1.3 must stay at or below 54.0 mW with its spares,
 whose leakage is about 0.01 mW. Its layout gives 51.46 mW, of which the clock network takes 6.16 mW
 against 8.31 mW in release 1.2, with 526 core_clk buffers (run R26).
 
-9.7 Spare Cells and Revision Ties
----------------------------------
+10.7 Spare Cells and Revision Ties
+----------------------------------
 
 The layout holds spare cells so that a functional fix after tape-out changes only metal and via
 masks. They are grouped in clusters, each sized for one fix of the kind this design is likely to
@@ -820,8 +1158,8 @@ nets as signals. The layout places each pair side by side, fixed, beside the cel
 bit, and holds the 16 nets as they are, because repair folded three of them into their readers.
 The value is the constant RELEASE of rtl/release_pkg.sv, the only place in the RTL that holds it.
 
-9.8 Metal-Only Changes
-----------------------
+10.8 Metal-Only Changes
+-----------------------
 
 A metal revision is made on the routed database of the release by the stage flow/eco_metal.tcl. It
 reads the final DEF and a change list from eco/, which moves pins from net to net (a revision bit to
@@ -838,7 +1176,7 @@ starts from the release layout, keeps the base layers, pins and outline, and hol
 layer from V4 up, so the change may touch only M1 to M4 and V1 to V3. Revision 1 of release 1.3
 moves ID bit 0 from its TIELO to its TIEHI (run R27).
 
-10 Timing Budgets
+11 Timing Budgets
 =================
 
 Every figure holds at SS (0.63 V, 100 C) with 5 percent OCV, and hold also at FF. Setup uncertainty
@@ -908,10 +1246,11 @@ about 370 ps. At the outputs, 678 - 370 - 20 = 288 ps and 678 - 305 - 20 = 353 p
 clock-to-q of about 65 ps, the fe\_ registers keep about 220 ps for the wire to the pin, which is why
 they stand against the east edge.
 
-11 Risks
+12 Risks
 ========
 
-Four risks from the requirements shape the plan, and each is answered as in the table below.
+Four risks from the requirements and one of the memory test shape the plan, and each is answered as
+in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -929,8 +1268,12 @@ Four risks from the requirements shape the plan, and each is answered as in the 
    * - Congestion over the multipliers with a third of M7 reserved
      - Multipliers spread between the macro rows below 65 percent local density, checked on the
        congestion map at global route
+   * - Memory test access in front of the macro pins
+     - The collar's select only on macro input paths that keep 40 ps or more at SS, the read data
+       path unchanged, and each collar held at its macro's pins by a placement region (sections 9.6
+       and 9.7)
 
-12 Sign-off
+13 Sign-off
 ===========
 
 The block is one level, bunburia_ftl, signed off flat, so flat timing is the sign-off timing itself.

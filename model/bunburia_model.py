@@ -8,7 +8,7 @@ from collections import namedtuple
 # -- Constants ---------------------------------------------------
 
 NODE_ID         = 0xB
-ID_VALUE        = 0x42461300
+ID_VALUE        = 0x42461400
 MAX_BEATS       = 512
 SLOT_WORDS      = 64
 BANK_WORDS      = 256
@@ -23,10 +23,13 @@ BANK_SELECT     = 0x002
 STATUS          = 0x003
 ERROR           = 0x004
 COUNTS          = 0x005
+MBIST_CONTROL   = 0x006
+MBIST_STATUS    = 0x007
 C0_FREQ         = 0x008
 C0_TIME         = 0x009
 C1_FREQ         = 0x00A
 C1_TIME         = 0x00B
+MBIST_FAIL      = 0x00C
 SLOT_BASE       = 0x010
 REFERENCE_BASE  = 0x400
 REFERENCE_END   = 0x7FF
@@ -34,6 +37,19 @@ REFERENCE_END   = 0x7FF
 # error bits
 REF_REFUSED     = 0x1
 CONFIG_LOST     = 0x2
+
+# MBIST_CONTROL and MBIST_STATUS bits
+START           = 0x1
+EXPECT_FAIL     = 0x2
+BUSY            = 0x1
+DONE            = 0x2
+PASS            = 0x4
+REFUSED         = 0x8
+FAIL_VALID      = 1 << 16
+
+# Core cycles of a fault-free test: the operations, one start cycle and
+# five cycles of command and fail registers
+MBIST_CYCLES    = 5126
 
 
 def slot_distance(slot):
@@ -68,7 +84,8 @@ for _slot in range(4):
     WRITE_MASK[slot_time_gain(_slot)] = 0xFFFFFFFF
     WRITE_MASK[slot_geometry(_slot)] = 0xF3FF03FF
 CONFIG_INDEXES = sorted(WRITE_MASK)
-SNAPSHOT_INDEXES = (STATUS, COUNTS, C0_FREQ, C0_TIME, C1_FREQ, C1_TIME)
+SNAPSHOT_INDEXES = (STATUS, COUNTS, MBIST_STATUS, C0_FREQ, C0_TIME, C1_FREQ, C1_TIME,
+                    MBIST_FAIL)
 
 
 class ModelError(Exception):
@@ -255,6 +272,10 @@ def known(value, what):
     return value
 
 
+# Words left by a memory test, which no case may use before rewriting them
+TEST_DATA = Unknown("memory test data")
+
+
 # -- Symbol state ------------------------------------------------
 
 class Symbol:
@@ -283,13 +304,177 @@ class Symbol:
         self.high = 0
 
 
+# -- Memory test -------------------------------------------------
+
+MACROS          = 12
+HISTORY_MACROS  = 8
+MACRO_WORDS     = 256
+SOLID           = 0
+CHECKERBOARD    = 1
+BACKGROUNDS     = (SOLID, CHECKERBOARD)
+FAULT_KINDS     = ("stuck0", "stuck1", "rise", "fall", "alias", "coupling", "bridge")
+
+# March C-: (descending, operations) of elements 0 to 5, where r0 reads the
+# background word and w1 writes its inverse
+MARCH_C_MINUS = (
+    (False, ("w0",)),
+    (False, ("r0", "w1")),
+    (False, ("r1", "w0")),
+    (True,  ("r0", "w1")),
+    (True,  ("r1", "w0")),
+    (False, ("r0",)),
+)
+MBIST_OPERATIONS = len(BACKGROUNDS) * MACRO_WORDS * sum(len(ops) for order, ops in MARCH_C_MINUS)
+
+
+def macro_width(macro):
+    return 64 if macro < HISTORY_MACROS else 32
+
+
+def background_word(background, address, width):
+    if background == SOLID:
+        return 0
+    odd_bits = int("10" * (width // 2), 2)
+    return odd_bits if address % 2 == 0 else odd_bits >> 1
+
+
+class Fault(namedtuple("Fault", "kind macro address bit address2 bit2")):
+    """One memory fault, with the fields of the bench's fault plusargs."""
+
+    def __new__(cls, kind, macro, address, bit, address2=0, bit2=0):
+        fault = super().__new__(cls, kind, macro, address, bit, address2, bit2)
+        if kind not in FAULT_KINDS:
+            raise ValueError("unknown fault kind %r" % (kind,))
+        width = macro_width(macro) if 0 <= macro < MACROS else 0
+        if not (width and 0 <= address < MACRO_WORDS and 0 <= address2 < MACRO_WORDS
+                and 0 <= bit < width and 0 <= bit2 < width):
+            raise ValueError("fault outside the macros: %r" % (fault,))
+        if kind == "alias" and address2 == address:
+            raise ValueError("an alias needs two addresses")
+        if kind == "coupling" and (address2, bit2) == (address, bit):
+            raise ValueError("a coupling fault needs two cells")
+        if kind == "bridge" and bit2 == bit:
+            raise ValueError("a bridge needs two bits")
+        return fault
+
+    def plusargs(self):
+        text = "+fault_kind=%s +fault_macro=%d +fault_address=%d +fault_bit=%d" % self[:4]
+        if self.kind in ("alias", "coupling"):
+            text += " +fault_address2=%d" % self.address2
+        if self.kind in ("coupling", "bridge"):
+            text += " +fault_bit2=%d" % self.bit2
+        return text
+
+
+def parse_fault(text):
+    """The Fault named by a string of fault plusargs, or None."""
+    fields = {}
+    for word in text.split():
+        if word.startswith("+fault_") and "=" in word:
+            name, value = word[len("+fault_"):].split("=", 1)
+            fields[name] = value if name == "kind" else int(value, 0)
+    return Fault(**fields) if fields else None
+
+
+class Memory:
+    """Words of one macro, with at most one fault."""
+
+    def __init__(self, width, fault=None, words=None):
+        self.fault = fault
+        self.words = list(words) if words is not None else [0] * MACRO_WORDS
+        self.mask = (1 << width) - 1
+
+    def target(self, address):
+        fault = self.fault
+        if fault and fault.kind == "alias" and address == fault.address2:
+            return fault.address
+        return address
+
+    def read(self, address):
+        address = self.target(address)
+        word = self.words[address]
+        fault = self.fault
+        if fault and address == fault.address:
+            if fault.kind == "stuck0":
+                word &= ~(1 << fault.bit)
+            elif fault.kind == "stuck1":
+                word |= 1 << fault.bit
+            elif fault.kind == "bridge":
+                both = word >> fault.bit & word >> fault.bit2 & 1
+                word &= ~(1 << fault.bit | 1 << fault.bit2)
+                word |= both << fault.bit | both << fault.bit2
+        return word
+
+    def write(self, address, value):
+        address = self.target(address)
+        old = self.words[address]
+        fault = self.fault
+        if fault and address == fault.address:
+            bit = 1 << fault.bit
+            if fault.kind == "rise" and not old & bit:
+                value &= ~bit
+            elif fault.kind == "fall" and old & bit:
+                value |= bit
+        self.words[address] = value & self.mask
+        if (fault and fault.kind == "coupling" and address == fault.address
+                and not old >> fault.bit & 1 and value >> fault.bit & 1):
+            self.words[fault.address2] &= ~(1 << fault.bit2)
+
+
+def march_reads(fault=None, expect_fail=False, elements=MARCH_C_MINUS, backgrounds=BACKGROUNDS,
+                contents=None):
+    """Yield (background, element, address, failing macros) for every read, in test order.
+
+    contents optionally gives each macro's words before the test (0 otherwise).
+    Only the fall kind depends on them, through the faulty bit's value.
+    """
+    if isinstance(fault, dict):
+        fault = Fault(**fault)
+    memories = [Memory(macro_width(macro), fault if fault and fault.macro == macro else None,
+                       contents[macro] if contents else None)
+                for macro in range(MACROS)]
+    widths = [macro_width(macro) for macro in range(MACROS)]
+    invert = -1 if expect_fail else 0
+    for background in backgrounds:
+        for element, (descending, operations) in enumerate(elements):
+            addresses = range(MACRO_WORDS - 1, -1, -1) if descending else range(MACRO_WORDS)
+            for address in addresses:
+                words = [background_word(background, address, width) for width in widths]
+                for operation in operations:
+                    inverse = operation[1] == "1"
+                    if operation[0] == "w":
+                        for memory, word in zip(memories, words):
+                            memory.write(address, ~word & memory.mask if inverse else word)
+                        continue
+                    failing = 0
+                    for macro, (memory, word) in enumerate(zip(memories, words)):
+                        expected = word ^ (memory.mask if inverse else 0) ^ (invert & memory.mask)
+                        if memory.read(address) != expected:
+                            failing |= 1 << macro
+                    yield background, element, address, failing
+
+
+def run_mbist(fault=None, expect_fail=False, contents=None):
+    """MBIST_STATUS and MBIST_FAIL after one whole test."""
+    fail_bits = 0
+    first = 0
+    for background, element, address, failing in march_reads(fault, expect_fail, contents=contents):
+        if failing and not first:
+            macro = (failing & -failing).bit_length() - 1
+            first = FAIL_VALID | background << 15 | element << 12 | address << 4 | macro
+        fail_bits |= failing
+    status = DONE | (0 if fail_bits else PASS) | fail_bits << 4 | MBIST_CYCLES << 16
+    return status, first
+
+
 # -- Core domain -------------------------------------------------
 
 class Core:
-    def __init__(self):
+    def __init__(self, fault=None):
         # SRAM contents have no reset and survive every reset
         self.banks = [[[None] * BANK_WORDS for bank in range(2)] for cell in range(CELLS)]
         self.history = [[None] * HISTORY_PAIRS for cell in range(CELLS)]
+        self.fault = fault
         self.reset()
 
     def reset(self):
@@ -306,6 +491,13 @@ class Core:
         self.malformed = 0
         self.symbol = None
         self.stray = False
+        self.mbist_status = 0
+        self.mbist_fail = 0
+        self.test_result = None
+
+    @property
+    def testing(self):
+        return self.test_result is not None
 
     def status(self):
         return (self.active[0] | self.pending[0] << 1 | self.active[1] << 2
@@ -313,6 +505,34 @@ class Core:
 
     def counts(self):
         return (self.malformed & 0xFFFF) << 16 | (self.evaluations & 0xFFFF)
+
+    # memory test
+
+    def overwrite_memories(self):
+        for cell in range(CELLS):
+            self.history[cell] = [TEST_DATA] * HISTORY_PAIRS
+            for bank in range(2):
+                self.banks[cell][bank] = [TEST_DATA] * BANK_WORDS
+
+    def mbist_command(self, value):
+        """A transfer of MBIST_CONTROL; START is applied or refused here."""
+        if not value & START:
+            return
+        if self.testing:
+            raise ModelError("START reached the core during a test")
+        enable = known(self.config[CONTROL], "CONTROL") & 1
+        if enable or self.symbol is not None:
+            self.mbist_status |= REFUSED
+            return
+        self.mbist_status = BUSY
+        self.mbist_fail = 0
+        self.previous_count = 0
+        self.overwrite_memories()
+        self.test_result = run_mbist(self.fault, bool(value & EXPECT_FAIL))
+
+    def finish_test(self):
+        self.mbist_status, self.mbist_fail = self.test_result
+        self.test_result = None
 
     def apply_bank_select(self, value, replay):
         for cell in range(CELLS):
@@ -393,8 +613,10 @@ class Core:
         for cell in range(CELLS):
             previous = self.history[cell][pair]
             self.history[cell][pair] = (valid, estimates[cell])
-            counted = (valid and pair < self.previous_count and not symbol.first_of_burst
-                       and previous[0])
+            qualified = valid and pair < self.previous_count and not symbol.first_of_burst
+            if qualified and not isinstance(previous, tuple):
+                raise ModelError("history pair %d of cell %d holds no symbol" % (pair, cell))
+            counted = qualified and previous[0]
             if counted:
                 products = [correlate(estimates[cell][a], previous[1][a]) for a in range(ANTENNAS)]
                 total = antenna_sum(products)
@@ -458,15 +680,35 @@ class Core:
 
 # -- Whole block with the ring node ------------------------------
 
+CORE_PERIOD_NS          = 0.678168
+RING_PERIOD_NS          = 5.0
+TEST_RING_CYCLES        = int(MBIST_CYCLES * CORE_PERIOD_NS / RING_PERIOD_NS)
+
+# Ring cycles after an acknowledged write by which its transfer has come
+# back, and by which the snapshot view shows what the core made of it.
+# Both are upper bounds with a wide margin.
+CHANNEL_RING_CYCLES     = 16
+SNAPSHOT_RING_CYCLES    = 16
+
+# A test is surely still running, and its mark set, this long after the
+# START write was acknowledged
+MARK_RING_CYCLES        = TEST_RING_CYCLES - SNAPSHOT_RING_CYCLES
+
+GUARDED_INDEXES = (CONTROL, BANK_SELECT, MBIST_CONTROL)
+
+
 class Block:
     """Ring and core domains with their crossings, at transaction level.
 
     A crossing is either idle or holds transfers in flight; settle() lets every
     transfer complete, as a poll followed by a long enough wait does on the bench.
+    During a memory test the block also counts the ring cycles since the START
+    write, as lower and upper bounds, so that it can tell which accesses
+    surely meet the running test.
     """
 
-    def __init__(self):
-        self.core = Core()
+    def __init__(self, fault=None):
+        self.core = Core(fault)
         self.records = []
         self.in_flight_record = False
         self.ring = {}
@@ -477,6 +719,12 @@ class Block:
         self.reload_pending = False
         self.replay_pending = False
         self.view_confirmed = False
+        self.expect_fail = 0
+        self.mbist_data = 0
+        self.mark = None
+        self.since_start = None
+        self.start_view = None
+        self.stream_busy = False
         self.reset_both()
 
     # resets
@@ -500,12 +748,22 @@ class Block:
         self.reload_pending = False
         self.replay_pending = True
 
+    def lose_start(self):
+        # A START cut by a core reset may have started the test first
+        if MBIST_CONTROL in self.transfers and self.mbist_data & START:
+            self.core.overwrite_memories()
+
     def reset_core(self):
         self.drop_record()
         self.lose_fifo()
+        self.lose_start()
         self.transfers = []
         self.core.reset()
         self.view_confirmed = False
+        self.stream_busy = False
+        self.start_view = None
+        if self.mark:
+            self.mark = "clearing"
         if self.ring_valid:
             self.replay_pending = True
         else:
@@ -517,6 +775,8 @@ class Block:
         for index in self.transfers:
             if index == BANK_SELECT:
                 raise ModelError("ring reset during a bank selection transfer")
+            if index == MBIST_CONTROL:
+                raise ModelError("ring reset during an MBIST_CONTROL transfer")
             old = self.core.config.get(index, 0)
             if old != self.ring[index]:
                 self.core.config[index] = Unknown(old, self.ring[index])
@@ -524,7 +784,11 @@ class Block:
         self.ring = {}
         self.ring_valid = False
         self.error = 0
+        self.expect_fail = 0
         self.view_confirmed = False
+        self.start_view = None
+        # the reload snapshot marks a test that still runs
+        self.mark = "set" if self.core.testing else None
         if self.core.config_valid:
             self.reload_pending = True
         else:
@@ -533,11 +797,56 @@ class Block:
     def reset_both(self):
         self.drop_record()
         self.lose_fifo()
+        self.lose_start()
         self.transfers = []
         self.core.reset()
         self.error = 0
+        self.expect_fail = 0
+        self.mark = None
+        self.start_view = None
+        self.stream_busy = False
         self.view_confirmed = False
         self.load_defaults()
+
+    # time during a test
+
+    def elapse(self, low, high):
+        """At least low and at most high ring cycles pass."""
+        if self.since_start is not None:
+            self.since_start = [self.since_start[0] + low, self.since_start[1] + high]
+
+    def surely_testing(self):
+        return self.core.testing and self.since_start[1] < MARK_RING_CYCLES
+
+    def test_marked(self):
+        """True while the ring surely refuses the guarded writes for a test."""
+        if self.mark is None:
+            return False
+        if self.transfers == [MBIST_CONTROL]:
+            # the core decides as soon as the START arrives, on a state
+            # that no access in between can change
+            self.finish_transfers()
+        if self.mark == "set" and self.surely_testing():
+            return True
+        raise ModelError("access races the end of the test mark")
+
+    def channel_held(self):
+        """True while a transfer surely waits in the core for the test."""
+        return (bool(self.transfers) and MBIST_CONTROL not in self.transfers
+                and self.surely_testing())
+
+    def finish_test(self):
+        self.core.finish_test()
+        if self.mark == "set":
+            self.mark = "clearing"
+
+    def wait_for_test(self):
+        """A retried access goes on until the test and its mark are over."""
+        self.finish_transfers(wait_for_test=True)
+        if self.core.testing:
+            self.finish_test()
+        self.mark = None
+        self.start_view = None
 
     # crossings
 
@@ -548,13 +857,22 @@ class Block:
             self.core.config_valid = True
             self.replay_pending = False
 
-    def finish_transfers(self):
+    def finish_transfers(self, wait_for_test=False):
         self.finish_replay()
-        for index in self.transfers:
-            self.core.config[index] = self.ring[index]
-            if index == BANK_SELECT:
-                self.core.apply_bank_select(self.ring[index], replay=False)
-        self.transfers = []
+        while self.transfers:
+            if self.core.testing:
+                if not wait_for_test:
+                    raise ModelError("a transfer waits for the end of the memory test")
+                self.finish_test()
+            index = self.transfers.pop(0)
+            if index == MBIST_CONTROL:
+                self.core.mbist_command(self.mbist_data)
+                if self.mark == "set" and not self.core.testing:
+                    self.mark = "clearing"
+            else:
+                self.core.config[index] = self.ring[index]
+                if index == BANK_SELECT:
+                    self.core.apply_bank_select(self.ring[index], replay=False)
 
     def settle(self):
         self.in_flight_record = False
@@ -563,26 +881,37 @@ class Block:
             self.ring_valid = True
             self.reload_pending = False
         self.finish_transfers()
+        if self.core.testing:
+            raise ModelError("settle while a memory test runs")
         for cell, bank, word, value in self.fifo:
             self.core.banks[cell][bank][word] = value
         self.fifo = []
         self.view_confirmed = True
+        self.mark = None
+        self.start_view = None
 
     def advance(self):
         """Time passes after the last beat, so its evaluation is out."""
         self.in_flight_record = False
+
+    def drain(self):
+        """Every evaluation has been seen, and its history writes are done."""
+        self.stream_busy = False
 
     # pilot stream
 
     def beat(self, beat):
         if self.transfers:
             raise ModelError("beat races a configuration transfer")
+        if self.core.testing:
+            raise ModelError("beat offered during a memory test")
         if not self.ring_valid and self.replay_pending:
             raise ModelError("beat waits for a replay that cannot start")
         self.finish_replay()
         if not known(self.core.config[CONTROL], "CONTROL") & 1:
             raise ModelError("beat offered while ENABLE is 0")
         before = tuple(self.core.active)
+        self.stream_busy = True
         record = self.core.beat(beat)
         if tuple(self.core.active) != before:
             self.view_confirmed = False
@@ -599,12 +928,30 @@ class Block:
             return core.status()
         if index == COUNTS:
             return core.counts()
+        if index == MBIST_STATUS:
+            return core.mbist_status
+        if index == MBIST_FAIL:
+            return core.mbist_fail
         words = (core.frequency[0], core.timing[0], core.frequency[1], core.timing[1])
         return words[index - C0_FREQ] & 0xFFFFFFFF
+
+    def poll_test(self):
+        """The MBIST_STATUS value that a poll ends on: that of the finished test."""
+        self.finish_transfers(wait_for_test=True)
+        if self.core.testing:
+            self.finish_test()
+        value = self.core.mbist_status
+        if (self.start_view is not None and value == self.start_view
+                and self.since_start[0] < SNAPSHOT_RING_CYCLES):
+            raise ModelError("the poll can end on the view from before the START")
+        self.settle()
+        return value
 
     def ring_read(self, address, poll=False):
         """Return (ack, data) of a read; poll=True gives the value a poll ends on."""
         self.advance()
+        if not poll:
+            self.elapse(1, 2)
         index = address & 0xFFF
         if address >> 12 != NODE_ID:
             return 0, None
@@ -612,14 +959,18 @@ class Block:
             return 1, ID_VALUE
         if index == ERROR:
             return 1, self.error
-        if index in WRITE_MASK:
+        if index in WRITE_MASK or index == MBIST_CONTROL:
             if poll:
                 self.settle()
             elif not self.ring_valid:
                 raise ModelError("read races the reload")
+            if index == MBIST_CONTROL:
+                return 1, self.expect_fail << 1
             return 1, known(self.ring[index], "register 0x%03x" % index)
         if index in SNAPSHOT_INDEXES:
             if poll:
+                if index == MBIST_STATUS:
+                    return 1, self.poll_test()
                 self.settle()
                 return 1, self.snapshot(index)
             if self.replay_pending and self.ring_valid:
@@ -630,31 +981,56 @@ class Block:
     def ring_write(self, address, data, retry=False):
         """Return the ack of a write; retry=True gives the outcome of RING_RETRY."""
         self.advance()
+        self.elapse(1, CHANNEL_RING_CYCLES if retry else 2)
         index = address & 0xFFF
         if address >> 12 != NODE_ID:
             return 0
         if index == ERROR:
             self.error &= ~data
             return 1
-        if index in WRITE_MASK:
+        if index in WRITE_MASK or index == MBIST_CONTROL:
             return self.write_config(index, data, retry)
         if REFERENCE_BASE <= index <= REFERENCE_END:
             return self.write_reference(index, data, retry)
         return 0
 
     def write_config(self, index, data, retry):
+        guarded = index in GUARDED_INDEXES
         if retry:
             # accepted only once the channel is idle, so earlier transfers are done
+            if guarded and self.mark:
+                self.wait_for_test()
             if self.reload_pending:
                 self.settle()
-            self.finish_transfers()
-            if index == BANK_SELECT:
+            self.finish_transfers(wait_for_test=True)
+            if index in (BANK_SELECT, MBIST_CONTROL):
                 self.settle()
+            if index == MBIST_CONTROL and known(self.ring[CONTROL], "CONTROL") & 1:
+                raise ModelError("retried MBIST_CONTROL write with ENABLE 1 never ends")
         elif self.replay_pending and self.ring_valid:
             return 0
-        elif self.transfers or self.reload_pending or (index == BANK_SELECT and self.fifo):
+        elif (index == MBIST_CONTROL and self.ring_valid
+              and known(self.ring[CONTROL], "CONTROL") & 1):
+            return 0
+        elif guarded and self.test_marked():
+            return 0
+        elif self.channel_held():
+            return 0
+        elif (self.transfers or self.reload_pending
+              or (index in (BANK_SELECT, MBIST_CONTROL) and self.fifo)):
             raise ModelError("write of 0x%03x races a transfer" % index)
-        self.ring[index] = data & WRITE_MASK[index]
+
+        if index == MBIST_CONTROL:
+            if data & START and self.stream_busy and self.core.symbol is None:
+                raise ModelError("START may meet the evaluation of the last symbol")
+            self.expect_fail = data >> 1 & 1
+            self.mbist_data = data & (START | EXPECT_FAIL)
+            if data & START:
+                self.mark = "set"
+                self.since_start = [0, 0]
+                self.start_view = self.core.mbist_status
+        else:
+            self.ring[index] = data & WRITE_MASK[index]
         self.transfers.append(index)
         if index == BANK_SELECT:
             self.view_confirmed = False
@@ -665,7 +1041,12 @@ class Block:
         bank = index >> 8 & 1
         word = index & 0xFF
         if retry:
+            if self.mark:
+                self.wait_for_test()
             self.settle()
+        elif self.test_marked():
+            # refused for the test, with no error bit
+            return 0
         elif not (self.ring_valid and self.view_confirmed and not self.replay_pending
                   and not self.reload_pending and not self.fifo):
             raise ModelError("reference write before the bank view is confirmed")

@@ -4,6 +4,7 @@
 
 import filecmp
 import itertools
+import json
 import math
 import os
 import random
@@ -19,8 +20,10 @@ import bunburia_model as model
 import bench_cases
 import fifo_cases
 import generate_cases
-from bunburia_model import (BANK_SELECT, CONFIG_LOST, CONTROL, ERROR, ID, ID_VALUE, REF_REFUSED,
-                            STATUS, Block, ModelError, reference_index, ring_address)
+from bunburia_model import (BANK_SELECT, BUSY, CONFIG_LOST, CONTROL, DONE, ERROR, EXPECT_FAIL,
+                            FAIL_VALID, ID, ID_VALUE, MBIST_CONTROL, MBIST_CYCLES, MBIST_FAIL,
+                            MBIST_STATUS, PASS, REF_REFUSED, REFUSED, START, STATUS, Block, Fault,
+                            ModelError, reference_index, ring_address, run_mbist)
 from channel import make_beats
 
 QPSK = [(1, 1), (-1, 1), (1, -1), (-1, -1)]
@@ -204,7 +207,10 @@ def test_power_up_and_register_map():
     assert block.ring_read(ring_address(STATUS), poll=True) == (1, 0x10)
     block.ring_write(ring_address(model.slot_geometry(2)), 0xFFFFFFFF, retry=True)
     assert block.ring_read(ring_address(model.slot_geometry(2))) == (1, 0xF3FF03FF)
-    assert block.ring_read(ring_address(0x006)) == (0, None)
+    assert block.ring_read(ring_address(MBIST_CONTROL)) == (1, 0)
+    assert block.ring_read(ring_address(MBIST_STATUS), poll=True) == (1, 0)
+    assert block.ring_read(ring_address(MBIST_FAIL), poll=True) == (1, 0)
+    assert block.ring_read(ring_address(0x00D)) == (0, None)
     assert block.ring_read(ring_address(reference_index(0, 1, 0))) == (0, None)
     assert block.ring_read(ring_address(ID, node=0xA)) == (0, None)
     assert block.ring_write(ring_address(reference_index(0, 0, 3)), 1) == 0
@@ -306,6 +312,394 @@ def test_reset_after_last_beat_loses_evaluation():
     assert len(block.records) == 1
     block.reset_core()
     assert block.records == []
+
+
+# -- March simulator ---------------------------------------------
+
+def failing_reads(fault=None, **options):
+    return [(background, element, address, failing)
+            for background, element, address, failing in model.march_reads(fault, **options)
+            if failing]
+
+
+def first_failure(macro, address, element, background=0):
+    return FAIL_VALID | background << 15 | element << 12 | address << 4 | macro
+
+
+def test_fault_free_test_passes():
+    assert model.MBIST_OPERATIONS == 2 * 10 * 256
+    assert MBIST_CYCLES == model.MBIST_OPERATIONS + 6
+    assert run_mbist() == (0x14060006, 0)
+    assert run_mbist()[0] >> 16 == MBIST_CYCLES
+
+
+def test_expect_fail_fails_every_macro():
+    assert run_mbist(expect_fail=True) == (0x1406FFF2, 0x00011000)
+    reads = list(model.march_reads(expect_fail=True))
+    assert len(reads) == 2 * 5 * 256
+    assert all(failing == 0xFFF for background, element, address, failing in reads)
+
+
+def test_background_words():
+    assert model.background_word(model.CHECKERBOARD, 0, 64) == 0xAAAAAAAAAAAAAAAA
+    assert model.background_word(model.CHECKERBOARD, 1, 64) == 0x5555555555555555
+    assert model.background_word(model.CHECKERBOARD, 200, 32) == 0xAAAAAAAA
+    assert model.background_word(model.CHECKERBOARD, 255, 32) == 0x55555555
+    assert model.background_word(model.SOLID, 7, 64) == 0
+
+
+# First failures worked out by hand from the element table, one history
+# and one reference macro for each kind
+@pytest.mark.parametrize("fault, expected", [
+    (Fault("stuck0", 0, 17, 3), first_failure(0, 17, 2)),
+    (Fault("stuck0", 9, 250, 31), first_failure(9, 250, 2)),
+    (Fault("stuck1", 7, 0, 63), first_failure(7, 0, 1)),
+    (Fault("stuck1", 11, 128, 0), first_failure(11, 128, 1)),
+    (Fault("rise", 3, 99, 40), first_failure(3, 99, 2)),
+    (Fault("rise", 8, 1, 1), first_failure(8, 1, 2)),
+    (Fault("fall", 1, 200, 12), first_failure(1, 200, 3)),
+    (Fault("fall", 10, 5, 16), first_failure(10, 5, 3)),
+    (Fault("alias", 4, 10, 0, address2=20), first_failure(4, 20, 1)),
+    (Fault("alias", 9, 30, 0, address2=3), first_failure(9, 30, 1)),
+    (Fault("coupling", 6, 40, 58, address2=41, bit2=60), first_failure(6, 41, 4)),
+    (Fault("coupling", 11, 2, 7, address2=255, bit2=31), first_failure(11, 255, 4)),
+    (Fault("bridge", 2, 77, 29, bit2=30), first_failure(2, 77, 1, background=1)),
+    (Fault("bridge", 10, 66, 14, bit2=15), first_failure(10, 66, 1, background=1)),
+])
+def test_each_fault_kind_is_found(fault, expected):
+    status, fail = run_mbist(fault)
+    assert status == MBIST_CYCLES << 16 | 1 << (4 + fault.macro) | DONE
+    assert fail == expected
+    assert run_mbist(fault._asdict()) == (status, fail)
+
+
+def test_fall_fault_depends_on_the_bit_before_the_test():
+    fault = Fault("fall", 1, 200, 12)
+    contents = [[0] * 256 for macro in range(model.MACROS)]
+    contents[1][200] = 1 << 12
+    assert run_mbist(fault, contents=contents)[1] == first_failure(1, 200, 1)
+
+
+def test_first_failure_is_the_earliest_read():
+    # a stuck-at 1 at address 255 is read in element 1 before any rise
+    # fault of address 0 is, and the lower macro wins on the same read
+    assert run_mbist(Fault("stuck1", 7, 255, 0))[1] == first_failure(7, 255, 1)
+    assert run_mbist(expect_fail=True)[1] & 0xF == 0
+
+
+def test_coupling_fault_needs_a_descending_element():
+    fault = generate_cases.COUPLING_FAULT
+    assert fault.address < fault.address2
+    reads = failing_reads(fault)
+    assert reads and all(model.MARCH_C_MINUS[element][0] for background, element, address, failing in reads)
+    assert run_mbist(fault)[1] == first_failure(fault.macro, fault.address2, 4)
+    ascending = tuple((False, operations) for order, operations in model.MARCH_C_MINUS)
+    assert failing_reads(fault, elements=ascending) == []
+
+
+def test_bridge_needs_the_checkerboard():
+    fault = generate_cases.BRIDGE_FAULT
+    assert abs(fault.bit - fault.bit2) == 1
+    assert failing_reads(fault, backgrounds=(model.SOLID,)) == []
+    assert run_mbist(fault)[1] == first_failure(fault.macro, fault.address, 1, background=1)
+
+
+@pytest.mark.parametrize("name", sorted(generate_cases.FAULT_CASES))
+def test_bench_faults_sit_where_the_function_never_looks(name):
+    fault = generate_cases.FAULT_CASES[name]
+    assert fault.macro < model.HISTORY_MACROS
+    unused = set(range(25, 32)) | set(range(57, 64))
+    assert {fault.bit, fault.bit2} <= unused
+
+    # gate runs fill the macros with random words or ones before the test
+    source = random.Random(3)
+    expected = run_mbist(fault)
+    for fill in ((1 << 64) - 1, None):
+        contents = [[fill if fill is not None else source.getrandbits(64) for word in range(256)]
+                    for macro in range(model.MACROS)]
+        contents = [[word & ((1 << model.macro_width(macro)) - 1) for word in words]
+                    for macro, words in enumerate(contents)]
+        assert run_mbist(fault, contents=contents) == expected
+
+
+def test_fault_plusargs():
+    for fault in generate_cases.FAULT_CASES.values():
+        assert model.parse_fault(fault.plusargs()) == fault
+    assert model.parse_fault("+test=ring") is None
+    for bad in (dict(kind="open"), dict(macro=12), dict(bit=32, macro=8), dict(kind="bridge", bit2=3)):
+        settings = dict(kind="stuck0", macro=0, address=0, bit=3)
+        settings.update(bad)
+        with pytest.raises(ValueError):
+            Fault(**settings)
+
+
+# -- Memory test registers ---------------------------------------
+
+def stopped_block():
+    """A configured block on bank 1, with ENABLE 0 and the stream idle."""
+    block = configured_block(words=64)
+    block.beat(flat_symbol(1)[0])
+    block.ring_write(ring_address(CONTROL), 0, retry=True)
+    block.settle()
+    block.drain()
+    return block
+
+
+def poll(block, index):
+    return block.ring_read(ring_address(index), poll=True)[1]
+
+
+def test_start_needs_enable_zero_in_the_ring():
+    block = configured_block()
+    assert block.ring_write(ring_address(MBIST_CONTROL), START) == 0
+    block = stopped_block()
+    assert block.ring_write(ring_address(CONTROL), 1) == 1
+    assert block.ring_write(ring_address(MBIST_CONTROL), START) == 0
+    with pytest.raises(ModelError):
+        block.ring_write(ring_address(MBIST_CONTROL), START, retry=True)
+    assert poll(block, MBIST_STATUS) == 0
+
+
+def test_start_writes_race_transfers_and_reference_words():
+    block = stopped_block()
+    block.ring_write(ring_address(model.slot_freq_gain(1)), 5)
+    with pytest.raises(ModelError):
+        block.ring_write(ring_address(MBIST_CONTROL), START)
+    block = stopped_block()
+    block.ring_write(ring_address(reference_index(0, 0, 0)), 5)
+    with pytest.raises(ModelError):
+        block.ring_write(ring_address(MBIST_CONTROL), START)
+
+
+def test_test_overwrites_memories_and_forgets_the_length():
+    block = stopped_block()
+    for beat in flat_symbol(4):
+        with pytest.raises(ModelError):
+            block.beat(beat)
+    block = configured_block(words=64)
+    for beat in flat_symbol(4):
+        block.beat(beat)
+    assert block.core.previous_count == 4
+    block.ring_write(ring_address(CONTROL), 0, retry=True)
+    with pytest.raises(ModelError):
+        block.ring_write(ring_address(MBIST_CONTROL), START, retry=True)
+    block.drain()
+    block.ring_write(ring_address(MBIST_CONTROL), START, retry=True)
+    block.finish_transfers()
+    assert block.core.mbist_status == BUSY and block.core.previous_count == 0
+    assert poll(block, MBIST_STATUS) == 0x14060006
+    assert poll(block, MBIST_FAIL) == 0
+
+    # the active bank holds test data, and so does the history
+    block.ring_write(ring_address(CONTROL), 1, retry=True)
+    block.settle()
+    with pytest.raises(ModelError):
+        block.beat(flat_symbol(1)[0])
+    core = block.core
+    core.symbol = None
+    core.previous_count = 4
+    core.banks = configured_block(words=64).core.banks
+    with pytest.raises(ModelError):
+        block.beat(flat_symbol(1)[0])
+
+
+def test_first_symbol_after_a_test_correlates_nothing():
+    block = stopped_block()
+    block.ring_write(ring_address(MBIST_CONTROL), START, retry=True)
+    poll(block, MBIST_STATUS)
+    assert block.core.active == [1, 1]
+    for word in range(64):
+        for cell, value in enumerate((0x88888888, 0)):
+            block.ring_write(ring_address(reference_index(cell, 0, word)), value, retry=True)
+    block.ring_write(ring_address(BANK_SELECT), 0, retry=True)
+    block.ring_write(ring_address(CONTROL), 1, retry=True)
+    block.settle()
+    records = [record for record in (block.beat(beat) for number in range(2) for beat in flat_symbol(8))
+               if record]
+    assert block.core.active == [0, 0]
+    assert records[0].level == (0, 0) and records[0].freq_error == (0, 0)
+    assert records[1].level != (0, 0)
+
+
+def test_core_refuses_start_in_an_open_symbol():
+    plain = configured_block(words=64)
+    block = configured_block(words=64)
+    frame = flat_symbol(8)
+    plain.beat(frame[0])
+    block.beat(frame[0])
+    block.ring_write(ring_address(CONTROL), 0, retry=True)
+    block.ring_write(ring_address(MBIST_CONTROL), START, retry=True)
+    assert poll(block, MBIST_STATUS) == REFUSED
+    assert poll(block, MBIST_FAIL) == 0
+    block.ring_write(ring_address(CONTROL), 1, retry=True)
+    block.settle()
+    for beat in frame[1:]:
+        plain.beat(beat)
+        block.beat(beat)
+    assert block.records == plain.records and len(block.records) == 1
+    assert block.core.banks == plain.core.banks
+
+
+def test_refused_start_changes_nothing_else():
+    block = stopped_block()
+    block.ring_write(ring_address(MBIST_CONTROL), START, retry=True)
+    assert poll(block, MBIST_STATUS) == 0x14060006
+    block.ring_write(ring_address(CONTROL), 1, retry=True)
+    block.settle()
+    block.core.config[CONTROL] = 1
+    block.ring.update({CONTROL: 0})
+    block.ring_write(ring_address(MBIST_CONTROL), START, retry=True)
+    assert poll(block, MBIST_STATUS) == 0x14060006 | REFUSED
+    assert poll(block, MBIST_FAIL) == 0
+
+
+def test_accesses_during_a_test():
+    block = stopped_block()
+    gain = model.slot_freq_gain(0)
+    old_gain = block.core.config[gain]
+    assert block.ring_write(ring_address(MBIST_CONTROL), START | EXPECT_FAIL) == 1
+    assert block.ring_write(ring_address(CONTROL), 1) == 0
+    assert block.ring_write(ring_address(BANK_SELECT), 0) == 0
+    assert block.ring_write(ring_address(MBIST_CONTROL), 0) == 0
+    assert block.ring_write(ring_address(reference_index(0, 0, 0)), 1) == 0
+    assert block.ring_write(ring_address(reference_index(0, 1, 0)), 1) == 0
+    assert block.error == 0
+    assert block.ring_write(ring_address(gain), 0x00010001, retry=True) == 1
+    assert block.ring_write(ring_address(model.slot_time_gain(0)), 0) == 0
+    assert block.ring_read(ring_address(gain)) == (1, 0x00010001)
+    assert block.ring_read(ring_address(MBIST_CONTROL)) == (1, EXPECT_FAIL)
+    assert block.core.config[gain] == old_gain
+    with pytest.raises(ModelError):
+        block.settle()
+
+    assert poll(block, MBIST_STATUS) == 0x1406FFF2
+    assert block.core.config[gain] == 0x00010001
+    assert poll(block, MBIST_FAIL) == 0x00011000
+    assert block.ring_write(ring_address(CONTROL), 1) == 1
+
+
+def test_guarded_write_after_the_test_may_end():
+    block = stopped_block()
+    assert block.ring_write(ring_address(MBIST_CONTROL), START) == 1
+    block.elapse(model.TEST_RING_CYCLES, model.TEST_RING_CYCLES + 1)
+    with pytest.raises(ModelError):
+        block.ring_write(ring_address(CONTROL), 1)
+
+    # a retried write waits for the test and its mark
+    assert block.ring_write(ring_address(CONTROL), 1, retry=True) == 1
+    assert block.core.mbist_status == 0x14060006 and block.mark is None
+
+
+def test_poll_cannot_end_on_the_view_before_the_start():
+    block = stopped_block()
+    block.ring_write(ring_address(MBIST_CONTROL), START, retry=True)
+    poll(block, MBIST_STATUS)
+    block.ring_write(ring_address(MBIST_CONTROL), START, retry=True)
+    with pytest.raises(ModelError):
+        poll(block, MBIST_STATUS)
+
+    block = stopped_block()
+    block.ring_write(ring_address(MBIST_CONTROL), START, retry=True)
+    poll(block, MBIST_STATUS)
+    block.ring_write(ring_address(MBIST_CONTROL), START, retry=True)
+    block.elapse(model.SNAPSHOT_RING_CYCLES, model.SNAPSHOT_RING_CYCLES + 1)
+    assert poll(block, MBIST_STATUS) == 0x14060006
+
+
+def test_core_reset_stops_the_test():
+    block = stopped_block()
+    block.ring_write(ring_address(MBIST_CONTROL), START, retry=True)
+    block.elapse(100, 101)
+    assert block.test_marked()
+    block.reset_core()
+    assert block.ring_write(ring_address(CONTROL), 1) == 0
+    assert poll(block, MBIST_STATUS) == 0
+    assert poll(block, MBIST_FAIL) == 0
+    assert block.ring_write(ring_address(CONTROL), 1) == 1
+    block.settle()
+    with pytest.raises(ModelError):
+        block.beat(flat_symbol(1)[0])
+
+
+def test_ring_reset_clears_expect_fail():
+    block = stopped_block()
+    block.ring_write(ring_address(MBIST_CONTROL), EXPECT_FAIL, retry=True)
+    assert block.ring_read(ring_address(MBIST_CONTROL)) == (1, EXPECT_FAIL)
+    block.ring_write(ring_address(MBIST_CONTROL), START | EXPECT_FAIL, retry=True)
+    assert poll(block, MBIST_STATUS) == 0x1406FFF2
+    assert block.ring_read(ring_address(MBIST_CONTROL)) == (1, EXPECT_FAIL)
+    block.reset_ring()
+    with pytest.raises(ModelError):
+        block.ring_read(ring_address(MBIST_CONTROL))
+    assert poll(block, MBIST_CONTROL) == 0
+    assert poll(block, MBIST_STATUS) == 0x1406FFF2
+    block.ring_write(ring_address(MBIST_CONTROL), START, retry=True)
+    assert poll(block, MBIST_STATUS) == 0x14060006
+
+
+def test_ring_reset_during_a_test_keeps_the_mark():
+    block = stopped_block()
+    block.ring_write(ring_address(MBIST_CONTROL), START, retry=True)
+    block.finish_transfers()
+    block.reset_ring()
+    assert block.mark == "set"
+    assert poll(block, MBIST_STATUS) == 0x14060006
+    assert block.ring_write(ring_address(CONTROL), 1) == 1
+
+    block = stopped_block()
+    block.ring_write(ring_address(MBIST_CONTROL), START)
+    with pytest.raises(ModelError):
+        block.reset_ring()
+
+
+# -- Bench plan --------------------------------------------------
+
+MBIST_CASES = ("mbist", "mbist_refused", "mbist_reset", "mbist_coupling", "mbist_bridge")
+
+
+def plan_problems(plusargs):
+    """Ways in which the bench runs break the rules for memory test cases."""
+    problems = []
+    if len(plusargs) != 12:
+        problems.append("%d runs, not 12" % len(plusargs))
+    runs = {}
+    for entry in plusargs:
+        words = entry.split()
+        names = words[0][len("+test="):].split(",") if words[0].startswith("+test=") else []
+        fault_text = " ".join(word for word in words if word.startswith("+fault_"))
+        for name in names:
+            runs.setdefault(name, []).append((names, fault_text))
+            if not os.path.exists(os.path.join(generate_cases.CASE_DIR, name + ".cmd.hex")):
+                problems.append("no case file for %s" % name)
+        faulty = [name for name in names if name in generate_cases.FAULT_CASES]
+        if "workload" in names and len(names) > 1:
+            problems.append("the workload run carries %s" % names)
+        if fault_text and len(faulty) != 1:
+            problems.append("%r carries a fault but not one fault case" % entry)
+        if fault_text and any(name in MBIST_CASES and name not in faulty for name in names):
+            problems.append("%r plays a fault-free memory test with a fault" % entry)
+        for name in faulty:
+            if fault_text != generate_cases.FAULT_CASES[name].plusargs():
+                problems.append("%r does not carry the fault of %s" % (entry, name))
+    for name in MBIST_CASES:
+        if len(runs.get(name, ())) != 1:
+            problems.append("%s is played by %d runs" % (name, len(runs.get(name, ()))))
+    return problems
+
+
+def test_bench_plan():
+    with open(os.path.join(ROOT, "design.json")) as stream:
+        plusargs = json.load(stream)["bench"]["plusargs"]
+    assert plan_problems(plusargs) == []
+
+    moved = [entry.replace(",mbist_reset", "") for entry in plusargs]
+    moved[0] += ",mbist_reset"
+    assert len(plan_problems(moved)) == 1
+    bit = generate_cases.COUPLING_FAULT.bit
+    shifted = [entry.replace("+fault_bit=%d " % bit, "+fault_bit=%d " % (bit - 1)) for entry in plusargs]
+    assert len(plan_problems(shifted)) == 1
+    assert len(plan_problems(plusargs + ["+test=ring"])) == 1
+    assert len(plan_problems([entry.replace("recovery", "recovery,mbist_coupling") for entry in plusargs])) == 2
 
 
 # -- Convergence -------------------------------------------------
