@@ -76,7 +76,7 @@ module bunburia_ftl #(
     logic                   config_write;
     logic [4:0]             config_code;
     logic [31:0]            config_data;
-    logic [133:0]           snapshot_source;
+    logic [179:0]           snapshot_source;
     logic [1:0]             bank_active;
     logic                   reference_write;
     logic                   reference_cell;
@@ -114,6 +114,18 @@ module bunburia_ftl #(
     logic [1:0]             pair_counted;
     logic [1:0][8:0]        pair_index;
     logic [1:0]             pair_last;
+
+    logic                   input_idle;
+    logic                   history_writing;
+    logic                   test_start;
+    logic                   test_refuse;
+    logic                   test_expect_fail;
+    logic                   test_clock;
+    logic                   test_busy;
+    logic [13:0]            test_command;
+    logic [11:0]            test_fail;
+    logic [28:0]            test_status;
+    logic [16:0]            test_first_fail;
 
     // ---------------------------------------------------------------
     // Resets
@@ -188,6 +200,7 @@ module bunburia_ftl #(
         .config_write          (config_write),
         .config_code           (config_code),
         .config_data           (config_data),
+        .core_hold             (test_busy),
         .snapshot_source       (snapshot_source),
         .slot_distance         (slot_distance),
         .slot_first_of_burst   (slot_first_of_burst),
@@ -234,7 +247,32 @@ module bunburia_ftl #(
         .slot_split          (slot_split),
         .slot_spacing        (slot_spacing),
         .bank_active         (bank_active),
-        .snapshot_source     (snapshot_source)
+        .snapshot_source     (snapshot_source),
+        .datapath_idle       (input_idle & ~history_writing),
+        .test_start          (test_start),
+        .test_refuse         (test_refuse),
+        .test_expect_fail    (test_expect_fail),
+        .test_status         (test_status),
+        .test_first_fail     (test_first_fail)
+    );
+
+    // ---------------------------------------------------------------
+    // Memory test
+    // ---------------------------------------------------------------
+
+    mbist_controller u_mbist_controller (
+        .clock       (core_clk),
+        .reset_n     (core_reset_n),
+        .scan_en     (scan_en),
+        .start       (test_start),
+        .refuse      (test_refuse),
+        .expect_fail (test_expect_fail),
+        .test_clock  (test_clock),
+        .busy        (test_busy),
+        .command     (test_command),
+        .fail        (test_fail),
+        .status      (test_status),
+        .first_fail  (test_first_fail)
     );
 
     // ---------------------------------------------------------------
@@ -244,6 +282,7 @@ module bunburia_ftl #(
     for (genvar c = 0; c < 2; c++) begin : g_reference
         reference_store u_reference_store (
             .clock         (core_clk),
+            .reset_n       (core_reset_n),
             .scan_en       (scan_en),
             .active_bank   (bank_active[c]),
             .read          (reference_read[c]),
@@ -253,7 +292,10 @@ module bunburia_ftl #(
             .write         (reference_write & (reference_cell == c[0])),
             .write_bank    (reference_bank),
             .write_address (reference_address),
-            .write_data    (reference_data)
+            .write_data    (reference_data),
+            .test_clock    (test_clock),
+            .test_command  (test_command),
+            .test_fail     (test_fail[8 + 2 * c +: 2])
         );
     end
 
@@ -303,7 +345,9 @@ module bunburia_ftl #(
         .symbol_start        (symbol_start),
         .symbol_slot         (symbol_slot),
         .evaluation_done     (evaluation_done),
-        .malformed           (malformed)
+        .malformed           (malformed),
+        .history_lost        (test_start),
+        .input_idle          (input_idle)
     );
 
     // ---------------------------------------------------------------
@@ -330,7 +374,11 @@ module bunburia_ftl #(
         .pair_sum_imag       (pair_sum_imag),
         .pair_counted        (pair_counted),
         .pair_index          (pair_index),
-        .pair_last           (pair_last)
+        .pair_last           (pair_last),
+        .history_writing     (history_writing),
+        .test_clock          (test_clock),
+        .test_command        (test_command),
+        .test_fail           (test_fail[7:0])
     );
 
     // ---------------------------------------------------------------

@@ -12,6 +12,7 @@ module config_channel (
 
     input  logic        core_clock,
     input  logic        core_reset_n,
+    input  logic        core_hold,
     output logic        write,
     output logic [4:0]  write_code,
     output logic [31:0] write_data
@@ -67,8 +68,9 @@ module config_channel (
     );
 
     // Gated by the reset because a transfer cut by the reset would
-    // otherwise show as a write for the whole reset.
-    assign write = (request_sync ^ acknowledge) & core_reset_n;
+    // otherwise show as a write for the whole reset. A transfer that
+    // arrives during a memory test waits for its end.
+    assign write = (request_sync ^ acknowledge) & core_reset_n & ~core_hold;
 
     always_ff @(posedge core_clock) begin
         if (!core_reset_n) begin

@@ -31,7 +31,14 @@ module core_registers (
     output logic [3:0][3:0]     slot_spacing,
 
     output logic [1:0]          bank_active,
-    output logic [133:0]        snapshot_source
+    output logic [179:0]        snapshot_source,
+
+    input  logic                datapath_idle,
+    output logic                test_start,
+    output logic                test_refuse,
+    output logic                test_expect_fail,
+    input  logic [28:0]         test_status,
+    input  logic [16:0]         test_first_fail
 );
 
     // ---------------------------------------------------------------
@@ -41,6 +48,7 @@ module core_registers (
     localparam logic [4:0] CODE_CONTROL     = 5'd0;
     localparam logic [4:0] CODE_BANK_SELECT = 5'd1;
     localparam logic [4:0] CODE_COMMIT      = 5'd2;
+    localparam logic [4:0] CODE_MBIST       = 5'd3;
 
     localparam logic [1:0] SLOT_DISTANCE  = 2'd0;
     localparam logic [1:0] SLOT_FREQ_GAIN = 2'd1;
@@ -51,6 +59,7 @@ module core_registers (
     logic       write_bank;
     logic       write_commit;
     logic       write_slot;
+    logic       test_request;
     logic [1:0] slot;
     logic [1:0] slot_register;
     logic [1:0] bank_pending;
@@ -62,6 +71,7 @@ module core_registers (
     assign write_bank    = config_write & (config_code == CODE_BANK_SELECT);
     assign write_commit  = config_write & (config_code == CODE_COMMIT);
     assign write_slot    = config_write & config_code[4];
+    assign test_request  = config_write & (config_code == CODE_MBIST) & config_data[0];
     assign slot          = config_code[3:2];
     assign slot_register = config_code[1:0];
 
@@ -82,6 +92,16 @@ module core_registers (
             end
         end
     end
+
+    // ---------------------------------------------------------------
+    // Memory test start
+    // ---------------------------------------------------------------
+
+    // The core's own copy of ENABLE decides, since the ring's may be ahead
+    // of it, and so does a symbol paused by ENABLE = 0.
+    assign test_start       = test_request & ~config_enable & datapath_idle;
+    assign test_refuse      = test_request & ~test_start;
+    assign test_expect_fail = config_data[1];
 
     // ---------------------------------------------------------------
     // Slot registers
@@ -160,6 +180,8 @@ module core_registers (
     // ---------------------------------------------------------------
 
     assign snapshot_source = {
+        test_first_fail,
+        test_status,
         config_enable,
         config_valid,
         bank_pending[1],

@@ -22,7 +22,12 @@ module front_correlator #(
     output logic [1:0][23:0]      pair_sum_imag,
     output logic [1:0]            pair_counted,
     output logic [1:0][8:0]       pair_index,
-    output logic [1:0]            pair_last
+    output logic [1:0]            pair_last,
+    output logic                  history_writing,
+
+    input  logic                  test_clock,
+    input  logic [13:0]           test_command,
+    output logic [7:0]            test_fail
 );
 
     // ================================================================
@@ -31,6 +36,7 @@ module front_correlator #(
 
     logic [1:0][3:0][24:0] previous;
     logic [1:0][3:0]       history_hold;
+    logic [1:0][3:0]       store_writing;
 
     for (genvar c = 0; c < 2; c++) begin : g_cell
         for (genvar a = 0; a < 4; a++) begin : g_antenna
@@ -46,10 +52,16 @@ module front_correlator #(
                 .estimate_pair_valid (estimate_pair_valid),
                 .estimate            (estimate[c][a]),
                 .previous            (previous[c][a]),
-                .hold                (history_hold[c][a])
+                .hold                (history_hold[c][a]),
+                .writing             (store_writing[c][a]),
+                .test_clock          (test_clock),
+                .test_command        (test_command),
+                .test_fail           (test_fail[4 * c + a])
             );
         end
     end
+
+    assign history_writing = |store_writing;
 
     // ================================================================
     // Product stream and lanes

@@ -54,7 +54,11 @@ module front_input #(
     output logic                  symbol_start,
     output logic [1:0]            symbol_slot,
     input  logic                  evaluation_done,
-    output logic                  malformed
+    output logic                  malformed,
+
+    // Memory test
+    input  logic                  history_lost,
+    output logic                  input_idle
 );
 
     logic                 head_valid;
@@ -73,6 +77,7 @@ module front_input #(
     logic [1:0][1:0][1:0] reference_symbol;
     logic signed [1:0]    weight_real;
     logic signed [1:0]    weight_imag;
+    logic                 framing_idle;
 
     // ================================================================
     // Input and framing
@@ -128,6 +133,8 @@ module front_input #(
         .symbol_slot         (symbol_slot),
         .evaluation_done     (evaluation_done),
         .malformed           (malformed),
+        .history_lost        (history_lost),
+        .framing_idle        (framing_idle),
         .reference_read      (reference_read),
         .reference_window    (reference_window),
         .reference_address   (reference_address),
@@ -146,6 +153,9 @@ module front_input #(
         .estimate_qualified  (estimate_qualified),
         .estimate_last       (estimate_last)
     );
+
+    // No symbol, beat or evaluation between the pins and the loop
+    assign input_idle = framing_idle && !head_valid;
 
     // ================================================================
     // Estimators

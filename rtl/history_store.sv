@@ -14,7 +14,12 @@ module history_store (
     input  logic        estimate_pair_valid,
     input  logic [23:0] estimate,
     output logic [24:0] previous,
-    output logic        hold
+    output logic        hold,
+    output logic        writing,
+
+    input  logic        test_clock,
+    input  logic [13:0] test_command,
+    output logic        test_fail
 );
 
     localparam int QUEUE_DEPTH = 3;
@@ -137,14 +142,21 @@ module history_store (
     end
 
     sram_history u_sram (
-        .clock      (clock),
-        .scan_en    (scan_en),
-        .read       (port_read),
-        .write      (port_write),
-        .address    (port_address),
-        .write_data ({7'd0, port_data[49:25], 7'd0, port_data[24:0]}),
-        .read_data  (read_data)
+        .clock        (clock),
+        .reset_n      (reset_n),
+        .scan_en      (scan_en),
+        .read         (port_read),
+        .write        (port_write),
+        .address      (port_address),
+        .write_data   ({7'd0, port_data[49:25], 7'd0, port_data[24:0]}),
+        .read_data    (read_data),
+        .test_clock   (test_clock),
+        .test_command (test_command),
+        .test_fail    (test_fail)
     );
+
+    // Words still on their way into the macro
+    assign writing = (queue_count != 2'd0) || port_write;
 
     // Half select from a local copy of the beat parity, 5 cycles behind
     // beat_taken like the estimate, so estimate_index does not fan out

@@ -14,6 +14,7 @@ module reference_fifo #(
 
     input  logic             core_clock,
     input  logic             core_reset_n,
+    input  logic             core_hold,
     output logic             pop_valid,
     output logic [WIDTH-1:0] pop_data
 );
@@ -28,6 +29,7 @@ module reference_fifo #(
     logic [2:0]            read_gray;
     logic [2:0]            read_gray_sync;
     logic                  core_empty;
+    logic                  core_pop;
 
     // ---------------------------------------------------------------
     // Ring side
@@ -77,7 +79,9 @@ module reference_fifo #(
         );
     end
 
+    // A word that arrives during a memory test waits for its end
     assign core_empty = read_gray == write_gray_sync;
+    assign core_pop   = !core_empty && !core_hold;
     assign read_next  = read_binary + 3'd1;
 
     always_ff @(posedge core_clock) begin
@@ -86,17 +90,23 @@ module reference_fifo #(
             read_gray   <= 3'd0;
             pop_valid   <= 1'b0;
         end else begin
-            pop_valid <= ~core_empty;
-            if (!core_empty) begin
+            pop_valid <= core_pop;
+            if (core_pop) begin
                 read_binary <= read_next;
                 read_gray   <= read_next ^ (read_next >> 1);
             end
         end
     end
 
+    // The ring refuses reference writes while a memory test is marked and
+    // starts one only with the FIFO empty, so no word waits for a test.
+    reference_hold_idle : assert property (@(posedge core_clock) disable iff (core_reset_n !== 1'b1)
+        !(core_hold && !core_empty))
+        else $error("reference_hold_idle: a reference word waits for a memory test");
+
     // An entry is read only after its pointer has crossed, so it is stable.
     always_ff @(posedge core_clock) begin
-        if (!core_empty) begin
+        if (core_pop) begin
             pop_data <= storage[read_binary[1:0]];
         end
     end

@@ -4,6 +4,7 @@
 
 module reference_store (
     input  logic        clock,
+    input  logic        reset_n,
     input  logic        scan_en,
     input  logic        active_bank,
     input  logic        read,
@@ -13,7 +14,11 @@ module reference_store (
     input  logic        write,
     input  logic        write_bank,
     input  logic [7:0]  write_address,
-    input  logic [31:0] write_data
+    input  logic [31:0] write_data,
+
+    input  logic        test_clock,
+    input  logic [13:0] test_command,
+    output logic [1:0]  test_fail
 );
 
     logic [1:0]       bank_read;
@@ -37,14 +42,18 @@ module reference_store (
 
     for (genvar b = 0; b < 2; b++) begin : g_bank
         sram_reference u_sram (
-            .clock      (clock),
-            .scan_en    (scan_en),
-            .read       (bank_read[b]),
-            .read_window (bank_window[b]),
-            .write      (bank_write[b]),
-            .address    (bank_address[b]),
-            .write_data (write_data),
-            .read_data  (bank_data[b])
+            .clock        (clock),
+            .scan_en      (scan_en),
+            .read         (bank_read[b]),
+            .read_window  (bank_window[b]),
+            .write        (bank_write[b]),
+            .address      (bank_address[b]),
+            .write_data   (write_data),
+            .read_data    (bank_data[b]),
+            .test_clock   (test_clock),
+            .reset_n      (reset_n),
+            .test_command (test_command),
+            .test_fail    (test_fail[b])
         );
     end
 

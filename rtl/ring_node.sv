@@ -26,7 +26,8 @@ module ring_node #(
     output logic             config_write,
     output logic [4:0]       config_code,
     output logic [31:0]      config_data,
-    input  logic [133:0]     snapshot_source,
+    input  logic             core_hold,
+    input  logic [179:0]     snapshot_source,
     input  logic [3:0][15:0] slot_distance,
     input  logic [3:0]       slot_first_of_burst,
     input  logic [3:0][15:0] slot_freq_kp,
@@ -51,6 +52,7 @@ module ring_node #(
     localparam logic [4:0]  CODE_CONTROL     = 5'd0;
     localparam logic [4:0]  CODE_BANK_SELECT = 5'd1;
     localparam logic [4:0]  CODE_COMMIT      = 5'd2;
+    localparam logic [4:0]  CODE_MBIST       = 5'd3;
     localparam logic [4:0]  CODE_FIRST_SLOT  = 5'd16;
     localparam logic [4:0]  CODE_LAST_SLOT   = 5'd31;
 
@@ -86,6 +88,7 @@ module ring_node #(
     logic [3:0][9:0]    copy_carrier_offset;
     logic [3:0][9:0]    copy_split;
     logic [3:0][3:0]    copy_spacing;
+    logic               copy_expect_fail;
     logic [31:0][31:0]  copy_words;
     logic               copy_reload;
     logic               copy_defaults;
@@ -95,7 +98,10 @@ module ring_node #(
 
     logic               snapshot_launch;
     logic               snapshot_load;
-    logic [133:0]       view;
+    logic [179:0]       view;
+    logic [28:0]        view_test_status;
+    logic [16:0]        view_test_fail;
+    logic               view_test_busy;
     logic [3:0][23:0]   view_words;
     logic [31:0]        view_counts;
     logic [4:0]         view_status;
@@ -107,6 +113,10 @@ module ring_node #(
     logic               selection_unconfirmed;
     logic               selection_armed;
     logic               confirming;
+    logic               test_marked;
+    logic               test_armed;
+    logic               test_check;
+    logic               test_send;
 
     logic               config_send;
     logic               config_busy;
@@ -131,6 +141,9 @@ module ring_node #(
     logic               select_word;
     logic               select_slot;
     logic               select_reference;
+    logic               select_test_control;
+    logic               select_test_status;
+    logic               select_test_fail;
     logic               select_settings;
     logic               select_snapshot;
     logic [4:0]         register_code;
@@ -140,6 +153,7 @@ module ring_node #(
     logic               bank_in_use;
     logic               snapshot_open;
     logic               settings_open;
+    logic               test_open;
     logic               reference_open;
     logic               read_allowed;
     logic               write_allowed;
@@ -168,10 +182,21 @@ module ring_node #(
     assign select_word      = index[11:2] == 10'h002;
     assign select_slot      = index[11:4] == 8'h01;
     assign select_reference = index[11:10] == 2'b01;
-    assign select_settings  = select_control | select_bank | select_slot;
-    assign select_snapshot  = select_status | select_counts | select_word;
+    assign select_test_control = index == 12'h006;
+    assign select_test_status  = index == 12'h007;
+    assign select_test_fail    = index == 12'h00C;
+    assign select_settings  = select_control | select_bank | select_slot | select_test_control;
+    assign select_snapshot  = select_status | select_counts | select_word | select_test_status | select_test_fail;
 
-    assign register_code = select_slot ? {1'b1, index[3:0]} : {4'd0, select_bank};
+    always_comb begin
+        if (select_slot) begin
+            register_code = {1'b1, index[3:0]};
+        end else if (select_test_control) begin
+            register_code = CODE_MBIST;
+        end else begin
+            register_code = {4'd0, select_bank};
+        end
+    end
     assign slot          = index[3:2];
     assign target_cell   = index[9];
     assign target_bank   = index[8];
@@ -183,7 +208,8 @@ module ring_node #(
     assign bank_in_use    = (target_bank == view_active[target_cell]) | view_pending[target_cell];
     assign snapshot_open  = copy_valid & core_live & snapshot_valid;
     assign settings_open  = copy_valid & core_live & (state == READY) & ~config_busy;
-    assign reference_open = copy_valid & core_live & ~selection_unconfirmed;
+    assign reference_open = copy_valid & core_live & ~selection_unconfirmed & ~test_marked;
+    assign test_open      = settings_open & ~copy_enable & fifo_empty & ~test_marked;
 
     assign read_allowed = select_id
                         | select_error
@@ -191,8 +217,10 @@ module ring_node #(
                         | (select_snapshot & snapshot_open);
 
     assign write_allowed = select_error
-                         | ((select_control | select_slot) & settings_open)
-                         | (select_bank & settings_open & fifo_empty)
+                         | (select_slot & settings_open)
+                         | (select_control & settings_open & ~test_marked)
+                         | (select_bank & settings_open & fifo_empty & ~test_marked)
+                         | (select_test_control & test_open)
                          | (select_reference & reference_open & ~fifo_full & ~bank_in_use);
 
     assign accept           = hit & (ring_in_write ? write_allowed : read_allowed);
@@ -208,6 +236,7 @@ module ring_node #(
         copy_words    = '0;
         copy_words[0] = {31'd0, copy_enable};
         copy_words[1] = {30'd0, copy_bank};
+        copy_words[3] = {30'd0, copy_expect_fail, 1'b0};
         for (int s = 0; s < 4; s++) begin
             copy_words[16 + 4*s] = {copy_first_of_burst[s], 15'd0, copy_distance[s]};
             copy_words[17 + 4*s] = {copy_freq_ki[s], copy_freq_kp[s]};
@@ -223,6 +252,9 @@ module ring_node #(
     assign view_pending      = {view[131], view[129]};
     assign view_config_valid = view[132];
     assign view_enable       = view[133];
+    assign view_test_status  = view[162:134];
+    assign view_test_fail    = view[179:163];
+    assign view_test_busy    = view_test_status[0];
 
     // The release number comes from tie cells, so that a metal revision can
     // change it. It must stay a signal into this mux.
@@ -241,6 +273,10 @@ module ring_node #(
             read_value = view_counts;
         end else if (select_word) begin
             read_value = {{8{view_words[index[1:0]][23]}}, view_words[index[1:0]]};
+        end else if (select_test_status) begin
+            read_value = {3'd0, view_test_status[28:1], view_test_status[0] | test_marked};
+        end else if (select_test_fail) begin
+            read_value = {15'd0, view_test_fail};
         end else begin
             read_value = copy_words[register_code];
         end
@@ -281,6 +317,7 @@ module ring_node #(
     always_ff @(posedge ring_clock) begin
         if (copy_reload) begin
             copy_enable         <= view_enable;
+            copy_expect_fail    <= 1'b0;
             copy_bank           <= view_active ^ view_pending;
             copy_distance       <= slot_distance;
             copy_first_of_burst <= slot_first_of_burst;
@@ -293,6 +330,7 @@ module ring_node #(
             copy_spacing        <= slot_spacing;
         end else if (copy_defaults) begin
             copy_enable         <= 1'b0;
+            copy_expect_fail    <= 1'b0;
             copy_bank           <= 2'b00;
             copy_distance       <= '0;
             copy_first_of_burst <= '0;
@@ -309,6 +347,9 @@ module ring_node #(
             end
             if (select_bank) begin
                 copy_bank <= ring_in_data[1:0];
+            end
+            if (select_test_control) begin
+                copy_expect_fail <= ring_in_data[1];
             end
             if (select_slot) begin
                 case (index[1:0])
@@ -417,6 +458,7 @@ module ring_node #(
         .busy         (config_busy),
         .core_clock   (core_clock),
         .core_reset_n (core_crossing_reset_n),
+        .core_hold    (core_hold),
         .write        (config_write),
         .write_code   (config_code),
         .write_data   (config_data)
@@ -427,7 +469,7 @@ module ring_node #(
     // ---------------------------------------------------------------
 
     snapshot_channel #(
-        .WIDTH (134)
+        .WIDTH (180)
     ) u_snapshot_channel (
         .ring_clock   (ring_clock),
         .ring_reset_n (ring_crossing_reset_n),
@@ -466,6 +508,35 @@ module ring_node #(
         end
     end
 
+    // A test is marked from the START sent until a snapshot requested after
+    // the core took the START shows it idle. Snapshots that show it busy
+    // mark it too, which covers a ring reset during a test. The mark reads
+    // as BUSY, so that a status read without it is never older than the
+    // last START.
+    assign test_send = write_accept & select_test_control & ring_in_data[0];
+
+    always_ff @(posedge ring_clock) begin
+        if (!ring_crossing_reset_n) begin
+            test_marked <= 1'b0;
+            test_armed  <= 1'b0;
+            test_check  <= 1'b0;
+        end else if (test_send) begin
+            test_marked <= 1'b1;
+            test_armed  <= 1'b0;
+            test_check  <= 1'b0;
+        end else begin
+            test_check <= snapshot_load & test_armed;
+            if (snapshot_valid && view_test_busy) begin
+                test_marked <= 1'b1;
+            end else if (test_check) begin
+                test_marked <= 1'b0;
+            end
+            if (snapshot_launch) begin
+                test_armed <= test_marked & ~config_busy;
+            end
+        end
+    end
+
     // ---------------------------------------------------------------
     // Reference FIFO
     // ---------------------------------------------------------------
@@ -481,6 +552,7 @@ module ring_node #(
         .empty        (fifo_empty),
         .core_clock   (core_clock),
         .core_reset_n (core_crossing_reset_n),
+        .core_hold    (core_hold),
         .pop_valid    (reference_write),
         .pop_data     (fifo_word)
     );

@@ -4,27 +4,57 @@
 
 module sram_history (
     input  logic        clock,
+    input  logic        reset_n,
     input  logic        scan_en,
     input  logic        read,
     input  logic        write,
     input  logic [7:0]  address,
     input  logic [63:0] write_data,
-    output logic [63:0] read_data
+    output logic [63:0] read_data,
+
+    input  logic        test_clock,
+    input  logic [13:0] test_command,
+    output logic        test_fail
 );
 
+    logic        macro_read;
+    logic        macro_write;
+    logic        test_read;
+    logic [7:0]  macro_address;
+    logic [63:0] macro_write_data;
     logic        chip_enable;
     logic        macro_clock;
     logic        read_delayed;
     logic        capture_clock;
     logic [63:0] macro_data;
 
-    assign chip_enable = read | write;
+    // Memory test access
+    mbist_collar #(
+        .WIDTH (64)
+    ) u_collar (
+        .test_clock       (test_clock),
+        .reset_n          (reset_n),
+        .command          (test_command),
+        .fail             (test_fail),
+        .function_read    (read),
+        .function_write   (write),
+        .function_address (address),
+        .function_data    (write_data),
+        .read             (macro_read),
+        .write            (macro_write),
+        .test_read        (test_read),
+        .address          (macro_address),
+        .write_data       (macro_write_data),
+        .read_data        (read_data)
+    );
+
+    assign chip_enable = macro_read | macro_write;
 
     // Macro clock gate
-    // The macro sees a clock edge only in a cycle that reads or writes it;
-    // read and write come straight from the store's port registers. The
-    // test enable is tied low: the macro is in no scan chain, so in shift
-    // and in capture its clock follows the enable like in function.
+    // The macro sees a clock edge only in a cycle that reads or writes it,
+    // for the function or the memory test. The test enable is tied low:
+    // the macro is in no scan chain, so in shift and in capture its clock
+    // follows the enable like in function.
     clock_gate u_macro_gate (
         .clock       (clock),
         .enable      (chip_enable),
@@ -34,16 +64,16 @@ module sram_history (
 
     fakeram_256x64 u_macro (
         .rd_out  (macro_data),
-        .addr_in (address),
-        .we_in   (write),
-        .wd_in   (write_data),
+        .addr_in (macro_address),
+        .we_in   (macro_write),
+        .wd_in   (macro_write_data),
         .clk     (macro_clock),
         .ce_in   (chip_enable)
     );
 
     // Pin register
     always_ff @(posedge clock) begin
-        read_delayed <= read;
+        read_delayed <= macro_read;
     end
 
     clock_gate u_capture_gate (

@@ -10,9 +10,19 @@ module sram_reference (
     input  logic        write,
     input  logic [7:0]  address,
     input  logic [31:0] write_data,
-    output logic [31:0] read_data
+    output logic [31:0] read_data,
+
+    input  logic        test_clock,
+    input  logic        reset_n,
+    input  logic [13:0] test_command,
+    output logic        test_fail
 );
 
+    logic        macro_read;
+    logic        macro_write;
+    logic        test_read;
+    logic [7:0]  macro_address;
+    logic [31:0] macro_write_data;
     logic        chip_enable;
     logic        clock_enable;
     logic        macro_clock;
@@ -20,15 +30,36 @@ module sram_reference (
     logic        capture_clock;
     logic [31:0] macro_data;
 
-    assign chip_enable  = read | write;
-    assign clock_enable = read_window | write;
+    // Memory test access
+    mbist_collar #(
+        .WIDTH (32)
+    ) u_collar (
+        .test_clock       (test_clock),
+        .reset_n          (reset_n),
+        .command          (test_command),
+        .fail             (test_fail),
+        .function_read    (read),
+        .function_write   (write),
+        .function_address (address),
+        .function_data    (write_data),
+        .read             (macro_read),
+        .write            (macro_write),
+        .test_read        (test_read),
+        .address          (macro_address),
+        .write_data       (macro_write_data),
+        .read_data        (read_data)
+    );
+
+    assign chip_enable  = macro_read | macro_write;
+    assign clock_enable = read_window | test_read | macro_write;
 
     // Macro clock gate
     // The macro sees a clock edge only in a cycle in which it may be read,
-    // or is written. The read window is known earlier than the read, which
-    // also waits for the history hold; every read lies inside it. The test
-    // enable is tied low: the macro is in no scan chain, so in shift and in
-    // capture its clock follows the enable like in function.
+    // or is written. The read window is known earlier than the function's
+    // read, which also waits for the history hold; every such read lies
+    // inside it. Test reads open the gate themselves. The test enable is
+    // tied low: the macro is in no scan chain, so in shift and in capture
+    // its clock follows the enable like in function.
     clock_gate u_macro_gate (
         .clock       (clock),
         .enable      (clock_enable),
@@ -38,16 +69,16 @@ module sram_reference (
 
     fakeram7_256x32 u_macro (
         .rd_out  (macro_data),
-        .addr_in (address),
-        .we_in   (write),
-        .wd_in   (write_data),
+        .addr_in (macro_address),
+        .we_in   (macro_write),
+        .wd_in   (macro_write_data),
         .clk     (macro_clock),
         .ce_in   (chip_enable)
     );
 
     // Pin register
     always_ff @(posedge clock) begin
-        read_delayed <= read;
+        read_delayed <= macro_read;
     end
 
     clock_gate u_capture_gate (
@@ -58,7 +89,8 @@ module sram_reference (
     );
 
     // A read outside the window would be lost to the gate.
-    read_in_window : assert property (@(posedge clock) !(read === 1'b1 && read_window !== 1'b1))
+    read_in_window : assert property (@(posedge clock)
+        !(macro_read === 1'b1 && read_window !== 1'b1 && test_read !== 1'b1))
         else $error("read_in_window: a reference read outside its clock window");
 
     // Nothing may sit between rd_out and this register: the macro access

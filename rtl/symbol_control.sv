@@ -26,6 +26,8 @@ module symbol_control (
     output logic [1:0]            symbol_slot,
     input  logic                  evaluation_done,
     output logic                  malformed,
+    input  logic                  history_lost,
+    output logic                  framing_idle,
 
     output logic [1:0]            reference_read,
     output logic [1:0]            reference_window,
@@ -139,6 +141,11 @@ module symbol_control (
                 primed <= 1'b1;
             end
 
+            // The memory test overwrote the history
+            if (history_lost) begin
+                previous_count <= 10'd0;
+            end
+
             // Beat into the datapath
             if (take) begin
                 in_symbol <= !head_last;
@@ -171,6 +178,8 @@ module symbol_control (
             end
         end
     end
+
+    assign framing_idle = !in_symbol && !started && !outstanding;
 
     // Evaluations in flight
     always_ff @(posedge clock) begin
