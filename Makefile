@@ -18,6 +18,7 @@ include power.mk
 include revision.mk
 include spares.mk
 include metal.mk
+include mbist.mk
 
 RTL_FILES   := $(sort $(wildcard rtl/*.sv))
 NETLIST     := $(SYNTH)/$(TOP).v
@@ -68,7 +69,7 @@ floorplan: synth
 		PIN_ABSTRACT=$(PIN_ABSTRACT) $(LAYOUT) flow/floorplan.tcl)
 
 place: floorplan
-	$(call run_stage,$(PNR)/place,$(PNR)/floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl scripts/report_paths.tcl,\
+	$(call run_stage,$(PNR)/place,$(PNR)/floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/mbist_regions.tcl flow/scan_stitch.tcl flow/spares.tcl scripts/report_paths.tcl,\
 		$(LAYOUT) flow/place.tcl)
 
 cts: place
@@ -257,7 +258,8 @@ ci:
 		history-hold-fails window-fails revision-ties revision-ties-fails revision-bench-fails flow-ci flow-ci-fails \
 		check-layout check-layout-fails early check-final check-layout-unchained-fails spares spares-fails \
 		revision-ties-final revision-ties-final-fails sram-clocks sram-clocks-fails equiv abstract-compare \
-		abstract-compare-fails model-budgets model-budgets-fails macro-power-fails
+		abstract-compare-fails model-budgets model-budgets-fails macro-power-fails mbist-faults mbist-faults-fails \
+		mbist-reset-fails
 
 # Only SIGNOFF PASS counts here; an open or failed run fails the target.
 signoff-run: finish frozen-start
@@ -268,9 +270,10 @@ signoff:
 	scripts/run_steps.sh $(BUILD)/signoff-steps model-test lanes order-fails pacing-fails fifo-mutant \
 		head-mode-mutant history-hold history-hold-fails window-fails revision-ties revision-ties-fails \
 		revision-bench-fails finish check-final check-layout-unchained-fails spares spares-fails \
-		revision-ties-final revision-ties-final-fails sram-clocks sram-clocks-fails equiv scan-sim xprop views \
-		views-fails abstract-compare abstract-compare-fails model-budgets model-budgets-fails loop-report \
-		macro-power-fails signoff-run macro-power metal-eco-fails metal-signoff
+		revision-ties-final revision-ties-final-fails sram-clocks sram-clocks-fails equiv scan-sim xprop \
+		mbist-faults mbist-faults-fails mbist-reset-fails views views-fails abstract-compare abstract-compare-fails \
+		model-budgets model-budgets-fails loop-report macro-power-fails signoff-run macro-power metal-eco-fails \
+		metal-signoff
 
 clean:
 	rm -rf $(SYNTH) $(PNR) $(BUILD)/check

@@ -18,6 +18,8 @@
     "rtl/loop_engine.sv",
     "rtl/loop_filter.sv",
     "rtl/loop_outputs.sv",
+    "rtl/mbist_collar.sv",
+    "rtl/mbist_controller.sv",
     "rtl/phase_generator.sv",
     "rtl/phase_rotator.sv",
     "rtl/pilot_input.sv",
@@ -75,14 +77,14 @@
       "+test=workload",
       "+test=gaps +bubbles=3 +seed=7",
       "+test=corners,fifo",
-      "+test=ring",
-      "+test=reset_core",
-      "+test=reset_ring",
+      "+test=ring,mbist",
+      "+test=reset_core,mbist_reset",
+      "+test=reset_ring,mbist_refused",
       "+test=reset_min",
       "+test=lengths,queued",
-      "+test=bursts",
+      "+test=bursts,mbist_coupling +fault_kind=coupling +fault_macro=5 +fault_address=58 +fault_bit=62 +fault_address2=197 +fault_bit2=27",
       "+test=recovery",
-      "+test=offsets",
+      "+test=offsets,mbist_bridge +fault_kind=bridge +fault_macro=2 +fault_address=151 +fault_bit=29 +fault_bit2=30",
       "+test=overlap,order"
     ],
     "timescale": "1ns/1ps"

@@ -11,10 +11,13 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from bunburia_model import (BANK_SELECT, C0_FREQ, C0_TIME, C1_FREQ, C1_TIME, CONTROL, COUNTS,
-                            CONFIG_INDEXES, ERROR, ID, NODE_ID, REFERENCE_BASE, SLOT_WORDS, STATUS,
-                            Block, ModelError, reference_index, ring_address, slot_distance,
-                            slot_freq_gain, slot_geometry, slot_time_gain)
+from bunburia_model import (BANK_SELECT, BUSY, C0_FREQ, C0_TIME, C1_FREQ, C1_TIME, CONTROL,
+                            CORE_PERIOD_NS, COUNTS, CONFIG_INDEXES, DONE, ERROR, EXPECT_FAIL,
+                            FAIL_VALID, ID, MACROS, MBIST_CONTROL, MBIST_CYCLES, MBIST_FAIL,
+                            MBIST_STATUS, NODE_ID, PASS, REFERENCE_BASE, REFUSED, RING_PERIOD_NS,
+                            SLOT_WORDS, START, STATUS, Block, Fault, ModelError, reference_index,
+                            ring_address, run_mbist, slot_distance, slot_freq_gain, slot_geometry,
+                            slot_time_gain)
 from channel import (FULL_BEATS, FULL_OFFSET, PILOT_SPACING, SYMBOL_SAMPLES, Channel,
                      make_beats, reference_value)
 
@@ -38,6 +41,7 @@ RING_RETRY  = 0x0B
 MARK_SYMBOL = 0x0C
 
 RESET_LENGTH    = 8
+RING_PER_CORE   = CORE_PERIOD_NS / RING_PERIOD_NS
 CONFIRM_WAIT    = 64
 FOUR_SYMBOLS    = 4 * SYMBOL_SAMPLES
 TEN_SYMBOLS     = 10 * SYMBOL_SAMPLES
@@ -70,11 +74,11 @@ def pack_data(elements):
 class Case:
     """Drives the model and writes the command list that repeats it on the bench."""
 
-    def __init__(self, name, title, channel=None, generator=COMMAND):
+    def __init__(self, name, title, channel=None, generator=COMMAND, fault=None):
         self.name = name
         self.title = title
         self.generator = generator
-        self.block = Block()
+        self.block = Block(fault)
         self.channel = channel
         self.lines = []
         self.symbols = 0
@@ -90,25 +94,33 @@ class Case:
 
     def wait_ring(self, cycles):
         self.block.advance()
+        self.block.elapse(cycles, cycles + 1)
         self.command(WAIT_RING, cycles)
 
     def wait_core(self, cycles):
         self.block.advance()
+        self.block.elapse(cycles * RING_PER_CORE, cycles * RING_PER_CORE + 1)
         self.command(WAIT_CORE, cycles)
 
     def wait_idle(self, extra=0):
         self.block.advance()
+        self.block.drain()
+        self.block.elapse(extra * RING_PER_CORE, extra * RING_PER_CORE + 1)
         self.command(WAIT_IDLE, extra, len(self.block.records))
 
+    # a reset command also reads ID around each ring reset edge
     def core_reset(self, length=RESET_LENGTH):
+        self.block.elapse(length, length + 2)
         self.block.reset_core()
         self.command(CORE_RESET, length)
 
     def ring_reset(self, length=RESET_LENGTH):
+        self.block.elapse(length, length + 8)
         self.block.reset_ring()
         self.command(RING_RESET, length)
 
     def both_reset(self, length=RESET_LENGTH):
+        self.block.elapse(length, length + 8)
         self.block.reset_both()
         self.command(BOTH_RESET, length)
 
@@ -148,6 +160,7 @@ class Case:
         self.poll(STATUS)
         self.command(WAIT_RING, CONFIRM_WAIT)
         self.block.settle()
+        self.block.drain()
 
     def poll_snapshots(self):
         for index in (STATUS, COUNTS, C0_FREQ, C0_TIME, C1_FREQ, C1_TIME):
@@ -229,7 +242,7 @@ class Case:
             stream.write("\n".join(header + records) + "\n")
 
     def summary(self):
-        return ("%-11s %4d symbols %6d beats %4d evaluations %5d ring operations %6d commands"
+        return ("%-14s %4d symbols %6d beats %4d evaluations %5d ring operations %6d commands"
                 % (self.name, self.symbols, self.beats, len(self.block.records), self.ring_ops,
                    len(self.lines)))
 
@@ -387,9 +400,9 @@ def ring():
     case.read(ID, expect=1)
 
     # addresses that are not answered
-    for index in (ID, STATUS, COUNTS, C0_FREQ, C1_TIME):
+    for index in (ID, STATUS, COUNTS, MBIST_STATUS, C0_FREQ, C1_TIME, MBIST_FAIL):
         case.write(index, 0xFFFFFFFF, expect=0)
-    for index in (0x006, 0x007, 0x00C, 0x00F, 0x020, 0x3FF, 0x800, 0xFFF):
+    for index in (0x00D, 0x00E, 0x00F, 0x020, 0x3FF, 0x800, 0xFFF):
         case.read(index, expect=0)
         case.write(index, 0xFFFFFFFF, expect=0)
     for index in (REFERENCE_BASE, reference_index(1, 1, 255)):
@@ -679,8 +692,152 @@ def offsets(count=14, register_offset=FULL_OFFSET, seed=21):
     return case
 
 
+# -- Memory test -------------------------------------------------
+
+# Faults of the two fault runs, in history bits that the function writes
+# as 0 and never reads (31:25 and 63:57). The aggressor of the coupling
+# fault lies below its victim word, and both cells have the same
+# checkerboard phase, so that only a descending element sees the fault in
+# either background. The bridged bits are equal in every solid word.
+COUPLING_FAULT  = Fault("coupling", macro=5, address=0x3A, bit=62, address2=0xC5, bit2=27)
+BRIDGE_FAULT    = Fault("bridge", macro=2, address=0x97, bit=29, bit2=30)
+
+# Fault-free outcomes
+PASS_STATUS     = MBIST_CYCLES << 16 | PASS | DONE
+ALL_FAIL_STATUS = MBIST_CYCLES << 16 | ((1 << MACROS) - 1) << 4 | DONE
+ALL_FAIL_FIRST  = FAIL_VALID | 1 << 12
+
+
+def expect_value(what, value, expected):
+    if value != expected:
+        raise ModelError("%s is 0x%08x, the case expects 0x%08x" % (what, value, expected))
+
+
+def memory_test(case, expect_fail=False, expected=None):
+    """START with ENABLE 0 and the datapath idle, then the outcome of the test."""
+    case.retry(MBIST_CONTROL, START | int(expect_fail) << 1)
+    status = case.poll(MBIST_STATUS)
+    fail = case.poll(MBIST_FAIL)
+    if expected is not None:
+        expect_value("MBIST_STATUS", status, expected[0])
+        expect_value("MBIST_FAIL", fail, expected[1])
+    return status, fail
+
+
+def reload_after_test(case, slot, key, beats):
+    """Reload both banks after a test: the idle one, a swap at the next first beat, the other."""
+    active = case.block.core.active[0]
+    if case.block.core.active != [active] * 2:
+        raise ModelError("the reload expects both cells on one bank")
+    case.settle()
+    case.load_slot(1 - active, slot, key, beats)
+    case.select(0x3 * (1 - active))
+    case.retry(CONTROL, 1)
+    case.settle()
+    case.symbol(slot, key)
+    case.wait_idle()
+    case.settle()
+    case.load_slot(active, slot, key, beats)
+
+
+def mbist():
+    case = Case("mbist", "memory test outcomes, EXPECT_FAIL and the ENABLE rule")
+    case.power_up()
+    case.poll(MBIST_STATUS)
+    case.poll(MBIST_FAIL)
+    case.read(MBIST_CONTROL, expect=1)
+
+    # fault-free test, then EXPECT_FAIL written alone and with START
+    memory_test(case, expected=(PASS_STATUS, 0))
+    case.retry(MBIST_CONTROL, EXPECT_FAIL)
+    case.read(MBIST_CONTROL, expect=1)
+    case.poll(MBIST_STATUS)
+    memory_test(case, expect_fail=True, expected=(ALL_FAIL_STATUS, ALL_FAIL_FIRST))
+    case.read(MBIST_CONTROL, expect=1)
+
+    # START in the ring cycle after ENABLE = 1 is refused and changes nothing
+    case.write(CONTROL, 1, expect=1)
+    case.write(MBIST_CONTROL, START, expect=0)
+    case.settle()
+    case.read(MBIST_CONTROL, expect=1)
+    case.poll(MBIST_STATUS)
+
+    # a ring reset clears EXPECT_FAIL, and the next test passes
+    case.ring_reset()
+    case.wait_ring(RESET_LENGTH)
+    case.poll(MBIST_CONTROL)
+    case.poll(MBIST_STATUS)
+    case.retry(CONTROL, 0)
+    memory_test(case, expected=(PASS_STATUS, 0))
+    case.read(MBIST_CONTROL, expect=1)
+    case.finish()
+    return case
+
+
+def mbist_reset():
+    case = Case("mbist_reset", "core reset during a memory test and the recovery",
+                Channel(29, offset_ppm=(0.3, -0.4)))
+    case.start({0: FULL_SLOT})
+    case.load_slot(1, 0, 0, FULL_BEATS)
+    case.select(0x3)
+    for number in range(2):
+        case.symbol(0)
+    case.wait_idle()
+
+    # core reset well inside the test
+    case.retry(CONTROL, 0)
+    case.retry(MBIST_CONTROL, START)
+    case.wait_ring(100)
+    if not case.block.test_marked():
+        raise ModelError("the core reset must meet the running test")
+    case.core_reset()
+    case.settle()
+    case.poll(MBIST_STATUS)
+    case.poll(MBIST_FAIL)
+    case.read(MBIST_CONTROL, expect=1)
+    expect_value("MBIST_STATUS", case.block.core.mbist_status, 0)
+
+    # both banks hold test data, and the replay kept the selection
+    reload_after_test(case, 0, 0, FULL_BEATS)
+    for number in range(3):
+        case.symbol(0)
+    case.wait_idle()
+    case.read(ERROR, expect=1)
+    case.poll(MBIST_STATUS)
+    case.poll_snapshots()
+    case.finish()
+    return case
+
+
+def fault_case(name, fault, expected):
+    case = Case(name, "memory test with a %s fault in macro %d" % (fault.kind, fault.macro),
+                fault=fault)
+    case.power_up()
+    status, fail = memory_test(case, expected=run_mbist(fault))
+    if status & 0xFFF0 != 1 << (4 + fault.macro) or fail & 0x1FFFF != expected:
+        raise ModelError("%s: first failure 0x%05x, the case is written for 0x%05x" % (name, fail, expected))
+    case.finish()
+    return case
+
+
+def mbist_coupling():
+    fault = COUPLING_FAULT
+    return fault_case("mbist_coupling", fault,
+                      FAIL_VALID | 4 << 12 | fault.address2 << 4 | fault.macro)
+
+
+def mbist_bridge():
+    fault = BRIDGE_FAULT
+    return fault_case("mbist_bridge", fault,
+                      FAIL_VALID | 1 << 15 | 1 << 12 | fault.address << 4 | fault.macro)
+
+
+# Fault plusargs of each fault case, as design.json gives them to its run
+FAULT_CASES = {"mbist_coupling": COUPLING_FAULT, "mbist_bridge": BRIDGE_FAULT}
+
+
 CASES = [workload, gaps, corners, ring, reset_core, reset_ring, reset_min, lengths, bursts,
-         recovery, offsets]
+         recovery, offsets, mbist, mbist_reset, mbist_coupling, mbist_bridge]
 
 
 def main():

@@ -1,0 +1,72 @@
+# ----------------------------------------------------------------
+# mbist.mk : memory test runs with planted macro faults
+# ----------------------------------------------------------------
+
+MBIST_WORK    ?= $(VERIFY)/mbist-faults
+MBIST_JOBS    ?= 4
+MBIST_NETLIST ?= $(FINAL_NETLIST)
+MBIST_MODELS  := $(MACRO_MODELS) tb/models/TIEHIx1_ASAP7_75t_L.sv tb/models/TIELOx1_ASAP7_75t_L.sv
+MBIST_FAULTS  := python3 scripts/mbist_faults.py
+
+.PHONY: mbist-faults mbist-faults-rtl mbist-faults-final mbist-faults-fails mbist-reset-fails
+
+# One thread for each run, so that four runs side by side take four cores
+mbist-faults-rtl mbist-faults-final mbist-faults-fails mbist-reset-fails: VERIFY_THREADS = 1
+
+# ================================================================
+# Fault runs
+# ================================================================
+
+# mbist_runs NAME SIMULATOR [PREPARE OPTIONS]: every run of the fault
+# list in $(MBIST_WORK)/NAME, checked against the model's March result.
+mbist_runs = rm -rf $(MBIST_WORK)/$(1) && \
+	$(MBIST_FAULTS) prepare --out $(MBIST_WORK)/$(1) --model $(MBIST_MODELS) $(3) && \
+	$(MBIST_FAULTS) run --out $(MBIST_WORK)/$(1) --jobs $(MBIST_JOBS) \
+		--command "$(2) -f $(MBIST_WORK)/$(1)/files.f --top bunburia_ftl_tb" && \
+	$(MBIST_FAULTS) check --out $(MBIST_WORK)/$(1)
+
+mbist-faults: mbist-faults-rtl mbist-faults-final
+
+mbist-faults-rtl:
+	@$(call mbist_runs,rtl,$(RUN_RTL_SIM))
+
+# A missing netlist fails the target in the prepare step.
+mbist-faults-final: finish
+	@$(call mbist_runs,final,$(RUN_GATE_SIM),--netlist $(MBIST_NETLIST) --liberty $(VERIFY_LIBERTY))
+
+# ================================================================
+# Refusal
+# ================================================================
+
+# The coupling run of macro 5 with its first failure expected in macro 6
+# must be refused on the macro.
+mbist-faults-fails:
+	@mkdir -p $(MBIST_WORK)
+	@if ( $(call mbist_runs,damaged,$(RUN_RTL_SIM),--damage coupling_h5) ) > $(MBIST_WORK)/damaged.log 2>&1; then \
+		cat $(MBIST_WORK)/damaged.log; echo "mbist-faults accepted a first failure blamed on the wrong macro"; exit 1; \
+	elif grep -q '^FAIL coupling_h5: .*: first failure in macro 5, expected macro 6$$' $(MBIST_WORK)/damaged.log; then \
+		grep '^FAIL' $(MBIST_WORK)/damaged.log; echo "mbist-faults refused the wrong macro, as it must"; \
+	else \
+		tail -20 $(MBIST_WORK)/damaged.log; echo "mbist-faults failed, but not on the macro"; exit 1; \
+	fi
+
+# A copy of mbist_controller.sv whose reset sets REFUSED must fail the
+# bench's read of MBIST_STATUS after the power-up reset.
+mbist-reset-fails:
+	@mkdir -p $(MBIST_WORK)/reset-damaged
+	sed '/if (!reset_n) begin/,/end else if (start) begin/s/refused    <= 1.b0;/refused    <= 1'"'"'b1;/' \
+		rtl/mbist_controller.sv > $(MBIST_WORK)/reset-damaged/mbist_controller.sv
+	@test $$(diff rtl/mbist_controller.sv $(MBIST_WORK)/reset-damaged/mbist_controller.sv | grep -c '^>') -eq 1 \
+		|| { echo "mbist-reset-fails: the reset of REFUSED was not found"; exit 1; }
+	sed 's#^rtl/mbist_controller.sv$$#$(MBIST_WORK)/reset-damaged/mbist_controller.sv#' tb/bench.f \
+		> $(MBIST_WORK)/reset-damaged/bench.f
+	@if $(RUN_RTL_SIM) -f $(MBIST_WORK)/reset-damaged/bench.f --top bunburia_ftl_tb +test=ring \
+			> $(MBIST_WORK)/reset-damaged/run.log 2>&1 && grep -q '^BENCH PASS' $(MBIST_WORK)/reset-damaged/run.log; then \
+		echo "mbist-reset-fails: the bench accepted MBIST_STATUS with REFUSED set by the reset"; exit 1; \
+	elif grep -q '^BENCH FAIL mbist_idle: MBIST_STATUS reads 00000008 after the power-up reset' \
+			$(MBIST_WORK)/reset-damaged/run.log; then \
+		grep '^BENCH FAIL' $(MBIST_WORK)/reset-damaged/run.log; \
+		echo "mbist-reset-fails: the bench refused the damaged reset, as it must"; \
+	else \
+		tail -20 $(MBIST_WORK)/reset-damaged/run.log; echo "mbist-reset-fails: the run failed, but not on MBIST_STATUS"; exit 1; \
+	fi
