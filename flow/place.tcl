@@ -16,6 +16,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Global placement
 # ================================================================
 
+source [file join [file dirname [info script]] mbist_regions.tcl]
 global_placement -timing_driven -density $place_density
 write_db  $pnr_dir/global_place.odb
 write_def $pnr_dir/global_place.def
@@ -54,6 +55,17 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -max_utilization [expr {100 * $max_utilization}]
 detailed_placement
 check_placement
+
+# The memory test regions have done their work. Later repairs add
+# buffers that join no group, and the legalizer keeps those out of a
+# region's box, so the regions go before the clock tree.
+foreach group [$block getGroups] {
+    if {[string match mbist_* [$group getName]]} { odb::dbGroup_destroy $group }
+}
+foreach region [$block getRegions] {
+    if {[string match mbist_* [$region getName]]} { odb::dbRegion_destroy $region }
+}
+if {[llength [$block getRegions]] != 0} { error "place: regions left after placement" }
 
 # ================================================================
 # Reports

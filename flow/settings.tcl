@@ -88,6 +88,20 @@ set ring_chain       19
 set flop_pattern     {^(DFF|SDF|DHL|DLL)}
 
 # ================================================================
+# Memory test placement
+# ================================================================
+
+# Controller region: its centre in um from the core's west edge, on the
+# centre line, and its side. A collar's region runs along its macro's
+# pin edge into the channel (width), up the macro (depth) and out of
+# the row (reach), all in um.
+set mbist_controller_x    74.0
+set mbist_controller_size 20.0
+set mbist_collar_width    5.0
+set mbist_collar_depth    20.0
+set mbist_collar_reach    14.0
+
+# ================================================================
 # Spare cells
 # ================================================================
 
