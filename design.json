@@ -80,7 +80,7 @@
       "+test=ring,mbist",
       "+test=reset_core,mbist_reset",
       "+test=reset_ring,mbist_refused",
-      "+test=reset_min",
+      "+test=reset_min,mbist_ring_reset",
       "+test=lengths,queued",
       "+test=bursts,mbist_coupling +fault_kind=coupling +fault_macro=5 +fault_address=58 +fault_bit=62 +fault_address2=197 +fault_bit2=27",
       "+test=recovery",

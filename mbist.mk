@@ -70,3 +70,24 @@ mbist-reset-fails:
 	else \
 		tail -20 $(MBIST_WORK)/reset-damaged/run.log; echo "mbist-reset-fails: the run failed, but not on MBIST_STATUS"; exit 1; \
 	fi
+
+# ================================================================
+# Power and IR drop during a test
+# ================================================================
+
+# The sign-off command's power and IR checks over the window of the
+# first test in the run that its configuration names. Only a pass of
+# both passes here.
+MBIST_CONFIG  := signoff/$(TOP)_mbist.toml
+MBIST_SIGNOFF ?= $(SIGNOFF_OUT)/mbist
+
+.PHONY: mbist-power
+
+mbist-power: finish
+	signoff run $(MBIST_CONFIG) -D pnr_dir=$(PNR) -D synth_dir=$(SYNTH) --only power,ir -j 4 \
+		--out $(MBIST_SIGNOFF) | tee $(BUILD)/mbist-power.log
+	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+		checks = report["checks"]; figures = report["figures"]; \
+		bad = [name for name in ("power", "ir") if checks.get(name, {}).get("status") != "pass"]; \
+		print("mbist-power: %.2f mW, IR drop %.2f%%" % (figures.get("power_mw", float("nan")), figures.get("ir_drop_pct", float("nan")))); \
+		sys.exit("mbist-power: not passed: " + " ".join(bad) if bad else 0)' $(MBIST_SIGNOFF)/report.json

@@ -1210,7 +1210,7 @@ that begins its failure message.
        a test. Under the rules of section 4.3 only a SLOT_* transfer can arrive then (C22), since a
        START needs an empty reference FIFO and REFERENCE writes are refused while the test is marked.
      - Decided
-     - mbist_refused (transfer), @@CASE@@ (reference word)
+     - mbist_refused (transfer), reference_hold_idle (reference word)
    * - C24
      - core_rst_n against a running test
      - The test stops with the core's logic and the macros return to the function. After the replay
@@ -1224,7 +1224,7 @@ that begins its failure message.
        snapshot, which shows BUSY = 1, sets it again before any write is acknowledged, so the writes
        of C21 stay refused. EXPECT_FAIL reads 0 afterwards, and the result reads as after any test.
      - Decided
-     - @@CASE@@
+     - mbist_ring_reset
    * - C26
      - A memory test against the history and the reference banks
      - The test overwrites every history word and both banks of both cells, and leaves BANK_SELECT,

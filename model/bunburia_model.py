@@ -850,6 +850,13 @@ class Block:
 
     # crossings
 
+    def reload(self):
+        """The first snapshot after a ring reset loads the ring copy from the core's."""
+        if self.reload_pending:
+            self.ring = dict(self.core.config)
+            self.ring_valid = True
+            self.reload_pending = False
+
     def finish_replay(self):
         if self.replay_pending:
             self.core.config = dict(self.ring)
@@ -876,10 +883,7 @@ class Block:
 
     def settle(self):
         self.in_flight_record = False
-        if self.reload_pending:
-            self.ring = dict(self.core.config)
-            self.ring_valid = True
-            self.reload_pending = False
+        self.reload()
         self.finish_transfers()
         if self.core.testing:
             raise ModelError("settle while a memory test runs")
@@ -960,7 +964,12 @@ class Block:
         if index == ERROR:
             return 1, self.error
         if index in WRITE_MASK or index == MBIST_CONTROL:
-            if poll:
+            if poll and self.core.testing:
+                # The reload snapshot comes during a test too, while every
+                # transfer stays held in the core until the test ends.
+                self.elapse(1, SNAPSHOT_RING_CYCLES + 2)
+                self.reload()
+            elif poll:
                 self.settle()
             elif not self.ring_valid:
                 raise ModelError("read races the reload")
@@ -1000,7 +1009,12 @@ class Block:
             # accepted only once the channel is idle, so earlier transfers are done
             if guarded and self.mark:
                 self.wait_for_test()
-            if self.reload_pending:
+            if self.reload_pending and self.core.testing:
+                # After a ring reset during a test the write is taken once
+                # the reload is in, and its transfer waits for the test.
+                self.elapse(0, SNAPSHOT_RING_CYCLES)
+                self.reload()
+            elif self.reload_pending:
                 self.settle()
             self.finish_transfers(wait_for_test=True)
             if index in (BANK_SELECT, MBIST_CONTROL):

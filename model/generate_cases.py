@@ -809,6 +809,84 @@ def mbist_reset():
     return case
 
 
+def ring_reset_in_test(case):
+    """A ring reset well inside a running test, then the reload."""
+    case.wait_ring(100)
+    if not case.block.test_marked():
+        raise ModelError("the ring reset must meet the running test")
+    case.ring_reset()
+    case.read(ID, expect=1)
+    case.read(ERROR, expect=1)
+    case.poll(CONTROL)
+
+
+def mbist_ring_reset():
+    case = Case("mbist_ring_reset", "ring reset during a memory test, which runs on",
+                Channel(30, offset_ppm=(-0.3, 0.5)))
+    case.start({0: FULL_SLOT})
+    case.load_slot(1, 0, 0, FULL_BEATS)
+    case.select(0x3)
+    for number in range(2):
+        case.symbol(0)
+    case.wait_idle()
+
+    # the reload snapshot marks the test, so the guarded writes are refused
+    # right after the reload, with no error bit
+    case.retry(CONTROL, 0)
+    case.retry(MBIST_CONTROL, START)
+    ring_reset_in_test(case)
+    case.write(CONTROL, 1, expect=0)
+    case.write(BANK_SELECT, 0x0, expect=0)
+    case.write(MBIST_CONTROL, START | EXPECT_FAIL, expect=0)
+    case.read(MBIST_CONTROL, expect=1)
+    for index in CONFIG_INDEXES:
+        case.read(index, expect=1)
+
+    # Reference writes wait until the selection after the reset is confirmed,
+    # so that only the mark can refuse them. Bank 1 is active.
+    case.wait_ring(CONFIRM_WAIT // 2)
+    case.write(reference_index(0, 0, 0), 0x12345678, expect=0)
+    case.write(reference_index(1, 1, 9), 0x9ABCDEF0, expect=0)
+    case.read(ERROR, expect=1)
+
+    # a slot write after the reload waits in the core for the test
+    proportional, integral = frequency_gains(FOUR_SYMBOLS)
+    case.retry(slot_freq_gain(0), (2 * integral) << 16 | 2 * proportional)
+    case.write(slot_time_gain(0), 0, expect=0)
+    case.read(slot_freq_gain(0), expect=1)
+    case.read(CONTROL, expect=1)
+    if not case.block.test_marked():
+        raise ModelError("the guarded writes must meet the running test")
+
+    # the whole result, and the mark gone with BUSY
+    expect_value("MBIST_STATUS", case.poll(MBIST_STATUS), PASS_STATUS)
+    expect_value("MBIST_FAIL", case.poll(MBIST_FAIL), 0)
+    case.write(CONTROL, 0, expect=1)
+    case.read(MBIST_CONTROL, expect=1)
+
+    # reload, then symbols with the new gain
+    reload_after_test(case, 0, 0, FULL_BEATS)
+    for number in range(3):
+        case.symbol(0)
+    case.wait_idle()
+    case.poll_snapshots()
+
+    # the ring reset clears EXPECT_FAIL in the ring copy, and the test
+    # goes on with the value that came with its START
+    case.retry(CONTROL, 0)
+    case.retry(MBIST_CONTROL, START | EXPECT_FAIL)
+    expect_value("MBIST_CONTROL", case.read(MBIST_CONTROL, expect=1), EXPECT_FAIL)
+    ring_reset_in_test(case)
+    expect_value("MBIST_CONTROL", case.read(MBIST_CONTROL, expect=1), 0)
+    case.write(CONTROL, 1, expect=0)
+    expect_value("MBIST_STATUS", case.poll(MBIST_STATUS), ALL_FAIL_STATUS)
+    expect_value("MBIST_FAIL", case.poll(MBIST_FAIL), ALL_FAIL_FIRST)
+    case.read(MBIST_CONTROL, expect=1)
+    case.read(ERROR, expect=1)
+    case.finish()
+    return case
+
+
 def fault_case(name, fault, expected):
     case = Case(name, "memory test with a %s fault in macro %d" % (fault.kind, fault.macro),
                 fault=fault)
@@ -837,7 +915,7 @@ FAULT_CASES = {"mbist_coupling": COUPLING_FAULT, "mbist_bridge": BRIDGE_FAULT}
 
 
 CASES = [workload, gaps, corners, ring, reset_core, reset_ring, reset_min, lengths, bursts,
-         recovery, offsets, mbist, mbist_reset, mbist_coupling, mbist_bridge]
+         recovery, offsets, mbist, mbist_reset, mbist_ring_reset, mbist_coupling, mbist_bridge]
 
 
 def main():

@@ -652,9 +652,75 @@ def test_ring_reset_during_a_test_keeps_the_mark():
         block.reset_ring()
 
 
+def ring_reset_in_a_test(expect_fail=0):
+    block = stopped_block()
+    block.ring_write(ring_address(MBIST_CONTROL), START | expect_fail, retry=True)
+    block.elapse(100, 101)
+    assert block.test_marked()
+    block.reset_ring()
+    return block
+
+
+def test_ring_reset_during_a_test_reloads_and_refuses():
+    block = ring_reset_in_a_test()
+    gain = model.slot_freq_gain(0)
+    old_gain = block.core.config[gain]
+    assert poll(block, CONTROL) == 0
+    assert block.core.testing and block.mark == "set"
+    assert block.ring_read(ring_address(MBIST_CONTROL)) == (1, 0)
+    assert block.ring_read(ring_address(BANK_SELECT)) == (1, 3)
+    for index, data in ((CONTROL, 1), (BANK_SELECT, 0), (MBIST_CONTROL, START),
+                        (reference_index(0, 0, 0), 1), (reference_index(0, 1, 0), 1)):
+        assert block.ring_write(ring_address(index), data) == 0
+    assert block.error == 0
+
+    # a slot write is taken, and its transfer waits for the test
+    assert block.ring_write(ring_address(gain), 0x00020002, retry=True) == 1
+    assert block.core.testing and block.core.config[gain] == old_gain
+    assert block.ring_write(ring_address(model.slot_time_gain(0)), 0) == 0
+    assert block.ring_read(ring_address(gain)) == (1, 0x00020002)
+
+    assert poll(block, MBIST_STATUS) == 0x14060006
+    assert block.core.config[gain] == 0x00020002
+    assert poll(block, MBIST_FAIL) == 0
+    assert block.ring_write(ring_address(CONTROL), 1) == 1
+
+
+def test_slot_retry_waits_for_the_reload_in_a_test():
+    block = ring_reset_in_a_test()
+    gain = model.slot_freq_gain(0)
+    before = block.since_start[1]
+    assert block.ring_write(ring_address(gain), 7, retry=True) == 1
+    assert block.core.testing and block.ring_valid and block.transfers == [gain]
+    assert block.since_start[1] >= before + model.CHANNEL_RING_CYCLES + model.SNAPSHOT_RING_CYCLES
+    assert block.ring_read(ring_address(CONTROL)) == (1, 0)
+
+
+def test_ring_reset_keeps_the_expect_fail_of_the_running_test():
+    block = ring_reset_in_a_test(EXPECT_FAIL)
+    assert poll(block, CONTROL) == 0
+    assert block.ring_read(ring_address(MBIST_CONTROL)) == (1, 0)
+    assert poll(block, MBIST_STATUS) == 0x1406FFF2
+    assert poll(block, MBIST_FAIL) == 0x00011000
+    assert block.ring_read(ring_address(MBIST_CONTROL)) == (1, 0)
+
+
+def test_accesses_after_a_ring_reset_may_meet_the_end_of_the_test():
+    block = ring_reset_in_a_test()
+    before = block.since_start[1]
+    poll(block, CONTROL)
+    assert block.since_start[1] > before
+    block.elapse(model.MARK_RING_CYCLES, model.MARK_RING_CYCLES + 1)
+    for index in (CONTROL, reference_index(0, 0, 0)):
+        with pytest.raises(ModelError):
+            block.ring_write(ring_address(index), 1)
+    assert poll(block, MBIST_STATUS) == 0x14060006
+
+
 # -- Bench plan --------------------------------------------------
 
-MBIST_CASES = ("mbist", "mbist_refused", "mbist_reset", "mbist_coupling", "mbist_bridge")
+MBIST_CASES = ("mbist", "mbist_refused", "mbist_reset", "mbist_ring_reset", "mbist_coupling",
+               "mbist_bridge")
 
 
 def plan_problems(plusargs):
@@ -672,6 +738,8 @@ def plan_problems(plusargs):
             if not os.path.exists(os.path.join(generate_cases.CASE_DIR, name + ".cmd.hex")):
                 problems.append("no case file for %s" % name)
         faulty = [name for name in names if name in generate_cases.FAULT_CASES]
+        if len([name for name in names if name in MBIST_CASES]) > 1:
+            problems.append("%r plays more than one memory test case" % entry)
         if "workload" in names and len(names) > 1:
             problems.append("the workload run carries %s" % names)
         if fault_text and len(faulty) != 1:
@@ -700,6 +768,9 @@ def test_bench_plan():
     assert len(plan_problems(shifted)) == 1
     assert len(plan_problems(plusargs + ["+test=ring"])) == 1
     assert len(plan_problems([entry.replace("recovery", "recovery,mbist_coupling") for entry in plusargs])) == 2
+    doubled = [entry.replace(",mbist_ring_reset", "") for entry in plusargs]
+    doubled = [entry + ",mbist_ring_reset" if entry == "+test=ring,mbist" else entry for entry in doubled]
+    assert len(plan_problems(doubled)) == 1
 
 
 # -- Convergence -------------------------------------------------
