@@ -61,8 +61,12 @@ set_flatten_separator .
 set_thread_count $threads
 
 # The units under the top stay modules, so that cells keep their unit's
-# path and equivalence can be proved unit by unit.
-set_keep_hierarchy -in_place front_input front_correlator loop_engine ring_node core_registers reference_store
+# path and equivalence can be proved unit by unit. The reset
+# synchronizers stay whole too: merged into the logic behind them, their
+# scan bypass put the raw reset pin on gates that case analysis cannot
+# clear, and the reset crossing check then failed.
+set_keep_hierarchy -in_place front_input front_correlator loop_engine ring_node core_registers reference_store \
+    mbist_controller reset_synchronizer
 
 # ================================================================
 # Design
