@@ -135,10 +135,3 @@ scheme = "reset"
 from   = ["core_rst_n", "ring_rst_n"]
 modes  = ["func"]
 reason = "both edges of each reset pass a synchronizer in the receiving domain"
-
-# ------------------------------------------------------------------
-# Power
-# ------------------------------------------------------------------
-
-[power]
-workload = "test=workload"

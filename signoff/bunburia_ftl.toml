@@ -23,4 +23,13 @@ gds   = "$pnr_dir/6_final.gds"
 [frozen]
 start  = "build/release-1.0/pnr/6_final.def"
 keep   = ["pins", "pin_order", "outline"]
-reason = "release 1.3 keeps the outline and the pins of releases 1.0 to 1.2, so that it takes the same place at the top"
+reason = "release 1.4 keeps the outline and the pins of releases 1.0 to 1.3, so that it takes the same place at the top"
+
+# ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+
+# The workload run holds no memory test; the test's own window is judged
+# by bunburia_ftl_mbist.toml.
+[power]
+workload = "test=workload"

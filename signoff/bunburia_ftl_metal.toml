@@ -26,3 +26,12 @@ start  = "$base_dir/6_final.def"
 keep   = ["base_layers", "pins", "outline"]
 layers = ["V0", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "a metal revision reconnects tie and spare cells on M1 to M4 and keeps every cell, every pin and every other mask"
+
+# ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+
+# The workload run holds no memory test; the test's own window is judged
+# by bunburia_ftl_mbist.toml.
+[power]
+workload = "test=workload"
