@@ -91,3 +91,15 @@ mbist-power: finish
 		bad = [name for name in ("power", "ir") if checks.get(name, {}).get("status") != "pass"]; \
 		print("mbist-power: %.2f mW, IR drop %.2f%%" % (figures.get("power_mw", float("nan")), figures.get("ir_drop_pct", float("nan")))); \
 		sys.exit("mbist-power: not passed: " + " ".join(bad) if bad else 0)' $(MBIST_SIGNOFF)/report.json
+
+# ================================================================
+# Picture
+# ================================================================
+
+.PHONY: picture-mbist
+
+# Committed, so it is drawn only when asked for.
+picture-mbist: finish
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PNR)/6_final.def PICTURE=doc/layout_mbist.png PICTURE_WIDTH=600 \
+		openroad -no_splash -gui scripts/picture_mbist.tcl > $(PNR)/picture_mbist.log 2>&1
+	@ls -l doc/layout_mbist.png
