@@ -272,7 +272,7 @@ signoff:
 		revision-bench-fails finish check-final check-layout-unchained-fails spares spares-fails \
 		revision-ties-final revision-ties-final-fails sram-clocks sram-clocks-fails equiv scan-sim xprop \
 		mbist-faults mbist-faults-fails mbist-reset-fails views views-fails abstract-compare abstract-compare-fails \
-		model-budgets model-budgets-fails loop-report macro-power-fails signoff-run macro-power metal-eco-fails \
+		model-budgets model-budgets-fails loop-report macro-power-fails signoff-run macro-power mbist-power metal-eco-fails \
 		metal-signoff
 
 clean:
