@@ -314,7 +314,7 @@ by ``scripts/run_lanes.sh``, and the four-state reset run is ``tb/xprop_tb.sv``.
      - The test clock gate is also enabled while the synchronized core reset is asserted, so every
        register of the controller and the collars resets to idle (Bunburia-FTL Plan, section 9.5).
      - Gate simulation from random starts, and in every run the check after the first reset that
-       MBIST_STATUS and MBIST_FAIL read 0 (mbist_reset)
+       MBIST_STATUS and MBIST_FAIL read 0 (mbist_idle)
    * - MB-2
      - START judged on the ring's snapshot view can be applied while the core is already enabled, or
        inside a symbol paused by ENABLE = 0, and the test then rewrites the active bank and the
@@ -338,7 +338,7 @@ by ``scripts/run_lanes.sh``, and the four-state reset run is ``tb/xprop_tb.sv``.
      - No test runs in the workload run, so its power figure is that of the function alone. Power
        and IR drop during a test are measured over a window of the test in a run of its own.
      - The power figure and make macro-power of the release run, and the test-window power and IR
-       run @@MBIST_RUN@@
+       of make mbist-power (R31, R34)
    * - MB-5
      - A fault-free memory passes March C- in any address order and with any background, so mutants
        of the order, the background or one compare bit survive a fault-free bench.
@@ -398,6 +398,22 @@ The following weaknesses remain and are listed so that they are not mistaken for
   every cycle. The FIFO's enable is late, and the port register's would come from the pins.
 * pacing_copies compares the two copies' item counts, not their limits. A limit changed in one copy
   alone shows only through product_stream's hold and the latency and pace checks.
+* Mutant 27 of the sign-off mutants check survives (R30): the skid buffer term of the core's
+  idle test for START stuck at 1. With ENABLE at 0 in the core no beat is accepted, and a beat
+  left at the head outside a symbol is discarded in the next cycle, so no START can meet a beat at
+  the head. The term stays, as the interlock of the specification asks, and no test can reach it.
+* The memory test cases time the end of a test and of the ring's test mark by estimates of the
+  model (a transfer back within 16 ring cycles, a test running at least 679 ring cycles). A bench
+  read during a test sees BUSY only, so the cleared fields and the counting CYCLES are never read
+  while a test runs. ``reference_hold_idle`` holds that no reference word waits for a test; no run
+  comes near it.
+* In the macro fault models a transition fault acts only after its cell's first write, and the
+  model's March simulator starts from zeros; they agree for a test from power-up, which is what
+  ``make mbist-faults`` runs. Coupling within one word and bridges between bits of equal parity are
+  not detected by the two backgrounds, and ``scripts/mbist_faults.py`` refuses such a fault.
+* The controller and collar regions hold only placement. They are removed after legalization, so
+  the clock tree and repair stages may move the cells a little, and the final positions are
+  measured, not held.
 * The order case is tuned for two lanes. At five lanes every race took one outcome, so the case is
   not part of the lane runs. A symbol that takes part of a write is refused only on a damaged
   expected file, since no RTL was built that applies a write in part.

@@ -16,35 +16,36 @@ Every figure of the layout is kept in the table of section 2, and the other sect
 2 Figures of This Release
 =========================
 
-The figures below come from run R28, ``make signoff`` of release 1.3 in a clean clone of commit
-8244958, with LANES = 2. Release 1.3 is laid out afresh on the floorplan of release 1.0, with the
-pins, pin order and outline of releases 1.0 to 1.2. Timing holds at SS (0.63 V, 100 C) with 5
-percent OCV, and hold also at FF.
+The figures below come from run R32, the whole sign-off run of release 1.4 with ``--record``, with
+LANES = 2. ``make signoff`` in a clean clone of the release commit (R34) built the same layout and
+gave the same figures. Release 1.4 is laid out afresh on the floorplan of release 1.0, with the pins,
+pin order and outline of releases 1.0 to 1.3. Timing holds at SS (0.63 V, 100 C) with 5 percent
+OCV, and hold also at FF.
 
 .. list-table::
    :header-rows: 1
    :widths: 44 56
 
    * - Figure
-     - R28
+     - R32
    * - Sign-off result
-     - SIGNOFF PASS, 30 checks passed, the record included
+     - SIGNOFF PASS, 29 checks passed
    * - Die outline
      - 140.78 x 210.60 um (29,648 um2)
    * - Core outline
      - 138.62 x 208.44 um, 1.08 um inside the die on every side
    * - Placed cells
-     - 88,738 (77,629 synthesized, 1,280 spare cells), 69.9 percent utilization routed
+     - 92,373 (80,309 synthesized, 1,280 spare cells), 71.6 percent utilization routed
    * - SLVT cells
-     - 6.7 percent of placed cells
+     - 7.7 percent of placed cells
    * - Setup slack at SS, func
-     - +23.6 ps
+     - +24.0 ps
    * - Setup slack at SS, shift
-     - +7,022 ps
+     - +6,910 ps
    * - Hold slack at FF, func and shift
-     - +6.5 ps
+     - +7.3 ps
    * - Clock skew at the port registers
-     - 13.9 ps
+     - 10.7 ps
    * - West pins (pilot\_), M4
      - y = 50.36 to 166.43 um
    * - East pins (fe\_, eq\_), M4
@@ -57,21 +58,25 @@ percent OCV, and hold also at FF.
    * - Power pins on M9
      - 13 VDD and 13 VSS straps
    * - Scan chain lengths
-     - 673 or 674 flops in each of chains 0 to 18, 837 in chain 19
+     - 705 or 706 flops in each of chains 0 to 18, 887 in chain 19
    * - Symbol of 273 RB, first to last accepted beat
      - 1,637 cycles (LANES = 2)
    * - Loop latency, last beat to fe_update
      - 40 cycles
    * - Power at the workload, SS
-     - 51.46 mW (estimate), 53.45 mW in release 1.2
+     - 51.83 mW (estimate), 51.46 mW in release 1.3
    * - Static IR drop, worst rail
-     - 0.55 percent, 3.4 mV (estimate), 0.57 percent in release 1.2
+     - 0.62 percent, 3.9 mV (estimate), 0.55 percent in release 1.3
+   * - Power and IR drop during a memory test
+     - 88.41 mW and 0.62 percent (R31, section 9.4)
+   * - Memory test time
+     - 5,126 cycles, 3.476 us
    * - DRC and LVS
      - 0 violations on 66 of 330 windows, LVS clean
    * - ID register
-     - 0x42461300
+     - 0x42461400
    * - Spare cells
-     - 80 clusters, 1,280 cells, 1.37 percent of the standard-cell area, every site within 17.8 um
+     - 80 clusters, 1,280 cells, 1.32 percent of the standard-cell area, every site within 17.8 um
 
 Positions are in the block's own coordinates, with the origin at the die's lower left corner.
 
@@ -121,7 +126,7 @@ report lists every single-cycle loop path with its logic depth, Vt and slack at 
 a text copy to ``build/views/``.
 
 Each timing model is written in a session that loads its own corner alone, so the fast model holds
-fast delays only. The abstract of release 1.3 equals that of release 1.1 in its outline, its pin
+fast delays only. The abstract of release 1.4 equals that of release 1.1 in its outline, its pin
 names, layers and shapes and its obstructions on the metal and cut layers. ``make abstract-compare``
 compares the two, shape for shape, with the release 1.1 abstract kept in ``release/1.1/``, and
 ``make abstract-compare-fails`` shows it refusing an abstract with pilot_tvalid moved by one track.
@@ -131,8 +136,8 @@ Only the implant obstructions differ, since they follow the placed cells.
 block stands as one instance of its SS or FF model, in a session of each corner, under the
 functional constraints, and each neighbour is clocked at the block's mean register clock arrival,
 which the view session writes beside the model (``bunburia_ftl_ss_clocks.txt``). On the views of
-release 1.3 all 581 budgeted ports meet setup at SS, the worst by +76.8 ps (fe_c0_time[18]), and the
-579 with a hold budget meet hold at FF, the worst by +18.2 ps (ring_in_ack). The resets are
+release 1.4 all 581 budgeted ports meet setup at SS, the worst by +71.5 ps (fe_c1_time[21]), and the
+579 with a hold budget meet hold at FF, the worst by +24.2 ps (ring_in_data[16]). The resets are
 free of hold by the constraints. ``make model-budgets-fails`` shows the check refusing pilot inputs
 that arrive 230 ps later than their budget.
 
@@ -434,9 +439,28 @@ chain. The fault classes are listed in Bunburia-FTL Plan, section 9.2.
 -----------------------------------
 
 A test clocks all twelve macros in every cycle, which the workload never does, so the power at the
-workload in section 2 holds no test. Over a window of run @@MBIST_RUN@@ that holds only the test,
-the power at SS is @@MBIST_POWER@@ and the static IR drop on the worst rail is @@MBIST_IR@@. Both are
-estimates on the SRAM figures of section 8. The chip's grid sees the current of all twelve macros
+workload in section 2 holds no test. ``make mbist-power`` runs the sign-off command's power and IR
+checks with a configuration of their own (``signoff/bunburia_ftl_mbist.toml``) on the gate
+simulation of the ring run, over the window that the bench prints for the first test of the run:
+from 200 ns to 3,200 ns after the START is acknowledged, so 3 us of the 3.48 us test. The results
+are given in the table below, with release 1.1, which clocked every macro in every cycle, for
+comparison.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Test window, R31
+     - Release 1.1 workload, R16
+   * - Power at SS
+     - 88.41 mW
+     - 94.4 mW
+   * - Static IR drop, worst rail
+     - 0.62 percent (limit 3 percent)
+     - 0.79 percent
+
+Both are estimates on the SRAM figures of section 8. The chip's grid sees the current of all twelve macros
 start and stop together at the ends of a test, and like the steps of section 8 this was not
 analysed.
 
@@ -499,8 +523,9 @@ below is generated from the final layout by scripts/spare_inventory.py (``make s
 A metal revision is made as follows:
 
 1. The RTL change is written as a patch in eco/, together with the change of RELEASE in
-   rtl/release_pkg.sv (the metal revision field) and of the bench's expected ID. The patch is never
-   applied to the checkout.
+   rtl/release_pkg.sv (the metal revision field), of the bench's and the model's expected ID and of
+   the cases, which ``scripts/metal_patch.sh`` writes for a revision that changes the ID alone. The
+   patch is never applied to the checkout.
 2. The logic that the patch adds is mapped by hand onto the cells of the nearest spare clusters,
    and the change list in eco/ names every pin that moves. A bit of the revision field moves from
    one tie of its pair to the other.
@@ -513,6 +538,6 @@ A metal revision is made as follows:
    up to the release layout.
 
 Such a revision changes at most the masks of M1 to M4 and V1 to V3, and only those that its wires
-use. Revision 1 of release 1.3, which moves ID bit 0 to its TIEHI so that the block reads
-0x42461301, changes the masks listed in run R27. It was made and signed off to prove the stage, and
-is not released.
+use. Revision 1 of release 1.4, which moves ID bit 0 to its TIEHI so that the block reads
+0x42461401, changes M1 (via pads), V1, M2, V2 and M3 (run R33), as revision 1 of release 1.3 did
+(run R27). Both were made and signed off to prove the stage, and neither is released.

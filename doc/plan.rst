@@ -1091,7 +1091,10 @@ draws the tree builder had rebuilt the ungated leaves at about half their fill t
 skew limit. With the limit at 30 ps (section 10.5) the release 1.2 placement takes 482 buffers, and
 the clock network 2.38 mW less (run R24). Release 1.3 must stay at or below 54.0 mW with its spares,
 whose leakage is about 0.01 mW. Its layout gives 51.46 mW, of which the clock network takes 6.16 mW
-against 8.31 mW in release 1.2, with 526 core_clk buffers (run R26).
+against 8.31 mW in release 1.2, with 526 core_clk buffers (run R26). Release 1.4 must stay at or
+below 52.5 mW with the memory test logic, which is clocked only during a test and adds the collars'
+selects to the macro inputs. Its layout gives 51.83 mW, of which the clock network takes 6.37 mW,
+with 584 core_clk buffers (run R32). No test runs in the workload run (section 9.3).
 
 10.7 Spare Cells and Revision Ties
 ----------------------------------
@@ -1174,7 +1177,8 @@ synthesized as the equivalence reference.
 The change has a sign-off configuration of its own, with the same limits. Its [frozen] table
 starts from the release layout, keeps the base layers, pins and outline, and holds V0 and every
 layer from V4 up, so the change may touch only M1 to M4 and V1 to V3. Revision 1 of release 1.3
-moves ID bit 0 from its TIELO to its TIEHI (run R27).
+moved ID bit 0 from its TIELO to its TIEHI (run R27), and revision 1 of release 1.4 does the same
+on the release 1.4 layout (run R33).
 
 11 Timing Budgets
 =================

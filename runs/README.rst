@@ -44,6 +44,10 @@ R26  r16-release-1.3.rst     signoff  +23.6  0      +6.5   0         0    10763 
 R27  r16-release-1.3.rst     signoff  +23.6  0      +6.5   0         0    10762  77495  51.46
 R28  r16-release-1.3.rst     signoff  +23.6  0      +6.5   0         0    10763  77629  51.46
 R29  r16-release-1.3.rst     signoff  +23.6  0      +6.5   0         0    10763  77629  51.46
+R30  r17-release-1.4.rst     signoff  +22.6  0      +7.6   0         0    11078  79934  52.03
+R31  r17-release-1.4.rst     route    +18.2  0      +8.2   0         0    11158  80321  n/a
+R32  r17-release-1.4.rst     signoff  +24.0  0      +7.3   0         0    11158  80309  51.83
+R33  r17-release-1.4.rst     signoff  +24.0  0      +7.3   0         0    11158  81074  51.83
 ===  ======================  =======  =====  =====  =====  ========  ===  =====  =====  =====
 
 R05 was the first whole sign-off run on R04's layout, with the 13 DRC markers of its record; a
@@ -82,3 +86,9 @@ run of its metal revision 1, with a configuration of its own. R28 is
 ``make signoff`` of release 1.3 (commit 8244958) from a clean clone, with
 both sign-off runs at SIGNOFF PASS and the records of R26 and R27 met, and
 R29 applied the release bars to that build.
+R30 is the first whole sign-off run of release 1.4, which failed the reset
+crossing and the record. R31 is the layout after the synthesis fix, with
+the flow's own figures, on which the crossing check passed and the power
+during a memory test was measured (88.41 mW over the test window). R32
+writes the record of release 1.4 from that layout with ``--record``, and
+R33 is the sign-off run of its metal revision 1.

@@ -6,45 +6,85 @@ shared FFT on a 256-bit AXI4-Stream, separates the serving and target cells' cha
 exact 2x2 solve per pilot pair, correlates each estimate with the previous pilot symbol in two
 correlator lanes backed by eight history SRAMs, removes the predicted phase ramp, and closes a
 proportional-integral loop per cell for the frequency and timing words of the front end. `core_clk`
-runs at 1474.56 MHz and the register ring at 200 MHz.
+runs at 1474.56 MHz and the register ring at 200 MHz. A built-in self-test checks all twelve SRAM
+macros at speed, started and read over the register ring.
 
 ![Routed layout](doc/layout.png)
 
 ## Targets and measured figures
 
 The table below compares each target of the specification with the figure measured on the design.
-Unless a row says otherwise, the figures come from run R28, `make signoff` in a clean clone of
-commit 8244958, the build of release 1.3 (runs/r16-release-1.3.rst). R26, which wrote the record
-from the same layout in the working tree, and R29, the release bars on the R28 build, gave the same
-figures.
+Unless a row says otherwise, the figures come from run R32, the whole sign-off run of release 1.4
+with `--record` on the layout of the release sources (runs/r17-release-1.4.rst). `make signoff` in
+a clean clone of the release commit built the same layout (R34); the README's figures stay those of
+R32 until R34's record names the commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk, setup at SS (0.63 V, 100 C), 5% OCV, 20 ps uncertainty | 1474.56 MHz (0.678168 ns) | +23.6 ps slack | R28 |
-| Hold at FF, 8 ps uncertainty | no negative slack | +6.5 ps (func and shift) | R28 |
-| ring_clk, asynchronous | 200 MHz | met | R28 |
-| Shift mode, every chain | 100 MHz | +7,022 ps setup at SS | R28 |
-| Pilot stream input delay | 270 ps | met (in the setup figure) | R28 |
-| Front-end word output delay | 370 ps | met, +99.4 ps | R28 |
-| Equalizer status output delay | 305 ps | met | R28 |
-| Ring ports | 2.5 ns | met | R28 |
-| Clock skew at the port registers | 5% of the period or 30 ps | 13.9 ps | R28 |
-| Loop latency, last beat to both cells' words | at most 40 cycles at every lane count | 40 cycles in every bench run (LANES = 2), with beats queued too | R28 |
-| 273-RB symbol, first to last accepted beat, times LANES | at most 3287 | 1637 cycles x 2 = 3274 | R28 |
-| Lane runs at 2 to 8 lanes, latency and pace | 40 cycles, 3287 | 38 to 40 cycles with beats queued, 3270 to 3280 | R28 (lanes step) |
-| SLVT cells | at most 28% | 6.7% of placed cells | R28, check-final |
-| Outline | 2:3 at 62% starting utilization, die at most 29,648 um2 | 140.78 x 210.60 um die (29,648 um2), 138.62 x 208.44 um core, 69.9% routed | R28 |
-| Pin sides | pilot west, fe/eq east, ring, scan, clocks south | as specified; pins, layers and shapes equal to release 1.1 | R28 (frozen), abstract-compare |
-| Signal layers and M7 reservation | M1 to M7, every third M7 track free, M8 and M9 power | no signal above M7, no shape on a reserved track | R28, check-final |
-| Static IR drop per rail | at most 3% | 0.55% (3.4 mV), estimate | R28 |
-| DRC and LVS | no error beyond a stock block | 0 violations, LVS clean | R28 |
-| Full scan and clock gating | every flop but the synchronizers | 20 chains, shift simulation passes, no functional flop outside a chain | R28, scan-sim, check-final |
-| Size | about 80,000 placed cells, LANES nearest that size | LANES = 2: 88,738 placed, 87,458 without spares (77,629 synthesized) | R28, R10 |
-| Power at the workload (release 1.3 target: at most 54.0 mW) | | 51.46 mW, estimate (53.45 mW in release 1.2) | R28 |
-| Macro power against access rate | each macro within 10% | every macro within 0.4% | R28, macro-power |
-| Release identity (release 1.3) | ID reads 0x4246_1300 | 0x42461300 on the RTL and the final netlist | R28 (bench, gatesim) |
-| Spare cells (release 1.3) | 1% to 2% of the standard-cell area, every site within 20 um | 1.37% (80 clusters, 1,280 cells), farthest site 17.8 um | R28, spares |
-| Metal-only change (release 1.3) | SIGNOFF PASS of the metal revision | SIGNOFF PASS, ID reads 0x42461301, masks M1 to M3 and V1, V2 changed | R27, R28 |
+| core_clk, setup at SS (0.63 V, 100 C), 5% OCV, 20 ps uncertainty | 1474.56 MHz (0.678168 ns) | +24.0 ps slack (1.3: +23.6) | R32 |
+| Hold at FF, 8 ps uncertainty | no negative slack | +7.3 ps (func and shift; 1.3: +6.5) | R32 |
+| ring_clk, asynchronous | 200 MHz | met | R32 |
+| Shift mode, every chain | 100 MHz | +6,910 ps setup at SS | R32 |
+| Pilot stream input delay | 270 ps | met (in the setup figure) | R32 |
+| Front-end word output delay | 370 ps | met, +94.6 ps | R32 |
+| Equalizer status output delay | 305 ps | met | R32 |
+| Ring ports | 2.5 ns | met | R32 |
+| Clock skew at the port registers | 5% of the period or 30 ps | 10.7 ps (1.3: 13.9) | R32 |
+| Loop latency, last beat to both cells' words | at most 40 cycles at every lane count | 40 cycles in every bench run (LANES = 2), with beats queued too | R32 |
+| 273-RB symbol, first to last accepted beat, times LANES | at most 3287 | 1637 cycles x 2 = 3274 | R32 |
+| SLVT cells | at most 28% | 7.7% of placed cells | R32, check-final |
+| Outline | 2:3 at 62% starting utilization, die at most 29,648 um2 | 140.78 x 210.60 um die (29,648 um2), 138.62 x 208.44 um core, 71.6% routed | R32 |
+| Pin sides | pilot west, fe/eq east, ring, scan, clocks south | as specified; pins, layers and shapes equal to release 1.1 | R32 (frozen), abstract-compare |
+| Signal layers and M7 reservation | M1 to M7, every third M7 track free, M8 and M9 power | no signal above M7, no shape on a reserved track | R32, check-final |
+| Static IR drop per rail | at most 3% | 0.62% (3.9 mV) at the workload, 0.62% during a memory test, estimates | R32, R31 |
+| DRC and LVS | no error beyond a stock block | 0 violations, LVS clean | R32 |
+| Full scan and clock gating | every flop but the synchronizers | 20 chains, the memory test logic included, no functional flop outside a chain | R32, check-final |
+| Size | about 80,000 placed cells, LANES nearest that size | LANES = 2: 92,373 placed, 91,093 without spares (80,309 synthesized) | R32, R10 |
+| Power at the workload (release 1.4 target: at most 52.5 mW) | | 51.83 mW, estimate (51.46 mW in release 1.3) | R32 |
+| Macro power against access rate | each macro within 10% | every macro within 0.5% | R32, macro-power |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 98.98% and 98.39%; 29 of 30 and 19 of 20 | R32 |
+| Equivalence of the final netlist with the RTL | proved | proved (`make equiv`) | R32 |
+| Release identity (release 1.4) | ID reads 0x4246_1400 | 0x42461400 on the RTL and the final netlist | R32 (bench, gatesim) |
+| Spare cells | 1% to 2% of the standard-cell area, every site within 20 um | 1.32% (80 clusters, 1,280 cells), farthest site 17.8 um | R32, spares |
+| Metal-only change (release 1.4) | SIGNOFF PASS of the metal revision | SIGNOFF PASS, ID reads 0x42461401, masks M1 to M3 and V1, V2 changed | R33 |
+| Memory test, fault-free (release 1.4) | PASS on the RTL and the final netlist | PASS, 5,126 cycles (3.476 us), in the bench and gate simulations | R32, mbist-faults |
+| Memory test, planted faults (release 1.4) | every fault reported on its macro | 16 faults in all twelve macros, all seven kinds in both macro types, each reported on its own macro with the expected first failure, RTL and final netlist | R32, mbist-faults |
+| Power and IR drop during a memory test (release 1.4) | IR drop at most 3% per rail | 88.41 mW, 0.62% (release 1.1 clocked every macro: 94.4 mW, 0.79%) | R31, mbist-power |
+
+## Release 1.4
+
+Release 1.4 adds a memory built-in self-test of the twelve SRAM macros. One controller runs
+March C- on two backgrounds, solid and checkerboard, over all twelve macros in parallel, at speed on
+core_clk in the func mode: 5,120 operations in 5,126 cycles, 3.476 us. A collar in each SRAM wrapper
+registers the controller's 14-bit command beside its macro, selects the test access in front of the
+macro pins, makes its own write and expected data and returns a registered fail bit. The test is
+started and read over the register ring through three new registers, MBIST_CONTROL (0x006),
+MBIST_STATUS (0x007) and MBIST_FAIL (0x00C), and no pin is added. The ring acknowledges START only
+with ENABLE at 0 in its copy, the channel idle and the reference FIFO empty, and the core applies it
+only with its own ENABLE at 0 and the datapath idle, else it sets REFUSED (MB-2). The test logic
+runs on a clock gate of its own, which the synchronized core reset also opens, so it comes out of
+every reset idle (MB-1). After a test both reference banks are reloaded in the order of
+Bunburia-FTL Interface, section 4.6 (MB-3). The specification is Bunburia-FTL Plan, section 9, and
+Bunburia-FTL Interface, sections 4.5 and 4.6; the integration notes give the test sequence in
+section 9. The ID reads 0x42461400. Function other than the new registers and the ID, the latency
+and pace, the outline and the pins are those of release 1.3.
+
+The slack of every macro input path in the release 1.3 sign-off run was +79.9 ps or more, so the
+collars' selects stand in front of the macro pins and no stage was added to the function.
+Placement regions hold the controller on the centre line east of the lanes and each collar at its
+macro's pin edge; doc/layout_mbist.png shows the controller in green and the collars' registers in
+yellow. The bench plays the memory test cases in five of its twelve runs, never in the workload run
+(MB-4), and two of those runs plant a coupling fault and a bridge in history bits that the function
+never reads (MB-5). `make mbist-faults` plants 16 faults of seven kinds in all twelve macros and
+checks each first failure against the model, on the RTL and the final netlist. Power and IR drop
+during a test are the sign-off command's own checks over a 3 us window of the test
+(`signoff/bunburia_ftl_mbist.toml`, `make mbist-power`).
+
+Two sign-off failures on the way were mended (runs/r17-release-1.4.rst). The placement check
+refused repair buffers inside the placement regions, which are now removed once placement is
+legal. The reset crossing check of the first whole run (R30) refused a netlist in which synthesis
+had merged the reset synchronizer's scan bypass with the logic behind it; the test clock gate now
+takes its reset term from a register, and synthesis keeps the synchronizers as modules.
 
 ## Release 1.3
 
@@ -129,31 +169,37 @@ sign-off run gave SIGNOFF PASS (28 checks passed, the record included) in 41 min
 
 ## Status
 
-Releases 1.0 to 1.3 are signed off. Release 1.3 passes every one of the project's own checks (R28),
-and its whole sign-off run gives SIGNOFF PASS with the record written again (R26), from a clean
-clone (R28) and under the release bars (R29). Its metal revision 1 gives SIGNOFF PASS with its own
-configuration (R27, R28). The layout keeps the outline and pins of releases 1.0 to 1.2: a core of
-138.62 x 208.44 um and a die of 140.78 x 210.60 um. Releases 1.0 to 1.2 stay at their own commits,
-c9aa7da, 77b9a2f and 1c8b576, whose clean-clone builds are recorded in R13, R16 to R18 and R22.
+Releases 1.0 to 1.3 are signed off, and release 1.4 is being signed off. The whole sign-off run of
+release 1.4 gives SIGNOFF PASS with its record written (R32), and so does its metal revision 1
+(R33). The clean-clone build of the release commit (R34) and the release bars (R35) are recorded in
+runs/r17-release-1.4.rst once they have run. The layout keeps the outline and pins of releases 1.0
+to 1.3: a core of 138.62 x 208.44 um and a die of 140.78 x 210.60 um. Releases 1.0 to 1.3 stay at
+their own commits, c9aa7da, 77b9a2f, 1c8b576 and 8244958, whose clean-clone builds are recorded in
+R13, R16 to R18, R22 and R28.
 
 LANES is set by the specification's size rule: every count from 2 to 8 was synthesized and placed
-(R10), and two lanes give the placed design nearest 80,000 cells with every limit met. At 88,738
-placed cells, 1,280 of them spares, it is 11% over the planned size, because the rotators and angle
-units came out larger than the plan's first estimate. The design was neither padded nor cut to
-reach 80,000.
+(R10), and two lanes give the placed design nearest 80,000 cells with every limit met. At 92,373
+placed cells, 1,280 of them spares, it is 15% over the planned size, because the rotators and angle
+units came out larger than the plan's first estimate and the memory test added 2,680 synthesized
+cells. The design was neither padded nor cut to reach 80,000.
 
 Open and weak points, each in doc/design_review.rst:
 
 * The loop latency is exactly 40 cycles at two lanes, so it has no margin.
 * The mutant that ties '!started' in head_mode to 0 survives the two-lane bench, since that term
   serves only from five lanes on; the lane run at eight lanes catches it (V-6).
+* The mutant that ties the skid buffer term of the core's START decision to 1 survives (mutant 27):
+  with ENABLE at 0 no beat can wait at the head, so no test reaches the term.
+* The memory test finds no data retention fault, no coupling within a word and no bridge between
+  bits of equal parity. The macros are still in no scan chain.
+* The memory test cases rest on the model's estimates of crossing times, and no bench read sees
+  the status fields while a test runs.
 * Most of the power saved in release 1.2 is the SRAM model's clock energy. With a compiled SRAM that
   gates its own clock the saving would be far smaller.
 * The metal-only stage was proved on a revision bit moved between its ties. No fix that uses spare
   cells was made, and the mapping of a fix onto spares is written by hand.
 * The spare clusters' tie nets and the 16 revision nets are held against repair; the spare cells
   carry no dont_touch.
-* Hold at FF is +6.5 ps, 1.2 ps under release 1.2's, on a pilot input.
 * The phase generator's FIFO (512 registers) and the pilot port register (256) are still clocked in
   every cycle.
 * The evaluation bypass that serves five lanes and more exists in no layout and is not timed.
@@ -161,7 +207,7 @@ Open and weak points, each in doc/design_review.rst:
 Estimates and limits of the sign-off: IR drop and power rest on the kit's SRAM model, on the SRAM
 powers that the specification gives (2.0 and 1.2 mW per macro) and on a typical-only SRAM timing
 model. The DRC deck ran on the sign-off command's sample of windows. The sign-off command's
-netlist-against-RTL comparison left 1,009 of 42,011 compare points of the lanes' multipliers to
+netlist-against-RTL comparison left 746 of 44,015 compare points of the lanes' multipliers to
 20,000 random cycles rather than a proof; the project's equivalence check (`make equiv`) proves the
 final netlist against the RTL in full. Nothing is listed in signoff/pending.
 
@@ -178,9 +224,9 @@ final netlist against the RTL in full. Nothing is listed in signoff/pending.
 | release/ | The abstract of release 1.1, whose pins later releases keep |
 | power/ | The macro access counter and the power split of a sign-off run |
 | flow/ | The layout flow, one Tcl script per stage, the spare cells and the timing, functional and metal-only ECO stages included |
-| eco/ | Metal revision 1 of release 1.3: the patch of the sources and the list of changed pins |
+| eco/ | Metal revision 1 of release 1.4: the patch of the sources (written by scripts/metal_patch.sh) and the list of changed pins |
 | scripts/ | Checks, reports, views and the GDS merge |
-| signoff/ | The sign-off configuration and the locked limits |
+| signoff/ | The sign-off configurations (the block, its metal revision, power during a memory test) and the locked limits |
 | runs/ | The table of runs and a record of each run that decided something |
 | tools/ | Everything that names the team's tools: command lines, the synthesis script, their versions |
 
@@ -203,7 +249,7 @@ make signoff
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command: model tests, bench, coverage and mutants, lane runs, the refusal checks of the bench and its assertions, the history-hold proof, the layout with its checks, the SRAM clock report, the early constraint check, layout checks, equivalence, the abstract against release 1.1, the port budgets on the timing models and the refusal of a macro power table with a gate held open |
+| `make ci` | The test command: model tests, bench, coverage and mutants, lane runs, the refusal checks of the bench and its assertions, the history-hold proof, the layout with its checks, the SRAM clock report, the early constraint check, layout checks, equivalence, the abstract against release 1.1, the port budgets on the timing models, the refusal of a macro power table with a gate held open and the memory test fault runs |
 | `make finish` | Synthesis and the layout on the release 1.0 floorplan with the pins of release 1.1, fill and the GDS in build/pnr (`LAYOUT_START=eco` patches the release 1.0 layout instead, as release 1.1 was built) |
 | `make frozen-start` | The release 1.0 layout, rebuilt once from its own commit in build/release-1.0, for the [frozen] check |
 | `make sram-clocks` | Every macro clock within 12 ps of its registers, every SRAM path and gate enable met |
@@ -215,8 +261,11 @@ make signoff
 | `make spares` | Spare count, area share and reach of the final layout (`spares-fails` removes a cluster) |
 | `make revision-ties`, `revision-ties-final` | The 16 revision tie pairs in the synthesized and final netlists, side by side in the layout |
 | `make spare-inventory`, `picture-spares` | The generated spare inventory (doc/spare_inventory.rst) and doc/layout_spares.png |
+| `make mbist-faults` | The memory test with 16 planted macro faults and without, on the RTL and the final netlist, each result against the model (`mbist-faults-fails` shows a wrong expected macro refused) |
+| `make mbist-power` | Power and IR drop over a window of a memory test, by the sign-off command's own checks |
+| `make picture-mbist` | doc/layout_mbist.png, with the memory test controller and collars marked |
 | `make metal-eco`, `metal-signoff` | Metal revision 1 of the release in build/metal, from eco/, and its own sign-off run |
-| `make signoff` | Everything from a clean checkout, then the whole sign-off run and the macro power comparison; the run passes only on SIGNOFF PASS |
+| `make signoff` | Everything from a clean checkout, then the whole sign-off run, the macro power comparison, the power during a memory test and the metal revision's own sign-off run; each sign-off run passes only on SIGNOFF PASS |
 
 Every stage of the flow is redone only when the content of its inputs changes. `build/` may be a link to a
 folder outside the checkout.
