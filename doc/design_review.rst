@@ -350,16 +350,17 @@ by ``scripts/run_lanes.sh``, and the four-state reset run is ``tb/xprop_tb.sv``.
      - mbist and mbist_refused (CYCLES), mbist_coupling, mbist_bridge, the mutants check of the
        release run, make mbist-faults
 
-Every named run passes on the two-lane RTL of release 1.3, in the bench of the whole sign-off run
-R28 and in the gate simulations of its final netlist. The lane runs at 2 to 8 lanes give 38 to 40
+Every named run passes on the two-lane RTL of release 1.4, in the bench of the whole sign-off run
+R32 and in the gate simulations of its final netlist. The lane runs at 2 to 8 lanes give 38 to 40
 cycles of loop latency, with beats queued or not, and 3,270 to 3,280 lane cycles per 273-RB symbol
-(R28, lanes step). The eight-lane design's first
+(lanes step of R28 and of the CI run of the release 1.4 sources). The eight-lane design's first
 placed timing run (R01) missed by 58 ps, on the rotator's first multiply stage and on paths from the
 estimator into the lanes, not in the angle unit. After the loop engine was reduced and the slow adder
 cells were barred, placement met by 14 ps (R03), and the routed two-lane design meets 1474.56 MHz at
 SS by 15.0 ps (R12), by 19.8 ps after the functional ECO of release 1.1 (R16), and by 20.1 ps with
-the gated SRAM clocks of release 1.2 (R21), and by 23.6 ps with the spare cells and the wider
-clock tree skew limit of release 1.3 (R26).
+the gated SRAM clocks of release 1.2 (R21), by 23.6 ps with the spare cells and the wider
+clock tree skew limit of release 1.3 (R26), and by 24.0 ps with the memory test of release 1.4
+(R32).
 
 The overlap run keeps beats offered at the pins during register accesses, after power-up and
 through a recovery from both resets, and checks that none is accepted before ENABLE is written.
