@@ -48,6 +48,8 @@ R30  r17-release-1.4.rst     signoff  +22.6  0      +7.6   0         0    11078 
 R31  r17-release-1.4.rst     route    +18.2  0      +8.2   0         0    11158  80321  n/a
 R32  r17-release-1.4.rst     signoff  +24.0  0      +7.3   0         0    11158  80309  51.83
 R33  r17-release-1.4.rst     signoff  +24.0  0      +7.3   0         0    11158  81074  51.83
+R34  r17-release-1.4.rst     signoff  +24.0  0      +7.3   0         0    11158  80309  51.83
+R35  r17-release-1.4.rst     signoff  +24.0  0      +7.3   0         0    11158  80309  51.83
 ===  ======================  =======  =====  =====  =====  ========  ===  =====  =====  =====
 
 R05 was the first whole sign-off run on R04's layout, with the 13 DRC markers of its record; a
@@ -92,3 +94,6 @@ the flow's own figures, on which the crossing check passed and the power
 during a memory test was measured (88.41 mW over the test window). R32
 writes the record of release 1.4 from that layout with ``--record``, and
 R33 is the sign-off run of its metal revision 1.
+R34 is ``make signoff`` of release 1.4 (commit f7c9628) from a clean
+clone, with both sign-off runs at SIGNOFF PASS and the records of R32 and
+R33 met, and R35 applied the release bars to that build.

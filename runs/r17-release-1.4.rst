@@ -151,3 +151,23 @@ The sign-off run of ``signoff/bunburia_ftl_metal.toml`` with ``--record`` gave S
 or any layer from V4 up. Every gate simulation of the final netlist read
 ``ID 42461401: block code 4246, release 1.4, metal revision 1``, and timing and power equal R32's.
 The revision proves the stage on this layout and is not released.
+
+R34 and R35 Release build
+=========================
+
+R34 is ``make signoff`` in a fresh clone of commit f7c9628, the sources of release 1.4, with the
+locked limits beside it and an empty build folder and HOME. All 40 of the project's steps passed in
+103 minutes::
+
+    mbist-faults           PASS    52 s
+    signoff-run            PASS  2346 s
+    mbist-power            PASS   521 s
+    metal-signoff          PASS  2428 s
+    40 passed, 0 failed
+
+Its layout equals R32's: the final DEF and netlist are the same byte for byte. The block's whole
+sign-off run gave SIGNOFF PASS with 30 checks passed, the record of R32 met, and the metal
+revision's run gave SIGNOFF PASS with the record of R33 met. ``make mbist-faults`` passed its 18
+runs on the RTL and the final netlist, and ``make mbist-power`` gave 88.41 mW and 0.62 percent, as
+R31 did. R35 ran ``signoff run signoff/bunburia_ftl.toml --release`` on R34's build and gave
+SIGNOFF PASS, with 30 checks passed. CI (``.ci/run``) passed its 34 steps on a clean clone of the same commit in 18 minutes.

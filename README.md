@@ -15,9 +15,9 @@ macros at speed, started and read over the register ring.
 
 The table below compares each target of the specification with the figure measured on the design.
 Unless a row says otherwise, the figures come from run R32, the whole sign-off run of release 1.4
-with `--record` on the layout of the release sources (runs/r17-release-1.4.rst). `make signoff` in
-a clean clone of the release commit built the same layout (R34); the README's figures stay those of
-R32 until R34's record names the commit.
+with `--record` (runs/r17-release-1.4.rst). R34, `make signoff` in a clean clone of commit
+f7c9628, the build of release 1.4, made the same layout byte for byte and gave the same figures,
+and R35, the release bars on that build, passed.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -85,6 +85,11 @@ refused repair buffers inside the placement regions, which are now removed once 
 legal. The reset crossing check of the first whole run (R30) refused a netlist in which synthesis
 had merged the reset synchronizer's scan bypass with the logic behind it; the test clock gate now
 takes its reset term from a register, and synthesis keeps the synchronizers as modules.
+
+Release 1.4 is commit f7c9628. In a fresh clone of it `make signoff` passed every one of the
+project's own checks, and both the block's whole sign-off run and that of its metal revision 1
+(ID 0x42461401) gave SIGNOFF PASS (R34). `--release` on that build gave SIGNOFF PASS (R35). Release
+1.4 is signed off.
 
 ## Release 1.3
 
@@ -169,10 +174,13 @@ sign-off run gave SIGNOFF PASS (28 checks passed, the record included) in 41 min
 
 ## Status
 
-Releases 1.0 to 1.3 are signed off, and release 1.4 is being signed off. The whole sign-off run of
-release 1.4 gives SIGNOFF PASS with its record written (R32), and so does its metal revision 1
-(R33). The clean-clone build of the release commit (R34) and the release bars (R35) are recorded in
-runs/r17-release-1.4.rst once they have run. The layout keeps the outline and pins of releases 1.0
+Releases 1.0 to 1.4 are signed off. Release 1.4 is commit f7c9628. Its whole sign-off run gives
+SIGNOFF PASS with its record written (R32), and so does its metal revision 1 (R33). In a fresh
+clone of f7c9628, with the locked limits beside it and an empty build folder and HOME,
+`make signoff` passed all 40 of the project's steps in 103 minutes, `make mbist-faults` and
+`make mbist-power` among them, and both sign-off runs gave SIGNOFF PASS (R34).
+`signoff run signoff/bunburia_ftl.toml --release` on that build gave SIGNOFF PASS (R35). CI (`.ci/run`)
+passed its 34 steps on a clean clone of the same commit in 18 minutes. The layout keeps the outline and pins of releases 1.0
 to 1.3: a core of 138.62 x 208.44 um and a die of 140.78 x 210.60 um. Releases 1.0 to 1.3 stay at
 their own commits, c9aa7da, 77b9a2f, 1c8b576 and 8244958, whose clean-clone builds are recorded in
 R13, R16 to R18, R22 and R28.
