@@ -1,10 +1,11 @@
 # ----------------------------------------------------------------
 # synth.tcl : gatesyn synthesis of bunburia_ftl at SS
 # ----------------------------------------------------------------
-# Run as: gatesyn tools/synth.tcl OUT_DIR RTL_LIST THREADS
+# Run as: gatesyn tools/synth.tcl OUT_DIR RTL_LIST THREADS [TOP]
+# TOP is bunburia_ftl, or the eight-lane derivative bunburia_ftl8.
 
-lassign $argv out_dir rtl_list threads
-set top      bunburia_ftl
+lassign $argv out_dir rtl_list threads top
+if {$top eq ""} { set top bunburia_ftl }
 set platform $::env(PLATFORM_DIR)
 set nldm     $platform/lib/NLDM
 
