@@ -3,11 +3,23 @@
 # ----------------------------------------------------------------
 
 THREADS  ?= 8
+STAGE    := scripts/stage.sh
+
+# DESIGN selects the block (bunburia_ftl, two lanes) or its eight-lane
+# derivative (bunburia_ftl8), which is built from the same sources into a
+# folder of its own: make ftl8-TARGET runs TARGET for the derivative.
+DESIGN   ?= bunburia_ftl
+ifeq ($(DESIGN),bunburia_ftl8)
+TOP      := bunburia_ftl8
+BUILD    := build/ftl8
+else ifeq ($(DESIGN),bunburia_ftl)
 TOP      := bunburia_ftl
 BUILD    := build
+else
+$(error DESIGN is bunburia_ftl or bunburia_ftl8, not $(DESIGN))
+endif
 SYNTH    := $(BUILD)/synth
 PNR      := $(BUILD)/pnr
-STAGE    := scripts/stage.sh
 
 include tools/tools.mk
 .DEFAULT_GOAL := all
@@ -20,14 +32,41 @@ include spares.mk
 include metal.mk
 include mbist.mk
 
+# The derivative's top is the block's, renamed and at LANES = 8
+# (scripts/derive_top.py); every unit below it is shared.
+DERIVED_TOP := rtl/derivative/bunburia_ftl8.sv
+ifeq ($(TOP),bunburia_ftl8)
+RTL_FILES   := $(sort $(filter-out rtl/bunburia_ftl.sv,$(wildcard rtl/*.sv)) $(DERIVED_TOP))
+else
 RTL_FILES   := $(sort $(wildcard rtl/*.sv))
+endif
 NETLIST     := $(SYNTH)/$(TOP).v
 FLOW_SDC    := constraints/flow.sdc
 SDC_FILES   := constraints/func.sdc constraints/flow.sdc
 FLOW_COMMON := flow/settings.tcl flow/load.tcl $(SDC_FILES) $(STAGE)
 
 export PNR_DIR := $(PNR)
+export DESIGN_TOP := $(TOP)
 export THREADS NETLIST FLOW_SDC
+
+ftl8-%:
+	$(MAKE) DESIGN=bunburia_ftl8 $*
+
+# The committed derivative top must be the one derived from the block's.
+.PHONY: derived-top derived-top-fails
+derived-top:
+	python3 scripts/derive_top.py --check $(DERIVED_TOP)
+
+# A derived top that missed a change of the block's must be refused.
+derived-top-fails:
+	@mkdir -p $(BUILD)/check
+	sed 's/^    parameter int         SCAN_CHAINS = 20,/    parameter int         SCAN_CHAINS = 19,/' $(DERIVED_TOP) \
+		> $(BUILD)/check/bunburia_ftl8.sv
+	@if python3 scripts/derive_top.py --check $(BUILD)/check/bunburia_ftl8.sv > $(BUILD)/check/derived_top.log 2>&1; then \
+		echo "derived-top accepted a stale derivative top"; exit 1; \
+	else \
+		cat $(BUILD)/check/derived_top.log; echo "derived-top refused the stale top, as it must"; \
+	fi
 
 .PHONY: all synth floorplan place cts route eco finish picture flow-ci check-layout check-layout-fails early clean \
 	model-test function lanes check-final ci signoff-run signoff flow-ci-fails
@@ -54,15 +93,23 @@ define run_stage
 endef
 
 synth:
+ifeq ($(TOP),bunburia_ftl8)
+	python3 scripts/derive_top.py --check $(DERIVED_TOP)
+endif
 	@mkdir -p $(SYNTH)
 	@printf '%s\n' $(abspath $(RTL_FILES)) > $(SYNTH)/rtl.list.new
 	@cmp -s $(SYNTH)/rtl.list.new $(SYNTH)/rtl.list || mv $(SYNTH)/rtl.list.new $(SYNTH)/rtl.list
 	$(call run_stage,$(SYNTH)/synth,$(RTL_FILES) $(SYNTH)/rtl.list tools/synth.tcl constraints/func.sdc,\
-		$(SYNTHESIZE) $(SYNTH) $(SYNTH)/rtl.list $(THREADS))
+		$(SYNTHESIZE) $(SYNTH) $(SYNTH)/rtl.list $(THREADS) $(TOP))
 	@cat $(SYNTH)/cell_counts.txt
 
-# The pins are those of the release 1.1 abstract, shape for shape.
+# The block's pins are those of the release 1.1 abstract, shape for
+# shape. The derivative's are placed by the floorplan's own rules.
+ifeq ($(TOP),bunburia_ftl)
 PIN_ABSTRACT := release/1.1/$(TOP).lef
+else
+PIN_ABSTRACT :=
+endif
 
 floorplan: synth
 	$(call run_stage,$(PNR)/floorplan,$(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(PIN_ABSTRACT),\

@@ -76,7 +76,7 @@ puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
 
 # The outline was fixed at RTL freeze; later netlists keep it. The lane
 # count measurements derive their own (OUTLINE=netlist).
-if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) eq "netlist"} {
+if {([info exists ::env(OUTLINE)] && $::env(OUTLINE) eq "netlist") || $frozen_sites eq ""} {
     puts "floorplan: outline derived from this netlist, $sites sites and $rows rows"
 } else {
     if {$frozen_sites != $sites || $frozen_rows != $rows} {

@@ -3,7 +3,9 @@
 # ----------------------------------------------------------------
 # Lengths in um.
 
-set design_top      bunburia_ftl
+# The block, or its eight-lane derivative bunburia_ftl8
+set design_top      [expr {[info exists ::env(DESIGN_TOP)] && $::env(DESIGN_TOP) ne "" ? $::env(DESIGN_TOP) : "bunburia_ftl"}]
+if {$design_top ni {bunburia_ftl bunburia_ftl8}} { error "settings: no settings for $design_top" }
 set thread_count    [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # ================================================================
@@ -24,8 +26,15 @@ set core_utilization 0.62
 
 # Outline fixed at RTL freeze (LANES = 2) from 10,838.4 um2 of cells and
 # 7,022.4 um2 of macros at 62 percent and 2:3: a core of 138.62 x 208.44 um.
-set frozen_sites     2567
-set frozen_rows      772
+# The derivative's outline follows the same rule from its own netlist; it
+# is derived from each netlist until its RTL freeze.
+if {$design_top eq "bunburia_ftl"} {
+    set frozen_sites 2567
+    set frozen_rows  772
+} else {
+    set frozen_sites {}
+    set frozen_rows  {}
+}
 set core_aspect      1.5
 set core_margin      1.08
 set site_name        asap7sc7p5t

@@ -179,7 +179,8 @@ module bunburia_ftl #(
     // ---------------------------------------------------------------
 
     ring_node #(
-        .NODE_ID (NODE_ID)
+        .NODE_ID (NODE_ID),
+        .LANES   (LANES)
     ) u_ring_node (
         .ring_clock            (ring_clk),
         .ring_reset_n          (ring_reset_n),

@@ -3,7 +3,8 @@
 // ----------------------------------------------------------------
 
 module ring_node #(
-    parameter logic [3:0] NODE_ID = 4'hB
+    parameter logic [3:0] NODE_ID = 4'hB,
+    parameter int         LANES   = 2
 ) (
     input  logic             ring_clock,
     input  logic             ring_reset_n,
@@ -262,11 +263,15 @@ module ring_node #(
         .revision (revision)
     );
 
+    // STATUS.EXTRA_LANES tells the builds apart: the lanes beyond two, so
+    // that the two-lane block reads 0 there as it always has.
+    localparam logic [3:0] EXTRA_LANES = 4'(LANES - 2);
+
     always_comb begin
         if (select_id) begin
             read_value = {16'h4246, revision};
         end else if (select_status) begin
-            read_value = {27'd0, view_status};
+            read_value = {20'd0, EXTRA_LANES, 3'd0, view_status};
         end else if (select_error) begin
             read_value = {30'd0, error_config_lost, error_ref_refused};
         end else if (select_counts) begin

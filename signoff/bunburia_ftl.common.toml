@@ -2,8 +2,8 @@
 # bunburia_ftl.common.toml : modes, ports, macros and crossings
 # ------------------------------------------------------------------
 
-include  = "signoff/bunburia_ftl.limits.toml"
-patience = 3
+# Shared by the block and its eight-lane derivative; each design's own
+# configuration includes its limits beside this file.
 
 # ------------------------------------------------------------------
 # Modes

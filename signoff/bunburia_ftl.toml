@@ -2,8 +2,9 @@
 # bunburia_ftl.toml : sign-off configuration of the block
 # ------------------------------------------------------------------
 
-include = "signoff/bunburia_ftl.common.toml"
-design  = "design.json"
+include  = ["signoff/bunburia_ftl.limits.toml", "signoff/bunburia_ftl.common.toml"]
+patience = 3
+design   = "design.json"
 
 [vars]
 synth_dir = "build/synth"

@@ -6,8 +6,9 @@
 # the bench prints around the first memory test of the run, so the power
 # is that of the test alone, with the workload's own window left out.
 
-include = "signoff/bunburia_ftl.common.toml"
-design  = "design.json"
+include  = ["signoff/bunburia_ftl.limits.toml", "signoff/bunburia_ftl.common.toml"]
+patience = 3
+design   = "design.json"
 
 [vars]
 synth_dir = "build/synth"

@@ -2,8 +2,9 @@
 # bunburia_ftl_metal.toml : sign-off of the metal-only change
 # ------------------------------------------------------------------
 
-include = "signoff/bunburia_ftl.common.toml"
-design  = "$metal_dir/src/design.json"
+include  = ["signoff/bunburia_ftl.limits.toml", "signoff/bunburia_ftl.common.toml"]
+patience = 3
+design   = "$metal_dir/src/design.json"
 
 [vars]
 metal_dir = "build/metal"
