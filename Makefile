@@ -31,6 +31,7 @@ include revision.mk
 include spares.mk
 include metal.mk
 include mbist.mk
+include derivative.mk
 
 # The derivative's top is the block's, renamed and at LANES = 8
 # (scripts/derive_top.py); every unit below it is shared.

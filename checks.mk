@@ -40,7 +40,7 @@ define prove
 	python3 scripts/drop_outputs.py $(2) $(VERIFY)/$(1)/in/netlist.v --top $(TOP) --port scan_out
 	@cp -r $(SYNTH)/stages $(VERIFY)/$(1)/in/stages
 	@libs=$$(printf "'%s', " $(VERIFY_LIBERTY)); \
-		sed -e "s#@LIBERTY@#$${libs%, }#" -e 's#@THREADS@#$(VERIFY_THREADS)#' -e 's#@BUDGET@#$(EQUIV_BUDGET)#' \
+		sed -e "s#@LIBERTY@#$${libs%, }#" -e 's#@TOP@#$(TOP)#' -e 's#@THREADS@#$(VERIFY_THREADS)#' -e 's#@BUDGET@#$(EQUIV_BUDGET)#' \
 		$(EQUIV_JOB) > $(VERIFY)/$(1)/job.yaml
 	@cd $$(realpath $(VERIFY)/$(1)) && start=$$(date +%s); \
 		$(PROVE) job.yaml > run.log 2>&1; status=$$?; \
@@ -65,7 +65,7 @@ equiv-synth: synth
 # Unused spare flops stay out of the chains.
 shift = rm -rf $(VERIFY)/$(1) && mkdir -p $(VERIFY)/$(1) && \
 	python3 scripts/scan_sim.py prepare --netlist $(2) --chains $(SCAN_CHAINS) --out $(VERIFY)/$(1) \
-		--liberty $(VERIFY_LIBERTY) --model $(MACRO_MODELS) --spares '^spare_[0-9]+_' && \
+		--liberty $(VERIFY_LIBERTY) --model $(MACRO_MODELS) --spares '^spare_[0-9]+_' --top $(TOP) && \
 	( cd $(VERIFY)/$(1) && $(RUN_GATE_SIM) -f files.f --top scan_tb > simulation.log 2>&1 \
 		|| { tail -20 simulation.log; echo "$(1): the simulation failed"; false; } ) && \
 	python3 scripts/scan_sim.py check --chains $(SCAN_CHAINS) --out $(VERIFY)/$(1) \

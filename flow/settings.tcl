@@ -101,10 +101,11 @@ set flop_pattern     {^(DFF|SDF|DHL|DLL)}
 # ================================================================
 
 # Controller region: its centre in um from the core's west edge, on the
-# centre line, and its side. A collar's region runs along its macro's
-# pin edge into the channel (width), up the macro (depth) and out of
-# the row (reach), all in um.
-set mbist_controller_x    74.0
+# centre line just east of the lanes (the block's two lanes reach about
+# 78 um, the derivative's eight about 90 um), and its side. A collar's
+# region runs along its macro's pin edge into the channel (width), up the
+# macro (depth) and out of the row (reach), all in um.
+set mbist_controller_x    [expr {$design_top eq "bunburia_ftl" ? 74.0 : 96.0}]
 set mbist_controller_size 20.0
 set mbist_collar_width    5.0
 set mbist_collar_depth    20.0

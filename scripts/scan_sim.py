@@ -599,6 +599,7 @@ def swap(arguments):
 
 
 def main():
+    global TOP
     parser = argparse.ArgumentParser(description="Scan shift simulation of a netlist.")
     commands = parser.add_subparsers(dest="command", required=True)
 
@@ -609,6 +610,7 @@ def main():
     command.add_argument("--liberty", nargs="*", default=[])
     command.add_argument("--model", nargs="*", default=[])
     command.add_argument("--spares", default="", help="pattern of the spare flops' names")
+    command.add_argument("--top", default=TOP, help="the netlist's top module")
 
     command = commands.add_parser("check")
     command.add_argument("--chains", required=True)
@@ -624,6 +626,7 @@ def main():
     command.add_argument("--second", type=int, default=500)
 
     arguments = parser.parse_args()
+    TOP = getattr(arguments, "top", TOP)
     try:
         {"prepare": prepare, "check": check, "swap": swap}[arguments.command](arguments)
     except ScanError as error:

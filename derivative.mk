@@ -1,0 +1,34 @@
+# ----------------------------------------------------------------
+# derivative.mk : the block held to release 1.4, and the derivative
+# ----------------------------------------------------------------
+
+.PHONY: block-unchanged block-unchanged-fails
+
+# ================================================================
+# The block stays as released
+# ================================================================
+
+# The two-lane block rebuilt from these sources must give release 1.4's
+# synthesized netlist and final DEF, byte for byte. The digests are those
+# of the release 1.4 build.
+RELEASED_DIGESTS := release/1.4/bunburia_ftl.sha256
+
+block-unchanged:
+	$(MAKE) DESIGN=bunburia_ftl finish
+	cd build && sha256sum --strict -c $(abspath $(RELEASED_DIGESTS))
+
+# A DEF with one cell moved must be refused.
+block-unchanged-fails:
+	$(MAKE) DESIGN=bunburia_ftl finish
+	@rm -rf build/check/unchanged && mkdir -p build/check/unchanged/synth build/check/unchanged/pnr
+	cp build/synth/bunburia_ftl.v build/check/unchanged/synth/
+	awk '!done && /^ *- .* \+ PLACED \( [0-9]+ [0-9]+ \)/ { sub(/\+ PLACED \( [0-9]+/, "&0"); done = 1 } { print }' \
+		build/pnr/6_final.def > build/check/unchanged/pnr/6_final.def
+	@if (cd build/check/unchanged && sha256sum --strict -c $(abspath $(RELEASED_DIGESTS))) \
+			> build/check/unchanged.log 2>&1; then \
+		echo "block-unchanged accepted a moved cell"; exit 1; \
+	elif grep -q '^pnr/6_final.def: FAILED' build/check/unchanged.log; then \
+		cat build/check/unchanged.log; echo "block-unchanged refused the moved cell, as it must"; \
+	else \
+		cat build/check/unchanged.log; echo "block-unchanged failed, but not on the DEF"; exit 1; \
+	fi
