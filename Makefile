@@ -32,6 +32,7 @@ include spares.mk
 include metal.mk
 include mbist.mk
 include derivative.mk
+include start_idle.mk
 
 # The derivative's top is the block's, renamed and at LANES = 8
 # (scripts/derive_top.py); every unit below it is shared.
