@@ -33,6 +33,7 @@ include metal.mk
 include mbist.mk
 include derivative.mk
 include start_idle.mk
+include bench8.mk
 
 # The derivative's top is the block's, renamed and at LANES = 8
 # (scripts/derive_top.py); every unit below it is shared.

@@ -8,6 +8,16 @@ MBIST_NETLIST ?= $(FINAL_NETLIST)
 MBIST_MODELS  := $(MACRO_MODELS) tb/models/TIEHIx1_ASAP7_75t_L.sv tb/models/TIELOx1_ASAP7_75t_L.sv
 MBIST_FAULTS  := python3 scripts/mbist_faults.py
 
+# The derivative runs the same faults on its own top and bench.
+ifeq ($(TOP),bunburia_ftl8)
+MBIST_DESIGN  := design_ftl8.json
+MBIST_LANES   := 8
+else
+MBIST_DESIGN  := design.json
+MBIST_LANES   := 2
+endif
+MBIST_BENCH   := $(TOP)_tb
+
 .PHONY: mbist-faults mbist-faults-rtl mbist-faults-final mbist-faults-fails mbist-reset-fails
 
 # One thread for each run, so that four runs side by side take four cores
@@ -20,9 +30,10 @@ mbist-faults-rtl mbist-faults-final mbist-faults-fails mbist-reset-fails: VERIFY
 # mbist_runs NAME SIMULATOR [PREPARE OPTIONS]: every run of the fault
 # list in $(MBIST_WORK)/NAME, checked against the model's March result.
 mbist_runs = rm -rf $(MBIST_WORK)/$(1) && \
-	$(MBIST_FAULTS) prepare --out $(MBIST_WORK)/$(1) --model $(MBIST_MODELS) $(3) && \
+	$(MBIST_FAULTS) prepare --out $(MBIST_WORK)/$(1) --model $(MBIST_MODELS) \
+		--design $(MBIST_DESIGN) --lanes $(MBIST_LANES) $(3) && \
 	$(MBIST_FAULTS) run --out $(MBIST_WORK)/$(1) --jobs $(MBIST_JOBS) \
-		--command "$(2) -f $(MBIST_WORK)/$(1)/files.f --top bunburia_ftl_tb" && \
+		--command "$(2) -f $(MBIST_WORK)/$(1)/files.f --top $(MBIST_BENCH)" && \
 	$(MBIST_FAULTS) check --out $(MBIST_WORK)/$(1)
 
 mbist-faults: mbist-faults-rtl mbist-faults-final

@@ -15,6 +15,7 @@ BANK_WORDS      = 256
 HISTORY_PAIRS   = 2 * BANK_WORDS
 ANTENNAS        = 4
 CELLS           = 2
+LANES           = 2
 
 # register indexes
 ID              = 0x000
@@ -470,7 +471,10 @@ def run_mbist(fault=None, expect_fail=False, contents=None):
 # -- Core domain -------------------------------------------------
 
 class Core:
-    def __init__(self, fault=None):
+    def __init__(self, fault=None, lanes=LANES):
+        if not 2 <= lanes <= 8:
+            raise ModelError("%d lanes, the design takes 2 to 8" % lanes)
+        self.lanes = lanes
         # SRAM contents have no reset and survive every reset
         self.banks = [[[None] * BANK_WORDS for bank in range(2)] for cell in range(CELLS)]
         self.history = [[None] * HISTORY_PAIRS for cell in range(CELLS)]
@@ -501,7 +505,7 @@ class Core:
 
     def status(self):
         return (self.active[0] | self.pending[0] << 1 | self.active[1] << 2
-                | self.pending[1] << 3 | int(self.config_valid) << 4)
+                | self.pending[1] << 3 | int(self.config_valid) << 4 | (self.lanes - 2) << 8)
 
     def counts(self):
         return (self.malformed & 0xFFFF) << 16 | (self.evaluations & 0xFFFF)
@@ -707,8 +711,8 @@ class Block:
     surely meet the running test.
     """
 
-    def __init__(self, fault=None):
-        self.core = Core(fault)
+    def __init__(self, fault=None, lanes=LANES):
+        self.core = Core(fault, lanes)
         self.records = []
         self.in_flight_record = False
         self.ring = {}

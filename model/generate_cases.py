@@ -3,6 +3,7 @@
 # generate_cases.py : writes the testbench cases into tests/cases
 # ----------------------------------------------------------------
 
+import argparse
 import cmath
 import math
 import os
@@ -13,7 +14,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from bunburia_model import (BANK_SELECT, BUSY, C0_FREQ, C0_TIME, C1_FREQ, C1_TIME, CONTROL,
                             CORE_PERIOD_NS, COUNTS, CONFIG_INDEXES, DONE, ERROR, EXPECT_FAIL,
-                            FAIL_VALID, ID, MACROS, MBIST_CONTROL, MBIST_CYCLES, MBIST_FAIL,
+                            FAIL_VALID, ID, LANES, MACROS, MBIST_CONTROL, MBIST_CYCLES, MBIST_FAIL,
                             MBIST_STATUS, NODE_ID, PASS, REFERENCE_BASE, REFUSED, RING_PERIOD_NS,
                             SLOT_WORDS, START, STATUS, Block, Fault, ModelError, reference_index,
                             ring_address, run_mbist, slot_distance, slot_freq_gain, slot_geometry,
@@ -71,14 +72,26 @@ def pack_data(elements):
 
 # -- Case writer -------------------------------------------------
 
+def case_directory(lanes):
+    """The block's cases, or those of a derivative with another lane count."""
+    if lanes == LANES:
+        return CASE_DIR
+    return "%s%d" % (CASE_DIR, lanes)
+
+
 class Case:
     """Drives the model and writes the command list that repeats it on the bench."""
+
+    # STATUS carries the lane count, so a generator sets it for every case
+    lanes = LANES
 
     def __init__(self, name, title, channel=None, generator=COMMAND, fault=None):
         self.name = name
         self.title = title
         self.generator = generator
-        self.block = Block(fault)
+        if self.lanes != LANES:
+            self.generator += " --lanes %d" % self.lanes
+        self.block = Block(fault, self.lanes)
         self.channel = channel
         self.lines = []
         self.symbols = 0
@@ -918,11 +931,26 @@ CASES = [workload, gaps, corners, ring, reset_core, reset_ring, reset_min, lengt
          recovery, offsets, mbist, mbist_reset, mbist_ring_reset, mbist_coupling, mbist_bridge]
 
 
+def options(description):
+    """--lanes and --out, shared by every case generator."""
+    parser = argparse.ArgumentParser(description=description)
+    parser.add_argument("--lanes", type=int, default=LANES, help="LANES of the top under test")
+    parser.add_argument("--out", help="case folder (default tests/cases, or tests/casesN at N lanes)")
+    return parser
+
+
+def settings(arguments):
+    Case.lanes = arguments.lanes
+    directory = arguments.out or case_directory(arguments.lanes)
+    os.makedirs(directory, exist_ok=True)
+    return directory
+
+
 def main():
-    os.makedirs(CASE_DIR, exist_ok=True)
+    directory = settings(options("Writes the testbench cases.").parse_args())
     for build in CASES:
         case = build()
-        case.write_files()
+        case.write_files(directory)
         print(case.summary())
 
 

@@ -17,7 +17,7 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 sys.path.insert(0, str(ROOT / "scripts"))
 
-from bunburia_model import (DONE, EXPECT_FAIL, FAIL_VALID, HISTORY_MACROS, MACROS, MBIST_CONTROL,
+from bunburia_model import (DONE, EXPECT_FAIL, FAIL_VALID, HISTORY_MACROS, LANES, MACROS, MBIST_CONTROL,
                             MBIST_CYCLES, MBIST_FAIL, MBIST_STATUS, PASS, START, Fault, ModelError,
                             macro_width, ring_address, run_mbist)
 from generate_cases import RING_POLL, Case
@@ -25,7 +25,7 @@ from scan_sim import ScanError, declared_modules, instances, read_netlist, uncon
 
 GENERATOR = "python3 scripts/mbist_faults.py"
 FAULT_LIST = ROOT / "tests" / "cases" / "mbist_faults.txt"
-BENCH_FILES = ["tb/ftl_bench.sv", "tb/bunburia_ftl_tb.sv"]
+DESIGN = "design.json"
 RUN_SECONDS = 3600
 WORDS = 256
 
@@ -225,12 +225,15 @@ def write_case(directory, run, model_result):
     case.write_files(str(directory))
 
 
-def design_files():
+# The cell and macro models come in through --model, so the bench's own
+# copies of them are left out.
+def design_files(name):
     try:
-        design = json.loads((ROOT / "design.json").read_text())
-        return design["files"]
+        design = json.loads((ROOT / name).read_text())
+        bench = [path for path in design["bench"]["files"] if not path.startswith("tb/models/")]
+        return design["files"], bench
     except (OSError, ValueError, KeyError) as error:
-        raise FaultError(f"cannot read the design's file list: {error}")
+        raise FaultError(f"cannot read the file lists of {name}: {error}")
 
 
 def prepare(arguments):
@@ -240,6 +243,7 @@ def prepare(arguments):
     for stale in list(cases.glob("*.hex")) + list(out.glob("logs/*.log")) + [out / "results.json"]:
         stale.unlink(missing_ok=True)
 
+    Case.lanes = arguments.lanes
     runs = read_fault_list(arguments.faults)
     check_coverage(runs)
     if arguments.damage:
@@ -260,14 +264,15 @@ def prepare(arguments):
 
     # File list of the run: the design or a netlist, the macro models, the bench
     models = [str(Path(model_file).resolve()) for model_file in arguments.model]
+    sources, bench_files = design_files(arguments.design)
     if arguments.netlist:
         netlist = Path(arguments.netlist)
         if not netlist.is_file():
             raise FaultError(f"no netlist at {netlist}")
         design = [str(netlist.resolve()), str(cell_models(netlist, arguments.liberty, arguments.model, out))]
     else:
-        design = [str((ROOT / name).resolve()) for name in design_files()]
-    bench = [str((ROOT / name).resolve()) for name in BENCH_FILES]
+        design = [str((ROOT / name).resolve()) for name in sources]
+    bench = [str((ROOT / name).resolve()) for name in bench_files]
     (out / "files.f").write_text("\n".join(["--timescale 1ns/1ps"] + design + models + bench) + "\n")
     (out / "runs.json").write_text(json.dumps(runs, indent=1) + "\n")
     print(f"mbist_faults: {len(runs)} runs prepared in {out}, "
@@ -429,6 +434,8 @@ def main():
     command_parser.add_argument("--liberty", nargs="*", default=[])
     command_parser.add_argument("--model", nargs="*", default=[], help="macro and cell models")
     command_parser.add_argument("--damage", help="blame this run's first failure on the next macro")
+    command_parser.add_argument("--design", default=DESIGN, help="design file with the RTL and bench lists")
+    command_parser.add_argument("--lanes", type=int, default=LANES, help="LANES of the top under test")
 
     command_parser = commands.add_parser("run")
     command_parser.add_argument("--out", required=True)

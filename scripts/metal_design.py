@@ -37,8 +37,8 @@ design["model"] = moved(design["model"])
 # ones.
 bench_file = copy / "tb/ftl_bench.sv"
 text = bench_file.read_text()
-for setting, path in (('TOP_SOURCE      = "{}";', "rtl/bunburia_ftl.sv"),
-                      ('case_directory          = "{}";', "tests/cases")):
+for setting, path in (('parameter string TOP_SOURCE     = "{}",', "rtl/bunburia_ftl.sv"),
+                      ('parameter string CASE_DIRECTORY = "{}",', "tests/cases")):
     if text.count(setting.format(path)) != 1:
         sys.exit(f"metal_design: {bench_file} does not read {path} once as expected")
     text = text.replace(setting.format(path), setting.format(copy / path))

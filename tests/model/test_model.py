@@ -219,6 +219,17 @@ def test_power_up_and_register_map():
     assert block.error == 0
 
 
+def test_status_carries_the_lanes_beyond_two():
+    for lanes in range(2, 9):
+        block = Block(lanes=lanes)
+        assert block.ring_read(ring_address(STATUS), poll=True) == (1, 0x10 | (lanes - 2) << 8)
+        block.reset_both()
+        assert block.core.status() == (lanes - 2) << 8
+    for lanes in (1, 9):
+        with pytest.raises(ModelError):
+            Block(lanes=lanes)
+
+
 def test_bank_swap_at_first_beat():
     block = configured_block()
     assert block.core.status() == 0x1A
@@ -723,7 +734,7 @@ MBIST_CASES = ("mbist", "mbist_refused", "mbist_reset", "mbist_ring_reset", "mbi
                "mbist_bridge")
 
 
-def plan_problems(plusargs):
+def plan_problems(plusargs, case_directory=generate_cases.CASE_DIR):
     """Ways in which the bench runs break the rules for memory test cases."""
     problems = []
     if len(plusargs) != 12:
@@ -735,7 +746,7 @@ def plan_problems(plusargs):
         fault_text = " ".join(word for word in words if word.startswith("+fault_"))
         for name in names:
             runs.setdefault(name, []).append((names, fault_text))
-            if not os.path.exists(os.path.join(generate_cases.CASE_DIR, name + ".cmd.hex")):
+            if not os.path.exists(os.path.join(case_directory, name + ".cmd.hex")):
                 problems.append("no case file for %s" % name)
         faulty = [name for name in names if name in generate_cases.FAULT_CASES]
         if len([name for name in names if name in MBIST_CASES]) > 1:
@@ -759,6 +770,14 @@ def test_bench_plan():
     with open(os.path.join(ROOT, "design.json")) as stream:
         plusargs = json.load(stream)["bench"]["plusargs"]
     assert plan_problems(plusargs) == []
+
+    # the derivative plays the same runs from its own cases
+    with open(os.path.join(ROOT, "design_ftl8.json")) as stream:
+        bench = json.load(stream)["bench"]
+    assert bench["plusargs"] == plusargs
+    assert bench["data"] == ["tests/cases8"]
+    assert plan_problems(plusargs, generate_cases.case_directory(8)) == []
+    assert len(plan_problems(plusargs, os.path.join(ROOT, "tests", "model"))) > 0
 
     moved = [entry.replace(",mbist_reset", "") for entry in plusargs]
     moved[0] += ",mbist_reset"
@@ -805,11 +824,35 @@ def test_timing_loop_holds_without_upper_half():
 
 # -- Generated files ---------------------------------------------
 
-def test_cases_are_current(tmp_path):
+@pytest.mark.parametrize("lanes", [2, 8])
+def test_cases_are_current(tmp_path, monkeypatch, lanes):
+    monkeypatch.setattr(generate_cases.Case, "lanes", lanes)
+    directory = generate_cases.case_directory(lanes)
+    names = set()
     for build in generate_cases.CASES + bench_cases.CASES + fifo_cases.CASES:
         case = build()
         case.write_files(str(tmp_path))
         for suffix in (".cmd.hex", ".exp.hex"):
             name = case.name + suffix
-            assert filecmp.cmp(str(tmp_path / name),
-                               os.path.join(generate_cases.CASE_DIR, name), shallow=False), name
+            names.add(name)
+            assert filecmp.cmp(str(tmp_path / name), os.path.join(directory, name), shallow=False), name
+    assert names == {name for name in os.listdir(directory) if name.endswith(".hex")}
+
+
+def test_derivative_cases_differ_in_status_alone():
+    """The eight-lane cases are the block's but for the lane field of STATUS
+    and the order case's race timing."""
+    status_poll = "0a%04x" % ring_address(STATUS)
+    for name in sorted(os.listdir(generate_cases.case_directory(8))):
+        if not name.endswith(".hex") or name.startswith("order."):
+            continue
+        with open(os.path.join(generate_cases.CASE_DIR, name)) as stream:
+            block_lines = stream.read().splitlines()
+        with open(os.path.join(generate_cases.case_directory(8), name)) as stream:
+            lanes_lines = stream.read().splitlines()
+        assert len(block_lines) == len(lanes_lines), name
+        for block_line, lanes_line in zip(block_lines[2:], lanes_lines[2:]):
+            if block_line.startswith(status_poll):
+                assert int(lanes_line[6:14], 16) == int(block_line[6:14], 16) | 6 << 8, name
+            else:
+                assert lanes_line == block_line, name
