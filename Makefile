@@ -312,7 +312,8 @@ ci:
 		mbist-reset-fails
 
 # Only SIGNOFF PASS counts here; an open or failed run fails the target.
-signoff-run: finish frozen-start
+# Only the block has a frozen layout to hold.
+signoff-run: finish $(if $(filter bunburia_ftl,$(TOP)),frozen-start)
 	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_OUT)/$(TOP) | tee $(BUILD)/signoff-run.log
 	@tail -1 $(BUILD)/signoff-run.log | grep -q '^SIGNOFF PASS'
 

@@ -32,3 +32,18 @@ block-unchanged-fails:
 	else \
 		cat build/check/unchanged.log; echo "block-unchanged failed, but not on the DEF"; exit 1; \
 	fi
+
+# ================================================================
+# The derivative
+# ================================================================
+
+.PHONY: signoff-ftl8
+
+# The derivative from committed files into build/ftl8: its top and bench
+# checked against the block's, the layout, the project's own checks and
+# the whole sign-off run, then the block's digests once more.
+signoff-ftl8:
+	scripts/run_steps.sh build/ftl8/signoff-steps derived-top derived-top-fails derived-bench \
+		ftl8-lanes-fails ftl8-order8-fails ftl8-finish ftl8-check-final ftl8-scan-sim ftl8-equiv \
+		ftl8-spares ftl8-sram-clocks ftl8-revision-ties ftl8-revision-ties-final ftl8-mbist-faults \
+		ftl8-signoff-run ftl8-mbist-power block-unchanged

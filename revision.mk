@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------
 
 # revision_check NETLIST [OPTIONS]
-revision_check = python3 scripts/check_revision_ties.py $(1) $(2) --lef $(KIT_LEF)
+revision_check = python3 scripts/check_revision_ties.py $(1) $(2) --lef $(KIT_LEF) --top $(TOP)
 REVISION_WORK  = $(BUILD)/check/revision
 
 .PHONY: revision-ties revision-ties-final revision-ties-fails revision-ties-final-fails revision-bench-fails

@@ -24,16 +24,16 @@ set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* DHL* DLL* I
 
 set core_utilization 0.62
 
-# Outline fixed at RTL freeze (LANES = 2) from 10,838.4 um2 of cells and
-# 7,022.4 um2 of macros at 62 percent and 2:3: a core of 138.62 x 208.44 um.
-# The derivative's outline follows the same rule from its own netlist; it
-# is derived from each netlist until its RTL freeze.
+# Outlines fixed at RTL freeze from the synthesized cells and 7,022.4 um2
+# of macros at 62 percent and 2:3. The block (LANES = 2, 10,838.4 um2 of
+# cells) has a core of 138.62 x 208.44 um, the derivative (LANES = 8,
+# 13,406.2 um2) one of 148.23 x 221.40 um.
 if {$design_top eq "bunburia_ftl"} {
     set frozen_sites 2567
     set frozen_rows  772
 } else {
-    set frozen_sites {}
-    set frozen_rows  {}
+    set frozen_sites 2745
+    set frozen_rows  820
 }
 set core_aspect      1.5
 set core_margin      1.08

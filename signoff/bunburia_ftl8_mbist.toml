@@ -1,0 +1,25 @@
+# ------------------------------------------------------------------
+# bunburia_ftl8_mbist.toml : derivative's power and IR drop during a memory test
+# ------------------------------------------------------------------
+
+# Run with --only power,ir. The window starts and ends on figures that
+# the bench prints around the first memory test of the run, so the power
+# is that of the test alone, with the workload's own window left out.
+
+include  = ["signoff/bunburia_ftl8.limits.toml", "signoff/bunburia_ftl.common.toml"]
+patience = 3
+design   = "design_ftl8.json"
+
+[vars]
+synth_dir = "build/ftl8/synth"
+pnr_dir   = "build/ftl8/pnr"
+
+[files]
+synth = "$synth_dir/bunburia_ftl8.v"
+def   = "$pnr_dir/6_final.def"
+gds   = "$pnr_dir/6_final.gds"
+
+[power]
+workload = "test=ring,mbist"
+from_ns  = "mbist_window_start_ns"
+to_ns    = "mbist_window_end_ns"
