@@ -309,7 +309,9 @@ ci:
 		check-layout check-layout-fails early check-final check-layout-unchained-fails spares spares-fails \
 		revision-ties-final revision-ties-final-fails sram-clocks sram-clocks-fails equiv abstract-compare \
 		abstract-compare-fails model-budgets model-budgets-fails macro-power-fails mbist-faults mbist-faults-fails \
-		mbist-reset-fails
+		mbist-reset-fails start-idle start-idle-fails block-unchanged block-unchanged-fails derived-top \
+		derived-top-fails derived-bench ftl8-function ftl8-lanes-fails ftl8-order8-fails ftl8-flow-ci ftl8-early \
+		ftl8-check-final ftl8-equiv
 
 # Only SIGNOFF PASS counts here; an open or failed run fails the target.
 # Only the block has a frozen layout to hold.
@@ -322,9 +324,9 @@ signoff:
 		head-mode-mutant history-hold history-hold-fails window-fails revision-ties revision-ties-fails \
 		revision-bench-fails finish check-final check-layout-unchained-fails spares spares-fails \
 		revision-ties-final revision-ties-final-fails sram-clocks sram-clocks-fails equiv scan-sim xprop \
-		mbist-faults mbist-faults-fails mbist-reset-fails views views-fails abstract-compare abstract-compare-fails \
-		model-budgets model-budgets-fails loop-report macro-power-fails signoff-run macro-power mbist-power metal-eco-fails \
-		metal-signoff
+		mbist-faults mbist-faults-fails mbist-reset-fails start-idle start-idle-fails views views-fails \
+		abstract-compare abstract-compare-fails model-budgets model-budgets-fails loop-report macro-power-fails \
+		signoff-run macro-power mbist-power metal-eco-fails metal-signoff block-unchanged block-unchanged-fails
 
 clean:
 	rm -rf $(SYNTH) $(PNR) $(BUILD)/check

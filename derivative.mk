@@ -47,3 +47,13 @@ signoff-ftl8:
 		ftl8-lanes-fails ftl8-order8-fails ftl8-finish ftl8-check-final ftl8-scan-sim ftl8-equiv \
 		ftl8-spares ftl8-sram-clocks ftl8-revision-ties ftl8-revision-ties-final ftl8-mbist-faults \
 		ftl8-signoff-run ftl8-mbist-power block-unchanged
+
+# Committed, so it is drawn only when asked for: the derivative's final
+# layout with each lane's registers in a colour of its own.
+.PHONY: picture-ftl8
+picture-ftl8:
+	$(MAKE) DESIGN=bunburia_ftl8 finish
+	QT_QPA_PLATFORM=offscreen DESIGN_TOP=bunburia_ftl8 LAYOUT_DEF=build/ftl8/pnr/6_final.def \
+		PICTURE=doc/layout_ftl8.png PICTURE_WIDTH=600 \
+		openroad -no_splash -gui scripts/picture_lanes.tcl > build/ftl8/pnr/picture_lanes.log 2>&1
+	@ls -l doc/layout_ftl8.png
