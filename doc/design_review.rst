@@ -8,8 +8,9 @@ covers it. Rows DR-1 to DR-8 come from the review of the architecture, rows R2-1
 second review of the plan, rows LC-1 to LC-5 from the review of the lane count and closure changes,
 rows V-1 to V-7 from closing the verification gaps of release 1.0 for release 1.1, rows PW-1 and
 PR-1 to PR-3 from the power plan of release 1.2, rows ER-1 to ER-5 from the plan of release 1.3 for
-metal-only changes, and rows MB-1 to MB-5 from the plan of the memory test of release 1.4. Every
-case held and was fixed. The named runs are those of the testbench, the parameter runs are started
+metal-only changes, rows MB-1 to MB-5 from the plan of the memory test of release 1.4, and rows
+DV-1 to DV-4 from the plan of the eight-lane derivative bunburia_ftl8. Every case held and was
+fixed. The named runs are those of the testbench, the parameter runs are started
 by ``scripts/run_lanes.sh``, and the four-state reset run is ``tb/xprop_tb.sv``.
 
 .. list-table::
@@ -349,9 +350,46 @@ by ``scripts/run_lanes.sh``, and the four-state reset run is ``tb/xprop_tb.sv``.
        and check MBIST_FAIL in full. Fault runs outside the bench cover every macro and fault kind.
      - mbist and mbist_refused (CYCLES), mbist_coupling, mbist_bridge, the mutants check of the
        release run, make mbist-faults
+   * - DV-1
+     - The bench read the lane count from the text of the block's top, whose default stays 2 under a
+       derivative top. A derivative that lost its LANES = 8 builds two lanes, takes 1,637 cycles a
+       symbol, and passes the throughput limit as 1637 x 2. The lane runs set their own LANES and
+       never test the derivative's top.
+     - High
+     - The derivative's testbench top instantiates bunburia_ftl8 and names its source and its lane
+       count, 8. The bench fails when the top's text gives another count, when STATUS.EXTRA_LANES
+       read on the ring disagrees (which also covers a netlist), or when the cases were written for
+       another count. The derivative's limits hold the lanes figure at exactly 8.
+     - Whole bench of the derivative (R36, R37), make lanes-fails (three refusals)
+   * - DV-2
+     - ID 0x42461400 is expected by the bench, the model and the first ring read of every case, so
+       a derivative ID in the release constant would change the block's netlist.
+     - Medium
+     - The ID stays shared. STATUS.EXTRA_LANES = LANES - 2 tells the builds apart and reads 0 in the
+       block, where STATUS[11:8] always read 0. The model, the case generators and the bench take
+       its expected value from the lane count, and the derivative's cases are generated into
+       tests/cases8.
+     - Whole bench of both designs, make model-test (both case folders current), make
+       block-unchanged
+   * - DV-3
+     - A fix for an eight-lane path in shared logic, such as the cut-symbol path of the symbol
+       control, changes the two-lane netlist unseen, because the frozen pins and outline and the
+       recorded figures do not show it.
+     - Medium
+     - The two-lane block rebuilt from the sources must give release 1.4's synthesized netlist and
+       final DEF byte for byte. No eight-lane path needed a fix, so no shared logic changed.
+     - make block-unchanged and block-unchanged-fails, in make signoff and make signoff-ftl8
+   * - DV-4
+     - The derivative's cell limit of 220,000 admits far more cells than a whole sign-off run can
+       hold in memory on this machine (about 113,000 at four jobs).
+     - Low
+     - The synthesized count is recorded against about 105,000 at the first synthesis: 96,168
+       cells, and 95,472 counted by the sign-off run.
+     - R36 (size figures and peak memory)
 
 Every named run passes on the two-lane RTL of release 1.4, in the bench of the whole sign-off run
-R32 and in the gate simulations of its final netlist. The lane runs at 2 to 8 lanes give 38 to 40
+R32 and in the gate simulations of its final netlist, and on the eight-lane derivative's RTL,
+synthesized and final netlists in R36, with the cases of tests/cases8. The lane runs at 2 to 8 lanes give 38 to 40
 cycles of loop latency, with beats queued or not, and 3,270 to 3,280 lane cycles per 273-RB symbol
 (lanes step of R28 and of the CI run of the release 1.4 sources). The eight-lane design's first
 placed timing run (R01) missed by 58 ps, on the rotator's first multiply stage and on paths from the
@@ -372,7 +410,8 @@ The following weaknesses remain and are listed so that they are not mistaken for
 * The loop latency has no margin. It is exactly 40 cycles at two and three lanes, and for a
   sustained symbol at five to seven lanes, with beats queued or not (queued case).
 * The mutant of V-6 survives the mutant checks of R16, R21 and R26, as their one survivor (19 of 20 control
-  mutants caught), because the term it changes is dead at two lanes.
+  mutants caught), because the term it changes is dead at two lanes. At eight lanes the
+  derivative's mutants check catches it, in the lengths,queued run (20 of 20 control mutants).
 * Releases 1.2 and 1.3 are laid out afresh, so no placement of an earlier release is kept. The functional ECO
   of release 1.1 (resized 5,602 cells, wiring 7.9 percent longer) is kept as ``LAYOUT_START=eco``
   but was not run on the release 1.2 RTL. A patch at the changed nets rather than whole register
@@ -399,10 +438,19 @@ The following weaknesses remain and are listed so that they are not mistaken for
   every cycle. The FIFO's enable is late, and the port register's would come from the pins.
 * pacing_copies compares the two copies' item counts, not their limits. A limit changed in one copy
   alone shows only through product_stream's hold and the latency and pace checks.
-* Mutant 27 of the sign-off mutants check survives (R30): the skid buffer term of the core's
-  idle test for START stuck at 1. With ENABLE at 0 in the core no beat is accepted, and a beat
-  left at the head outside a symbol is discarded in the next cycle, so no START can meet a beat at
-  the head. The term stays, as the interlock of the specification asks, and no test can reach it.
+* Mutant 27 of the sign-off mutants check survives (R30), and mutant 28 of the derivative's run is
+  the same term: the skid buffer term of the core's idle test for START stuck at 1. A formal proof
+  (``make start-idle``) shows on the front input and the core registers, at two and at eight lanes,
+  that the core never decides START while the skid buffer holds a beat, and repeats the proof on a
+  copy with the mutant applied. A beat accepted in the cycle in which ENABLE falls does reach the
+  head one cycle later, so the term is redundant only because configuration writes reach the core
+  at least four cycles apart, which a second proof shows for the configuration crossing with both
+  clocks free. The proof assumes a core reset of at least two cycles (the specification asks for
+  59), a pilot source that keeps an offered beat unchanged until it is taken, and a ring side that
+  sends only while the crossing is not busy, which is read from the ring node but not proved.
+  Resets during a transfer and the scan bypass are not modelled, and lane counts other than 2 and
+  8 are not proved. ``make start-idle-fails`` shows three damaged inputs refused. The term stays,
+  as the interlock of the specification asks.
 * The memory test cases time the end of a test and of the ring's test mark by estimates of the
   model (a transfer back within 16 ring cycles, a test running at least 679 ring cycles). A bench
   read during a test sees BUSY only, so the cleared fields and the counting CYCLES are never read
@@ -416,13 +464,23 @@ The following weaknesses remain and are listed so that they are not mistaken for
   the clock tree and repair stages may move the cells a little, and the final positions are
   measured, not held.
 * The order case is tuned for two lanes. At five lanes every race took one outcome, so the case is
-  not part of the lane runs. A symbol that takes part of a write is refused only on a damaged
-  expected file, since no RTL was built that applies a write in part.
+  not part of the lane runs. The derivative's cases hold an eight-lane version with waits of 10 and
+  11 ring cycles, where both outcomes of each race occur, but waits of 9 or 12 lose one outcome, so
+  the case sits about one ring cycle from each edge. A symbol that takes part of a write is refused
+  only on a damaged expected file (``order-fails``, ``order8-fails``), since no RTL was built that
+  applies a write in part.
+* The fifo case is tuned for two lanes and was not shown to fill the phase FIFO at eight lanes.
+  The fifo, pacing, window and memory-test reset refusals, the four-state reset run and the macro
+  access count are built for the block's testbench top only.
 * The assertions name instances and generate blocks by their hierarchical paths, so a rename stops
   the build rather than the check.
 * At five lanes two lanes take their operands through a three- or four-way select, which no other
-  count has. The five-lane build was placed (R10) but not routed, and the evaluation bypass of V-2,
-  which exists only from five lanes on, is not timed in any layout.
+  count has. The five-lane build was placed (R10) but not routed. The evaluation bypass of V-2,
+  which exists only from five lanes on, is timed in the derivative's layout at eight lanes (R36,
+  +181.9 ps at SS from the bypass register), and in no layout at five to seven lanes.
+* The derivative's bench reads its lane count from the text of its top, as the block's does. A
+  netlist is covered by STATUS.EXTRA_LANES on the ring, which the bench checks on every STATUS
+  read, and by the pace it measures.
 * The sign-off command's netlist-against-RTL comparison settled 1,004 compare points of the lanes'
   multipliers by random simulation (R12); the project's equivalence check proves them.
 * The recovery of the ECO stages from a pin without an access point never ran, because the router

@@ -464,6 +464,13 @@ Both are estimates on the SRAM figures of section 8. The chip's grid sees the cu
 start and stop together at the ends of a test, and like the steps of section 8 this was not
 analysed.
 
+The drop is the same as at the workload (0.62 percent, 3.9 mV on VDD) although the power is 70
+percent higher, because the worst point is a core_clk leaf buffer at the west end of a row in the
+channel between cell 1's first two history macros. It draws the same current in both runs and
+reaches the grid through one via stack 2.3 um away. The macros' extra power enters at their own
+pins, where the drop doubles to about 2 mV during a test (runs/r18-derivative.rst). During a test
+79.6 percent of the power is in the macros, against 56.8 percent at the workload.
+
 9.5 After a Test
 ----------------
 
@@ -541,3 +548,15 @@ Such a revision changes at most the masks of M1 to M4 and V1 to V3, and only tho
 use. Revision 1 of release 1.4, which moves ID bit 0 to its TIEHI so that the block reads
 0x42461401, changes M1 (via pads), V1, M2, V2 and M3 (run R33), as revision 1 of release 1.3 did
 (run R27). Both were made and signed off to prove the stage, and neither is released.
+
+12 Eight-Lane Derivative
+========================
+
+An eight-lane derivative of the block, ``bunburia_ftl8``, is in progress and is not released. It
+has the ports, registers, modes and port budgets of the block, and takes a 273-RB symbol in 410
+cycles. Its views carry the cell name bunburia_ftl8 (``make ftl8-views``), so both blocks can sit in
+one library. Its outline is a die of 150.39 x 223.56 um, with the block's pin names on the same
+edges at other positions, so it needs a place of its own at the top. Software tells it from the
+block by STATUS.EXTRA_LANES (Bunburia-FTL Interface, section 4.2). Its first whole sign-off run (R36)
+gives +20.8 ps of setup at SS, +7.5 ps of hold at FF and 79.29 mW at the workload, where the history
+macros run at four times the block's rate (Bunburia-FTL Plan, section 14).

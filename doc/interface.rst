@@ -10,6 +10,11 @@ scan, clocks and resets. Every output port is driven directly by a flop, and eve
 clocks, the resets, scan_en, scan_mode and scan_in is captured by a flop first. Its parameters are
 listed in the table below.
 
+The derivative ``bunburia_ftl8`` is the same design built at LANES = 8, in an outline of its own
+(Bunburia-FTL Plan, section 14). Its ports, registers, interlocks, memory test, clocks and modes are
+those of the block, and everything in this document holds for both unless a value of LANES is named.
+Software tells the two apart by STATUS.EXTRA_LANES (section 4.2).
+
 .. list-table::
    :header-rows: 1
    :widths: 20 15 15 50
@@ -19,7 +24,7 @@ listed in the table below.
      - Range
      - Description
    * - LANES
-     - 2
+     - 2 (8 in bunburia_ftl8)
      - 2 to 8
      - Correlator lanes, which set the throughput
    * - SCAN_CHAINS
@@ -387,9 +392,29 @@ for three internal reasons, and the stream then waits without loss:
 At LANES = 8 no beat of a symbol after its first is held, and the throughput is specified in
 Bunburia-FTL Plan, section 5. From five lanes on, a first beat that cuts a symbol short can be
 accepted before it is seen. Its symbol counts no pair (section 2.3), so its evaluation bypasses the
-angle units and still gives its pulse within 40 cycles (section 3). At every value of LANES, a 410-beat symbol that follows a last beat and
-is offered with pilot_tvalid held at 1 takes at most 3287 / LANES cycles from the acceptance of its
-first beat to the acceptance of its last, both included.
+angle units and still gives its pulse within 40 cycles (section 3). At every value of LANES, a
+410-beat symbol that follows a last beat and is offered with pilot_tvalid held at 1 takes at most
+3287 / LANES cycles from the acceptance of its first beat to the acceptance of its last, both
+included.
+
+The pace of each build for a 273-RB symbol is given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Build
+     - LANES
+     - Cycles per 410-beat symbol
+     - Beats taken per cycle
+   * - bunburia_ftl
+     - 2
+     - 1,637
+     - 0.25
+   * - bunburia_ftl8
+     - 8
+     - 410
+     - 1
 
 3 Front-End and Equalizer Outputs
 =================================
@@ -567,6 +592,10 @@ revision changes only METAL, so release 1.3 after its first metal-only fix reads
 ID[15:0] bit is driven by one of a pair of tie cells, and a metal revision moves the bit's net to
 the other cell of its pair (Bunburia-FTL Integration Notes, section 11).
 
+STATUS.EXTRA_LANES reads 0 in the block, as STATUS[11:8] always has, so software written for the
+block reads the same values there. It is not part of the core's snapshot and is valid from the
+first read after a ring reset.
+
 RW registers read back the ring copy. Snapshot registers hold the value of the latest status
 snapshot returned from the core, and they cannot be written. The one exception is MBIST_STATUS.BUSY,
 which also reads 1 while the ring marks a test (section 4.5). Writes to ID and to snapshot registers,
@@ -630,6 +659,10 @@ The fields are given in the table below. Signed fields are two's complement.
      - [4]
      - CORE_CONFIG_VALID
      - The core copy is complete
+   * - STATUS
+     - [11:8]
+     - EXTRA_LANES
+     - LANES - 2, a constant of the build: 0 in bunburia_ftl, 6 in bunburia_ftl8
    * - ERROR
      - [0]
      - REF_REFUSED
