@@ -310,8 +310,8 @@ ci:
 		revision-ties-final revision-ties-final-fails sram-clocks sram-clocks-fails equiv abstract-compare \
 		abstract-compare-fails model-budgets model-budgets-fails macro-power-fails mbist-faults mbist-faults-fails \
 		mbist-reset-fails start-idle start-idle-fails block-unchanged block-unchanged-fails derived-top \
-		derived-top-fails derived-bench ftl8-function ftl8-lanes-fails ftl8-order8-fails ftl8-flow-ci ftl8-early \
-		ftl8-check-final ftl8-equiv
+		derived-top-fails derived-bench ftl8-function ftl8-lanes-fails ftl8-order8-fails ftl8-fifo8-mutant \
+		xprop-ftl8 ftl8-flow-ci ftl8-early ftl8-check-final ftl8-equiv
 
 # Only SIGNOFF PASS counts here; an open or failed run fails the target.
 # Only the block has a frozen layout to hold.

@@ -100,3 +100,34 @@ order8-fails:
 	else \
 		tail -20 $(ORDER8_FAILS)/run.log; echo "order8-fails: the bench failed, but not on the damaged race"; exit 1; \
 	fi
+
+# ================================================================
+# Phase FIFO at eight lanes
+# ================================================================
+
+# The block's FIFO mutant (bit 168 of fifo_entry read inverted) on the
+# derivative's top and cases: the fifo case must catch it at eight lanes.
+FIFO8_MUTANT := $(BUILD)/fifo8-mutant
+
+.PHONY: fifo8-mutant
+fifo8-mutant:
+	@rm -rf $(FIFO8_MUTANT) && mkdir -p $(FIFO8_MUTANT)
+	sed -e 's/^\( *\)logic \[DEPTH-1:0\]\[31:0\] fifo_entry;/&\n\1logic [DEPTH-1:0][31:0] fifo_register;\n\1assign fifo_entry = fifo_register ^ (256'"'"'d1 << 168);/' \
+		-e 's/fifo_entry\[i\] <=/fifo_register[i] <=/' \
+		-e '/fifo_register\[i\] <= fifo_shifted\[i\];/{n;s/end$$/end else begin\n                fifo_register[i] <= fifo_entry[i];\n            end/}' \
+		rtl/phase_generator.sv > $(FIFO8_MUTANT)/phase_generator.sv
+	@test $$(grep -c 'fifo_register' $(FIFO8_MUTANT)/phase_generator.sv) -eq 5 \
+		|| { echo "fifo8-mutant: the FIFO register was not found"; exit 1; }
+	@$(call lanes_list,$(DERIVED_TOP),$(DERIVED_BENCH)) \
+		| sed 's#^rtl/phase_generator.sv$$#$(FIFO8_MUTANT)/phase_generator.sv#' > $(FIFO8_MUTANT)/files.f
+	verilator --binary --timing -Wno-fatal -j $(VERIFY_THREADS) --top-module bunburia_ftl8_tb -Mdir $(FIFO8_MUTANT)/obj \
+		-f $(FIFO8_MUTANT)/files.f > $(FIFO8_MUTANT)/build.log 2>&1 || { tail -20 $(FIFO8_MUTANT)/build.log; exit 1; }
+	@if $(FIFO8_MUTANT)/obj/Vbunburia_ftl8_tb +test=fifo > $(FIFO8_MUTANT)/run.log 2>&1 \
+			&& grep -q '^BENCH PASS' $(FIFO8_MUTANT)/run.log; then \
+		echo "fifo8-mutant: the fifo case passed at eight lanes with bit 168 of fifo_entry inverted"; exit 1; \
+	elif grep -q '^BENCH FAIL evaluation' $(FIFO8_MUTANT)/run.log; then \
+		grep -m 2 '%Error: evaluation' $(FIFO8_MUTANT)/run.log | cut -c1-160; \
+		echo "fifo8-mutant: the fifo case caught the mutant at eight lanes, as it must"; \
+	else \
+		tail -20 $(FIFO8_MUTANT)/run.log; echo "fifo8-mutant: the run failed, but not on an evaluation"; exit 1; \
+	fi

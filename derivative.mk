@@ -44,9 +44,9 @@ block-unchanged-fails:
 # the whole sign-off run, then the block's digests once more.
 signoff-ftl8:
 	scripts/run_steps.sh build/ftl8/signoff-steps derived-top derived-top-fails derived-bench \
-		ftl8-lanes-fails ftl8-order8-fails ftl8-finish ftl8-check-final ftl8-scan-sim ftl8-equiv \
+		ftl8-lanes-fails ftl8-order8-fails ftl8-fifo8-mutant ftl8-finish ftl8-check-final ftl8-scan-sim ftl8-equiv \
 		ftl8-spares ftl8-sram-clocks ftl8-revision-ties ftl8-revision-ties-final ftl8-mbist-faults \
-		ftl8-signoff-run ftl8-mbist-power block-unchanged
+		xprop-ftl8 ftl8-signoff-run ftl8-mbist-power block-unchanged
 
 # Committed, so it is drawn only when asked for: the derivative's final
 # layout with each lane's registers in a colour of its own.
@@ -57,3 +57,26 @@ picture-ftl8:
 		PICTURE=doc/layout_ftl8.png PICTURE_WIDTH=600 \
 		openroad -no_splash -gui scripts/picture_lanes.tcl > build/ftl8/pnr/picture_lanes.log 2>&1
 	@ls -l doc/layout_ftl8.png
+
+# ================================================================
+# Four-state reset run of the derivative
+# ================================================================
+
+# The block's reset run on the derivative's top, with its source, lane
+# count and cases; the testbench copy is made in the build folder.
+XPROP8 := build/ftl8/verify/xprop
+
+.PHONY: xprop-ftl8
+xprop-ftl8:
+	@rm -rf $(XPROP8) && mkdir -p $(XPROP8)
+	sed -e 's/^    bunburia_ftl dut ($$/    bunburia_ftl8 dut (/' \
+		-e 's/^        \.DEFAULT_TEST  ("lengths")$$/        .DEFAULT_TEST  ("lengths"),\n        .TOP_SOURCE    ("$(subst /,\/,$(DERIVED_TOP))"),\n        .TOP_LANES     (8),\n        .CASE_DIRECTORY ("tests\/cases8")/' \
+		tb/xprop_tb.sv > $(XPROP8)/xprop_tb.sv
+	@test $$(grep -c -e '^    bunburia_ftl8 dut ($$' -e '\.TOP_LANES     (8)' $(XPROP8)/xprop_tb.sv) -eq 2 \
+		|| { echo "xprop-ftl8: the reset run's top or parameters were not found"; exit 1; }
+	sed 's#^rtl/bunburia_ftl.sv$$#$(DERIVED_TOP)#' tb/bench.f | grep -v '^tb/bunburia_ftl_tb.sv$$' > $(XPROP8)/bench.f
+	@{ $(RUN_RTL_SIM) -f $(XPROP8)/bench.f $(XPROP8)/xprop_tb.sv --top xprop_tb > $(XPROP8)/simulation.log 2>&1; \
+		status=$$?; grep -E '^(summary|BENCH|FIGURE lanes)' $(XPROP8)/simulation.log; \
+		[ $$status -eq 0 ] && grep -q '^BENCH PASS' $(XPROP8)/simulation.log && grep -q '^FIGURE lanes 8$$' $(XPROP8)/simulation.log; } \
+		|| { grep -m 5 -i error $(XPROP8)/simulation.log; echo "xprop-ftl8: FAIL"; exit 1; }
+	@echo "xprop-ftl8: PASS"

@@ -469,9 +469,10 @@ The following weaknesses remain and are listed so that they are not mistaken for
   the case sits about one ring cycle from each edge. A symbol that takes part of a write is refused
   only on a damaged expected file (``order-fails``, ``order8-fails``), since no RTL was built that
   applies a write in part.
-* The fifo case is tuned for two lanes and was not shown to fill the phase FIFO at eight lanes.
-  The fifo, pacing, window and memory-test reset refusals, the four-state reset run and the macro
-  access count are built for the block's testbench top only.
+* The fifo case was tuned for two lanes. At eight lanes it still catches the block's FIFO mutant
+  (``make ftl8-fifo8-mutant``). The pacing check is off at eight lanes, and the window and
+  memory-test reset refusals and the macro access count are built for the block's testbench top
+  only. The four-state reset run has a copy for the derivative (``make xprop-ftl8``).
 * The assertions name instances and generate blocks by their hierarchical paths, so a rename stops
   the build rather than the check.
 * At five lanes two lanes take their operands through a three- or four-way select, which no other

@@ -253,7 +253,7 @@ Open and weak points, each in doc/design_review.rst:
 * The evaluation bypass that serves five lanes and more is timed only in the derivative's layout at
   eight lanes (R36); no five- to seven-lane build is laid out.
 * The derivative is not signed off. Its record and clean-clone build are described in
-  runs/r18-derivative.rst; the fifo, pacing and window refusal runs and the four-state reset run
+  runs/r18-derivative.rst. The window and memory-test reset refusals and the macro access count
   are built for the block only, and the order case's eight-lane waits sit about one ring cycle from
   the edge of each race.
 
