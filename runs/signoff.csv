@@ -18,6 +18,25 @@ bunburia_ftl,setup_slack_ns,0.023973
 bunburia_ftl,synth_cells,80309
 bunburia_ftl,timed_endpoints,61051
 bunburia_ftl,wire_length_um,478777
+bunburia_ftl8,bench_lanes,8
+bunburia_ftl8,bench_loop_latency_cycles,38
+bunburia_ftl8,bench_mbist_window_end_ns,9556
+bunburia_ftl8,bench_mbist_window_start_ns,6556
+bunburia_ftl8,bench_symbol_cycles,410
+bunburia_ftl8,bench_symbol_lane_cycles,3280
+bunburia_ftl8,cell_area_um2,15772.1
+bunburia_ftl8,core_area_um2,32818.1
+bunburia_ftl8,die_area_um2,33621.2
+bunburia_ftl8,excepted_endpoints,10372
+bunburia_ftl8,exceptions,14
+bunburia_ftl8,hold_slack_ns,0.007508
+bunburia_ftl8,max_delays_ns,10.6782
+bunburia_ftl8,period_ns,0.678168
+bunburia_ftl8,power_mw,79.2904
+bunburia_ftl8,setup_slack_ns,0.020837
+bunburia_ftl8,synth_cells,96156
+bunburia_ftl8,timed_endpoints,65602
+bunburia_ftl8,wire_length_um,523492
 bunburia_ftl_metal,bench_lanes,2
 bunburia_ftl_metal,bench_loop_latency_cycles,40
 bunburia_ftl_metal,bench_mbist_window_end_ns,13721
