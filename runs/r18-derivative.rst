@@ -155,8 +155,24 @@ run.
 R37 Record of the derivative
 ============================
 
-R37 repeats the whole run on the committed sources with ``--record``, which writes the
-derivative's row in runs/signoff.csv.
+R37 repeats the whole run on the committed sources, on the same layout, with ``--record``, which
+writes the derivative's row in runs/signoff.csv. The inputs that its report lists are those of
+commit fad7616, whose testbench change (below) was committed while it ran. Every figure equals R36's,
+and the derivative is signed off at its first pass::
+
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    figures: bench_symbol_cycles=410 bench_lanes=8 bench_loop_latency_cycles=38 ... power_mw=79.29
+             setup_slack_ns=0.020837 hold_slack_ns=0.007508 ... bench_symbol_lane_cycles=3280
+    SIGNOFF PASS bunburia_ftl8: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run took 40 minutes, and the machine's used memory peaked at 21.8 GB, with other runs beside
+it for part of that time, so the derivative's size leaves room on this machine (DV-4).
+
+The testbench change of fad7616 came from the CI run of 6d32a67, whose ``revision-bench-fails``
+failed. The run had stopped after the power-up STATUS read on any earlier mismatch, so an inverted
+release field was refused by the reset-timing probe and never reached the ID decode that the
+target looks for. The run now stops there only when the lane count is wrong. Passing runs are
+unchanged by it.
 
 Release 1.4 findings
 ====================

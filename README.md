@@ -10,8 +10,9 @@ runs at 1474.56 MHz and the register ring at 200 MHz. A built-in self-test check
 macros at speed, started and read over the register ring.
 
 An eight-lane derivative, `bunburia_ftl8`, is in progress. It is the same design at LANES = 8 in an
-outline of its own, and takes a 273-RB symbol in 410 cycles instead of 1,637. Release 1.4 of the
-two-lane block stays the release; the derivative's figures are in the section below.
+outline of its own, and takes a 273-RB symbol in 410 cycles instead of 1,637. Its first whole
+sign-off run with its record gave SIGNOFF PASS (R37), but it is not released: release 1.4 of the
+two-lane block stays the release, and the derivative's figures are in the section below.
 
 ![Routed layout](doc/layout.png)
 
@@ -67,7 +68,9 @@ before the next release. The floorplan, the eight-lane paths and the freeze are 
 section 14, and the runs in runs/r18-derivative.rst.
 
 The table below gives the derivative's figures from R36, its first whole sign-off run, on the
-layout of commit d15ae68 (the sources of R37 and later add no change to the design).
+layout of commit d15ae68. R37 repeated the run on the committed sources (commit fad7616) with
+`--record`, gave the same figures and SIGNOFF PASS, and wrote the derivative's row in
+runs/signoff.csv.
 
 | Figure | Limit | bunburia_ftl8 | Run |
 |---|---|---|---|
@@ -88,6 +91,12 @@ layout of commit d15ae68 (the sources of R37 and later add no change to the desi
 | Equivalence of the final netlist | proved | proved | ftl8-equiv |
 
 R36 passed every check but the record, since the derivative had no row in runs/signoff.csv yet.
+
+Closed for the derivative: its RTL freeze and outline, the bench on its top at eight lanes (RTL,
+synthesized and final netlists), the run with LANES = 8 removed refused (`make ftl8-lanes-fails`),
+coverage and mutants, equivalence, the memory test fault runs on the RTL, placed timing, and a whole
+sign-off run with its record (R37). Open: its outline joins its locked limits as a die-area goal,
+and it is released with the block in release 1.5.
 
 ## Release 1.4
 
@@ -222,6 +231,12 @@ passed its 34 steps on a clean clone of the same commit in 18 minutes. The layou
 to 1.3: a core of 138.62 x 208.44 um and a die of 140.78 x 210.60 um. Releases 1.0 to 1.3 stay at
 their own commits, c9aa7da, 77b9a2f, 1c8b576 and 8244958, whose clean-clone builds are recorded in
 R13, R16 to R18, R22 and R28.
+
+The sources at the head of main carry the eight-lane derivative beside the block. The block built
+from them gives release 1.4's synthesized netlist and final DEF byte for byte (`make
+block-unchanged`, in CI and in `make signoff`), so its figures and sign-off stand. The derivative
+`bunburia_ftl8` is in progress: R37, its whole sign-off run with `--record`, gave SIGNOFF PASS,
+and its clean-clone build is recorded in runs/r18-derivative.rst.
 
 LANES is set by the specification's size rule: every count from 2 to 8 was synthesized and placed
 (R10), and two lanes give the placed design nearest 80,000 cells with every limit met. At 92,373
