@@ -1356,9 +1356,9 @@ The first synthesis of the derivative is compared with the estimate in the table
      - 108,651
 
 The correlator grows by 15,797 cells with the eight lanes, and the rest of the design changes by
-50 cells. The sign-off command counts 95,472 cells,
-under the 105,000 at which its memory on this machine becomes the limit (about 113,000 with four
-jobs), so one whole run fits.
+50 cells. The sign-off command counts 95,472 cells, under the 105,000 at which a growth would be
+looked for and the 113,000 that a whole run fits in memory on this machine with four jobs. Its
+whole run (R37) took 40 minutes, with the machine's used memory at most 21.8 GB.
 
 14.3 Outline
 ------------
