@@ -21,6 +21,7 @@ from bunburia_model import (DONE, EXPECT_FAIL, FAIL_VALID, HISTORY_MACROS, LANES
                             MBIST_CYCLES, MBIST_FAIL, MBIST_STATUS, PASS, START, Fault, ModelError,
                             macro_width, ring_address, run_mbist)
 from generate_cases import RING_POLL, Case
+import scan_sim
 from scan_sim import ScanError, declared_modules, instances, read_netlist, unconnected_masters, write_models
 
 GENERATOR = "python3 scripts/mbist_faults.py"
@@ -269,6 +270,7 @@ def prepare(arguments):
         netlist = Path(arguments.netlist)
         if not netlist.is_file():
             raise FaultError(f"no netlist at {netlist}")
+        scan_sim.TOP = json.loads((ROOT / arguments.design).read_text())["top"]
         design = [str(netlist.resolve()), str(cell_models(netlist, arguments.liberty, arguments.model, out))]
     else:
         design = [str((ROOT / name).resolve()) for name in sources]
