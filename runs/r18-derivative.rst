@@ -174,6 +174,53 @@ release field was refused by the reset-timing probe and never reached the ID dec
 target looks for. The run now stops there only when the lane count is wrong. Passing runs are
 unchanged by it.
 
+R38 The derivative from a clean clone
+=====================================
+
+R38 is ``make signoff-ftl8`` in a fresh clone of commit 247e19a, with an empty build folder and
+HOME. A first attempt on 4db4052 failed one step: the memory-test fault runs on the derivative's
+final netlist looked for the module bunburia_ftl::
+
+    mbist_faults: FAIL cell models: build/ftl8/pnr/6_final.v: no module bunburia_ftl
+
+The script now takes the top's name from the design file, and the attempt was stopped and started
+again on the fixed commit. All 19 steps then passed in 57 minutes, and the final DEF and the
+synthesized netlist equal those of R36 and R37 byte for byte. The steps and their results are
+given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Step
+     - Result
+   * - derived-top, derived-top-fails, derived-bench
+     - The committed tops are those derived from the block's; a stale top is refused
+   * - ftl8-lanes-fails, ftl8-order8-fails, ftl8-fifo8-mutant
+     - A lost LANES = 8 refused three ways; the damaged race and the FIFO mutant refused at eight
+       lanes
+   * - ftl8-finish, ftl8-check-final
+     - Layout to GDS in 194 s; layout check passed
+   * - ftl8-scan-sim, ftl8-equiv
+     - All 20 chains shift; final netlist proved equal to the RTL
+   * - ftl8-spares, ftl8-sram-clocks, ftl8-revision-ties, ftl8-revision-ties-final
+     - 1.30 percent, reach 19.8 um; 12 macro clocks within 12 ps; 16 tie pairs whole and side by side
+   * - ftl8-mbist-faults
+     - 18 runs on the RTL and 18 on the final netlist, each as the model expects
+   * - xprop-ftl8
+     - No unknown control output after reset, lanes 8
+   * - ftl8-signoff-run
+     - SIGNOFF PASS, 29 passed, the record of R37 met
+   * - ftl8-mbist-power
+     - 90.04 mW over the memory test window, IR drop 0.62 percent (VDD, a core_clk leaf buffer
+       at 93.4, 184.4 um) and 0.59 percent (VSS, a reference macro's clock gate)
+   * - block-unchanged
+     - The block built in the same clone gives release 1.4's digests
+
+In the memory test window 70.36 mW of the 90.04 mW is in the macros. The derivative's workload
+runs them at 59.5 percent duty, so the test adds 11 mW to its 79.29 mW where the block's added
+37 mW.
+
 Release 1.4 findings
 ====================
 

@@ -89,14 +89,18 @@ runs/signoff.csv.
 | Power at the workload | no target | 79.29 mW, estimate | R36 |
 | Coverage and mutants | 90%; 85% and 70% | 99.93% lines, 99.30% branches; 29 of 30, 20 of 20 | R36 |
 | Equivalence of the final netlist | proved | proved | ftl8-equiv |
+| Memory test on the final netlist | every planted fault on its macro | 18 runs as the model expects, RTL and final netlist | R38 (ftl8-mbist-faults) |
+| Power and IR drop during a memory test | IR drop at most 3% per rail | 90.04 mW, 0.62%, estimates | R38 (ftl8-mbist-power) |
 
 R36 passed every check but the record, since the derivative had no row in runs/signoff.csv yet.
 
 Closed for the derivative: its RTL freeze and outline, the bench on its top at eight lanes (RTL,
 synthesized and final netlists), the run with LANES = 8 removed refused (`make ftl8-lanes-fails`),
-coverage and mutants, equivalence, the memory test fault runs on the RTL, placed timing, and a whole
-sign-off run with its record (R37). Open: its outline joins its locked limits as a die-area goal,
-and it is released with the block in release 1.5.
+coverage and mutants, equivalence, the memory test fault runs and its power, placed timing, a whole
+sign-off run with its record (R37), and `make signoff-ftl8` from a clean clone of commit 247e19a,
+19 of 19 steps in 57 minutes with SIGNOFF PASS and the same layout byte for byte (R38). Open: its
+outline joins its locked limits as a die-area goal, and it is released with the block in release
+1.5.
 
 ## Release 1.4
 
@@ -236,7 +240,8 @@ The sources at the head of main carry the eight-lane derivative beside the block
 from them gives release 1.4's synthesized netlist and final DEF byte for byte (`make
 block-unchanged`, in CI and in `make signoff`), so its figures and sign-off stand. The derivative
 `bunburia_ftl8` is in progress: R37, its whole sign-off run with `--record`, gave SIGNOFF PASS,
-and its clean-clone build is recorded in runs/r18-derivative.rst.
+and so did its clean-clone build (R38, runs/r18-derivative.rst). CI (`.ci/run`) passed its 50
+steps on a clean clone of commit 247e19a in 27 minutes.
 
 LANES is set by the specification's size rule: every count from 2 to 8 was synthesized and placed
 (R10), and two lanes give the placed design nearest 80,000 cells with every limit met. At 92,373
