@@ -322,7 +322,7 @@ make signoff
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command: model tests, bench, coverage and mutants, lane runs, the refusal checks of the bench and its assertions, the history-hold proof, the layout with its checks, the SRAM clock report, the early constraint check, layout checks, equivalence, the abstract against release 1.1, the port budgets on the timing models, the refusal of a macro power table with a gate held open and the memory test fault runs |
+| `make ci` | The test command: model tests, bench, coverage and mutants, lane runs, the refusal checks of the bench and its assertions, the history-hold proof, the layout with its checks, the SRAM clock report, the early constraint check, layout checks, equivalence, the abstract against release 1.1, the port budgets on the timing models, the refusal of a macro power table with a gate held open, the memory test fault runs, the START proof, the block's digests against release 1.4, and the derivative's bench, coverage, mutants, lane and order refusals, reset run, layout with its checks and equivalence |
 | `make finish` | Synthesis and the layout on the release 1.0 floorplan with the pins of release 1.1, fill and the GDS in build/pnr (`LAYOUT_START=eco` patches the release 1.0 layout instead, as release 1.1 was built) |
 | `make frozen-start` | The release 1.0 layout, rebuilt once from its own commit in build/release-1.0, for the [frozen] check |
 | `make sram-clocks` | Every macro clock within 12 ps of its registers, every SRAM path and gate enable met |
