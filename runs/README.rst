@@ -53,6 +53,7 @@ R35  r17-release-1.4.rst     signoff  +24.0  0      +7.3   0         0    11158 
 R36  r18-derivative.rst      signoff  +20.8  0      +7.5   0         0    13263  96156  79.29
 R37  r18-derivative.rst      signoff  +20.8  0      +7.5   0         0    13263  96156  79.29
 R38  r18-derivative.rst      signoff  +20.8  0      +7.5   0         0    13263  96156  79.29
+R39  r18-derivative.rst      signoff  +24.0  0      +7.3   0         0    11158  80309  51.83
 ===  ======================  =======  =====  =====  =====  ========  ===  =====  =====  =====
 
 R05 was the first whole sign-off run on R04's layout, with the 13 DRC markers of its record; a
@@ -104,4 +105,5 @@ R36 is the first whole sign-off run of the eight-lane derivative bunburia_ftl8, 
 layout; it failed only the record, which a new design lacks before a run with ``--record``.
 R37 wrote the derivative's record from the committed sources and gave SIGNOFF PASS. R38 is
 ``make signoff-ftl8`` from a clean clone of commit 247e19a, which built the same layout and met that
-record.
+record. R39 is ``make signoff`` of the block in the same clone, with both sign-off runs at
+SIGNOFF PASS and release 1.4's digests kept.

@@ -221,6 +221,17 @@ In the memory test window 70.36 mW of the 90.04 mW is in the macros. The derivat
 runs them at 59.5 percent duty, so the test adds 11 mW to its 79.29 mW where the block's added
 37 mW.
 
+R39 The block from the same clone
+=================================
+
+After R38, ``make signoff`` of the block ran in the same clone of 247e19a. All 44 steps passed in
+93 minutes. The block's whole sign-off run gave SIGNOFF PASS with 30 checks and met release 1.4's
+record (setup +24.0 ps, hold +7.3 ps, 51.825 mW), the memory test window gave 88.41 mW and 0.62
+percent as in R31, and the metal revision's own run gave SIGNOFF PASS as well. The block's
+synthesized netlist and final DEF kept release 1.4's digests. The bench's extra STATUS read moves
+the memory test window from 10,721 ns to 10,726 ns, and the power at the workload from 51.831 to
+51.825 mW, within the record's 2 percent.
+
 Release 1.4 findings
 ====================
 

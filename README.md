@@ -240,8 +240,10 @@ The sources at the head of main carry the eight-lane derivative beside the block
 from them gives release 1.4's synthesized netlist and final DEF byte for byte (`make
 block-unchanged`, in CI and in `make signoff`), so its figures and sign-off stand. The derivative
 `bunburia_ftl8` is in progress: R37, its whole sign-off run with `--record`, gave SIGNOFF PASS,
-and so did its clean-clone build (R38, runs/r18-derivative.rst). CI (`.ci/run`) passed its 50
-steps on a clean clone of commit 247e19a in 27 minutes.
+and so did its clean-clone build (R38, runs/r18-derivative.rst). In the same clone of commit
+247e19a, `make signoff` of the block passed all 44 steps in 93 minutes, with SIGNOFF PASS for the
+block and its metal revision and release 1.4's digests kept (R39). CI (`.ci/run`) passed its 50
+steps on a clean clone of 247e19a in 27 minutes.
 
 LANES is set by the specification's size rule: every count from 2 to 8 was synthesized and placed
 (R10), and two lanes give the placed design nearest 80,000 cells with every limit met. At 92,373
