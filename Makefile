@@ -314,8 +314,8 @@ ci:
 		xprop-ftl8 ftl8-flow-ci ftl8-early ftl8-check-final ftl8-equiv
 
 # Only SIGNOFF PASS counts here; an open or failed run fails the target.
-# Only the block has a frozen layout to hold.
-signoff-run: finish $(if $(filter bunburia_ftl,$(TOP)),frozen-start)
+# Each design holds its frozen layout (frozen-start).
+signoff-run: finish frozen-start
 	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_OUT)/$(TOP) | tee $(BUILD)/signoff-run.log
 	@tail -1 $(BUILD)/signoff-run.log | grep -q '^SIGNOFF PASS'
 

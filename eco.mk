@@ -18,24 +18,36 @@ ECO_PNR   := $(PNR)
 # Release database
 # ================================================================
 
-# The release tree is rebuilt from its own commit, with its own make and
-# the thread count of the release run, so that its layout repeats
-# exactly. The stamp holds the commit, so the build runs once. The inner
-# make is called by name, not as $(MAKE), so that make -n does not run it
-# and none of this make's variables reach it.
+# The frozen layout is rebuilt from its own commit, with its own make and
+# the thread count of the release run, so that it repeats exactly: for
+# the block, release 1.0, whose pins and outline every later release
+# keeps; for the derivative, its RTL freeze, whose pins and outline
+# release 1.5 and later keep. The stamp holds the commit, so the build
+# runs once. The inner make is called by name, not as $(MAKE), so that
+# make -n does not run it and none of this make's variables reach it.
+ifeq ($(TOP),bunburia_ftl8)
+FROZEN_COMMIT := d15ae68c991e7353c65fa8a9000283a427dd662b
+FROZEN_DIR    := $(BUILD)/freeze
+FROZEN_DESIGN := DESIGN=bunburia_ftl8
+else
+FROZEN_COMMIT := $(RELEASE_COMMIT)
+FROZEN_DIR    := $(RELEASE)
+FROZEN_DESIGN :=
+endif
+
 frozen-start:
-	@if [ "$$(cat $(RELEASE)/release.stamp 2>/dev/null)" = "$(RELEASE_COMMIT)" ] \
-			&& [ -s $(RELEASE_PNR)/6_final.odb ]; then \
-		echo "frozen-start: release $(RELEASE_COMMIT) is built in $(RELEASE)"; \
+	@if [ "$$(cat $(FROZEN_DIR)/release.stamp 2>/dev/null)" = "$(FROZEN_COMMIT)" ] \
+			&& [ -s $(FROZEN_DIR)/pnr/6_final.odb ]; then \
+		echo "frozen-start: commit $(FROZEN_COMMIT) is built in $(FROZEN_DIR)"; \
 	else \
-		rm -rf $(RELEASE) && mkdir -p $(RELEASE)/src && \
-		git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE)/src && \
+		rm -rf $(FROZEN_DIR) && mkdir -p $(FROZEN_DIR)/src && \
+		git archive $(FROZEN_COMMIT) | tar -x -C $(FROZEN_DIR)/src && \
 		start=$$(date +%s) && \
-		( cd $(RELEASE)/src && env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL \
-			make finish BUILD=$(abspath $(RELEASE)) THREADS=8 ) > $(RELEASE)/build.log 2>&1 \
-			|| { tail -20 $(RELEASE)/build.log; exit 1; }; \
-		echo "frozen-start: $$(( $$(date +%s) - start )) s" | tee $(RELEASE)/build.time; \
-		echo $(RELEASE_COMMIT) > $(RELEASE)/release.stamp; \
+		( cd $(FROZEN_DIR)/src && env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL \
+			make finish $(FROZEN_DESIGN) BUILD=$(abspath $(FROZEN_DIR)) THREADS=8 ) > $(FROZEN_DIR)/build.log 2>&1 \
+			|| { tail -20 $(FROZEN_DIR)/build.log; exit 1; }; \
+		echo "frozen-start: $$(( $$(date +%s) - start )) s" | tee $(FROZEN_DIR)/build.time; \
+		echo $(FROZEN_COMMIT) > $(FROZEN_DIR)/release.stamp; \
 	fi
 
 # ================================================================

@@ -16,6 +16,18 @@ def   = "$pnr_dir/6_final.def"
 gds   = "$pnr_dir/6_final.gds"
 
 # ------------------------------------------------------------------
+# Frozen layout
+# ------------------------------------------------------------------
+
+# make ftl8-frozen-start rebuilds the layout of the derivative's RTL
+# freeze from its own commit; its pins and outline are kept from
+# release 1.5 on.
+[frozen]
+start  = "build/ftl8/freeze/pnr/6_final.def"
+keep   = ["pins", "pin_order", "outline"]
+reason = "release 1.5 hands off the derivative with the outline and pins of its RTL freeze, which every later release keeps, so that it takes the same place at the top"
+
+# ------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------
 

@@ -2,9 +2,10 @@
 # bunburia_ftl_mbist.toml : power and IR drop during a memory test
 # ------------------------------------------------------------------
 
-# Run with --only power,ir. The window starts and ends on figures that
-# the bench prints around the first memory test of the run, so the power
-# is that of the test alone, with the workload's own window left out.
+# make mbist-power runs it with --only power,ir; a release runs every
+# check. The window starts and ends on figures that the bench prints
+# around the first memory test of the run, so the power is that of the
+# test alone, with the workload's own window left out.
 
 include  = ["signoff/bunburia_ftl.limits.toml", "signoff/bunburia_ftl.common.toml"]
 patience = 3
@@ -18,6 +19,13 @@ pnr_dir   = "build/pnr"
 synth = "$synth_dir/bunburia_ftl.v"
 def   = "$pnr_dir/6_final.def"
 gds   = "$pnr_dir/6_final.gds"
+
+# The layout is the block's own, held to the release 1.0 layout as in
+# bunburia_ftl.toml.
+[frozen]
+start  = "build/release-1.0/pnr/6_final.def"
+keep   = ["pins", "pin_order", "outline"]
+reason = "release 1.5 keeps the outline and the pins of releases 1.0 to 1.4, so that the block takes the same place at the top"
 
 [power]
 workload = "test=ring,mbist"
