@@ -46,9 +46,15 @@ spares-fails: finish
 # Inventory and picture
 # ================================================================
 
+ifeq ($(TOP),bunburia_ftl8)
+SPARE_INVENTORY := doc/spare_inventory_ftl8.rst
+else
+SPARE_INVENTORY := doc/spare_inventory.rst
+endif
+
 # Both are committed, so they are written only when asked for.
 spare-inventory: finish
-	python3 scripts/spare_inventory.py $(PNR)/6_final.def > doc/spare_inventory.rst
+	python3 scripts/spare_inventory.py $(PNR)/6_final.def > $(SPARE_INVENTORY)
 
 picture-spares: finish
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PNR)/6_final.def PICTURE=doc/layout_spares.png PICTURE_WIDTH=600 \

@@ -19,11 +19,9 @@ VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .lef .v _ss.lib _ff.lib _ss.spef 
 # arguments come after the environment below.
 VIEW_SESSION = THREADS=$(VIEW_THREADS) FINAL_DB=$(FINAL_DB)
 
-.PHONY: views views-fails loop-report
+.PHONY: views views-fails
 
 views: $(VIEWS)/views.ok
-
-loop-report: $(VIEWS)/loop_report.txt doc/loop_report.rst
 
 # The final views come from the finish stage; a checkout without them
 # runs it once.
@@ -126,11 +124,26 @@ views-fails: $(VIEWS)/views.ok
 	$(call refuse,$(VIEWS)/damaged_abstract,^FAIL: M3 obstructions leave the die open,the abstract without an M3 obstruction)
 
 # ================================================================
-# Abstract against release 1.1
+# Abstract against the frozen release
 # ================================================================
 
-ABSTRACT_RELEASE   := 77b9a2f
-ABSTRACT_REFERENCE := release/1.1/$(TOP).lef
+# The block's pins and outline are those of release 1.1, the derivative's
+# those of its RTL freeze, which release 1.5 and later keep.
+ifeq ($(TOP),bunburia_ftl8)
+ABSTRACT_VERSION := 1.5
+ABSTRACT_RELEASE := d15ae68
+ABSTRACT_SOURCE  := the derivative's RTL freeze
+ABSTRACT_LAYOUT  := that commit
+ABSTRACT_TARGET  := ftl8-abstract-reference
+else
+ABSTRACT_VERSION := 1.1
+ABSTRACT_RELEASE := 77b9a2f
+ABSTRACT_SOURCE  := release 1.1
+ABSTRACT_LAYOUT  := that release
+ABSTRACT_TARGET  := abstract-reference
+endif
+ABSTRACT_REFERENCE := release/$(ABSTRACT_VERSION)/$(TOP).lef
+ABSTRACT_FOLDER    := $(VIEWS)/release-$(ABSTRACT_VERSION)
 ABSTRACT_OBS       ?= routing
 ABSTRACT_COMPARE    = python3 scripts/compare_abstract.py --obs $(ABSTRACT_OBS) $(ABSTRACT_REFERENCE)
 
@@ -140,9 +153,9 @@ ABSTRACT_SHIFT := 0.048
 .PHONY: abstract-compare abstract-compare-fails abstract-reference
 
 # The outline, every pin and its shapes, and the obstructions on metal
-# and cut layers must equal those of release 1.1. The implant obstructions
-# follow the placed cells, so they are listed but do not fail
-# (ABSTRACT_OBS=compare counts them too).
+# and cut layers must equal those of the reference. The implant
+# obstructions follow the placed cells, so they are listed but do not
+# fail (ABSTRACT_OBS=compare counts them too).
 abstract-compare: $(VIEWS)/$(TOP).lef $(ABSTRACT_REFERENCE) scripts/compare_abstract.py
 	$(ABSTRACT_COMPARE) $(VIEWS)/$(TOP).lef
 
@@ -171,20 +184,20 @@ abstract-compare-fails: $(VIEWS)/$(TOP).lef $(ABSTRACT_REFERENCE) scripts/compar
 	head -n $$(( $$(wc -l < $(VIEWS)/$(TOP).lef) / 2 )) $(VIEWS)/$(TOP).lef > $(VIEWS)/damaged_pins/truncated.lef
 	$(call refuse_abstract,$(VIEWS)/damaged_pins/truncated.lef,^FAIL: .*unexpected end of file,an abstract cut off halfway)
 
-# The reference is written from the final database of release 1.1, which
+# The reference is written from the final database of that release, which
 # must be given (RELEASE_FINAL_DB=...) so that the current build never
 # becomes its own reference. The writer's header line gives way to one
-# naming the release.
+# naming the release and its commit.
 abstract-reference:
-	@test -s "$(RELEASE_FINAL_DB)" || { echo "FAIL: RELEASE_FINAL_DB must name the final database of release 1.1"; exit 1; }
-	@mkdir -p $(VIEWS)/release-1.1
+	@test -s "$(RELEASE_FINAL_DB)" || { echo "FAIL: RELEASE_FINAL_DB must name the final database of $(ABSTRACT_SOURCE)"; exit 1; }
+	@mkdir -p $(ABSTRACT_FOLDER) $(dir $(ABSTRACT_REFERENCE))
 	THREADS=$(VIEW_THREADS) FINAL_DB=$(RELEASE_FINAL_DB) VIEW_CORNERS=slow VIEW_MODES="$(VIEW_MODES)" \
-		VIEW_LEF=$(VIEWS)/release-1.1/$(TOP).lef VIEW_SDC_PREFIX=$(VIEWS)/release-1.1/$(TOP) \
-		$(LAYOUT) scripts/write_abstract.tcl > $(VIEWS)/release-1.1/abstract.log 2>&1 \
-		|| { tail -20 $(VIEWS)/release-1.1/abstract.log; exit 1; }
-	{ echo "# Abstract of release 1.1 (commit $(ABSTRACT_RELEASE)) written by scripts/write_abstract.tcl"; \
-	  echo "# from the final layout of that release, with make abstract-reference"; \
-	  grep -v '^#' $(VIEWS)/release-1.1/$(TOP).lef; } > $(ABSTRACT_REFERENCE)
+		VIEW_LEF=$(ABSTRACT_FOLDER)/$(TOP).lef VIEW_SDC_PREFIX=$(ABSTRACT_FOLDER)/$(TOP) \
+		$(LAYOUT) scripts/write_abstract.tcl > $(ABSTRACT_FOLDER)/abstract.log 2>&1 \
+		|| { tail -20 $(ABSTRACT_FOLDER)/abstract.log; exit 1; }
+	{ echo "# Abstract of $(ABSTRACT_SOURCE) (commit $(ABSTRACT_RELEASE)) written by scripts/write_abstract.tcl"; \
+	  echo "# from the final layout of $(ABSTRACT_LAYOUT), with make $(ABSTRACT_TARGET)"; \
+	  grep -v '^#' $(ABSTRACT_FOLDER)/$(TOP).lef; } > $(ABSTRACT_REFERENCE)
 
 # ================================================================
 # Port budgets on the timing models
@@ -249,8 +262,21 @@ LOOP_LIBERTY := $(foreach vt,LVT SLVT RVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/as
 # The last commit that changed what the layout is built from
 LAYOUT_COMMIT = $(shell git log -1 --format=%h -- rtl constraints flow eco.mk scripts/netlist_patch.py tools/synth.tcl tools/tools.mk 2>/dev/null || echo unknown)
 
-# Two phase-ramp and twelve correlation accumulator buses
+# Two phase-ramp and twelve correlation accumulator buses. The loop
+# engine has its two cells at every lane count, and LANES reaches only its
+# quiet-symbol bypass, so the derivative has the same 14.
 FIXED_LOOP_BUSES := 14
+
+ifeq ($(TOP),bunburia_ftl8)
+LOOP_REPORT := doc/loop_report_ftl8.rst
+LOOP_TARGET := ftl8-loop-report
+else
+LOOP_REPORT := doc/loop_report.rst
+LOOP_TARGET := loop-report
+endif
+
+.PHONY: loop-report
+loop-report: $(VIEWS)/loop_report.txt $(LOOP_REPORT)
 
 $(VIEWS)/loop_registers.txt: $(FINAL_V) scripts/loop_report.py
 	@mkdir -p $(VIEWS)
@@ -266,9 +292,9 @@ $(VIEWS)/loop_paths.txt: $(VIEWS)/loop_registers.txt $(FINAL_DB) constraints/fun
 	mv $@.partial $@
 	@rm -f $(VIEWS)/loop.spef
 
-$(VIEWS)/loop_report.txt doc/loop_report.rst &: $(VIEWS)/loop_paths.txt scripts/loop_report.py
+$(VIEWS)/loop_report.txt $(LOOP_REPORT) &: $(VIEWS)/loop_paths.txt scripts/loop_report.py
 	python3 scripts/loop_report.py write --paths $< --database $(FINAL_DB) \
-		--fixed-buses $(FIXED_LOOP_BUSES) --text $(VIEWS)/loop_report.txt --rst doc/loop_report.rst \
-		--source $(LAYOUT_COMMIT)
+		--fixed-buses $(FIXED_LOOP_BUSES) --text $(VIEWS)/loop_report.txt --rst $(LOOP_REPORT) \
+		--source $(LAYOUT_COMMIT) --target $(LOOP_TARGET)
 
 .DEFAULT_GOAL := $(views_default_goal)
