@@ -8,9 +8,20 @@ METAL_SYNTH   := $(METAL)/synth
 METAL_BASE    ?= $(PNR)
 METAL_TREE    ?= .
 METAL_CHANGES ?= eco/release-1.4.changes
-METAL_PATCHES ?= $(sort $(wildcard eco/*.patch))
 METAL_CONFIG  := signoff/$(TOP)_metal.toml
 METAL_SIGNOFF ?= $(SIGNOFF_OUT)/metal
+
+# Each design patches its own cases, so the derivative's patches carry
+# its name and the block takes only the release patches.
+ifeq ($(TOP),bunburia_ftl8)
+METAL_DESIGN  := design_ftl8.json
+METAL_CASES   := tests/cases8
+METAL_PATCHES ?= $(sort $(wildcard eco/bunburia_ftl8-release-*.patch))
+else
+METAL_DESIGN  := design.json
+METAL_CASES   := tests/cases
+METAL_PATCHES ?= $(sort $(wildcard eco/release-*.patch))
+endif
 
 # The changed nets are routed on these layers alone, and the route stage
 # refuses a changed net whose old wire reaches above them. The [frozen]
@@ -27,28 +38,29 @@ METAL_BASE_BUILD := $(if $(filter $(PNR),$(METAL_BASE)),finish)
 # ================================================================
 
 # The patches go onto a copy, never onto the working tree. Its own
-# design.json points into the copy, because the sign-off checks build
+# design file points into the copy, because the sign-off checks build
 # the bench, the netlist simulation and the RTL comparison from the
 # design's source list alone. METAL_TREE may name another tree to copy,
 # such as an export of the release commit.
 metal-patch:
+	@test -n "$(METAL_PATCHES)" || { echo "metal-patch: no patch of $(TOP) in eco"; exit 1; }
 	@rm -rf $(METAL_SRC)
 	@mkdir -p $(METAL_SRC)/tests
-	cd $(METAL_TREE) && cp -r rtl tb model design.json $(abspath $(METAL_SRC))/
-	cd $(METAL_TREE) && cp -r tests/cases $(abspath $(METAL_SRC))/tests/
+	cd $(METAL_TREE) && cp -r rtl tb model $(METAL_DESIGN) $(abspath $(METAL_SRC))/
+	cd $(METAL_TREE) && cp -r $(METAL_CASES) $(abspath $(METAL_SRC))/tests/
 	@for patch in $(METAL_PATCHES); do \
 		echo "patch $$patch"; \
 		patch -p1 -s -d $(METAL_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
 	done
-	python3 scripts/metal_design.py $(METAL_SRC)
+	python3 scripts/metal_design.py $(METAL_SRC) --design $(METAL_DESIGN)
 
 metal-synth: metal-patch
 	@mkdir -p $(METAL_SYNTH)
 	@python3 -c 'import json, os, sys; print("\n".join(os.path.abspath(f) for f in json.load(open(sys.argv[1]))["files"]))' \
-		$(METAL_SRC)/design.json > $(METAL_SYNTH)/rtl.list.new
+		$(METAL_SRC)/$(METAL_DESIGN) > $(METAL_SYNTH)/rtl.list.new
 	@cmp -s $(METAL_SYNTH)/rtl.list.new $(METAL_SYNTH)/rtl.list || mv $(METAL_SYNTH)/rtl.list.new $(METAL_SYNTH)/rtl.list
 	$(call run_stage,$(METAL_SYNTH)/synth,$$(cat $(METAL_SYNTH)/rtl.list) $(METAL_SYNTH)/rtl.list tools/synth.tcl constraints/func.sdc,\
-		$(SYNTHESIZE) $(METAL_SYNTH) $(METAL_SYNTH)/rtl.list $(THREADS))
+		$(SYNTHESIZE) $(METAL_SYNTH) $(METAL_SYNTH)/rtl.list $(THREADS) $(TOP))
 	@cat $(METAL_SYNTH)/cell_counts.txt
 
 # ================================================================
