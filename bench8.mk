@@ -131,3 +131,52 @@ fifo8-mutant:
 	else \
 		tail -20 $(FIFO8_MUTANT)/run.log; echo "fifo8-mutant: the run failed, but not on an evaluation"; exit 1; \
 	fi
+
+# ================================================================
+# Margin of the races
+# ================================================================
+
+# The order case with every racing write moved one ring cycle earlier
+# and one later must still show both outcomes of each rule, as the
+# committed case does, at the design's own lane count. Moved four cycles
+# later, only one outcome is left, and the bench must refuse the sweep.
+ORDER_MARGIN       := $(BUILD)/order-margin
+ORDER_MARGIN_FAILS := $(BUILD)/order-margin-fails
+ORDER_LANES        := $(if $(filter bunburia_ftl8,$(TOP)),8,2)
+ORDER_CASES        := $(if $(filter bunburia_ftl8,$(TOP)),tests/cases8,tests/cases)
+
+# order_build DIR: the design's testbench in DIR/obj
+order_build = $(bench_files) > $(1)/files.f && \
+	verilator --binary --timing -Wno-fatal -j $(VERIFY_THREADS) --top-module $(BENCH_TOP) -Mdir $(1)/obj \
+		-f $(1)/files.f > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+
+# order_shift DIR SHIFT: the order case with its writes moved by SHIFT
+# ring cycles, played in DIR/shiftSHIFT.log
+order_shift = python3 tb/bench_cases.py --lanes $(ORDER_LANES) --shift $(2) --out $(1)/shift$(2) > /dev/null && \
+	$(1)/obj/V$(BENCH_TOP) +test=order +cases=$(1)/shift$(2) > $(1)/shift$(2).log 2>&1
+
+.PHONY: order-margin order-margin-fails
+order-margin:
+	@rm -rf $(ORDER_MARGIN) && mkdir -p $(ORDER_MARGIN)
+	@$(call order_build,$(ORDER_MARGIN))
+	@$(ORDER_MARGIN)/obj/V$(BENCH_TOP) +test=order +cases=$(ORDER_CASES) > $(ORDER_MARGIN)/shift0.log 2>&1; \
+		$(call order_shift,$(ORDER_MARGIN),-1); $(call order_shift,$(ORDER_MARGIN),1); \
+	failed=""; for shift in -1 0 1; do \
+		log=$(ORDER_MARGIN)/shift$$shift.log; \
+		grep '^order: C' $$log | sed "s/^order:/order-margin: $(ORDER_LANES) lanes, shift $$shift,/"; \
+		grep -q '^BENCH PASS' $$log && ! grep -q '%Error' $$log || { grep -m 1 '^BENCH' $$log; failed="$$failed $$shift"; }; \
+	done; \
+	if [ -n "$$failed" ]; then echo "order-margin: FAIL at shift$$failed"; exit 1; fi
+	@echo "order-margin: PASS"
+
+order-margin-fails:
+	@rm -rf $(ORDER_MARGIN_FAILS) && mkdir -p $(ORDER_MARGIN_FAILS)
+	@$(call order_build,$(ORDER_MARGIN_FAILS))
+	@if $(call order_shift,$(ORDER_MARGIN_FAILS),4) && grep -q '^BENCH PASS' $(ORDER_MARGIN_FAILS)/shift4.log; then \
+		echo "order-margin-fails: the bench accepted a sweep that lies past the edge of its races"; exit 1; \
+	elif grep -q '^BENCH FAIL order: the C[0-9]* sweep never saw one of its outcomes$$' $(ORDER_MARGIN_FAILS)/shift4.log; then \
+		grep '^order: C' $(ORDER_MARGIN_FAILS)/shift4.log; grep -m 1 '^BENCH FAIL' $(ORDER_MARGIN_FAILS)/shift4.log; \
+		echo "order-margin-fails: the bench refused the one-sided sweep, as it must"; \
+	else \
+		tail -20 $(ORDER_MARGIN_FAILS)/shift4.log; echo "order-margin-fails: the run failed, but not on the sweep"; exit 1; \
+	fi

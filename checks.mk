@@ -127,24 +127,35 @@ xprop-fails:
 
 .PHONY: pacing-fails fifo fifo-mutant history-hold history-hold-fails head-mode-mutant window-fails
 
+# Testbench top and file list of the design under test
+BENCH_TOP := $(TOP)_tb
+ifeq ($(TOP),bunburia_ftl8)
+bench_files = $(call lanes_list,$(DERIVED_TOP),$(DERIVED_BENCH))
+else
+bench_files = cat tb/bench.f
+endif
+
 # bench NAME FILE_LIST PLUSARGS: the main testbench built from the file
 # list in $(VERIFY)/NAME and run once, with its log in run.log.
 bench = rm -rf $(VERIFY)/$(1)/obj && mkdir -p $(VERIFY)/$(1) && \
-	verilator --binary --timing -Wno-fatal -j $(VERIFY_THREADS) --top-module bunburia_ftl_tb \
+	verilator --binary --timing -Wno-fatal -j $(VERIFY_THREADS) --top-module $(BENCH_TOP) \
 		-Mdir $(VERIFY)/$(1)/obj -f $(2) > $(VERIFY)/$(1)/build.log 2>&1 && \
-	{ $(VERIFY)/$(1)/obj/Vbunburia_ftl_tb $(3) > $(VERIFY)/$(1)/run.log 2>&1; status=$$?; \
+	{ $(VERIFY)/$(1)/obj/V$(BENCH_TOP) $(3) > $(VERIFY)/$(1)/run.log 2>&1; status=$$?; \
 	grep -E '^(summary|BENCH)' $(VERIFY)/$(1)/run.log; \
 	[ $$status -eq 0 ] && ! grep -q '%Error' $(VERIFY)/$(1)/run.log && grep -q '^BENCH PASS' $(VERIFY)/$(1)/run.log; }
 
 # A copy of pilot_input.sv whose forecast counts one item less for a beat
 # that joins an empty stream must stop the workload run on pacing_copies.
 pacing-fails:
+ifeq ($(TOP),bunburia_ftl8)
+	@echo "pacing-fails: pacing_copies is built only below eight lanes, the derivative has no such assertion"; exit 1
+endif
 	@mkdir -p $(VERIFY)/pacing-damaged
 	sed "s/return count + COUNT_BITS'(8 - LANES);/return count + COUNT_BITS'(7 - LANES);/" rtl/pilot_input.sv \
 		> $(VERIFY)/pacing-damaged/pilot_input.sv
 	@! cmp -s rtl/pilot_input.sv $(VERIFY)/pacing-damaged/pilot_input.sv \
 		|| { echo "pacing-fails: the forecast rule was not found"; exit 1; }
-	sed 's#^rtl/pilot_input.sv$$#$(VERIFY)/pacing-damaged/pilot_input.sv#' tb/bench.f > $(VERIFY)/pacing-damaged/bench.f
+	@$(bench_files) | sed 's#^rtl/pilot_input.sv$$#$(VERIFY)/pacing-damaged/pilot_input.sv#' > $(VERIFY)/pacing-damaged/bench.f
 	@if $(call bench,pacing-damaged,$(VERIFY)/pacing-damaged/bench.f,+test=workload); then \
 		echo "pacing-fails: the run accepted a pilot_input with its own forecast rule"; exit 1; \
 	elif grep -q 'Assertion failed.*pacing_copies' $(VERIFY)/pacing-damaged/run.log; then \
@@ -157,7 +168,8 @@ pacing-fails:
 
 # The phase FIFO case, written by tb/fifo_cases.py
 fifo:
-	@$(call bench,fifo,tb/bench.f,+test=fifo) || { echo "fifo: FAIL"; exit 1; }
+	@mkdir -p $(VERIFY)/fifo && $(bench_files) > $(VERIFY)/fifo/bench.f
+	@$(call bench,fifo,$(VERIFY)/fifo/bench.f,+test=fifo) || { echo "fifo: FAIL"; exit 1; }
 	@echo "fifo: PASS"
 
 # A copy of phase_generator.sv in which bit 168 of fifo_entry reads
@@ -171,7 +183,7 @@ fifo-mutant:
 		rtl/phase_generator.sv > $(VERIFY)/fifo-mutant/phase_generator.sv
 	@test $$(grep -c 'fifo_register' $(VERIFY)/fifo-mutant/phase_generator.sv) -eq 5 \
 		|| { echo "fifo-mutant: the FIFO register was not found"; exit 1; }
-	sed 's#^rtl/phase_generator.sv$$#$(VERIFY)/fifo-mutant/phase_generator.sv#' tb/bench.f > $(VERIFY)/fifo-mutant/bench.f
+	@$(bench_files) | sed 's#^rtl/phase_generator.sv$$#$(VERIFY)/fifo-mutant/phase_generator.sv#' > $(VERIFY)/fifo-mutant/bench.f
 	@if $(call bench,fifo-mutant,$(VERIFY)/fifo-mutant/bench.f,+test=fifo); then \
 		echo "fifo-mutant: the fifo case passed with bit 168 of fifo_entry inverted"; exit 1; \
 	elif grep -q '^BENCH FAIL evaluation' $(VERIFY)/fifo-mutant/run.log; then \
@@ -233,14 +245,15 @@ head-mode-mutant:
 	fi
 
 # A copy of symbol_control.sv whose reference window leaves out the read
-# of word 0 must stop the workload run on read_in_window.
+# of word 0 must stop the workload run on read_in_window, the block's or
+# the derivative's (make ftl8-window-fails).
 window-fails:
 	@mkdir -p $(VERIFY)/window-damaged
 	sed 's/^\( *assign reference_window *= \){2{read_first || read_window_next}};/\1{2{read_window_next}};/' \
 		rtl/symbol_control.sv > $(VERIFY)/window-damaged/symbol_control.sv
 	@! cmp -s rtl/symbol_control.sv $(VERIFY)/window-damaged/symbol_control.sv \
 		|| { echo "window-fails: the reference window was not found"; exit 1; }
-	sed 's#^rtl/symbol_control.sv$$#$(VERIFY)/window-damaged/symbol_control.sv#' tb/bench.f > $(VERIFY)/window-damaged/bench.f
+	@$(bench_files) | sed 's#^rtl/symbol_control.sv$$#$(VERIFY)/window-damaged/symbol_control.sv#' > $(VERIFY)/window-damaged/bench.f
 	@if $(call bench,window-damaged,$(VERIFY)/window-damaged/bench.f,+test=workload); then \
 		echo "window-fails: the run accepted reads outside the reference window"; exit 1; \
 	elif grep -q 'read_in_window' $(VERIFY)/window-damaged/run.log; then \

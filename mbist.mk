@@ -62,16 +62,17 @@ mbist-faults-fails:
 	fi
 
 # A copy of mbist_controller.sv whose reset sets REFUSED must fail the
-# bench's read of MBIST_STATUS after the power-up reset.
+# bench's read of MBIST_STATUS after the power-up reset, on the block or
+# on the derivative (make ftl8-mbist-reset-fails).
 mbist-reset-fails:
 	@mkdir -p $(MBIST_WORK)/reset-damaged
 	sed '/if (!reset_n) begin/,/end else if (start) begin/s/refused    <= 1.b0;/refused    <= 1'"'"'b1;/' \
 		rtl/mbist_controller.sv > $(MBIST_WORK)/reset-damaged/mbist_controller.sv
 	@test $$(diff rtl/mbist_controller.sv $(MBIST_WORK)/reset-damaged/mbist_controller.sv | grep -c '^>') -eq 1 \
 		|| { echo "mbist-reset-fails: the reset of REFUSED was not found"; exit 1; }
-	sed 's#^rtl/mbist_controller.sv$$#$(MBIST_WORK)/reset-damaged/mbist_controller.sv#' tb/bench.f \
+	@$(bench_files) | sed 's#^rtl/mbist_controller.sv$$#$(MBIST_WORK)/reset-damaged/mbist_controller.sv#' \
 		> $(MBIST_WORK)/reset-damaged/bench.f
-	@if $(RUN_RTL_SIM) -f $(MBIST_WORK)/reset-damaged/bench.f --top bunburia_ftl_tb +test=ring \
+	@if $(RUN_RTL_SIM) -f $(MBIST_WORK)/reset-damaged/bench.f --top $(MBIST_BENCH) +test=ring \
 			> $(MBIST_WORK)/reset-damaged/run.log 2>&1 && grep -q '^BENCH PASS' $(MBIST_WORK)/reset-damaged/run.log; then \
 		echo "mbist-reset-fails: the bench accepted MBIST_STATUS with REFUSED set by the reset"; exit 1; \
 	elif grep -q '^BENCH FAIL mbist_idle: MBIST_STATUS reads 00000008 after the power-up reset' \

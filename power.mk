@@ -5,19 +5,36 @@
 POWER_BUILD   := $(BUILD)/power
 MACRO_ACCESS  := $(POWER_BUILD)/macro_access.txt
 
+ifeq ($(TOP),bunburia_ftl8)
+MACRO_DESIGN  := design_ftl8.json
+else
+MACRO_DESIGN  := design.json
+endif
+
 # The run gets the first clock's period, as the sign-off bench runs do.
-MACRO_PERIOD   = $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+MACRO_PERIOD   = $(shell python3 -c "import json; print(json.load(open('$(MACRO_DESIGN)'))['clocks'][0]['period_ns'])")
 
 # The whole sign-off run's table, and the refused pair: the table of a
 # build with one history macro's gate held open (open-gate-table), against
 # the current access counts. tests/cases/macro_power_r11.tsv, where every
 # macro is clocked in every cycle, serves as well.
 MACRO_TABLE        ?= $(BUILD)/signoff/$(TOP)/power/instances.tsv
-MACRO_BAD_TABLE    ?= tests/cases/macro_power_open_gate.tsv
 MACRO_BAD_ACCESS   ?= $(MACRO_ACCESS)
 
+# The derivative has no build with a gate held open. Its refused table
+# is written by macro-power-fails from the macro rows of its own sign-off
+# table, with the internal power of one history macro raised by half.
+MACRO_RAISED := u_front_correlator.g_cell[0].g_antenna[0].u_history.u_sram.u_macro
+ifeq ($(TOP),bunburia_ftl8)
+MACRO_DAMAGED      := $(POWER_BUILD)/macro_power_damaged.tsv
+MACRO_BAD_TABLE    ?= $(MACRO_DAMAGED)
+else
+MACRO_DAMAGED      :=
+MACRO_BAD_TABLE    ?= tests/cases/macro_power_open_gate.tsv
+endif
+
 MACRO_POWER = python3 scripts/macro_power.py compare --liberty-dir $(PLATFORM_DIR)/lib/NLDM \
-	--settings flow/settings.tcl --design design.json
+	--settings flow/settings.tcl --design $(MACRO_DESIGN)
 
 .PHONY: macro-access macro-power macro-power-fails power-breakdown
 
@@ -27,13 +44,14 @@ MACRO_POWER = python3 scripts/macro_power.py compare --liberty-dir $(PLATFORM_DI
 
 # The workload run of the testbench, with a counter bound into each SRAM
 # wrapper. The window is the whole run, as in the sign-off power run.
+# The derivative's run is that of its own bench and cases.
 macro-access:
 	@rm -rf $(POWER_BUILD)/access && mkdir -p $(POWER_BUILD)/access
-	{ cat tb/bench.f; echo power/macro_access.sv; } > $(POWER_BUILD)/access/files.f
-	verilator --binary --timing -Wno-fatal -j 4 --top-module bunburia_ftl_tb -Mdir $(POWER_BUILD)/access/obj \
+	@{ $(bench_files); echo power/macro_access.sv; } > $(POWER_BUILD)/access/files.f
+	verilator --binary --timing -Wno-fatal -j 4 --top-module $(BENCH_TOP) -Mdir $(POWER_BUILD)/access/obj \
 		-f $(POWER_BUILD)/access/files.f > $(POWER_BUILD)/access/build.log 2>&1 \
 		|| { tail -20 $(POWER_BUILD)/access/build.log; exit 1; }
-	$(POWER_BUILD)/access/obj/Vbunburia_ftl_tb +test=workload +period_ns=$(MACRO_PERIOD) \
+	$(POWER_BUILD)/access/obj/V$(BENCH_TOP) +test=workload +period_ns=$(MACRO_PERIOD) \
 		> $(POWER_BUILD)/access/run.log 2>&1 || { tail -20 $(POWER_BUILD)/access/run.log; exit 1; }
 	@grep -q '^BENCH PASS' $(POWER_BUILD)/access/run.log || { tail -20 $(POWER_BUILD)/access/run.log; exit 1; }
 	@{ echo "# written by make macro-access (power/macro_access.sv), workload run, window 0 ns to the end of the run"; \
@@ -51,6 +69,15 @@ macro-power: macro-access
 # Exit 1 alone is not enough: the refusal must name the deviation.
 macro-power-fails: macro-access
 	@mkdir -p $(POWER_BUILD)
+ifeq ($(TOP),bunburia_ftl8)
+	python3 scripts/macro_power.py excerpt --table $(MACRO_TABLE) --settings flow/settings.tcl \
+		--source "DAMAGED: the macro rows of $(MACRO_TABLE) with internal_w and total_w of $(MACRO_RAISED) raised by half of its internal_w (make macro-power-fails)" \
+		--output $(POWER_BUILD)/macro_power_rows.tsv
+	@awk -F '\t' -v OFS='\t' '$$1 == "$(MACRO_RAISED)" { raise = $$3 / 2; $$3 = sprintf("%.17g", $$3 + raise); \
+		$$6 = sprintf("%.17g", $$6 + raise) } { print }' $(POWER_BUILD)/macro_power_rows.tsv > $(MACRO_DAMAGED)
+	@test $$(diff $(POWER_BUILD)/macro_power_rows.tsv $(MACRO_DAMAGED) | grep -c '^>') -eq 1 \
+		|| { echo "macro-power-fails: $(MACRO_RAISED) was not raised in $(MACRO_DAMAGED)"; exit 1; }
+endif
 	@if $(MACRO_POWER) --table $(MACRO_BAD_TABLE) --access $(MACRO_BAD_ACCESS) > $(POWER_BUILD)/bad.log 2>&1; then \
 		cat $(POWER_BUILD)/bad.log; echo "macro-power accepted $(MACRO_BAD_TABLE)"; exit 1; \
 	elif grep -q '^FAIL .* off by ' $(POWER_BUILD)/bad.log; then \

@@ -1,6 +1,7 @@
 # ----------------------------------------------------------------
 # release-1.4.patch : metal revision 1 in the RTL and the bench
 # ----------------------------------------------------------------
+# Written by scripts/metal_patch.sh 1 eco/release-1.4.patch
 
 --- a/model/bunburia_model.py
 +++ b/model/bunburia_model.py
@@ -25,7 +26,7 @@
  endpackage
 --- a/tb/ftl_bench.sv
 +++ b/tb/ftl_bench.sv
-@@ -88,7 +88,7 @@
+@@ -92,7 +92,7 @@
      localparam logic [15:0] MBIST_STATUS    = 16'hB007;
      localparam logic [15:0] MBIST_FAIL      = 16'hB00C;
      localparam logic [15:0] ID_BLOCK        = 16'h4246;

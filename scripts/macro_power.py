@@ -10,7 +10,7 @@ import re
 import sys
 from pathlib import Path
 
-# Eight history and four reference macros
+# Eight history and four reference macros, at two lanes and at eight
 MACRO_COUNT = 12
 LIMIT_PCT = 10.0
 TABLE_HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
@@ -52,7 +52,7 @@ def specified_power(settings_path):
 
 
 def clock_frequency(design_path):
-    """Frequency in Hz of the first clock of design.json."""
+    """Frequency in Hz of the first clock of the design file."""
     try:
         design = json.loads(read_text(design_path))
         period_ns = float(design["clocks"][0]["period_ns"])
@@ -253,7 +253,7 @@ def main():
     check.add_argument("--access", required=True, help="access counts of the workload run")
     check.add_argument("--liberty-dir", required=True, help="folder of the macros' Liberty files")
     check.add_argument("--settings", required=True, help="flow settings with macro_power")
-    check.add_argument("--design", required=True, help="design.json with the clock period")
+    check.add_argument("--design", required=True, help="design file (design.json, design_ftl8.json) with the clock period")
     check.set_defaults(run=compare)
 
     cut = commands.add_parser("excerpt", help="the macro rows of a power table")
