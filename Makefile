@@ -304,29 +304,35 @@ sram-clocks-fails: finish
 # ================================================================
 
 ci:
-	scripts/run_steps.sh $(BUILD)/ci model-test function lanes order-fails pacing-fails fifo-mutant history-hold \
+	scripts/run_steps.sh $(BUILD)/ci model-test function lanes order-fails order-margin order-margin-fails \
+		pacing-fails fifo-mutant history-hold \
 		history-hold-fails window-fails revision-ties revision-ties-fails revision-bench-fails flow-ci flow-ci-fails \
 		check-layout check-layout-fails early check-final check-layout-unchained-fails spares spares-fails \
 		revision-ties-final revision-ties-final-fails sram-clocks sram-clocks-fails equiv abstract-compare \
 		abstract-compare-fails model-budgets model-budgets-fails macro-power-fails mbist-faults mbist-faults-fails \
 		mbist-reset-fails start-idle start-idle-fails block-unchanged block-unchanged-fails derived-top \
-		derived-top-fails derived-bench ftl8-function ftl8-lanes-fails ftl8-order8-fails ftl8-fifo8-mutant \
-		xprop-ftl8 ftl8-flow-ci ftl8-early ftl8-check-final ftl8-equiv
+		derived-top-fails derived-bench ftl8-function ftl8-lanes-fails ftl8-order8-fails ftl8-order-margin \
+		ftl8-order-margin-fails ftl8-fifo8-mutant ftl8-window-fails ftl8-mbist-reset-fails xprop-ftl8 \
+		ftl8-flow-ci ftl8-early ftl8-check-final ftl8-equiv
 
 # Only SIGNOFF PASS counts here; an open or failed run fails the target.
-# Each design holds its frozen layout (frozen-start).
+# Each design holds its frozen layout (frozen-start). The whole runs of
+# make signoff judge the release bars too (SIGNOFF_BARS= leaves them out).
+SIGNOFF_BARS ?= --release
+
 signoff-run: finish frozen-start
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_OUT)/$(TOP) | tee $(BUILD)/signoff-run.log
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_BARS) -j 4 --out $(SIGNOFF_OUT)/$(TOP) | tee $(BUILD)/signoff-run.log
 	@tail -1 $(BUILD)/signoff-run.log | grep -q '^SIGNOFF PASS'
 
 signoff:
-	scripts/run_steps.sh $(BUILD)/signoff-steps model-test lanes order-fails pacing-fails fifo-mutant \
+	scripts/run_steps.sh $(BUILD)/signoff-steps model-test lanes order-fails order-margin order-margin-fails \
+		pacing-fails fifo-mutant \
 		head-mode-mutant history-hold history-hold-fails window-fails revision-ties revision-ties-fails \
 		revision-bench-fails finish check-final check-layout-unchained-fails spares spares-fails \
 		revision-ties-final revision-ties-final-fails sram-clocks sram-clocks-fails equiv scan-sim xprop \
 		mbist-faults mbist-faults-fails mbist-reset-fails start-idle start-idle-fails views views-fails \
 		abstract-compare abstract-compare-fails model-budgets model-budgets-fails loop-report macro-power-fails \
-		signoff-run macro-power mbist-power metal-eco-fails metal-signoff block-unchanged block-unchanged-fails
+		signoff-run macro-power mbist-signoff metal-eco-fails metal-signoff block-unchanged block-unchanged-fails
 
 clean:
 	rm -rf $(SYNTH) $(PNR) $(BUILD)/check

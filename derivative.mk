@@ -40,13 +40,18 @@ block-unchanged-fails:
 .PHONY: signoff-ftl8
 
 # The derivative from committed files into build/ftl8: its top and bench
-# checked against the block's, the layout, the project's own checks and
-# the whole sign-off run, then the block's digests once more.
+# checked against the block's, the layout, the project's own checks, its
+# views, the whole sign-off runs of the layout, the memory-test window
+# and the metal revision with the release bars, then the block's digests
+# once more.
 signoff-ftl8:
 	scripts/run_steps.sh build/ftl8/signoff-steps derived-top derived-top-fails derived-bench \
-		ftl8-lanes-fails ftl8-order8-fails ftl8-fifo8-mutant ftl8-finish ftl8-check-final ftl8-scan-sim ftl8-equiv \
-		ftl8-spares ftl8-sram-clocks ftl8-revision-ties ftl8-revision-ties-final ftl8-mbist-faults \
-		xprop-ftl8 ftl8-signoff-run ftl8-mbist-power block-unchanged
+		ftl8-lanes-fails ftl8-order8-fails ftl8-order-margin ftl8-order-margin-fails ftl8-fifo8-mutant \
+		ftl8-window-fails ftl8-mbist-reset-fails ftl8-finish ftl8-check-final ftl8-scan-sim ftl8-equiv \
+		ftl8-spares ftl8-spares-fails ftl8-sram-clocks ftl8-revision-ties ftl8-revision-ties-final ftl8-mbist-faults \
+		ftl8-views ftl8-views-fails ftl8-abstract-compare ftl8-abstract-compare-fails ftl8-model-budgets \
+		ftl8-model-budgets-fails ftl8-loop-report xprop-ftl8 ftl8-signoff-run ftl8-macro-power-fails \
+		ftl8-macro-power ftl8-mbist-signoff ftl8-metal-eco-fails ftl8-metal-signoff block-unchanged
 
 # Committed, so it is drawn only when asked for: the derivative's final
 # layout with each lane's registers in a colour of its own.

@@ -92,17 +92,29 @@ mbist-reset-fails:
 # both passes here.
 MBIST_CONFIG  := signoff/$(TOP)_mbist.toml
 MBIST_SIGNOFF ?= $(SIGNOFF_OUT)/mbist
+MBIST_WHOLE   ?= $(SIGNOFF_OUT)/mbist_window
 
-.PHONY: mbist-power
+# mbist_figures REPORT: power and IR drop of the window, both passed
+mbist_figures = python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	checks = report["checks"]; figures = report["figures"]; \
+	bad = [name for name in ("power", "ir") if checks.get(name, {}).get("status") != "pass"]; \
+	print("mbist-power: %.2f mW, IR drop %.2f%%" % (figures.get("power_mw", float("nan")), figures.get("ir_drop_pct", float("nan")))); \
+	sys.exit("mbist-power: not passed: " + " ".join(bad) if bad else 0)' $(1)
+
+.PHONY: mbist-power mbist-signoff
 
 mbist-power: finish
 	signoff run $(MBIST_CONFIG) -D pnr_dir=$(PNR) -D synth_dir=$(SYNTH) --only power,ir -j 4 \
 		--out $(MBIST_SIGNOFF) | tee $(BUILD)/mbist-power.log
-	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
-		checks = report["checks"]; figures = report["figures"]; \
-		bad = [name for name in ("power", "ir") if checks.get(name, {}).get("status") != "pass"]; \
-		print("mbist-power: %.2f mW, IR drop %.2f%%" % (figures.get("power_mw", float("nan")), figures.get("ir_drop_pct", float("nan")))); \
-		sys.exit("mbist-power: not passed: " + " ".join(bad) if bad else 0)' $(MBIST_SIGNOFF)/report.json
+	@$(call mbist_figures,$(MBIST_SIGNOFF)/report.json)
+
+# The same configuration with every check and the release bars, as a
+# release runs it. Only SIGNOFF PASS counts.
+mbist-signoff: finish frozen-start
+	signoff run $(MBIST_CONFIG) -D pnr_dir=$(PNR) -D synth_dir=$(SYNTH) $(SIGNOFF_BARS) -j 4 \
+		--out $(MBIST_WHOLE) | tee $(BUILD)/mbist-signoff.log
+	@tail -1 $(BUILD)/mbist-signoff.log | grep -q '^SIGNOFF PASS'
+	@$(call mbist_figures,$(MBIST_WHOLE)/report.json)
 
 # ================================================================
 # Picture

@@ -117,6 +117,6 @@ metal-eco-fails: metal-eco
 
 # Only SIGNOFF PASS counts here; an open or failed run fails the target.
 metal-signoff: metal-eco metal-synth
-	signoff run $(METAL_CONFIG) -D metal_dir=$(METAL) -D base_dir=$(METAL_BASE) -j 4 --out $(METAL_SIGNOFF) \
+	signoff run $(METAL_CONFIG) -D metal_dir=$(METAL) -D base_dir=$(METAL_BASE) $(SIGNOFF_BARS) -j 4 --out $(METAL_SIGNOFF) \
 		| tee $(METAL)/signoff-run.log
 	@tail -1 $(METAL)/signoff-run.log | grep -q '^SIGNOFF PASS'
