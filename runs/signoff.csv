@@ -37,6 +37,44 @@ bunburia_ftl8,setup_slack_ns,0.020837
 bunburia_ftl8,synth_cells,96156
 bunburia_ftl8,timed_endpoints,65602
 bunburia_ftl8,wire_length_um,523492
+bunburia_ftl8_mbist,bench_lanes,8
+bunburia_ftl8_mbist,bench_loop_latency_cycles,38
+bunburia_ftl8_mbist,bench_mbist_window_end_ns,9556
+bunburia_ftl8_mbist,bench_mbist_window_start_ns,6556
+bunburia_ftl8_mbist,bench_symbol_cycles,410
+bunburia_ftl8_mbist,bench_symbol_lane_cycles,3280
+bunburia_ftl8_mbist,cell_area_um2,15772.1
+bunburia_ftl8_mbist,core_area_um2,32818.1
+bunburia_ftl8_mbist,die_area_um2,33621.2
+bunburia_ftl8_mbist,excepted_endpoints,10372
+bunburia_ftl8_mbist,exceptions,14
+bunburia_ftl8_mbist,hold_slack_ns,0.007508
+bunburia_ftl8_mbist,max_delays_ns,10.6782
+bunburia_ftl8_mbist,period_ns,0.678168
+bunburia_ftl8_mbist,power_mw,90.0443
+bunburia_ftl8_mbist,setup_slack_ns,0.020837
+bunburia_ftl8_mbist,synth_cells,96156
+bunburia_ftl8_mbist,timed_endpoints,65602
+bunburia_ftl8_mbist,wire_length_um,523492
+bunburia_ftl_mbist,bench_lanes,2
+bunburia_ftl_mbist,bench_loop_latency_cycles,40
+bunburia_ftl_mbist,bench_mbist_window_end_ns,13726
+bunburia_ftl_mbist,bench_mbist_window_start_ns,10726
+bunburia_ftl_mbist,bench_symbol_cycles,1637
+bunburia_ftl_mbist,bench_symbol_lane_cycles,3274
+bunburia_ftl_mbist,cell_area_um2,13507.9
+bunburia_ftl_mbist,core_area_um2,28893.5
+bunburia_ftl_mbist,die_area_um2,29647.8
+bunburia_ftl_mbist,excepted_endpoints,10390
+bunburia_ftl_mbist,exceptions,14
+bunburia_ftl_mbist,hold_slack_ns,0.007316
+bunburia_ftl_mbist,max_delays_ns,10.6782
+bunburia_ftl_mbist,period_ns,0.678168
+bunburia_ftl_mbist,power_mw,88.4124
+bunburia_ftl_mbist,setup_slack_ns,0.023973
+bunburia_ftl_mbist,synth_cells,80309
+bunburia_ftl_mbist,timed_endpoints,61051
+bunburia_ftl_mbist,wire_length_um,478777
 bunburia_ftl_metal,bench_lanes,2
 bunburia_ftl_metal,bench_loop_latency_cycles,40
 bunburia_ftl_metal,bench_mbist_window_end_ns,13721

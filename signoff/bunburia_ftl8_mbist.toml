@@ -22,9 +22,11 @@ gds   = "$pnr_dir/6_final.gds"
 
 # make ftl8-frozen-start rebuilds the layout of the derivative's RTL
 # freeze from its own commit; its pins and outline are kept from
-# release 1.5 on.
+# release 1.5 on. They are fixed by the floorplan, and the start is the
+# freeze's floorplan because release 1.5 is the freeze's layout byte for
+# byte, which the check refuses as its own start.
 [frozen]
-start  = "build/ftl8/freeze/pnr/6_final.def"
+start  = "build/ftl8/freeze/pnr/floorplan.def"
 keep   = ["pins", "pin_order", "outline"]
 reason = "release 1.5 hands off the derivative with the outline and pins of its RTL freeze, which every later release keeps, so that it takes the same place at the top"
 
