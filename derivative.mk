@@ -34,6 +34,29 @@ block-unchanged-fails:
 	fi
 
 # ================================================================
+# Release digests
+# ================================================================
+
+.PHONY: release-digests derivative-unchanged
+
+# Written from the builds of a release and committed. The block is not
+# respun in release 1.5, so its digests must equal release 1.4's.
+RELEASE_DIGESTS := release/1.5
+
+release-digests:
+	@mkdir -p $(RELEASE_DIGESTS)
+	cd build && sha256sum synth/bunburia_ftl.v pnr/6_final.def > $(abspath $(RELEASE_DIGESTS))/bunburia_ftl.sha256
+	cd build/ftl8 && sha256sum synth/bunburia_ftl8.v pnr/6_final.def > $(abspath $(RELEASE_DIGESTS))/bunburia_ftl8.sha256
+	cmp $(RELEASED_DIGESTS) $(RELEASE_DIGESTS)/bunburia_ftl.sha256
+	@cat $(RELEASE_DIGESTS)/*.sha256
+
+# The derivative rebuilt from these sources must give the netlist and
+# final DEF of release 1.5.
+derivative-unchanged:
+	$(MAKE) DESIGN=bunburia_ftl8 finish
+	cd build/ftl8 && sha256sum --strict -c $(abspath $(RELEASE_DIGESTS))/bunburia_ftl8.sha256
+
+# ================================================================
 # The derivative
 # ================================================================
 
@@ -51,7 +74,8 @@ signoff-ftl8:
 		ftl8-spares ftl8-spares-fails ftl8-sram-clocks ftl8-revision-ties ftl8-revision-ties-final ftl8-mbist-faults \
 		ftl8-views ftl8-views-fails ftl8-abstract-compare ftl8-abstract-compare-fails ftl8-model-budgets \
 		ftl8-model-budgets-fails ftl8-loop-report xprop-ftl8 ftl8-signoff-run ftl8-macro-power-fails \
-		ftl8-macro-power ftl8-mbist-signoff ftl8-metal-eco-fails ftl8-metal-signoff block-unchanged
+		ftl8-macro-power ftl8-mbist-signoff ftl8-metal-eco-fails ftl8-metal-signoff derivative-unchanged \
+		block-unchanged
 
 # Committed, so it is drawn only when asked for: the derivative's final
 # layout with each lane's registers in a colour of its own.
