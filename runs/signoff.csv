@@ -56,6 +56,25 @@ bunburia_ftl8_mbist,setup_slack_ns,0.020837
 bunburia_ftl8_mbist,synth_cells,96156
 bunburia_ftl8_mbist,timed_endpoints,65602
 bunburia_ftl8_mbist,wire_length_um,523492
+bunburia_ftl8_metal,bench_lanes,8
+bunburia_ftl8_metal,bench_loop_latency_cycles,38
+bunburia_ftl8_metal,bench_mbist_window_end_ns,9556
+bunburia_ftl8_metal,bench_mbist_window_start_ns,6556
+bunburia_ftl8_metal,bench_symbol_cycles,410
+bunburia_ftl8_metal,bench_symbol_lane_cycles,3280
+bunburia_ftl8_metal,cell_area_um2,15772.1
+bunburia_ftl8_metal,core_area_um2,32818.1
+bunburia_ftl8_metal,die_area_um2,33621.2
+bunburia_ftl8_metal,excepted_endpoints,10372
+bunburia_ftl8_metal,exceptions,14
+bunburia_ftl8_metal,hold_slack_ns,0.007508
+bunburia_ftl8_metal,max_delays_ns,10.6782
+bunburia_ftl8_metal,period_ns,0.678168
+bunburia_ftl8_metal,power_mw,79.2904
+bunburia_ftl8_metal,setup_slack_ns,0.020837
+bunburia_ftl8_metal,synth_cells,96717
+bunburia_ftl8_metal,timed_endpoints,65602
+bunburia_ftl8_metal,wire_length_um,523492
 bunburia_ftl_mbist,bench_lanes,2
 bunburia_ftl_mbist,bench_loop_latency_cycles,40
 bunburia_ftl_mbist,bench_mbist_window_end_ns,13726
