@@ -10,8 +10,10 @@ rows V-1 to V-7 from closing the verification gaps of release 1.0 for release 1.
 PR-1 to PR-3 from the power plan of release 1.2, rows ER-1 to ER-5 from the plan of release 1.3 for
 metal-only changes, rows MB-1 to MB-5 from the plan of the memory test of release 1.4, and rows
 DV-1 to DV-4 from the plan of the eight-lane derivative bunburia_ftl8. Every case held and was
-fixed. The named runs are those of the testbench, the parameter runs are started
-by ``scripts/run_lanes.sh``, and the four-state reset run is ``tb/xprop_tb.sv``.
+fixed. The weaknesses found while the derivative was prepared for release 1.5, which are not
+fixed, are listed in a second table (RW-1 to RW-5). The named runs are those of the testbench,
+the parameter runs are started by ``scripts/run_lanes.sh``, and the four-state reset run is
+``tb/xprop_tb.sv``.
 
 .. list-table::
    :header-rows: 1
@@ -387,6 +389,57 @@ by ``scripts/run_lanes.sh``, and the four-state reset run is ``tb/xprop_tb.sv``.
        cells, and 95,472 counted by the sign-off run.
      - R36 (size figures and peak memory)
 
+The weaknesses of release 1.5 are given in the table below, each with the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 28 18
+
+   * - ID
+     - Weakness
+     - Severity
+     - Reason it stands
+     - Shown by
+   * - RW-1
+     - The derivative's macro power check is refused on a damaged copy of its own sign-off table,
+       with one history macro's internal power raised by half, not on a table from a build with a
+       gate held open as the block's is.
+     - Low
+     - No derivative was built with a gate held open. An open gate would add about two thirds of
+       the macro's internal power, more than the damaged copy does.
+     - make ftl8-macro-power-fails (R43)
+   * - RW-2
+     - The pacing check has no eight-lane form. The pacing_copies assertion is built only below
+       eight lanes, so the derivative's pacing rests on product_stream's hold and on the pace and
+       latency that the bench measures.
+     - Low
+     - At eight lanes the pilot input has no second copy of the forecast to compare.
+       ``make ftl8-pacing-fails`` stops with this reason instead of running the block.
+     - make ftl8-pacing-fails
+   * - RW-3
+     - The order case's races now reach a ring cycle past each edge, but the margin is thin. With
+       every racing write moved two ring cycles, one or two races remain on the thin side of each
+       rule (C4 earlier and C11 later, at both lane counts), and at four cycles one outcome is lost.
+     - Low
+     - The waits are fixed in ring cycles, while each edge moves with the core's schedule. A wider
+       sweep doubles the run again for little gain.
+     - make order-margin, ftl8-order-margin and their fails targets (R43, R44, CI)
+   * - RW-4
+     - The derivative's metal revision, like the block's, swaps one revision bit between its ties.
+       No spare cell was used, and the spares reach every site within 19.8 um against the
+       specified 20 um, so a fix at the farthest site has 0.2 um in hand.
+     - Low
+     - The stage is proved on the derivative's own tie pair and layout. A spare-cell fix needs a
+       functional change, which release 1.5 does not have.
+     - make ftl8-spares, R43c
+   * - RW-5
+     - The derivative's frozen layout is that of its RTL freeze, which is the released layout byte
+       for byte, so the frozen check holds trivially in release 1.5 and bites only on a later
+       release.
+     - Low
+     - The freeze is the interface that later releases keep.
+     - make ftl8-frozen-start, R43a
+
 Every named run passes on the two-lane RTL of release 1.4, in the bench of the whole sign-off run
 R32 and in the gate simulations of its final netlist, and on the eight-lane derivative's RTL,
 synthesized and final netlists in R36, with the cases of tests/cases8. The lane runs at 2 to 8 lanes give 38 to 40
@@ -463,16 +516,17 @@ The following weaknesses remain and are listed so that they are not mistaken for
 * The controller and collar regions hold only placement. They are removed after legalization, so
   the clock tree and repair stages may move the cells a little, and the final positions are
   measured, not held.
-* The order case is tuned for two lanes. At five lanes every race took one outcome, so the case is
-  not part of the lane runs. The derivative's cases hold an eight-lane version with waits of 10 and
-  11 ring cycles, where both outcomes of each race occur, but waits of 9 or 12 lose one outcome, so
-  the case sits about one ring cycle from each edge. A symbol that takes part of a write is refused
-  only on a damaged expected file (``order-fails``, ``order8-fails``), since no RTL was built that
-  applies a write in part.
+* The order case has a two-lane and an eight-lane form. At five lanes every race took one outcome,
+  so the case is not part of the lane runs. Each form sweeps four waits, 12 to 15 ring cycles at
+  two lanes and 9 to 12 at eight, and both outcomes of each rule occur with every write moved one
+  or two ring cycles either way (RW-3). A symbol that takes part of a write is refused only on a
+  damaged expected file (``order-fails``, ``order8-fails``), since no RTL was built that applies a
+  write in part.
 * The fifo case was tuned for two lanes. At eight lanes it still catches the block's FIFO mutant
-  (``make ftl8-fifo8-mutant``). The pacing check is off at eight lanes, and the window and
-  memory-test reset refusals and the macro access count are built for the block's testbench top
-  only. The four-state reset run has a copy for the derivative (``make xprop-ftl8``).
+  (``make ftl8-fifo8-mutant``). The window and memory-test reset refusals and the macro access
+  count run on the derivative's bench too (``make ftl8-window-fails``, ``ftl8-mbist-reset-fails``,
+  ``ftl8-macro-power``), and the four-state reset run has a copy for it (``make xprop-ftl8``). The
+  pacing check has no eight-lane form (RW-2).
 * The assertions name instances and generate blocks by their hierarchical paths, so a rename stops
   the build rather than the check.
 * At five lanes two lanes take their operands through a three- or four-way select, which no other

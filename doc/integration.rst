@@ -16,20 +16,22 @@ Every figure of the layout is kept in the table of section 2, and the other sect
 2 Figures of This Release
 =========================
 
-The figures below come from run R32, the whole sign-off run of release 1.4 with ``--record``, with
-LANES = 2. ``make signoff`` in a clean clone of the release commit (R34) built the same layout and
-gave the same figures. Release 1.4 is laid out afresh on the floorplan of release 1.0, with the pins,
-pin order and outline of releases 1.0 to 1.3. Timing holds at SS (0.63 V, 100 C) with 5 percent
-OCV, and hold also at FF.
+The figures below come from run R44a, the whole sign-off run of the block with the release bars
+in ``make signoff`` from a clean clone of release 1.5 (commit 87dc8d3), with LANES = 2. Release 1.5
+does not respin the block: its synthesized netlist and final DEF are those of release 1.4 byte for
+byte, so the figures equal those of R32, the record of release 1.4. Release 1.4 was laid out afresh
+on the floorplan of release 1.0, with the pins, pin order and outline of releases 1.0 to 1.3. Timing
+holds at SS (0.63 V, 100 C) with 5 percent OCV, and hold also at FF. The eight-lane derivative's
+figures are given in section 12.
 
 .. list-table::
    :header-rows: 1
    :widths: 44 56
 
    * - Figure
-     - R32
+     - R44a
    * - Sign-off result
-     - SIGNOFF PASS, 29 checks passed
+     - SIGNOFF PASS with the release bars, 29 checks passed
    * - Die outline
      - 140.78 x 210.60 um (29,648 um2)
    * - Core outline
@@ -68,7 +70,7 @@ OCV, and hold also at FF.
    * - Static IR drop, worst rail
      - 0.62 percent, 3.9 mV (estimate), 0.55 percent in release 1.3
    * - Power and IR drop during a memory test
-     - 88.41 mW and 0.62 percent (R31, section 9.4)
+     - 88.41 mW and 0.62 percent (R44b, section 9.4)
    * - Memory test time
      - 5,126 cycles, 3.476 us
    * - DRC and LVS
@@ -444,14 +446,15 @@ checks with a configuration of their own (``signoff/bunburia_ftl_mbist.toml``) o
 simulation of the ring run, over the window that the bench prints for the first test of the run:
 from 200 ns to 3,200 ns after the START is acknowledged, so 3 us of the 3.48 us test. The results
 are given in the table below, with release 1.1, which clocked every macro in every cycle, for
-comparison.
+comparison. ``make mbist-signoff``, a step of ``make signoff``, runs the same configuration with
+every check and the release bars, and gives the same figures (R44b, and R31 before it).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
-     - Test window, R31
+     - Test window, R44b
      - Release 1.1 workload, R16
    * - Power at SS
      - 88.41 mW
@@ -499,6 +502,7 @@ The items below were not signed off to the specification's figures, or rest on e
   merge their layout where it is available.
 * The macros are still in no scan chain. They are tested only by the memory test of section 9,
   which runs over the register ring and finds no data retention fault.
+* These limits hold for the derivative of section 12 too, apart from the first.
 
 11 Metal-Only Fixes
 ===================
@@ -552,11 +556,201 @@ use. Revision 1 of release 1.4, which moves ID bit 0 to its TIEHI so that the bl
 12 Eight-Lane Derivative
 ========================
 
-An eight-lane derivative of the block, ``bunburia_ftl8``, is in progress and is not released. It
-has the ports, registers, modes and port budgets of the block, and takes a 273-RB symbol in 410
-cycles. Its views carry the cell name bunburia_ftl8 (``make ftl8-views``), so both blocks can sit in
-one library. Its outline is a die of 150.39 x 223.56 um, with the block's pin names on the same
-edges at other positions, so it needs a place of its own at the top. Software tells it from the
-block by STATUS.EXTRA_LANES (Bunburia-FTL Interface, section 4.2). Its first whole sign-off run (R36)
-gives +20.8 ps of setup at SS, +7.5 ps of hold at FF and 79.29 mW at the workload, where the history
-macros run at four times the block's rate (Bunburia-FTL Plan, section 14).
+The derivative ``bunburia_ftl8`` is the block built with LANES = 8 in an outline of its own, and it
+is released beside the block from release 1.5 on. It has the block's ports, registers, interlocks,
+memory test, clocks, modes and port budgets, so sections 4.2, 4.3 and 5 to 11 hold for it as they
+stand, and it takes a symbol in a quarter of the block's cycles. Its outline, pins and pin order are
+those of its RTL freeze (Bunburia-FTL Plan, section 14.6), and every later release keeps them, as
+the block keeps those of release 1.0. Its views carry the cell name bunburia_ftl8, so both designs
+can sit in one library, but the derivative needs a place of its own at the top.
+
+12.1 Figures
+------------
+
+The figures below come from the release runs of commit 87dc8d3: R43a, the whole sign-off run
+of the derivative with the release bars, and R43b, the run over the window of a memory test
+(runs/r19-release-1.5.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Figure
+     - bunburia_ftl8
+   * - Sign-off result
+     - SIGNOFF PASS with the release bars (R43a)
+   * - Die outline
+     - 150.39 x 223.56 um (33,621.2 um2)
+   * - Core outline
+     - 148.23 x 221.40 um, 1.08 um inside the die on every side
+   * - Placed cells
+     - 108,651 (96,168 synthesized, 1,472 spare cells)
+   * - Setup slack at SS, func
+     - +20.8 ps
+   * - Setup slack at SS, shift
+     - +6,981 ps
+   * - Hold slack at FF, func and shift
+     - +7.5 ps
+   * - Clock skew at the port registers
+     - 13.7 ps
+   * - Symbol of 273 RB, first to last accepted beat
+     - 410 cycles (3,280 lane cycles)
+   * - Loop latency, last beat to fe_update
+     - 38 cycles
+   * - Power at the workload, SS
+     - 79.29 mW (estimate)
+   * - Static IR drop at the workload, worst rail
+     - 0.63 percent of VDD (estimate)
+   * - Power and IR drop during a memory test
+     - 90.04 mW and 0.62 percent (R43b, estimates)
+   * - DRC and LVS
+     - 0 violations, LVS clean
+   * - ID register and STATUS.EXTRA_LANES
+     - 0x42461400 and 6
+   * - Spare cells
+     - 92 clusters, 1,472 cells, 1.30 percent of the standard-cell area, every site within 19.8 um
+
+12.2 Outline and Pins
+---------------------
+
+The core is 2 wide to 3 high like the block's, sized by the block's rule from the derivative's own
+netlist. Each interface keeps its edge, layer and pin count of section 4.1, at the positions given
+in the table below, read from the derivative's abstract (``build/ftl8/views/bunburia_ftl8.lef``).
+Positions are in the derivative's own coordinates, with the origin at the die's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Pins
+     - Layer
+     - Span
+   * - West, pilot\_ (263)
+     - M4
+     - y = 75.32 to 163.26 um
+   * - East, fe_c0\_ and eq_c0\_ (86)
+     - M4
+     - y = 115.84 to 176.99 um
+   * - East, eq_valid and fe_update
+     - M4
+     - y = 112.38 and 102.59 um
+   * - East, fe_c1\_ and eq_c1\_ (86)
+     - M4
+     - y = 40.09 to 88.67 um
+   * - South, ring, scan, clocks and resets (148)
+     - M5
+     - x = 113.72 to 149.63 um
+   * - VDD and VSS
+     - M9
+     - 15 straps each, 1.6 um wide, at a pitch of 10.8 um
+
+Every third M7 track is reserved as in section 4.2, 778 tracks in all, and the abstract keeps each
+of them clear. ``make ftl8-abstract-compare`` compares the current abstract, shape for shape, with
+the abstract of the freeze layout kept in ``release/1.5/``.
+
+12.3 Macros
+-----------
+
+The twelve SRAM macros stand in two rows against the north and south core edges, as in the block.
+Each row holds one cell's two reference banks at its west end and its four antennas' history
+macros east of them, and the lanes lie between the rows. The placements are given in the table
+below, with the origin of each macro's abstract.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 20 16 12
+
+   * - Instance
+     - Macro
+     - Origin (um)
+     - Orientation
+   * - g_reference[0].u_reference_store.g_bank[0].u_sram.u_macro
+     - fakeram7_256x32
+     - 5.08, 180.48
+     - N
+   * - g_reference[0].u_reference_store.g_bank[1].u_sram.u_macro
+     - fakeram7_256x32
+     - 16.42, 180.48
+     - N
+   * - g_reference[1].u_reference_store.g_bank[0].u_sram.u_macro
+     - fakeram7_256x32
+     - 5.08, 1.08
+     - FS
+   * - g_reference[1].u_reference_store.g_bank[1].u_sram.u_macro
+     - fakeram7_256x32
+     - 16.42, 1.08
+     - FS
+   * - u_front_correlator.g_cell[0].g_antenna[0].u_history.u_sram.u_macro
+     - fakeram_256x64
+     - 26.78, 180.48
+     - FN
+   * - u_front_correlator.g_cell[0].g_antenna[1].u_history.u_sram.u_macro
+     - fakeram_256x64
+     - 51.52, 180.48
+     - N
+   * - u_front_correlator.g_cell[0].g_antenna[2].u_history.u_sram.u_macro
+     - fakeram_256x64
+     - 70.25, 180.48
+     - FN
+   * - u_front_correlator.g_cell[0].g_antenna[3].u_history.u_sram.u_macro
+     - fakeram_256x64
+     - 94.99, 180.48
+     - N
+   * - u_front_correlator.g_cell[1].g_antenna[0].u_history.u_sram.u_macro
+     - fakeram_256x64
+     - 26.78, 1.08
+     - S
+   * - u_front_correlator.g_cell[1].g_antenna[1].u_history.u_sram.u_macro
+     - fakeram_256x64
+     - 51.52, 1.08
+     - FS
+   * - u_front_correlator.g_cell[1].g_antenna[2].u_history.u_sram.u_macro
+     - fakeram_256x64
+     - 70.25, 1.08
+     - S
+   * - u_front_correlator.g_cell[1].g_antenna[3].u_history.u_sram.u_macro
+     - fakeram_256x64
+     - 94.99, 1.08
+     - FS
+
+12.4 Throughput, Latency and Power
+----------------------------------
+
+The derivative takes the first to the last accepted beat of a 273-RB symbol in 410 core_clk cycles
+(278 ns), against 1,637 in the block, and its loop latency from the last beat to fe_update is 38
+cycles, within the 40 of the specification. The port budgets of section 6 are the block's.
+
+The history macros are read at four times the block's rate, so the derivative takes 79.29 mW at the
+workload, against the block's 51.83 mW. During a memory test it takes 90.04 mW, little more than at
+the workload, because the test clocks the twelve macros as the block's does and the lanes are idle.
+The worst static IR drop is 0.63 percent of VDD at the workload and 0.62 percent during a test, both
+estimates on the SRAM figures of section 8 (``make ftl8-mbist-power`` for the test window). The chip
+grid must connect every M9 strap, as for the block.
+
+12.5 Telling the Designs Apart
+------------------------------
+
+Release 1.5 changes no behaviour, so the block and the derivative both read ID 0x42461400. Software
+tells them apart by STATUS.EXTRA_LANES (STATUS[11:8]), which reads 0 in the block and 6 in the
+derivative, and is valid from the first read after a ring reset (Bunburia-FTL Interface, section
+4.2). A metal revision changes ID[7:0] in either design alone, so the pair (ID, EXTRA_LANES) names a
+design and its revision.
+
+12.6 Views and Metal Revisions
+------------------------------
+
+Every ``make`` target of section 3 and section 11 has a derivative form with the prefix ``ftl8-``,
+which writes into ``build/ftl8``: ``make ftl8-views`` writes the views of section 3 under the names
+bunburia_ftl8, ``make ftl8-model-budgets`` times the port budgets on its timing models (581 ports
+at SS, worst +73.2 ps, and 579 at FF, worst +21.4 ps), and ``make ftl8-loop-report`` writes the
+document Loop Report of the derivative. Its spare inventory is listed below (``make ftl8-spare-inventory``).
+
+.. include:: spare_inventory_ftl8.rst
+
+A metal revision of the derivative is made as in section 11.3, from the patch
+``eco/bunburia_ftl8-release-1.4.patch``, which also rewrites the derivative's cases, and with its
+own configuration ``signoff/bunburia_ftl8_metal.toml``. Revision 1, which moves ID bit 0 to its
+TIEHI so that the derivative reads 0x42461401, uses the derivative's own tie pair, changes M1 (via
+pads), V1, M2, V2 and M3 (run R43c), and is made to prove the stage, not released. Its spares reach
+every site within 19.8 um, against the 20 um of the specification, so a fix that needs a spare gate
+can be carried as in the block.

@@ -12,49 +12,58 @@ tree), area is the standard-cell area of the synthesized netlist in um2,
 the cells column counts synthesized cells, and power is the sign-off
 estimate at the workload in mW, where the run gave one.
 
-===  ======================  =======  =====  =====  =====  ========  ===  =====  =====  =====
-Run  Record                  Stage    WNS    TNS    Hold   Overflow  DRC  Area   Cells  Power
-===  ======================  =======  =====  =====  =====  ========  ===  =====  =====  =====
-R01  r01-trial.rst           place    -58.3  -7737  -14.6  n/a       n/a  13132  95280  n/a
-R02  r02-adders.rst          place    -29.0  -1305  -14.5  n/a       n/a  11718  84055  n/a
-R03  r02-adders.rst          place    +14.4  0      -14.3  n/a       n/a  12856  93776  n/a
-R04  r03-first-route.rst     route    +11.3  0      +4.6   0         0    12822  93592  n/a
-R05  r04-signoff-1.rst       signoff  +14.8  0      +6.8   0         13   12822  93592  n/a
-R06  r05-signoff-2.rst       route    +15.1  0      +7.1   0         0    13107  95040  n/a
-R07  r05-signoff-2.rst       signoff  +18.2  0      +6.8   0         0    13107  95028  n/a
-R08  r05-signoff-2.rst       signoff  +18.2  0      +6.8   0         0    13107  95028  n/a
-R09  r06-release.rst         signoff  +18.2  0      +6.8   0         0    13107  95028  109.5
-R10  r07-lane-counts.rst     place    +18.2  0      n/a    n/a       n/a  10838  77669  n/a
-R11  r09-two-lanes.rst       signoff  +15.0  0      +4.3   0         0    10838  77657  n/a
-R12  r09-two-lanes.rst       signoff  +15.0  0      +5.4   0         0    10838  77657  94.0
-R13  r10-release.rst         signoff  +15.0  0      +5.4   0         0    10838  77657  94.0
-R14  r11-functional-eco.rst  eco      +14.2  0      +7.6   281       0    10751  78186  n/a
-R15  r11-functional-eco.rst  signoff  +20.2  0      +4.6   0         0    10751  78186  95.7
-R16  r12-release-1.1.rst     signoff  +19.8  0      +5.3   0         0    10751  78186  94.4
-R17  r12-release-1.1.rst     signoff  +19.8  0      +5.3   0         0    10751  78186  94.4
-R18  r12-release-1.1.rst     signoff  +19.8  0      +5.3   0         0    10751  78186  94.4
-R19  r13-power-measure.rst   power    n/a    n/a    n/a    n/a       n/a  10751  78186  94.4
-R20  r14-release-1.2.rst     route    +19.3  0      +8.2   0         0    10825  77259  52.05
-R21  r14-release-1.2.rst     signoff  +20.1  0      +7.7   0         0    10825  77247  53.45
-R22  r14-release-1.2.rst     signoff  +20.1  0      +7.7   0         0    10825  77247  53.45
-R23  r14-release-1.2.rst     signoff  +20.1  0      +7.7   0         0    10825  77247  53.45
-R24  r15-clock-tree.rst      signoff  +19.2  0      +7.2   0         0    10825  77247  51.08
-R25  r16-release-1.3.rst     route    +19.7  0      +8.1   0         0    10763  77641  n/a
-R26  r16-release-1.3.rst     signoff  +23.6  0      +6.5   0         0    10763  77629  51.46
-R27  r16-release-1.3.rst     signoff  +23.6  0      +6.5   0         0    10762  77495  51.46
-R28  r16-release-1.3.rst     signoff  +23.6  0      +6.5   0         0    10763  77629  51.46
-R29  r16-release-1.3.rst     signoff  +23.6  0      +6.5   0         0    10763  77629  51.46
-R30  r17-release-1.4.rst     signoff  +22.6  0      +7.6   0         0    11078  79934  52.03
-R31  r17-release-1.4.rst     route    +18.2  0      +8.2   0         0    11158  80321  n/a
-R32  r17-release-1.4.rst     signoff  +24.0  0      +7.3   0         0    11158  80309  51.83
-R33  r17-release-1.4.rst     signoff  +24.0  0      +7.3   0         0    11158  81074  51.83
-R34  r17-release-1.4.rst     signoff  +24.0  0      +7.3   0         0    11158  80309  51.83
-R35  r17-release-1.4.rst     signoff  +24.0  0      +7.3   0         0    11158  80309  51.83
-R36  r18-derivative.rst      signoff  +20.8  0      +7.5   0         0    13263  96156  79.29
-R37  r18-derivative.rst      signoff  +20.8  0      +7.5   0         0    13263  96156  79.29
-R38  r18-derivative.rst      signoff  +20.8  0      +7.5   0         0    13263  96156  79.29
-R39  r18-derivative.rst      signoff  +24.0  0      +7.3   0         0    11158  80309  51.83
-===  ======================  =======  =====  =====  =====  ========  ===  =====  =====  =====
+====  ======================  =======  =====  =====  =====  ========  ===  =====  =====  =====
+Run   Record                  Stage    WNS    TNS    Hold   Overflow  DRC  Area   Cells  Power
+====  ======================  =======  =====  =====  =====  ========  ===  =====  =====  =====
+R01   r01-trial.rst           place    -58.3  -7737  -14.6  n/a       n/a  13132  95280  n/a
+R02   r02-adders.rst          place    -29.0  -1305  -14.5  n/a       n/a  11718  84055  n/a
+R03   r02-adders.rst          place    +14.4  0      -14.3  n/a       n/a  12856  93776  n/a
+R04   r03-first-route.rst     route    +11.3  0      +4.6   0         0    12822  93592  n/a
+R05   r04-signoff-1.rst       signoff  +14.8  0      +6.8   0         13   12822  93592  n/a
+R06   r05-signoff-2.rst       route    +15.1  0      +7.1   0         0    13107  95040  n/a
+R07   r05-signoff-2.rst       signoff  +18.2  0      +6.8   0         0    13107  95028  n/a
+R08   r05-signoff-2.rst       signoff  +18.2  0      +6.8   0         0    13107  95028  n/a
+R09   r06-release.rst         signoff  +18.2  0      +6.8   0         0    13107  95028  109.5
+R10   r07-lane-counts.rst     place    +18.2  0      n/a    n/a       n/a  10838  77669  n/a
+R11   r09-two-lanes.rst       signoff  +15.0  0      +4.3   0         0    10838  77657  n/a
+R12   r09-two-lanes.rst       signoff  +15.0  0      +5.4   0         0    10838  77657  94.0
+R13   r10-release.rst         signoff  +15.0  0      +5.4   0         0    10838  77657  94.0
+R14   r11-functional-eco.rst  eco      +14.2  0      +7.6   281       0    10751  78186  n/a
+R15   r11-functional-eco.rst  signoff  +20.2  0      +4.6   0         0    10751  78186  95.7
+R16   r12-release-1.1.rst     signoff  +19.8  0      +5.3   0         0    10751  78186  94.4
+R17   r12-release-1.1.rst     signoff  +19.8  0      +5.3   0         0    10751  78186  94.4
+R18   r12-release-1.1.rst     signoff  +19.8  0      +5.3   0         0    10751  78186  94.4
+R19   r13-power-measure.rst   power    n/a    n/a    n/a    n/a       n/a  10751  78186  94.4
+R20   r14-release-1.2.rst     route    +19.3  0      +8.2   0         0    10825  77259  52.05
+R21   r14-release-1.2.rst     signoff  +20.1  0      +7.7   0         0    10825  77247  53.45
+R22   r14-release-1.2.rst     signoff  +20.1  0      +7.7   0         0    10825  77247  53.45
+R23   r14-release-1.2.rst     signoff  +20.1  0      +7.7   0         0    10825  77247  53.45
+R24   r15-clock-tree.rst      signoff  +19.2  0      +7.2   0         0    10825  77247  51.08
+R25   r16-release-1.3.rst     route    +19.7  0      +8.1   0         0    10763  77641  n/a
+R26   r16-release-1.3.rst     signoff  +23.6  0      +6.5   0         0    10763  77629  51.46
+R27   r16-release-1.3.rst     signoff  +23.6  0      +6.5   0         0    10762  77495  51.46
+R28   r16-release-1.3.rst     signoff  +23.6  0      +6.5   0         0    10763  77629  51.46
+R29   r16-release-1.3.rst     signoff  +23.6  0      +6.5   0         0    10763  77629  51.46
+R30   r17-release-1.4.rst     signoff  +22.6  0      +7.6   0         0    11078  79934  52.03
+R31   r17-release-1.4.rst     route    +18.2  0      +8.2   0         0    11158  80321  n/a
+R32   r17-release-1.4.rst     signoff  +24.0  0      +7.3   0         0    11158  80309  51.83
+R33   r17-release-1.4.rst     signoff  +24.0  0      +7.3   0         0    11158  81074  51.83
+R34   r17-release-1.4.rst     signoff  +24.0  0      +7.3   0         0    11158  80309  51.83
+R35   r17-release-1.4.rst     signoff  +24.0  0      +7.3   0         0    11158  80309  51.83
+R36   r18-derivative.rst      signoff  +20.8  0      +7.5   0         0    13263  96156  79.29
+R37   r18-derivative.rst      signoff  +20.8  0      +7.5   0         0    13263  96156  79.29
+R38   r18-derivative.rst      signoff  +20.8  0      +7.5   0         0    13263  96156  79.29
+R39   r18-derivative.rst      signoff  +24.0  0      +7.3   0         0    11158  80309  51.83
+R40   r19-release-1.5.rst     signoff  +24.0  0      +7.3   0         0    11158  80309  88.41
+R41   r19-release-1.5.rst     signoff  +20.8  0      +7.5   0         0    13263  96156  90.04
+R42   r19-release-1.5.rst     signoff  +20.8  0      +7.5   0         0    13263  96717  79.29
+R43a  r19-release-1.5.rst     signoff  +20.8  0      +7.5   0         0    13263  96156  79.29
+R43b  r19-release-1.5.rst     signoff  +20.8  0      +7.5   0         0    13263  96156  90.04
+R43c  r19-release-1.5.rst     signoff  +20.8  0      +7.5   0         0    13263  96717  79.29
+R44a  r19-release-1.5.rst     signoff  +24.0  0      +7.3   0         0    11158  80309  51.83
+R44b  r19-release-1.5.rst     signoff  +24.0  0      +7.3   0         0    11158  80309  88.41
+R44c  r19-release-1.5.rst     signoff  +24.0  0      +7.3   0         0    11158  81074  51.83
+====  ======================  =======  =====  =====  =====  ========  ===  =====  =====  =====
 
 R05 was the first whole sign-off run on R04's layout, with the 13 DRC markers of its record; a
 partial run on the next layout is described there too. The cell count of R06 and later is that of the
@@ -107,3 +116,11 @@ R37 wrote the derivative's record from the committed sources and gave SIGNOFF PA
 ``make signoff-ftl8`` from a clean clone of commit 247e19a, which built the same layout and met that
 record. R39 is ``make signoff`` of the block in the same clone, with both sign-off runs at
 SIGNOFF PASS and release 1.4's digests kept.
+R40 and R41 are the whole sign-off runs of the block's and the derivative's memory-test windows
+with ``--record``; their power column is that of the window. R41 failed only the frozen check,
+whose start was then the released layout itself. R42 is the whole run of the derivative's metal
+revision 1 with ``--record``.
+R43 and R44 are the release runs of release 1.5 (commit 87dc8d3) in one clean clone: ``make
+signoff-ftl8`` with the derivative's layout, memory-test window and metal revision (R43a to R43c),
+and ``make signoff`` with the block's (R44a to R44c), every whole run with ``--release`` and each
+giving SIGNOFF PASS.

@@ -9,98 +9,141 @@ proportional-integral loop per cell for the frequency and timing words of the fr
 runs at 1474.56 MHz and the register ring at 200 MHz. A built-in self-test checks all twelve SRAM
 macros at speed, started and read over the register ring.
 
-An eight-lane derivative, `bunburia_ftl8`, is in progress. It is the same design at LANES = 8 in an
-outline of its own, and takes a 273-RB symbol in 410 cycles instead of 1,637. Its first whole
-sign-off run with its record gave SIGNOFF PASS (R37), but it is not released: release 1.4 of the
-two-lane block stays the release, and the derivative's figures are in the section below.
+Release 1.5 hands off an eight-lane derivative, `bunburia_ftl8`, beside the two-lane block. It is
+the same design at LANES = 8 in an outline of its own, and takes a 273-RB symbol in 410 cycles
+instead of 1,637. The block is not respun: its netlist and layout are those of release 1.4 byte for
+byte. The derivative's figures are in the section below the block's.
 
 ![Routed layout](doc/layout.png)
 
 ## Targets and measured figures
 
-The table below compares each target of the specification with the figure measured on the design.
-Unless a row says otherwise, the figures come from run R32, the whole sign-off run of release 1.4
-with `--record` (runs/r17-release-1.4.rst). R34, `make signoff` in a clean clone of commit
-f7c9628, the build of release 1.4, made the same layout byte for byte and gave the same figures,
-and R35, the release bars on that build, passed.
+The table below compares each target of the specification with the figure measured on the block.
+Unless a row says otherwise, the figures come from run R44a, the block's whole sign-off run with the
+release bars in `make signoff` from a clean clone of commit 87dc8d3, release 1.5
+(runs/r19-release-1.5.rst). The block of release 1.5 is release 1.4's, rebuilt byte for byte, so
+its figures equal R32's, the record of release 1.4, and the comparisons in brackets are with
+release 1.3.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk, setup at SS (0.63 V, 100 C), 5% OCV, 20 ps uncertainty | 1474.56 MHz (0.678168 ns) | +24.0 ps slack (1.3: +23.6) | R32 |
-| Hold at FF, 8 ps uncertainty | no negative slack | +7.3 ps (func and shift; 1.3: +6.5) | R32 |
-| ring_clk, asynchronous | 200 MHz | met | R32 |
-| Shift mode, every chain | 100 MHz | +6,910 ps setup at SS | R32 |
-| Pilot stream input delay | 270 ps | met (in the setup figure) | R32 |
-| Front-end word output delay | 370 ps | met, +94.6 ps | R32 |
-| Equalizer status output delay | 305 ps | met | R32 |
-| Ring ports | 2.5 ns | met | R32 |
-| Clock skew at the port registers | 5% of the period or 30 ps | 10.7 ps (1.3: 13.9) | R32 |
-| Loop latency, last beat to both cells' words | at most 40 cycles at every lane count | 40 cycles in every bench run (LANES = 2), with beats queued too | R32 |
-| 273-RB symbol, first to last accepted beat, times LANES | at most 3287 | 1637 cycles x 2 = 3274 | R32 |
-| SLVT cells | at most 28% | 7.7% of placed cells | R32, check-final |
-| Outline | 2:3 at 62% starting utilization, die at most 29,648 um2 | 140.78 x 210.60 um die (29,648 um2), 138.62 x 208.44 um core, 71.6% routed | R32 |
-| Pin sides | pilot west, fe/eq east, ring, scan, clocks south | as specified; pins, layers and shapes equal to release 1.1 | R32 (frozen), abstract-compare |
-| Signal layers and M7 reservation | M1 to M7, every third M7 track free, M8 and M9 power | no signal above M7, no shape on a reserved track | R32, check-final |
-| Static IR drop per rail | at most 3% | 0.62% (3.9 mV) at the workload, 0.62% during a memory test, estimates | R32, R31 |
-| DRC and LVS | no error beyond a stock block | 0 violations, LVS clean | R32 |
-| Full scan and clock gating | every flop but the synchronizers | 20 chains, the memory test logic included, no functional flop outside a chain | R32, check-final |
-| Size | about 80,000 placed cells, LANES nearest that size | LANES = 2: 92,373 placed, 91,093 without spares (80,309 synthesized) | R32, R10 |
-| Power at the workload (release 1.4 target: at most 52.5 mW) | | 51.83 mW, estimate (51.46 mW in release 1.3) | R32 |
-| Macro power against access rate | each macro within 10% | every macro within 0.5% | R32, macro-power |
-| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 98.98% and 98.39%; 29 of 30 and 19 of 20 | R32 |
-| Equivalence of the final netlist with the RTL | proved | proved (`make equiv`) | R32 |
-| Release identity (release 1.4) | ID reads 0x4246_1400 | 0x42461400 on the RTL and the final netlist | R32 (bench, gatesim) |
-| Spare cells | 1% to 2% of the standard-cell area, every site within 20 um | 1.32% (80 clusters, 1,280 cells), farthest site 17.8 um | R32, spares |
-| Metal-only change (release 1.4) | SIGNOFF PASS of the metal revision | SIGNOFF PASS, ID reads 0x42461401, masks M1 to M3 and V1, V2 changed | R33 |
-| Memory test, fault-free (release 1.4) | PASS on the RTL and the final netlist | PASS, 5,126 cycles (3.476 us), in the bench and gate simulations | R32, mbist-faults |
-| Memory test, planted faults (release 1.4) | every fault reported on its macro | 16 faults in all twelve macros, all seven kinds in both macro types, each reported on its own macro with the expected first failure, RTL and final netlist | R32, mbist-faults |
-| Power and IR drop during a memory test (release 1.4) | IR drop at most 3% per rail | 88.41 mW, 0.62% (release 1.1 clocked every macro: 94.4 mW, 0.79%) | R31, mbist-power |
+| core_clk, setup at SS (0.63 V, 100 C), 5% OCV, 20 ps uncertainty | 1474.56 MHz (0.678168 ns) | +24.0 ps slack (1.3: +23.6) | R44a |
+| Hold at FF, 8 ps uncertainty | no negative slack | +7.3 ps (func and shift; 1.3: +6.5) | R44a |
+| ring_clk, asynchronous | 200 MHz | met | R44a |
+| Shift mode, every chain | 100 MHz | +6,910 ps setup at SS | R44a |
+| Pilot stream input delay | 270 ps | met (in the setup figure) | R44a |
+| Front-end word output delay | 370 ps | met, +94.6 ps | R44a |
+| Equalizer status output delay | 305 ps | met | R44a |
+| Ring ports | 2.5 ns | met | R44a |
+| Clock skew at the port registers | 5% of the period or 30 ps | 10.7 ps (1.3: 13.9) | R44a |
+| Loop latency, last beat to both cells' words | at most 40 cycles at every lane count | 40 cycles in every bench run (LANES = 2), with beats queued too | R44a |
+| 273-RB symbol, first to last accepted beat, times LANES | at most 3287 | 1637 cycles x 2 = 3274 | R44a |
+| SLVT cells | at most 28% | 7.7% of placed cells | R44a, check-final |
+| Outline | 2:3 at 62% starting utilization, die at most 29,648 um2 | 140.78 x 210.60 um die (29,648 um2), 138.62 x 208.44 um core, 71.6% routed | R44a |
+| Pin sides | pilot west, fe/eq east, ring, scan, clocks south | as specified; pins, layers and shapes equal to release 1.1 | R44a (frozen), abstract-compare |
+| Signal layers and M7 reservation | M1 to M7, every third M7 track free, M8 and M9 power | no signal above M7, no shape on a reserved track | R44a, check-final |
+| Static IR drop per rail | at most 3% | 0.62% (3.9 mV) at the workload, 0.62% during a memory test, estimates | R44a, R44b |
+| DRC and LVS | no error beyond a stock block | 0 violations, LVS clean | R44a |
+| Full scan and clock gating | every flop but the synchronizers | 20 chains, the memory test logic included, no functional flop outside a chain | R44a, check-final |
+| Size | about 80,000 placed cells, LANES nearest that size | LANES = 2: 92,373 placed, 91,093 without spares (80,309 synthesized) | R44a, R10 |
+| Power at the workload (release 1.4 target: at most 52.5 mW) | | 51.83 mW, estimate (51.46 mW in release 1.3) | R44a |
+| Macro power against access rate | each macro within 10% | every macro within 0.5% | R44a, macro-power |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 98.98% and 98.39%; 29 of 30 and 19 of 20 | R44a |
+| Equivalence of the final netlist with the RTL | proved | proved (`make equiv`) | R44a |
+| Release identity (release 1.4) | ID reads 0x4246_1400 | 0x42461400 on the RTL and the final netlist | R44a (bench, gatesim) |
+| Spare cells | 1% to 2% of the standard-cell area, every site within 20 um | 1.32% (80 clusters, 1,280 cells), farthest site 17.8 um | R44a, spares |
+| Metal-only change (release 1.4) | SIGNOFF PASS of the metal revision | SIGNOFF PASS, ID reads 0x42461401, masks M1 to M3 and V1, V2 changed | R44c |
+| Memory test, fault-free (release 1.4) | PASS on the RTL and the final netlist | PASS, 5,126 cycles (3.476 us), in the bench and gate simulations | R44a, mbist-faults |
+| Memory test, planted faults (release 1.4) | every fault reported on its macro | 16 faults in all twelve macros, all seven kinds in both macro types, each reported on its own macro with the expected first failure, RTL and final netlist | R44a, mbist-faults |
+| Power and IR drop during a memory test (release 1.4) | IR drop at most 3% per rail | 88.41 mW, 0.62% (release 1.1 clocked every macro: 94.4 mW, 0.79%) | R44b |
 
-## Eight-lane derivative bunburia_ftl8 (in progress)
+## Eight-lane derivative bunburia_ftl8
 
 `bunburia_ftl8` is the block's top renamed with LANES = 8 (`rtl/derivative/bunburia_ftl8.sv`,
 generated by `scripts/derive_top.py`), over the shared units of release 1.4. It builds from the same
 sources into build/ftl8 (`make ftl8-TARGET`, and `make signoff-ftl8` for every step). Software tells
-it from the block by STATUS.EXTRA_LANES, which reads 6 there and 0 in the block. Its RTL is frozen,
-and its outline was derived from its own synthesized netlist by the block's rule: a core of
-148.23 x 221.40 um and a die of 150.39 x 223.56 um (33,621 um2), which joins its locked limits
-before the next release. The floorplan, the eight-lane paths and the freeze are in Bunburia-FTL Plan,
-section 14, and the runs in runs/r18-derivative.rst.
+it from the block by STATUS.EXTRA_LANES, which reads 6 there and 0 in the block; both read ID
+0x42461400. Its outline, pins and pin order are those of its RTL freeze, commit d15ae68: a core of
+148.23 x 221.40 um and a die of 150.39 x 223.56 um (33,621.2 um2), which its locked limits hold as
+a goal (at most 33,622 um2). The floorplan, the eight-lane paths and the freeze are in
+Bunburia-FTL Plan, section 14, the integration notes for it in Bunburia-FTL Integration Notes,
+section 12, and the runs in runs/r18-derivative.rst and runs/r19-release-1.5.rst.
 
-The table below gives the derivative's figures from R36, its first whole sign-off run, on the
-layout of commit d15ae68. R37 repeated the run on the committed sources (commit fad7616) with
-`--record`, gave the same figures and SIGNOFF PASS, and wrote the derivative's row in
-runs/signoff.csv.
+The table below gives the derivative's figures from the release runs of commit 87dc8d3, in a clean
+clone with an empty build folder and HOME: R43a is its whole sign-off run with the release bars,
+R43b the run over the window of a memory test, and R43c the run of its metal revision 1.
 
 | Figure | Limit | bunburia_ftl8 | Run |
 |---|---|---|---|
-| Setup at SS, func | no negative slack at 1474.56 MHz | +20.8 ps | R36 |
-| Hold at FF | no negative slack | +7.5 ps | R36 |
-| Shift setup at SS | 100 MHz | +6,981 ps | R36 |
-| Port skew, core_clk | 33.9 ps | 13.7 ps | R36 |
-| Placed timing at SS before the clock tree | within 5% of the period (-34 ps) | +17.4 ps | place stage |
-| Symbol at eight lanes | at most 3287 lane cycles | 410 cycles x 8 = 3,280 | R36 |
-| Lanes read from the derivative's top | exactly 8 | 8 | R36 |
-| Loop latency | at most 40 cycles | 38 cycles | R36 |
-| Static IR drop per rail | at most 3% | 0.63% VDD, 0.40% VSS, estimates | R36 |
-| DRC, LVS | no error beyond a stock block | 0, clean | R36 |
-| Cells | at most 220,000 | 96,168 synthesized, 108,651 placed (1,472 spares, 1.30%, reach 19.8 um) | R36, spares |
-| SLVT | at most 28% | 12.0% | check-final |
-| Power at the workload | no target | 79.29 mW, estimate | R36 |
-| Coverage and mutants | 90%; 85% and 70% | 99.93% lines, 99.30% branches; 29 of 30, 20 of 20 | R36 |
+| Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, layout, memory-test window and metal revision | R43a, R43b, R43c |
+| Setup at SS, func | no negative slack at 1474.56 MHz | +20.8 ps | R43a |
+| Hold at FF | no negative slack | +7.5 ps | R43a |
+| Shift setup at SS | 100 MHz | +6,981 ps | R43a |
+| Port skew, core_clk | 33.9 ps | 13.7 ps | R43a |
+| Outline | die at most 33,622 um2 | 150.39 x 223.56 um (33,621.2 um2) | R43a |
+| Pins, pin order and outline | those of the freeze, commit d15ae68 | unchanged (frozen check, start rebuilt from d15ae68) | R43a |
+| Symbol at eight lanes | at most 3287 lane cycles | 410 cycles x 8 = 3,280 | R43a |
+| Lanes read from the derivative's top | exactly 8 | 8 | R43a |
+| Loop latency | at most 40 cycles | 38 cycles | R43a |
+| Static IR drop per rail | at most 3% | 0.63% VDD, 0.40% VSS, estimates | R43a |
+| DRC, LVS | no error beyond a stock block | 0, clean | R43a |
+| Cells | at most 220,000 | 96,168 synthesized, 108,651 placed (1,472 spares, 1.30%, reach 19.8 um) | R43a, ftl8-spares |
+| SLVT | at most 28% | 12.0% | ftl8-check-final |
+| Power at the workload | no target | 79.29 mW, estimate | R43a |
+| Coverage and mutants | 90%; 85% and 70% | 99.93% lines, 99.30% branches; 29 of 30, 20 of 20 | R43a |
 | Equivalence of the final netlist | proved | proved | ftl8-equiv |
-| Memory test on the final netlist | every planted fault on its macro | 18 runs as the model expects, RTL and final netlist | R38 (ftl8-mbist-faults) |
-| Power and IR drop during a memory test | IR drop at most 3% per rail | 90.04 mW, 0.62%, estimates | R38 (ftl8-mbist-power) |
+| Memory test on the final netlist | every planted fault on its macro | 18 runs as the model expects, RTL and final netlist | ftl8-mbist-faults |
+| Power and IR drop during a memory test | IR drop at most 3% per rail | 90.04 mW, 0.62%, estimates | R43b |
+| Macro power against access rate | each macro within 10% | all twelve within about 1% | ftl8-macro-power |
+| Timing models against the port budgets | every budget met | 581 ports at SS, worst +73.2 ps; 579 at FF, worst +21.4 ps | ftl8-model-budgets |
+| Abstract against its reference | equal | 587 pins, 613 shapes, 43,935 obstructions equal | ftl8-abstract-compare |
+| Metal-only change | SIGNOFF PASS of the metal revision | SIGNOFF PASS, ID reads 0x42461401 on the final netlist, masks M1 to M3 and V1, V2 changed, 2 nets changed, no spare used | R43c |
 
-R36 passed every check but the record, since the derivative had no row in runs/signoff.csv yet.
+The steps of `make signoff-ftl8` and their times in the release clone are in
+runs/r19-release-1.5.rst.
 
-Closed for the derivative: its RTL freeze and outline, the bench on its top at eight lanes (RTL,
-synthesized and final netlists), the run with LANES = 8 removed refused (`make ftl8-lanes-fails`),
-coverage and mutants, equivalence, the memory test fault runs and its power, placed timing, a whole
-sign-off run with its record (R37), and `make signoff-ftl8` from a clean clone of commit 247e19a,
-19 of 19 steps in 57 minutes with SIGNOFF PASS and the same layout byte for byte (R38). Open: its
-outline joins its locked limits as a die-area goal, and it is released with the block in release
-1.5.
+## Release 1.5
+
+Release 1.5 releases the eight-lane derivative `bunburia_ftl8` beside the two-lane block, and
+changes no behaviour: both read ID 0x42461400. The block is not respun. Its synthesized netlist and
+final DEF are release 1.4's byte for byte, and release/1.5 holds the digests of both designs
+(`make release-digests`; the block's equal release 1.4's, and `make block-unchanged` and `make
+derivative-unchanged` hold each build to them).
+
+What release 1.5 adds to the derivative:
+
+* Its locked limits hold its outline as a goal, a die of at most 33,622 um2.
+* A frozen interface: its sign-off configurations have a [frozen] table whose start is the
+  floorplan rebuilt from its freeze commit d15ae68 (`make ftl8-frozen-start`), so that its pins,
+  pin order and outline are held from this release on. The start is the floorplan and not the
+  final layout, since the freeze's final DEF is the released one byte for byte and the sign-off
+  command refuses a start that is the final layout itself (R41, runs/r19-release-1.5.rst).
+* Its hand-off views under the cell name bunburia_ftl8 (`make ftl8-views`): GDS, LEF abstract,
+  Liberty at SS and FF, final netlist, SPEF and the SDC of each mode; the check of its timing
+  models against the port budgets; a committed abstract reference, release/1.5/bunburia_ftl8.lef,
+  with `ftl8-abstract-compare` and its fails target; its loop report (doc/loop_report_ftl8.rst)
+  and its spare inventory (doc/spare_inventory_ftl8.rst).
+* Metal-only readiness: metal revision 1 of the derivative, made by the block's scripted stage from
+  its own tie pair, with its own configuration (signoff/bunburia_ftl8_metal.toml). It gave SIGNOFF
+  PASS with ID 0x42461401 on its final netlist and the masks M1, V1, M2, V2 and M3 changed (R42,
+  R43c). No spare cell was needed; the spares reach every site within 19.8 um.
+* Tests on its bench that were built for the block only: the window refusal, the memory-test reset
+  refusals and the macro access count (`make ftl8-window-fails`, `ftl8-mbist-reset-fails`,
+  `ftl8-macro-power`, with `ftl8-macro-power-fails`). The pacing refusal has no eight-lane form and
+  says so (design review RW-2).
+* The order case sweeps four waits at each lane count, and `make order-margin` and
+  `ftl8-order-margin` move every racing write one ring cycle either way and find both outcomes of
+  every rule; their fails targets show a shift of four cycles refused. The margin at two cycles is
+  thin (design review RW-3).
+* Every whole sign-off run in `make signoff` and `make signoff-ftl8` judges the release bars, the
+  memory-test window included (`make mbist-signoff`, `ftl8-mbist-signoff`).
+
+Release 1.5 is commit 87dc8d3. In one clean clone of it, with an empty build folder and HOME,
+`make signoff` passed all 46 steps in 218 minutes and `make signoff-ftl8` all 36 in 219, and
+the six whole sign-off runs with `--release` (the block R44a, its memory-test window R44b, its
+metal revision R44c; the derivative R43a, its window R43b, its metal revision R43c) each gave
+SIGNOFF PASS (runs/r19-release-1.5.rst). The digests of that build equal release/1.5. Release 1.5
+is signed off.
 
 ## Release 1.4
 
@@ -225,25 +268,18 @@ sign-off run gave SIGNOFF PASS (28 checks passed, the record included) in 41 min
 
 ## Status
 
-Releases 1.0 to 1.4 are signed off. Release 1.4 is commit f7c9628. Its whole sign-off run gives
-SIGNOFF PASS with its record written (R32), and so does its metal revision 1 (R33). In a fresh
-clone of f7c9628, with the locked limits beside it and an empty build folder and HOME,
-`make signoff` passed all 40 of the project's steps in 103 minutes, `make mbist-faults` and
-`make mbist-power` among them, and both sign-off runs gave SIGNOFF PASS (R34).
-`signoff run signoff/bunburia_ftl.toml --release` on that build gave SIGNOFF PASS (R35). CI (`.ci/run`)
-passed its 34 steps on a clean clone of the same commit in 18 minutes. The layout keeps the outline and pins of releases 1.0
-to 1.3: a core of 138.62 x 208.44 um and a die of 140.78 x 210.60 um. Releases 1.0 to 1.3 stay at
-their own commits, c9aa7da, 77b9a2f, 1c8b576 and 8244958, whose clean-clone builds are recorded in
-R13, R16 to R18, R22 and R28.
-
-The sources at the head of main carry the eight-lane derivative beside the block. The block built
-from them gives release 1.4's synthesized netlist and final DEF byte for byte (`make
-block-unchanged`, in CI and in `make signoff`), so its figures and sign-off stand. The derivative
-`bunburia_ftl8` is in progress: R37, its whole sign-off run with `--record`, gave SIGNOFF PASS,
-and so did its clean-clone build (R38, runs/r18-derivative.rst). In the same clone of commit
-247e19a, `make signoff` of the block passed all 44 steps in 93 minutes, with SIGNOFF PASS for the
-block and its metal revision and release 1.4's digests kept (R39). CI (`.ci/run`) passed its 50
-steps on a clean clone of 247e19a in 27 minutes.
+Releases 1.0 to 1.5 are signed off. Release 1.5 is commit 87dc8d3: the two-lane block of release
+1.4, unchanged byte for byte, and the eight-lane derivative bunburia_ftl8 beside it. In one clean
+clone of 87dc8d3, with the locked limits beside it and an empty build folder and HOME, `make
+signoff` passed all 46 of the block's steps and `make signoff-ftl8` all 36 of the derivative's,
+and every sign-off configuration gave SIGNOFF PASS with `--release`: the block (R44a), its
+memory-test window (R44b) and metal revision 1 (R44c), and the derivative (R43a), its window (R43b)
+and metal revision 1 (R43c). The figures in the tables above come from those runs. `signoff lock`
+passes with both designs' locked limits. CI (`.ci/run`) passed its 56 steps on a clean clone of
+the same commit in 63 minutes, run beside the release runs. The block keeps the outline and pins of releases 1.0 to 1.4 (a die
+of 140.78 x 210.60 um), and the derivative those of its freeze (150.39 x 223.56 um). Releases 1.0
+to 1.4 stay at their own commits, c9aa7da, 77b9a2f, 1c8b576, 8244958 and f7c9628, whose clean-clone
+builds are recorded in R13, R16 to R18, R22, R28 and R34.
 
 LANES is set by the specification's size rule: every count from 2 to 8 was synthesized and placed
 (R10), and two lanes give the placed design nearest 80,000 cells with every limit met. At 92,373
@@ -257,7 +293,7 @@ Open and weak points, each in doc/design_review.rst:
 * The mutant that ties '!started' in head_mode to 0 survives the two-lane bench, since that term
   serves only from five lanes on; the derivative's mutants check catches it (V-6).
 * The mutant that ties the skid buffer term of the core's START decision to 1 survives (mutant 27,
-  28 in the derivative). `make start-idle` proves it equivalent at two and eight lanes, under
+  28 in the derivative). `make start-idle` proves it equivalent at two and eight lanes, not at three to seven, under
   assumptions listed in the design review, one of which (the ring side sends only while the
   crossing is idle) is read from the RTL and not proved.
 * The memory test finds no data retention fault, no coupling within a word and no bridge between
@@ -274,34 +310,41 @@ Open and weak points, each in doc/design_review.rst:
   every cycle.
 * The evaluation bypass that serves five lanes and more is timed only in the derivative's layout at
   eight lanes (R36); no five- to seven-lane build is laid out.
-* The derivative is not signed off. Its record and clean-clone build are described in
-  runs/r18-derivative.rst. The window and memory-test reset refusals and the macro access count
-  are built for the block only, and the order case's eight-lane waits sit about one ring cycle from
-  the edge of each race.
+* The order case's margin is thin: with every racing write moved two ring cycles, one or two
+  races remain on the thin side of a rule at each lane count, and at four cycles one outcome is
+  lost (RW-3).
+* The pacing refusal has no eight-lane form, since the pacing_copies assertion is built only below
+  eight lanes (RW-2). The derivative's macro power check is refused on a damaged copy of its own
+  table, not on a build with a gate held open (RW-1).
+* The derivative's metal revision, like the block's, only swaps a revision bit between its ties, and
+  its spares reach every site within 19.8 um against the 20 um specified (RW-4).
+* The derivative's frozen check holds trivially in release 1.5, since its start is the freeze's own
+  floorplan; it bites from the next release on (RW-5).
 
 Estimates and limits of the sign-off: IR drop and power rest on the kit's SRAM model, on the SRAM
 powers that the specification gives (2.0 and 1.2 mW per macro) and on a typical-only SRAM timing
 model. The DRC deck ran on the sign-off command's sample of windows. The sign-off command's
-netlist-against-RTL comparison left 746 of 44,015 compare points of the lanes' multipliers to
-20,000 random cycles rather than a proof; the project's equivalence check (`make equiv`) proves the
-final netlist against the RTL in full. Nothing is listed in signoff/pending.
+netlist-against-RTL comparison left compare points of the lanes' multipliers to 20,000 random
+cycles rather than a proof, 1,001 of 44,015 in the block (R44a) and 1,861 of 47,222 in the
+derivative (R43a); the project's equivalence checks (`make equiv`, `make ftl8-equiv`) prove both
+final netlists against their RTL in full. Nothing is listed in signoff/pending.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| doc/ | The specification (plan.rst, interface.rst), the integration notes, the design review, the loop report |
+| doc/ | The specification (plan.rst, interface.rst), the integration notes, the design review, the loop reports and spare inventories of both designs |
 | model/ | The bit-exact reference model and the generator of the test cases |
 | rtl/ | The SystemVerilog RTL, one module per file; rtl/derivative/ holds the generated top of bunburia_ftl8 |
 | tb/ | The self-checking testbench, its models of the macros and the clock gate, the formal proofs; tb/derivative/ holds the derivative's generated testbench top |
 | tests/ | The model's own tests and the generated cases of the bench (tests/cases8 for eight lanes) |
 | constraints/ | The constraints of the func and shift modes, and the layout flow's copy |
-| release/ | The abstract of release 1.1, whose pins later releases keep, and the digests of release 1.4's netlist and DEF |
+| release/ | The abstract of release 1.1, whose pins the block keeps, the derivative's abstract of its freeze (release/1.5), and the digests of the netlists and final DEFs of releases 1.4 and 1.5 |
 | power/ | The macro access counter and the power split of a sign-off run |
 | flow/ | The layout flow, one Tcl script per stage, the spare cells and the timing, functional and metal-only ECO stages included |
-| eco/ | Metal revision 1 of release 1.4: the patch of the sources (written by scripts/metal_patch.sh) and the list of changed pins |
+| eco/ | Metal revision 1 of the block and of the derivative: the patches of the sources (written by scripts/metal_patch.sh) and the lists of changed pins |
 | scripts/ | Checks, reports, views and the GDS merge |
-| signoff/ | The sign-off configurations (the block, its metal revision, power during a memory test, the derivative) and the locked limits of both designs |
+| signoff/ | The sign-off configurations of both designs (each design, its metal revision and its memory-test window) and the locked limits of both designs |
 | runs/ | The table of runs and a record of each run that decided something |
 | tools/ | Everything that names the team's tools: command lines, the synthesis script, their versions |
 
@@ -324,7 +367,7 @@ make signoff
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command: model tests, bench, coverage and mutants, lane runs, the refusal checks of the bench and its assertions, the history-hold proof, the layout with its checks, the SRAM clock report, the early constraint check, layout checks, equivalence, the abstract against release 1.1, the port budgets on the timing models, the refusal of a macro power table with a gate held open, the memory test fault runs, the START proof, the block's digests against release 1.4, and the derivative's bench, coverage, mutants, lane and order refusals, reset run, layout with its checks and equivalence |
+| `make ci` | The test command: model tests, bench, coverage and mutants, lane runs, the refusal checks of the bench and its assertions, the history-hold proof, the layout with its checks, the SRAM clock report, the early constraint check, layout checks, equivalence, the abstract against release 1.1, the port budgets on the timing models, the refusal of a macro power table with a gate held open, the memory test fault runs, the START proof, the order margins, the block's digests against release 1.4, and the derivative's bench, coverage, mutants, lane, order, window and memory-test reset refusals, order margins, reset run, layout with its checks and equivalence |
 | `make finish` | Synthesis and the layout on the release 1.0 floorplan with the pins of release 1.1, fill and the GDS in build/pnr (`LAYOUT_START=eco` patches the release 1.0 layout instead, as release 1.1 was built) |
 | `make frozen-start` | The release 1.0 layout, rebuilt once from its own commit in build/release-1.0, for the [frozen] check |
 | `make sram-clocks` | Every macro clock within 12 ps of its registers, every SRAM path and gate enable met |
@@ -338,14 +381,18 @@ make signoff
 | `make spare-inventory`, `picture-spares` | The generated spare inventory (doc/spare_inventory.rst) and doc/layout_spares.png |
 | `make mbist-faults` | The memory test with 16 planted macro faults and without, on the RTL and the final netlist, each result against the model (`mbist-faults-fails` shows a wrong expected macro refused) |
 | `make mbist-power` | Power and IR drop over a window of a memory test, by the sign-off command's own checks |
+| `make mbist-signoff` | The whole sign-off run of the memory-test window configuration, every check and the release bars, then its power and IR figures |
+| `make order-margin` | The order case with every racing write moved one ring cycle either way: both outcomes of every rule must remain (`order-margin-fails` shows a shift of four cycles refused) |
 | `make picture-mbist` | doc/layout_mbist.png, with the memory test controller and collars marked |
 | `make metal-eco`, `metal-signoff` | Metal revision 1 of the release in build/metal, from eco/, and its own sign-off run |
+| `make release-digests` | The digests of both designs' synthesized netlists and final DEFs, written into release/1.5 (the block's must equal release 1.4's) |
+| `make derivative-unchanged` | The derivative rebuilt, its synthesized netlist and final DEF against release/1.5 |
 | `make block-unchanged` | The block rebuilt, its synthesized netlist and final DEF against release 1.4's digests (`block-unchanged-fails` shows a moved cell refused) |
 | `make start-idle` | The proof that the core never decides a memory-test START while a beat waits in the skid buffer (`start-idle-fails` shows three damaged inputs refused) |
-| `make ftl8-TARGET` | TARGET for the eight-lane derivative, in build/ftl8 (`ftl8-finish`, `ftl8-equiv`, `ftl8-signoff-run`, `ftl8-mbist-faults`, `ftl8-mbist-power`, `ftl8-lanes-fails` and the rest) |
-| `make signoff-ftl8` | The derivative from a clean checkout: its top and bench against the block's, the layout, the project's checks, its whole sign-off run and the memory test's power, then the block's digests |
+| `make ftl8-TARGET` | TARGET for the eight-lane derivative, in build/ftl8 (`ftl8-finish`, `ftl8-equiv`, `ftl8-signoff-run`, `ftl8-views`, `ftl8-abstract-compare`, `ftl8-model-budgets`, `ftl8-loop-report`, `ftl8-spare-inventory`, `ftl8-frozen-start`, `ftl8-metal-signoff`, `ftl8-mbist-signoff`, `ftl8-mbist-faults`, `ftl8-lanes-fails` and the rest) |
+| `make signoff-ftl8` | The derivative from a clean checkout: its top and bench against the block's, its bench checks at eight lanes, the layout, the project's checks, its views and their checks, its loop report, its whole sign-off run, macro power, the whole run of its memory-test window and of its metal revision (each with the release bars), then both designs' digests |
 | `make picture-ftl8` | doc/layout_ftl8.png, the derivative's layout with each lane's registers marked |
-| `make signoff` | Everything from a clean checkout, then the whole sign-off run, the macro power comparison, the power during a memory test and the metal revision's own sign-off run; each sign-off run passes only on SIGNOFF PASS |
+| `make signoff` | Everything from a clean checkout, then the whole sign-off run, the macro power comparison, the whole run of the memory-test window and the metal revision's own sign-off run, each with the release bars; each sign-off run passes only on SIGNOFF PASS |
 
 Every stage of the flow is redone only when the content of its inputs changes. `build/` may be a link to a
 folder outside the checkout.
