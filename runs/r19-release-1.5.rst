@@ -140,4 +140,5 @@ After the runs, ``sha256sum -c`` of release/1.5 in the clone's build folder pass
 file equals release 1.4's.
 
 CI (``.ci/run``) passed all 56 steps on a clean clone of the same commit, with an empty HOME, in 63
-minutes, run at a lower priority beside the release runs.
+minutes, run at a lower priority beside the release runs. It passed all 56 steps again on a clean clone of commit
+0302b8c, which adds only this record and the documents, in 53 minutes.

@@ -276,7 +276,8 @@ and every sign-off configuration gave SIGNOFF PASS with `--release`: the block (
 memory-test window (R44b) and metal revision 1 (R44c), and the derivative (R43a), its window (R43b)
 and metal revision 1 (R43c). The figures in the tables above come from those runs. `signoff lock`
 passes with both designs' locked limits. CI (`.ci/run`) passed its 56 steps on a clean clone of
-the same commit in 63 minutes, run beside the release runs. The block keeps the outline and pins of releases 1.0 to 1.4 (a die
+the same commit in 63 minutes, run beside the release runs, and again on commit 0302b8c, which adds
+only this record and the documents, in 53 minutes. The block keeps the outline and pins of releases 1.0 to 1.4 (a die
 of 140.78 x 210.60 um), and the derivative those of its freeze (150.39 x 223.56 um). Releases 1.0
 to 1.4 stay at their own commits, c9aa7da, 77b9a2f, 1c8b576, 8244958 and f7c9628, whose clean-clone
 builds are recorded in R13, R16 to R18, R22, R28 and R34.
