@@ -34,6 +34,7 @@ include mbist.mk
 include derivative.mk
 include start_idle.mk
 include bench8.mk
+include tables.mk
 
 # The derivative's top is the block's, renamed and at LANES = 8
 # (scripts/derive_top.py); every unit below it is shared.
@@ -306,7 +307,7 @@ sram-clocks-fails: finish
 ci:
 	scripts/run_steps.sh $(BUILD)/ci model-test function lanes order-fails order-margin order-margin-fails \
 		pacing-fails fifo-mutant history-hold \
-		history-hold-fails window-fails revision-ties revision-ties-fails revision-bench-fails flow-ci flow-ci-fails \
+		history-hold-fails window-fails revision-ties revision-ties-fails revision-bench-fails abstract-tables abstract-tables-fails flow-ci flow-ci-fails \
 		check-layout check-layout-fails early check-final check-layout-unchained-fails spares spares-fails \
 		revision-ties-final revision-ties-final-fails sram-clocks sram-clocks-fails equiv abstract-compare \
 		abstract-compare-fails model-budgets model-budgets-fails macro-power-fails mbist-faults mbist-faults-fails \
@@ -331,7 +332,8 @@ signoff:
 		revision-bench-fails finish check-final check-layout-unchained-fails spares spares-fails \
 		revision-ties-final revision-ties-final-fails sram-clocks sram-clocks-fails equiv scan-sim xprop \
 		mbist-faults mbist-faults-fails mbist-reset-fails start-idle start-idle-fails views views-fails \
-		abstract-compare abstract-compare-fails model-budgets model-budgets-fails loop-report macro-power-fails \
+		abstract-compare abstract-compare-fails abstract-tables abstract-tables-fails model-budgets model-budgets-fails \
+		loop-report macro-power-fails \
 		signoff-run macro-power mbist-signoff metal-eco-fails metal-signoff block-unchanged block-unchanged-fails
 
 clean:

@@ -11,7 +11,9 @@ the west edge, drives the front end's frequency and timing words and the equaliz
 east edge, and is configured over the register ring on the south edge. Its function and ports are
 specified in Bunburia-FTL Interface, and its floorplan and clocking in Bunburia-FTL Plan.
 
-Every figure of the layout is kept in the table of section 2, and the other sections refer to it.
+Every figure of the block's sign-off run is kept in the table of section 2, and the die outline,
+pins, reserved tracks and power straps read from its abstract are given in section 4. The other
+sections refer to them.
 
 2 Figures of This Release
 =========================
@@ -32,8 +34,6 @@ figures are given in section 12.
      - R44a
    * - Sign-off result
      - SIGNOFF PASS with the release bars, 29 checks passed
-   * - Die outline
-     - 140.78 x 210.60 um (29,648 um2)
    * - Core outline
      - 138.62 x 208.44 um, 1.08 um inside the die on every side
    * - Placed cells
@@ -48,17 +48,6 @@ figures are given in section 12.
      - +7.3 ps
    * - Clock skew at the port registers
      - 10.7 ps
-   * - West pins (pilot\_), M4
-     - y = 50.36 to 166.43 um
-   * - East pins (fe\_, eq\_), M4
-     - y = 105.37 to 155.48 um for cell 0, 18.78 to 97.88 um for cell 1, fe_update and eq_valid
-       between them
-   * - South pins (ring, scan, clocks, resets), M5
-     - x = 113.72 to 140.03 um
-   * - Reserved M7 tracks
-     - 728, centred at x = 1.104 + 0.192 n um (n = 0 to 727)
-   * - Power pins on M9
-     - 13 VDD and 13 VSS straps
    * - Scan chain lengths
      - 705 or 706 flops in each of chains 0 to 18, 887 in chain 19
    * - Symbol of 273 RB, first to last accepted beat
@@ -80,7 +69,8 @@ figures are given in section 12.
    * - Spare cells
      - 80 clusters, 1,280 cells, 1.32 percent of the standard-cell area, every site within 17.8 um
 
-Positions are in the block's own coordinates, with the origin at the die's lower left corner.
+The die outline and the positions of the pins, the reserved M7 tracks and the power straps are
+read from the block's abstract and given in sections 4.1 to 4.3.
 
 3 Hand-off Views
 ================
@@ -150,45 +140,27 @@ that arrive 230 ps later than their budget.
 --------
 
 The core is a rectangle, 2 wide to 3 high, and its size is given in section 2. Each interface has
-one edge, as listed in the table below. The pins are 24 nm wide on the preferred layer of their
-edge.
+one edge, and its pins are 24 nm wide on the preferred layer of that edge.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 52 14 22
-
-   * - Edge
-     - Interfaces
-     - Layer
-     - Pins
-   * - West
-     - pilot\_
-     - M4
-     - 263
-   * - East
-     - fe\_, eq\_
-     - M4
-     - 174
-   * - South
-     - ring_in\_, ring_out\_, scan\_, core_clk, ring_clk, core_rst_n, ring_rst_n
-     - M5
-     - 148
-   * - North
-     - none
-     -
-     - 0
+.. include:: generated/pins_bunburia_ftl.rst
+   :start-after: .. begin pins
+   :end-before: .. end pins
 
 The west pins lie between the two macro rows, where the input band is placed, and the south pins
-lie east of the southern macro row. Their spans are given in section 2.
+lie east of the southern macro row.
 
 4.2 Routing Layers and Reserved Tracks
 --------------------------------------
 
-The block routes its signals on M1 to M7, and M8 and M9 carry its power grid only. The chip must
-not route over the block on M1 to M6, nor on M7 except on the reserved tracks. Every third M7 track,
-counted from the first track at or east of the core's west edge, is reserved for the modem's sample
-buses crossing above the block. M7 is vertical with a 64 nm pitch, so the reserved tracks are
-192 nm apart and run the full die height. No wire, pin, strap or via of the block lands on them.
+The block routes its signals on M1 to M7, and M8 and M9 carry its power grid only. Every third M7
+track is reserved for the modem's sample buses crossing above the block. The chip must not route
+over the block on M1 to M6, nor on M7 except on the reserved tracks that the abstract leaves open.
+M7 is vertical with a 64 nm pitch, and the open tracks run the full die height. No wire, pin, strap
+or via of the block lands on them.
+
+.. include:: generated/pins_bunburia_ftl.rst
+   :start-after: .. begin tracks
+   :end-before: .. end tracks
 
 The block's M7 tracks lie 16 nm plus a multiple of 64 nm from its origin, as the kit's track grid
 does, so the block must be placed at an x position that keeps them on the chip's M7 tracks. The
@@ -204,10 +176,16 @@ as wide metal and keep 72 nm from them, which closes the pin notches and the res
 4.3 Power Pins
 --------------
 
-VDD and VSS are pins on M9. Each is a set of vertical straps 1.6 um wide that run the core height,
-in pairs 1.0 um apart at a pitch of 10.8 um, and their number is given in section 2. The grid below
-them steps down through M8 (straps 5.4 um apart) and thin M7 straps on unreserved tracks to the M5
-and M6 straps and the rails. The chip grid must connect to every M9 strap.
+VDD and VSS are pins on M9. Each is a set of vertical straps that run the core height, in pairs of
+a VSS strap west of a VDD strap.
+
+.. include:: generated/pins_bunburia_ftl.rst
+   :start-after: .. begin straps
+   :end-before: .. end straps
+
+The grid below the M9 straps steps down through M8 (straps 5.4 um apart) and thin M7 straps on
+unreserved tracks to the M5 and M6 straps and the rails. The chip grid must connect to every M9
+strap.
 
 5 Clocks, Modes and Resets
 ==========================
@@ -558,11 +536,12 @@ use. Revision 1 of release 1.4, which moves ID bit 0 to its TIEHI so that the bl
 
 The derivative ``bunburia_ftl8`` is the block built with LANES = 8 in an outline of its own, and it
 is released beside the block from release 1.5 on. It has the block's ports, registers, interlocks,
-memory test, clocks, modes and port budgets, so sections 4.2, 4.3 and 5 to 11 hold for it as they
-stand, and it takes a symbol in a quarter of the block's cycles. Its outline, pins and pin order are
-those of its RTL freeze (Bunburia-FTL Plan, section 14.6), and every later release keeps them, as
-the block keeps those of release 1.0. Its views carry the cell name bunburia_ftl8, so both designs
-can sit in one library, but the derivative needs a place of its own at the top.
+memory test, clocks, modes and port budgets, so the rules of sections 4.2, 4.3 and 5 to 11 hold
+for it, with the figures of its own abstract in section 12.2. It takes a symbol in a quarter of the
+block's cycles. Its outline, pins and pin order are those of its RTL freeze (Bunburia-FTL Plan,
+section 14.6), and every later release keeps them, as the block keeps those of release 1.0. Its
+views carry the cell name bunburia_ftl8, so both designs can sit in one library, but the derivative
+needs a place of its own at the top.
 
 12.1 Figures
 ------------
@@ -579,8 +558,6 @@ of the derivative with the release bars, and R43b, the run over the window of a 
      - bunburia_ftl8
    * - Sign-off result
      - SIGNOFF PASS with the release bars (R43a)
-   * - Die outline
-     - 150.39 x 223.56 um (33,621.2 um2)
    * - Core outline
      - 148.23 x 221.40 um, 1.08 um inside the die on every side
    * - Placed cells
@@ -614,39 +591,14 @@ of the derivative with the release bars, and R43b, the run over the window of a 
 ---------------------
 
 The core is 2 wide to 3 high like the block's, sized by the block's rule from the derivative's own
-netlist. Each interface keeps its edge, layer and pin count of section 4.1, at the positions given
-in the table below, read from the derivative's abstract (``build/ftl8/views/bunburia_ftl8.lef``).
-Positions are in the derivative's own coordinates, with the origin at the die's lower left corner.
+netlist. Each interface keeps the edge, layer and pin count that it has in the block, at positions
+of its own, and every third M7 track is reserved as in section 4.2. The die outline, pins, open
+reserved tracks and power straps are read from the derivative's abstract and given below.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 12 58
+.. include:: generated/pins_bunburia_ftl8.rst
 
-   * - Pins
-     - Layer
-     - Span
-   * - West, pilot\_ (263)
-     - M4
-     - y = 75.32 to 163.26 um
-   * - East, fe_c0\_ and eq_c0\_ (86)
-     - M4
-     - y = 115.84 to 176.99 um
-   * - East, eq_valid and fe_update
-     - M4
-     - y = 112.38 and 102.59 um
-   * - East, fe_c1\_ and eq_c1\_ (86)
-     - M4
-     - y = 40.09 to 88.67 um
-   * - South, ring, scan, clocks and resets (148)
-     - M5
-     - x = 113.72 to 149.63 um
-   * - VDD and VSS
-     - M9
-     - 15 straps each, 1.6 um wide, at a pitch of 10.8 um
-
-Every third M7 track is reserved as in section 4.2, 778 tracks in all, and the abstract keeps each
-of them clear. ``make ftl8-abstract-compare`` compares the current abstract, shape for shape, with
-the abstract of the freeze layout kept in ``release/1.5/``.
+``make ftl8-abstract-compare`` compares the current abstract, shape for shape, with the abstract of
+the freeze layout kept in ``release/1.5/``.
 
 12.3 Macros
 -----------
