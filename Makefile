@@ -35,6 +35,7 @@ include derivative.mk
 include start_idle.mk
 include bench8.mk
 include tables.mk
+include gds_compare.mk
 
 # The derivative's top is the block's, renamed and at LANES = 8
 # (scripts/derive_top.py); every unit below it is shared.
@@ -233,6 +234,27 @@ check-layout-fails:
 		grep FAIL $(BUILD)/check/damaged.log; echo "check-layout refused the damaged layout, as it must"; \
 	fi
 
+# A copy of the final layout with an M7 supply strap on a reserved track
+# of the west die margin must be refused.
+MARGIN_TRACK := 528
+
+.PHONY: check-layout-margin-fails
+check-layout-margin-fails: finish
+	@mkdir -p $(BUILD)/check
+	awk '/^SPECIALNETS/ { inside = 1 } \
+		inside && !done && / NEW M7 [0-9]+ \+ SHAPE STRIPE / { \
+			line = $$0; sub(/\( [0-9]+ /, "( $(MARGIN_TRACK) ", line); sub(/\) \( [0-9]+ /, ") ( $(MARGIN_TRACK) ", line); \
+			print line; done = 1 } \
+		{ print } END { exit !done }' $(PNR)/6_final.def > $(BUILD)/check/margin.def
+	@if $(call CHECK,$(BUILD)/check/margin.def) > $(BUILD)/check/margin.log 2>&1; then \
+		echo "check-layout accepted an M7 strap on a reserved track of the die margin"; exit 1; \
+	elif grep -q 'FAIL.*1 shapes of the block on reserved M7 tracks' $(BUILD)/check/margin.log; then \
+		grep FAIL $(BUILD)/check/margin.log; echo "check-layout refused the strap in the die margin, as it must"; \
+	else \
+		grep FAIL $(BUILD)/check/margin.log; tail -5 $(BUILD)/check/margin.log; \
+		echo "check-layout failed, but not on the strap in the die margin"; exit 1; \
+	fi
+
 # ================================================================
 # Function and constraints
 # ================================================================
@@ -308,13 +330,13 @@ ci:
 	scripts/run_steps.sh $(BUILD)/ci model-test function lanes order-fails order-margin order-margin-fails \
 		pacing-fails fifo-mutant history-hold \
 		history-hold-fails window-fails revision-ties revision-ties-fails revision-bench-fails abstract-tables abstract-tables-fails flow-ci flow-ci-fails \
-		check-layout check-layout-fails early check-final check-layout-unchained-fails spares spares-fails \
+		check-layout check-layout-fails early check-final check-layout-margin-fails check-layout-unchained-fails spares spares-fails \
 		revision-ties-final revision-ties-final-fails sram-clocks sram-clocks-fails equiv abstract-compare \
 		abstract-compare-fails model-budgets model-budgets-fails macro-power-fails mbist-faults mbist-faults-fails \
 		mbist-reset-fails start-idle start-idle-fails block-unchanged block-unchanged-fails derived-top \
 		derived-top-fails derived-bench ftl8-function ftl8-lanes-fails ftl8-order8-fails ftl8-order-margin \
 		ftl8-order-margin-fails ftl8-fifo8-mutant ftl8-window-fails ftl8-mbist-reset-fails xprop-ftl8 \
-		ftl8-flow-ci ftl8-early ftl8-check-final ftl8-equiv
+		ftl8-flow-ci ftl8-early ftl8-check-final ftl8-check-layout-margin-fails ftl8-equiv
 
 # Only SIGNOFF PASS counts here; an open or failed run fails the target.
 # Each design holds its frozen layout (frozen-start). The whole runs of
@@ -329,12 +351,13 @@ signoff:
 	scripts/run_steps.sh $(BUILD)/signoff-steps model-test lanes order-fails order-margin order-margin-fails \
 		pacing-fails fifo-mutant \
 		head-mode-mutant history-hold history-hold-fails window-fails revision-ties revision-ties-fails \
-		revision-bench-fails finish check-final check-layout-unchained-fails spares spares-fails \
+		revision-bench-fails finish check-final check-layout-margin-fails check-layout-unchained-fails spares spares-fails \
 		revision-ties-final revision-ties-final-fails sram-clocks sram-clocks-fails equiv scan-sim xprop \
 		mbist-faults mbist-faults-fails mbist-reset-fails start-idle start-idle-fails views views-fails \
 		abstract-compare abstract-compare-fails abstract-tables abstract-tables-fails model-budgets model-budgets-fails \
 		loop-report macro-power-fails \
-		signoff-run macro-power mbist-signoff metal-eco-fails metal-signoff block-unchanged block-unchanged-fails
+		gds-compare gds-compare-fails signoff-run macro-power mbist-signoff metal-eco-fails metal-signoff block-unchanged \
+		block-unchanged-fails
 
 clean:
 	rm -rf $(SYNTH) $(PNR) $(BUILD)/check

@@ -109,8 +109,17 @@ $(VIEWS)/views.ok: $(VIEW_FILES) scripts/check_views.tcl scripts/view_load.tcl f
 	@touch $@
 	@ls -l $(VIEW_FILES)
 
-# Two damaged copies must be refused: one whose slow model keeps only its
-# single-bit pins, and one whose abstract lost its M3 obstruction.
+# Three damaged copies must be refused: one whose slow model keeps only its
+# single-bit pins, one whose abstract lost its M3 obstruction, and one with
+# the abstract of the last release, whose M7 obstruction covers the
+# reserved tracks in the west die margin.
+ifeq ($(TOP),bunburia_ftl8)
+MARGIN_VERSION := 1.5
+else
+MARGIN_VERSION := 1.1
+endif
+MARGIN_ABSTRACT := release/$(MARGIN_VERSION)/$(TOP).lef
+
 views-fails: $(VIEWS)/views.ok
 	@mkdir -p $(VIEWS)/damaged $(VIEWS)/damaged_abstract
 	cp $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_ff.lib $(VIEW_SDC_FILES) $(VIEWS)/damaged/
@@ -122,24 +131,25 @@ views-fails: $(VIEWS)/views.ok
 		!(inside && layer == "M3" && $$1 == "RECT" && !removed++)' $(VIEWS)/$(TOP).lef \
 		> $(VIEWS)/damaged_abstract/$(TOP).lef
 	$(call refuse,$(VIEWS)/damaged_abstract,^FAIL: M3 obstructions leave the die open,the abstract without an M3 obstruction)
+	@mkdir -p $(VIEWS)/margin_abstract
+	cp $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib $(VIEW_SDC_FILES) $(VIEWS)/margin_abstract/
+	cp $(MARGIN_ABSTRACT) $(VIEWS)/margin_abstract/$(TOP).lef
+	$(call refuse,$(VIEWS)/margin_abstract,^FAIL: M7 obstructions close reserved tracks,the release $(MARGIN_VERSION) abstract that closes the west margin's reserved tracks)
 
 # ================================================================
 # Abstract against the frozen release
 # ================================================================
 
 # The block's pins and outline are those of release 1.1, the derivative's
-# those of its RTL freeze, which release 1.5 and later keep.
-ifeq ($(TOP),bunburia_ftl8)
-ABSTRACT_VERSION := 1.5
-ABSTRACT_RELEASE := d15ae68
-ABSTRACT_SOURCE  := the derivative's RTL freeze
+# those of its RTL freeze. Release 1.6 keeps them and opens the reserved
+# M7 tracks in the die margins, so both references are its own.
+ABSTRACT_VERSION := 1.6
+ABSTRACT_RELEASE ?= $(shell git rev-parse --short HEAD)
+ABSTRACT_SOURCE  := release 1.6
 ABSTRACT_LAYOUT  := that commit
+ifeq ($(TOP),bunburia_ftl8)
 ABSTRACT_TARGET  := ftl8-abstract-reference
 else
-ABSTRACT_VERSION := 1.1
-ABSTRACT_RELEASE := 77b9a2f
-ABSTRACT_SOURCE  := release 1.1
-ABSTRACT_LAYOUT  := that release
 ABSTRACT_TARGET  := abstract-reference
 endif
 ABSTRACT_REFERENCE := release/$(ABSTRACT_VERSION)/$(TOP).lef

@@ -257,26 +257,32 @@ source [file join [file dirname [info script]] pdn.tcl]
 # Reserved tracks
 # ================================================================
 
-# Every third M7 track from the core's west edge belongs to the buses
-# that cross the block, so each carries a full-height obstruction. They
-# go in after the grid, which would otherwise shift its M7 straps off the
-# tracks to keep clear of them.
+# Every third M7 track belongs to the buses that cross the block, so each
+# carries a full-height obstruction. The pattern takes its phase from the
+# first track at the core's west edge and runs over the whole die, die
+# margins included, so that the buses cross both edges alike. The
+# obstructions go in after the grid, which would otherwise shift its M7
+# straps off the tracks to keep clear of them.
 set tech  [ord::get_db_tech]
 set layer [$tech findLayer $reserved_layer]
 set grid  [$block findTrackGrid $layer]
 set half_width [expr {[$layer getWidth] / 2}]
-set track 0
+set tracks [$grid getGridX]
+set first 0
+while {[lindex $tracks $first] < [$core xMin]} { incr first }
 set reserved_count 0
-foreach x [$grid getGridX] {
-    if {$x < [$core xMin]} continue
-    if {$track % $reserved_every == 0} {
+set margin_count 0
+set track 0
+foreach x $tracks {
+    if {($track - $first) % $reserved_every == 0} {
         odb::dbObstruction_create $block $layer [expr {$x - $half_width}] [$die yMin] \
             [expr {$x + $half_width}] [$die yMax]
         incr reserved_count
+        if {$x < [$core xMin] || $x > [$core xMax]} { incr margin_count }
     }
     incr track
 }
-puts "floorplan: $reserved_count reserved $reserved_layer tracks"
+puts "floorplan: $reserved_count reserved $reserved_layer tracks, $margin_count of them in the die margins"
 
 # ================================================================
 # Scan flops

@@ -183,14 +183,25 @@ if {[catch {
     set m7    [$tech findLayer $reserved_layer]
     set grid  [$block findTrackGrid $m7]
     set band  [expr {[$m7 getWidth] / 2}]
+    # Every third track over the whole die, margins included, in the
+    # phase of the first track at the core's west edge
+    set tracks [$grid getGridX]
+    set first 0
+    while {[lindex $tracks $first] < [$core xMin]} { incr first }
     set reserved {}
+    set margin 0
     set track 0
-    foreach x [$grid getGridX] {
-        if {$x < [$core xMin]} continue
-        if {$track % $reserved_every == 0} { lappend reserved $x }
+    foreach x $tracks {
+        if {($track - $first) % $reserved_every == 0} {
+            lappend reserved $x
+            if {$x < [$core xMin] || $x > [$core xMax]} { incr margin }
+        }
         incr track
     }
-    puts "[llength $reserved] reserved $reserved_layer tracks"
+    if {[lindex $reserved 0] - [$die xMin] >= $reserved_every * [lindex [$grid getGridPatternX 0] 2]} {
+        fail "the first reserved track lies [expr {[lindex $reserved 0] - [$die xMin]}] dbu from the west die edge"
+    }
+    puts "[llength $reserved] reserved $reserved_layer tracks, $margin in the die margins"
     proc on_reserved {x0 x1} {
         upvar reserved reserved band band
         foreach x $reserved {

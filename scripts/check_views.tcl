@@ -115,9 +115,10 @@ if {$master ne "NULL"} {
             continue
         }
 
-        # The reserved tracks are every third track from the core's west
-        # edge, on the kit's track grid, and each must stay clear by one
-        # spacing on both sides. The rest of the die must be obstructed.
+        # The reserved tracks are every third track of the kit's grid over
+        # the whole die, in the phase of the first track at the core's west
+        # edge, and each must stay clear by one spacing on both sides. The
+        # rest of the die must be obstructed.
         set tracks_file [open $platform_dir/openRoad/make_tracks.tcl]
         set grid [regexp -inline -line "^make_tracks $name -x_offset (\\S+) -x_pitch (\\S+)" [read $tracks_file]]
         close $tracks_file
@@ -130,6 +131,7 @@ if {$master ne "NULL"} {
         set clear   [expr {[$layer getWidth] / 2 + [$layer getPitch] - [$layer getWidth]}]
         set west    [expr {round($core_margin * $unit)}]
         set first   [expr {$offset + $pitch * int(ceil(double($west - $offset) / $pitch))}]
+        while {$first - $pitch * $reserved_every >= 0} { incr first [expr {-$pitch * $reserved_every}] }
         set corridors {}
         for {set x $first} {$x <= $width} {incr x [expr {$pitch * $reserved_every}]} {
             lappend corridors [odb::newSetFromRect [expr {$x - $clear}] 0 [expr {$x + $clear}] $height]

@@ -72,18 +72,38 @@ foreach layer [$tech getLayers] {
 # The writer merges all M7 metal into one blockage over the die, which
 # would close the reserved tracks to the buses crossing above. The M7
 # blockage is drawn as strips over the block's own tracks instead, each
-# kept one spacing away from the reserved ones.
-set spacing [expr {[$reserved getPitch] - [$reserved getWidth]}]
+# kept one spacing away from the reserved ones. The reserved tracks are
+# taken from the track grid over the whole die, in the phase of the first
+# track at the core's west edge, and each must carry the floorplan's
+# obstruction.
+set spacing    [expr {[$reserved getPitch] - [$reserved getWidth]}]
+set half_width [expr {[$reserved getWidth] / 2}]
+set core       [$block getCoreArea]
+set grid_x     [[$block findTrackGrid $reserved] getGridX]
+set first 0
+while {[lindex $grid_x $first] < [$core xMin]} { incr first }
 
-set tracks {}
+set blocked {}
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    if {[$box getTechLayer] eq $reserved} {
-        lappend tracks [list [$box xMin] [$box xMax]]
+    if {[$box getTechLayer] eq $reserved} { lappend blocked [expr {([$box xMin] + [$box xMax]) / 2}] }
+}
+set tracks {}
+set unblocked 0
+set track 0
+foreach x $grid_x {
+    if {($track - $first) % $reserved_every == 0} {
+        lappend tracks [list [expr {$x - $half_width}] [expr {$x + $half_width}]]
+        if {$x ni $blocked} { incr unblocked }
     }
+    incr track
 }
 if {[llength $tracks] == 0} {
-    puts "ERROR: no reserved $reserved_layer tracks in the database"
+    puts "ERROR: no reserved $reserved_layer tracks on the track grid"
+    exit 1
+}
+if {$unblocked} {
+    puts "ERROR: $unblocked reserved $reserved_layer tracks carry no obstruction in the database"
     exit 1
 }
 
