@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------
-# derivative.mk : the block held to release 1.4, and the derivative
+# derivative.mk : both designs held to their release digests
 # ----------------------------------------------------------------
 
 .PHONY: block-unchanged block-unchanged-fails
@@ -8,10 +8,11 @@
 # The block stays as released
 # ================================================================
 
-# The two-lane block rebuilt from these sources must give release 1.4's
-# synthesized netlist and final DEF, byte for byte. The digests are those
-# of the release 1.4 build.
-RELEASED_DIGESTS := release/1.4/bunburia_ftl.sha256
+# The two-lane block rebuilt from these sources must give the synthesized
+# netlist and final DEF of release 1.6, byte for byte. The digests are
+# those of the release 1.6 build.
+RELEASE_DIGESTS  := release/1.6
+RELEASED_DIGESTS := $(RELEASE_DIGESTS)/bunburia_ftl.sha256
 
 block-unchanged:
 	$(MAKE) DESIGN=bunburia_ftl finish
@@ -39,19 +40,16 @@ block-unchanged-fails:
 
 .PHONY: release-digests derivative-unchanged
 
-# Written from the builds of a release and committed. The block is not
-# respun in release 1.5, so its digests must equal release 1.4's.
-RELEASE_DIGESTS := release/1.5
-
+# Written from the builds of a release and committed. Release 1.6 respins
+# both designs, so the digests are new.
 release-digests:
 	@mkdir -p $(RELEASE_DIGESTS)
 	cd build && sha256sum synth/bunburia_ftl.v pnr/6_final.def > $(abspath $(RELEASE_DIGESTS))/bunburia_ftl.sha256
 	cd build/ftl8 && sha256sum synth/bunburia_ftl8.v pnr/6_final.def > $(abspath $(RELEASE_DIGESTS))/bunburia_ftl8.sha256
-	cmp $(RELEASED_DIGESTS) $(RELEASE_DIGESTS)/bunburia_ftl.sha256
 	@cat $(RELEASE_DIGESTS)/*.sha256
 
 # The derivative rebuilt from these sources must give the netlist and
-# final DEF of release 1.5.
+# final DEF of release 1.6.
 derivative-unchanged:
 	$(MAKE) DESIGN=bunburia_ftl8 finish
 	cd build/ftl8 && sha256sum --strict -c $(abspath $(RELEASE_DIGESTS))/bunburia_ftl8.sha256
@@ -70,11 +68,11 @@ derivative-unchanged:
 signoff-ftl8:
 	scripts/run_steps.sh build/ftl8/signoff-steps derived-top derived-top-fails derived-bench \
 		ftl8-lanes-fails ftl8-order8-fails ftl8-order-margin ftl8-order-margin-fails ftl8-fifo8-mutant \
-		ftl8-window-fails ftl8-mbist-reset-fails ftl8-finish ftl8-check-final ftl8-scan-sim ftl8-equiv \
+		ftl8-window-fails ftl8-mbist-reset-fails ftl8-finish ftl8-check-final ftl8-check-layout-margin-fails ftl8-scan-sim ftl8-equiv \
 		ftl8-spares ftl8-spares-fails ftl8-sram-clocks ftl8-revision-ties ftl8-revision-ties-final ftl8-mbist-faults \
 		ftl8-views ftl8-views-fails ftl8-abstract-compare ftl8-abstract-compare-fails ftl8-model-budgets \
 		ftl8-model-budgets-fails ftl8-loop-report xprop-ftl8 ftl8-signoff-run ftl8-macro-power-fails \
-		ftl8-macro-power ftl8-mbist-signoff ftl8-metal-eco-fails ftl8-metal-signoff derivative-unchanged \
+		ftl8-gds-compare ftl8-macro-power ftl8-mbist-signoff ftl8-metal-eco-fails ftl8-metal-signoff derivative-unchanged \
 		block-unchanged
 
 # Committed, so it is drawn only when asked for: the derivative's final

@@ -7,7 +7,7 @@ METAL_SRC     := $(METAL)/src
 METAL_SYNTH   := $(METAL)/synth
 METAL_BASE    ?= $(PNR)
 METAL_TREE    ?= .
-METAL_CHANGES ?= eco/release-1.4.changes
+METAL_CHANGES ?= eco/release-1.6.changes
 METAL_CONFIG  := signoff/$(TOP)_metal.toml
 METAL_SIGNOFF ?= $(SIGNOFF_OUT)/metal
 

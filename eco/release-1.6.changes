@@ -1,11 +1,11 @@
 # ----------------------------------------------------------------
-# release-1.4.changes : metal revision 1 of release 1.4
+# release-1.6.changes : metal revision 1 of release 1.6
 # ----------------------------------------------------------------
 # One line a change, instance names as the netlist writes them:
 #   swap INSTANCE PIN INSTANCE PIN    the two pins exchange their nets
 #   disconnect INSTANCE PIN           the pin leaves its net
 #   connect NET INSTANCE PIN          a free pin joins NET
-# The RTL and bench side of the change is release-1.4.patch.
+# The RTL and bench side of the change is release-1.6.patch.
 
 # ID bit 0 goes from 0 to 1: its net into the read mux moves from the
 # pair's TIELO to its TIEHI, and the TIELO takes the TIEHI's open net.
