@@ -332,7 +332,8 @@ ci:
 		history-hold-fails window-fails revision-ties revision-ties-fails revision-bench-fails abstract-tables abstract-tables-fails flow-ci flow-ci-fails \
 		check-layout check-layout-fails early check-final check-layout-margin-fails check-layout-unchained-fails spares spares-fails \
 		revision-ties-final revision-ties-final-fails sram-clocks sram-clocks-fails equiv abstract-compare \
-		abstract-compare-fails model-budgets model-budgets-fails macro-power-fails mbist-faults mbist-faults-fails \
+		abstract-compare-fails model-budgets model-budgets-fails model-budgets-allowance-fails insertion-delays \
+		insertion-delays-fails macro-power-fails mbist-faults mbist-faults-fails \
 		mbist-reset-fails start-idle start-idle-fails block-unchanged block-unchanged-fails derived-top \
 		derived-top-fails derived-bench ftl8-function ftl8-lanes-fails ftl8-order8-fails ftl8-order-margin \
 		ftl8-order-margin-fails ftl8-fifo8-mutant ftl8-window-fails ftl8-mbist-reset-fails xprop-ftl8 \
@@ -355,6 +356,7 @@ signoff:
 		revision-ties-final revision-ties-final-fails sram-clocks sram-clocks-fails equiv scan-sim xprop \
 		mbist-faults mbist-faults-fails mbist-reset-fails start-idle start-idle-fails views views-fails \
 		abstract-compare abstract-compare-fails abstract-tables abstract-tables-fails model-budgets model-budgets-fails \
+		model-budgets-allowance-fails insertion-delays insertion-delays-fails \
 		loop-report macro-power-fails \
 		gds-compare gds-compare-fails signoff-run macro-power mbist-signoff metal-eco-fails metal-signoff block-unchanged \
 		block-unchanged-fails

@@ -213,7 +213,7 @@ abstract-reference:
 # Port budgets on the timing models
 # ================================================================
 
-.PHONY: model-budgets model-budgets-fails
+.PHONY: model-budgets model-budgets-fails model-budgets-allowance-fails
 
 # The functional constraints without the sign-off helpers, whose
 # at_mean_arrival the check supplies, and with the port driver on the
@@ -229,22 +229,48 @@ $(VIEWS)/budget.sdc: constraints/func.sdc
 $(VIEWS)/budget_top.v: $(VIEWS)/$(TOP).v scripts/model_wrapper.py
 	python3 scripts/model_wrapper.py $< --top $(TOP) --wrapper budget_top --output $@
 
-# budgets CORNER,MODEL,SDC,REPORT: every budgeted port of the model timed
-# and met at one corner.
+# The chip's clock tree need not track the block's between corners. The
+# allowance moves each neighbour's clock at FF off the block's mean by
+# this share (percent) of the block's FF mean register clock arrival,
+# early and late.
+BUDGET_TRACKING      := 10
+BUDGET_TRACKING_WIDE := 60
+BUDGET_WIDE          := $(VIEWS)/budgets_wide
+
+# budgets CORNER,MODEL,SDC,REPORT[,TABLE,TRACKING]: every budgeted port of
+# the model timed and met at one corner, with the neighbours' clocks at
+# the block's mean. With a TABLE, every slack of both checks goes there,
+# at FF also with the neighbours' clocks early and late by TRACKING.
 # The driving cell of the constraints comes from the kit's RVT buffers.
 budgets = MODEL_CORNER=$(1) MODEL_LIBERTY=$(VIEWS)/$(TOP)_$(2).lib MODEL_CLOCKS=$(VIEWS)/$(TOP)_$(2)_clocks.txt \
 	MODEL_DRIVER=$(KIT_NLDM)/asap7sc7p5t_INVBUF_RVT_$(if $(filter ss,$(2)),SS,FF)_nldm_220122.lib.gz \
 	MODEL_WRAPPER=$(VIEWS)/budget_top.v MODEL_SDC=$(3) MODEL_REPORT=$(4) \
+	$(if $(5),MODEL_TABLE=$(5) MODEL_TRACKING=$(6) MODEL_PLACEMENTS="$(if $(filter ss,$(2)),balanced,early balanced late)") \
 	$(LAYOUT) scripts/check_model_budgets.tcl
 
-model-budgets: $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib $(VIEWS)/$(TOP)_ss_clocks.txt $(VIEWS)/$(TOP)_ff_clocks.txt \
-		$(VIEWS)/budget.sdc $(VIEWS)/budget_top.v scripts/check_model_budgets.tcl
-	$(call budgets,slow,ss,$(VIEWS)/budget.sdc,$(VIEWS)/budgets_ss.txt) > $(VIEWS)/budgets_ss.log 2>&1 \
-		|| { tail -20 $(VIEWS)/budgets_ss.log; exit 1; }
-	$(call budgets,fast,ff,$(VIEWS)/budget.sdc,$(VIEWS)/budgets_ff.txt) > $(VIEWS)/budgets_ff.log 2>&1 \
-		|| { tail -20 $(VIEWS)/budgets_ff.log; exit 1; }
-	@grep -h '^model budgets' $(VIEWS)/budgets_ss.log $(VIEWS)/budgets_ff.log
+# allowance FOLDER,TRACKING: the sessions of both corners, with their
+# reports and tables in FOLDER.
+define allowance
+	@mkdir -p $(1)
+	$(call budgets,slow,ss,$(VIEWS)/budget.sdc,$(1)/budgets_ss.txt,$(1)/budget_table_ss.txt,$(2)) > $(1)/budgets_ss.log 2>&1 \
+		|| { tail -20 $(1)/budgets_ss.log; exit 1; }
+	$(call budgets,fast,ff,$(VIEWS)/budget.sdc,$(1)/budgets_ff.txt,$(1)/budget_table_ff.txt,$(2)) > $(1)/budgets_ff.log 2>&1 \
+		|| { tail -20 $(1)/budgets_ff.log; exit 1; }
+	@grep -h '^model budgets\|^placements' $(1)/budgets_ss.log $(1)/budgets_ff.log
+endef
+
+BUDGET_INPUTS := $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib $(VIEWS)/$(TOP)_ss_clocks.txt $(VIEWS)/$(TOP)_ff_clocks.txt \
+	$(VIEWS)/budget.sdc $(VIEWS)/budget_top.v scripts/check_model_budgets.tcl scripts/budget_allowance.py
+
+# The balanced check fails on a missed budget. A port that only the
+# allowance takes below zero is listed with the budget the chip must hold.
+model-budgets: $(BUDGET_INPUTS)
+	$(call allowance,$(VIEWS),$(BUDGET_TRACKING))
 	@sort -k3 -g $(VIEWS)/budgets_ss.txt | head -3; sort -k3 -g $(VIEWS)/budgets_ff.txt | head -3
+	python3 scripts/budget_allowance.py --design $(TOP) --tracking $(BUDGET_TRACKING) \
+		--slow $(VIEWS)/budget_table_ss.txt --fast $(VIEWS)/budget_table_ff.txt \
+		--allowance $(VIEWS)/budgets_allowance.txt --groups $(VIEWS)/budget_groups.txt
+	@cat $(VIEWS)/budget_groups.txt; echo; cat $(VIEWS)/budgets_allowance.txt
 
 # A copy of the constraints that gives the pilot inputs 500 ps in place of
 # 270 must be refused at SS.
@@ -257,6 +283,51 @@ model-budgets-fails: $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ss_clocks.txt $(VIEW
 		grep -m 3 '^pilot_t.* max *-' $(VIEWS)/budgets_damaged.txt; echo "model-budgets refused the late pilot inputs, as it must"; \
 	else \
 		tail -20 $(VIEWS)/budgets_damaged.log; echo "model-budgets failed, but not on the pilot inputs"; exit 1; \
+	fi
+
+# An allowance far wider than the chip's tree needs must take hold ports
+# below zero and list each with a chip budget.
+model-budgets-allowance-fails: $(BUDGET_INPUTS)
+	$(call allowance,$(BUDGET_WIDE),$(BUDGET_TRACKING_WIDE))
+	@if python3 scripts/budget_allowance.py --design $(TOP) --tracking $(BUDGET_TRACKING_WIDE) --expect-listed \
+			--slow $(BUDGET_WIDE)/budget_table_ss.txt --fast $(BUDGET_WIDE)/budget_table_ff.txt \
+			--allowance $(BUDGET_WIDE)/budgets_allowance.txt --groups $(BUDGET_WIDE)/budget_groups.txt; then \
+		head -12 $(BUDGET_WIDE)/budgets_allowance.txt; \
+		echo "an allowance of $(BUDGET_TRACKING_WIDE)% listed ports with their chip budgets, as it must"; \
+	else \
+		echo "an allowance of $(BUDGET_TRACKING_WIDE)% listed no port, or one without its chip budget"; exit 1; \
+	fi
+
+# ================================================================
+# Clock insertion delays
+# ================================================================
+
+# Each corner's view session writes its own clock file; the table takes
+# both. ring_clk drives no SRAM macro in either design.
+INSERTION_CLOCKS   := $(VIEWS)/$(TOP)_ss_clocks.txt $(VIEWS)/$(TOP)_ff_clocks.txt
+INSERTION_NO_MACRO := ring_clk
+insertion_delays = python3 scripts/insertion_delays.py --design $(TOP) --slow $(1) --fast $(2) \
+	$(INSERTION_NO_MACRO:%=--no-macro %) --source "final layout of the sources of commit $(LAYOUT_COMMIT)" --output $(3)
+
+.PHONY: insertion-delays insertion-delays-fails
+
+insertion-delays: $(INSERTION_CLOCKS) scripts/insertion_delays.py
+	$(call insertion_delays,$(word 1,$(INSERTION_CLOCKS)),$(word 2,$(INSERTION_CLOCKS)),$(VIEWS)/insertion_delays.txt)
+	@cat $(VIEWS)/insertion_delays.txt
+
+# The FF clock file without its macro row must be refused.
+insertion-delays-fails: $(INSERTION_CLOCKS) scripts/insertion_delays.py
+	@mkdir -p $(VIEWS)/damaged_clocks
+	grep -v '^core_clk *macros' $(word 2,$(INSERTION_CLOCKS)) > $(VIEWS)/damaged_clocks/$(TOP)_ff_clocks.txt
+	@! cmp -s $(word 2,$(INSERTION_CLOCKS)) $(VIEWS)/damaged_clocks/$(TOP)_ff_clocks.txt \
+		|| { echo "insertion-delays-fails: the macro row was not found"; exit 1; }
+	@if $(call insertion_delays,$(word 1,$(INSERTION_CLOCKS)),$(VIEWS)/damaged_clocks/$(TOP)_ff_clocks.txt,$(VIEWS)/damaged_clocks/insertion_delays.txt) \
+			> $(VIEWS)/damaged_clocks/insertion_delays.log 2>&1; then \
+		echo "insertion-delays accepted a clock file without its macro row"; exit 1; \
+	elif grep -q '^FAIL: core_clk macros at FF: no row' $(VIEWS)/damaged_clocks/insertion_delays.log; then \
+		cat $(VIEWS)/damaged_clocks/insertion_delays.log; echo "insertion-delays refused the missing macro row, as it must"; \
+	else \
+		cat $(VIEWS)/damaged_clocks/insertion_delays.log; echo "insertion-delays failed, but not on the macro row"; exit 1; \
 	fi
 
 # ================================================================

@@ -15,22 +15,46 @@ write_timing_model -corner $corner -library_name $::env(VIEW_LIBRARY) -cell_name
     $::env(VIEW_LIBERTY)
 
 # ================================================================
-# Mean register clock arrival
+# Clock insertion delays
 # ================================================================
 
 # The port budgets count from the mean clock arrival at the registers,
-# which the timing model folds into its arcs. The budget check of the
-# models needs it at this corner.
+# which the timing model folds into its arcs. The budget check reads
+# that mean, and the insertion delay table takes every row.
 source [file join [file dirname [info script]] report_clocks.tcl]
-set out [open $::env(VIEW_CLOCKS) w]
-foreach clock {core_clk ring_clk} {
-    set latencies {}
-    foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
-        set latency [clock_latency $pin $clock $corner]
-        if {$latency ne ""} { lappend latencies $latency }
+
+set macro_clock_pins {}
+foreach master $macro_masters {
+    foreach cell [get_cells -quiet -filter "ref_name == $master" *] {
+        lappend macro_clock_pins [get_pins -of_objects $cell -filter "name == clk"]
     }
-    lassign [latency_figures $latencies] count low mean high
-    if {$count == 0} { error "write_timing_view: no register of $clock has a clock arrival" }
-    puts $out [format "%s %.3f %d" $clock $mean $count]
+}
+if {[llength $macro_clock_pins] == 0} { error "write_timing_view: no SRAM macro found" }
+
+set out [open $::env(VIEW_CLOCKS) w]
+puts $out "corner $corner"
+puts $out [format "%-9s %-10s %6s %9s %9s %9s" clock sinks count least mean greatest]
+foreach clock {core_clk ring_clk} {
+    set sinks [dict create \
+        registers [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] \
+        macros    $macro_clock_pins]
+    dict for {kind pins} $sinks {
+        set latencies {}
+        foreach pin $pins {
+            set latency [clock_latency $pin $clock $corner]
+            if {$latency ne ""} { lappend latencies $latency }
+        }
+        lassign [latency_figures $latencies] count low mean high
+        if {$kind eq "registers" && $count == 0} {
+            error "write_timing_view: no register of $clock has a clock arrival"
+        }
+
+        # A clock that reaches no macro gets dashes rather than zeros.
+        if {$count} {
+            puts $out [format "%-9s %-10s %6d %9.3f %9.3f %9.3f" $clock $kind $count $low $mean $high]
+        } else {
+            puts $out [format "%-9s %-10s %6d %9s %9s %9s" $clock $kind 0 - - -]
+        }
+    }
 }
 close $out
