@@ -109,11 +109,13 @@ endif
 	@cat $(SYNTH)/cell_counts.txt
 
 # The block's pins are those of the release 1.1 abstract, shape for
-# shape. The derivative's are placed by the floorplan's own rules.
+# shape, and the derivative's those of its RTL freeze, whose abstract
+# release 1.5 keeps. Placed by the floorplan's own rules, the derivative's
+# pins move with the netlist.
 ifeq ($(TOP),bunburia_ftl)
 PIN_ABSTRACT := release/1.1/$(TOP).lef
 else
-PIN_ABSTRACT :=
+PIN_ABSTRACT := release/1.5/$(TOP).lef
 endif
 
 floorplan: synth
