@@ -27,9 +27,10 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fak
 # Test mode
 # ================================================================
 
-# Shift: every scan flop takes SI, and scan_mode bypasses the reset
-# synchronizers and holds the clock gates open.
-set_case_analysis 1 [get_ports {scan_en scan_mode}]
+# scan_mode bypasses the reset synchronizers for the whole test and
+# changes only while both clocks are stopped, so it stays at 1 here.
+# scan_en is timed below.
+set_case_analysis 1 [get_ports scan_mode]
 
 # ================================================================
 # Port environment
@@ -70,6 +71,20 @@ set_input_delay  {*}$ring_edge -max 2000 $ring_scan_in
 set_input_delay  {*}$ring_edge -min 0    $ring_scan_in
 set_output_delay {*}$ring_edge -max 2000 $ring_scan_out
 set_output_delay {*}$ring_edge -min 0    $ring_scan_out
+
+# ================================================================
+# Scan enable
+# ================================================================
+
+# scan_en takes the budget of scan_in against each clock, since it
+# reaches scan flops and clock gates of both. Each clock's own flops and
+# gates get setup and hold from its delay. The paths into the other
+# clock fall under the crossing bound below (10 ns, no hold).
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$core_edge -max 2000 $scan_enable
+set_input_delay {*}$core_edge -min 0    $scan_enable
+set_input_delay {*}$ring_edge -max 2000 -add_delay $scan_enable
+set_input_delay {*}$ring_edge -min 0    -add_delay $scan_enable
 
 # ================================================================
 # Functional ports
