@@ -25,6 +25,7 @@ include tools/tools.mk
 .DEFAULT_GOAL := all
 include checks.mk
 include views.mk
+include scan_enable.mk
 include eco.mk
 include power.mk
 include revision.mk
@@ -335,7 +336,7 @@ ci:
 		check-layout check-layout-fails early check-final check-layout-margin-fails check-layout-unchained-fails spares spares-fails \
 		revision-ties-final revision-ties-final-fails sram-clocks sram-clocks-fails equiv abstract-compare \
 		abstract-compare-fails model-budgets model-budgets-fails model-budgets-allowance-fails insertion-delays \
-		insertion-delays-fails macro-power-fails mbist-faults mbist-faults-fails \
+		insertion-delays-fails scan-enable scan-enable-fails macro-power-fails mbist-faults mbist-faults-fails \
 		mbist-reset-fails start-idle start-idle-fails block-unchanged block-unchanged-fails derived-top \
 		derived-top-fails derived-bench ftl8-function ftl8-lanes-fails ftl8-order8-fails ftl8-order-margin \
 		ftl8-order-margin-fails ftl8-fifo8-mutant ftl8-window-fails ftl8-mbist-reset-fails xprop-ftl8 \
@@ -358,7 +359,7 @@ signoff:
 		revision-ties-final revision-ties-final-fails sram-clocks sram-clocks-fails equiv scan-sim xprop \
 		mbist-faults mbist-faults-fails mbist-reset-fails start-idle start-idle-fails views views-fails \
 		abstract-compare abstract-compare-fails abstract-tables abstract-tables-fails model-budgets model-budgets-fails \
-		model-budgets-allowance-fails insertion-delays insertion-delays-fails \
+		model-budgets-allowance-fails insertion-delays insertion-delays-fails scan-enable scan-enable-fails \
 		loop-report macro-power-fails \
 		gds-compare gds-compare-fails signoff-run macro-power mbist-signoff metal-eco-fails metal-signoff block-unchanged \
 		block-unchanged-fails

@@ -72,6 +72,7 @@ signoff-ftl8:
 		ftl8-spares ftl8-spares-fails ftl8-sram-clocks ftl8-revision-ties ftl8-revision-ties-final ftl8-mbist-faults \
 		ftl8-views ftl8-views-fails ftl8-abstract-compare ftl8-abstract-compare-fails ftl8-model-budgets \
 		ftl8-model-budgets-fails ftl8-model-budgets-allowance-fails ftl8-insertion-delays ftl8-insertion-delays-fails \
+		ftl8-scan-enable ftl8-scan-enable-fails \
 		ftl8-loop-report xprop-ftl8 ftl8-signoff-run ftl8-macro-power-fails \
 		ftl8-gds-compare ftl8-macro-power ftl8-mbist-signoff ftl8-metal-eco-fails ftl8-metal-signoff derivative-unchanged \
 		block-unchanged
