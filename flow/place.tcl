@@ -43,6 +43,21 @@ source [file join [file dirname [info script]] spares.tcl]
 # and so does a scan output whose last flop also feeds logic.
 buffer_ports
 
+# Repair must keep the port buffers. A setup move removed those of ring
+# inputs that meet the in-place answer's logic, and rebuffered the port
+# nets with inverters. The clock pins feed their trees' roots instead.
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$bterm getName] in {core_clk ring_clk}} continue
+    foreach iterm [$net getITerms] {
+        [$iterm getInst] setDoNotTouch 1
+        incr port_buffers
+    }
+}
+puts "place: $port_buffers port buffers held"
+
 # scan_en and the resets reach every flop; the fanout limit gives them
 # buffer trees.
 set_max_fanout $max_fanout [current_design]
