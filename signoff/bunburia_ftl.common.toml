@@ -135,3 +135,12 @@ scheme = "reset"
 from   = ["core_rst_n", "ring_rst_n"]
 modes  = ["func"]
 reason = "both edges of each reset pass a synchronizer in the receiving domain"
+
+# The shift mode times scan_en, so its crossing search takes the flops'
+# functional inputs too, and there scan_mode routes the raw resets around
+# their synchronizers.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "in shift scan_mode bypasses the reset synchronizers by design, and the tester holds both resets high for the whole shift; shift.sdc bounds them by one shift period"
