@@ -10,8 +10,9 @@ rows V-1 to V-7 from closing the verification gaps of release 1.0 for release 1.
 PR-1 to PR-3 from the power plan of release 1.2, rows ER-1 to ER-5 from the plan of release 1.3 for
 metal-only changes, rows MB-1 to MB-5 from the plan of the memory test of release 1.4, and rows
 DV-1 to DV-4 from the plan of the eight-lane derivative bunburia_ftl8. Every case held and was
-fixed. The weaknesses found while the derivative was prepared for release 1.5, which are not
-fixed, are listed in a second table (RW-1 to RW-5). The named runs are those of the testbench,
+fixed. The faults that a reading of the hand-off of release 1.5 found are rows HO-1 to HO-5, each
+fixed in release 1.6. The weaknesses found while the derivative was prepared for release 1.5 and
+while release 1.6 was made, which are not fixed, are listed in a last table (RW-1 to RW-9). The named runs are those of the testbench,
 the parameter runs are started by ``scripts/run_lanes.sh``, and the four-state reset run is
 ``tb/xprop_tb.sv``.
 
@@ -389,7 +390,69 @@ the parameter runs are started by ``scripts/run_lanes.sh``, and the four-state r
        cells, and 95,472 counted by the sign-off run.
      - R36 (size figures and peak memory)
 
-The weaknesses of release 1.5 are given in the table below, each with the run that shows it.
+The hand-off of release 1.5 was then read as a chip team reads it before integration: the README,
+these documents, both modes' constraints, the abstract references, the sign-off configurations, the
+run records and the flow scripts. Nothing was run for that reading. Its faults are given in the
+table below with the release 1.6 fix and the check or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - HO-1
+     - Both abstracts obstruct M7 from x = 0 to 1.056 um over the full height, because the
+       floorplan started the reserved pattern at the core's west edge. The chip's buses cannot
+       cross at the five reserved tracks 0.144 + 0.192n um (n = 0 to 4), while the east margin's
+       tracks are open.
+     - Medium
+     - The floorplan obstructs every third M7 track over the whole die, in the phase of the core's
+       first track, and the abstract writer takes the tracks from the grid and leaves every one
+       open. The margin obstructions moved the placement, so both designs are respun and read ID
+       0x42461600, and each metal revision was made again on the new base.
+     - check-final and check-layout-margin-fails (both designs), views and views-fails (release
+       1.5's abstracts refused), abstract-compare against release/1.6, gds-compare (R47, R48)
+   * - HO-2
+     - The port budget check placed the neighbours' clock at the block's mean register arrival at
+       each corner, so it assumed that the chip's branch tracks the block's tree exactly between
+       SS and FF. No hand-off document gave the insertion delays.
+     - Medium
+     - Each view session writes the least, mean and greatest insertion delay to the registers and
+       SRAM clock pins of its corner. The budget check also times every port at FF with the
+       neighbours' clock early and late by 10 percent of the block's FF mean insertion delay, and
+       lists any port that this takes below zero with the budget the chip must then hold.
+     - model-budgets, model-budgets-allowance-fails, insertion-delays and their fails targets,
+       for both designs (R47, R48)
+   * - HO-3
+     - Both modes held scan_en and scan_mode constant, so only the layout's own bound limited the
+       scan_en tree of about 16,000 loads, and no figure gave the clock stop around a change.
+     - Medium
+     - The shift mode times scan_en to every scan enable and clock gate test enable against both
+       shift clocks, with the scan pins' budget. scan_mode stays held at 1, with its reason in the
+       SDC. make scan-enable reports both trees at SS and FF and the clock stop they need.
+     - The slack check of the whole sign-off runs in the shift mode, scan-enable and
+       scan-enable-fails, for both designs (R47, R48)
+   * - HO-4
+     - The derivative's notes gave 15 M9 straps of each supply where its abstract has 14, and the
+       block's placed fe_update between the cells' pin groups where its pin lies in cell 1's span.
+     - Low
+     - The pin, track and strap tables are written from the abstracts by
+       ``scripts/abstract_tables.py`` and included in the integration notes.
+     - abstract-tables and abstract-tables-fails (CI, make signoff)
+   * - HO-5
+     - The README gave DRC as 0 violations, while the sign-off command checked 66 of 330 windows of
+       the block and 74 of 368 of the derivative, and the antenna check was not applicable in every
+       release verdict.
+     - Medium
+     - Every DRC figure names the windows checked and says that the rest of the die was not. The
+       antenna row says that no antenna check ran, because the kit has no antenna rules.
+     - README, Bunburia-FTL Integration Notes section 2 and 12.1, the run table (R47, R48)
+
+The weaknesses of releases 1.5 and 1.6 are given in the table below, each with the run that shows it.
 
 .. list-table::
    :header-rows: 1
@@ -437,8 +500,43 @@ The weaknesses of release 1.5 are given in the table below, each with the run th
        for byte, so the frozen check holds trivially in release 1.5 and bites only on a later
        release.
      - Low
-     - The freeze is the interface that later releases keep.
-     - make ftl8-frozen-start, R43a
+     - Closed in release 1.6. The respun derivative differs from its freeze in every layer, and
+       its frozen check passes with the freeze's pins, pin order and outline (R48). A respun
+       floorplan that placed the pins by its own rules differed from the freeze in 1,106 pin
+       shapes, which the abstract comparison found, so the pins now come from the freeze abstract.
+     - make ftl8-frozen-start, R48, R51a
+   * - RW-6
+     - The tracking allowance of the port budgets is 10 percent of the block's FF mean register
+       insertion delay (16.4 ps on core_clk in the block). A chip tree that tracks the block's
+       worse than that between SS and FF is not covered, and the chip budgets that the check lists
+       beyond it are worked out from the slack, not timed again.
+     - Low
+     - The allowance is the one the hand-off states. No port of either design goes below zero
+       under it, the least hold margin being +7.7 ps (the derivative's scan_in, early placement).
+     - make model-budgets and model-budgets-allowance-fails, both designs (R47, R48)
+   * - RW-7
+     - scan_mode is held at 1 in the shift mode and 0 in func, so its tree is timed in no sign-off
+       mode. Its arrivals and the clock stop around a change rest on the project's own report.
+     - Low
+     - scan_mode changes only while both clocks are stopped, and the report gives the stop that it
+       needs (0.19 ns after the last edge and 0.43 ns before the next in the block).
+     - make scan-enable, ftl8-scan-enable
+   * - RW-8
+     - In the shift mode the raw resets reach the flops around their synchronizers, which the
+       crossing check takes as an 'other' crossing on its reason and does not verify.
+     - Low
+     - scan_mode bypasses the synchronizers by design, and the tester holds both resets high for
+       the whole shift. The shift constraints bound the resets by one shift period.
+     - The crossings check of R47 and R48 (4,067 unlisted crossings before the entry), and of the
+       release runs
+   * - RW-9
+     - The sign-off DRC deck checks a sample of windows, 66 of 330 of the block and 74 of 368 of
+       the derivative, and the rest of the die is not checked. No antenna check runs, because the
+       kit has no antenna rules.
+     - Medium
+     - These are the sign-off command's own limits on this kit. The router reports no violation
+       over the whole die, which is the router's own rule check and not the kit's deck.
+     - The drc and antenna items of every whole run (R47, R48, R50, R51)
 
 Every named run passes on the two-lane RTL of release 1.4, in the bench of the whole sign-off run
 R32 and in the gate simulations of its final netlist, and on the eight-lane derivative's RTL,

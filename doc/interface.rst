@@ -497,7 +497,7 @@ indexes are never acknowledged. Unused bits read 0, and writes to them are ignor
    * - 0x000
      - ID
      - RO
-     - 0x42461400
+     - 0x42461600
      - Block identity and release
    * - 0x001
      - CONTROL
@@ -589,8 +589,9 @@ ID[15:0] gives the release, so software can tell which behaviour the block has. 
 read 0x42460001, which the release encoding never gives, since its major number is at least 1.
 Release 1.3 reads 0x42461300, and release 1.4, which adds the memory test, reads 0x42461400.
 Release 1.5 changes no behaviour and adds the derivative, so the block and bunburia_ftl8 both read
-0x42461400, and STATUS.EXTRA_LANES tells them apart. A metal revision changes only METAL, so
-release 1.3 after its first metal-only fix reads 0x42461301. Each
+0x42461400, and STATUS.EXTRA_LANES tells them apart. Release 1.6 respins both designs with new
+reserved tracks in the die margins and changes no behaviour, and both read 0x42461600. A metal
+revision changes only METAL, so release 1.3 after its first metal-only fix reads 0x42461301. Each
 ID[15:0] bit is driven by one of a pair of tie cells, and a metal revision moves the bit's net to
 the other cell of its pair (Bunburia-FTL Integration Notes, section 11).
 
@@ -624,7 +625,7 @@ The fields are given in the table below. Signed fields are two's complement.
    * - ID
      - [11:8]
      - MINOR
-     - Release minor number (4 in releases 1.4 and 1.5)
+     - Release minor number (4 in releases 1.4 and 1.5, 6 in release 1.6)
    * - ID
      - [7:0]
      - METAL

@@ -365,7 +365,10 @@ The two clocks are asynchronous to each other. The table below gives their perio
      - 5 ns (200 MHz)
      - 10 ns (100 MHz)
 
-In func, scan_en and scan_mode are 0. In shift, both are 1 and every chain shifts at 100 MHz.
+In func, scan_en and scan_mode are 0. In shift, both are 1 and every chain shifts at 100 MHz. Both
+change only while both clocks are stopped. From release 1.6 the shift mode times scan_en against
+each clock, with the scan pins' budget, to every scan enable and clock gate test enable, so the
+hand-off can state the clock stop that a change needs. scan_mode stays held at 1 there.
 
 6.2 Reset Synchronization
 -------------------------
@@ -980,12 +983,14 @@ count does not constrain the outline. No pin is placed on a reserved M7 track.
 10.4 Routing Layers and Power
 -----------------------------
 
-Signals are routed on M1 to M7. Every third M7 track, counted from the core's west edge, is reserved
-for the modem's sample buses crossing above. The M7 tracks are numbered from 0, starting with the
-first track at or east of the core's west edge, and every track whose number is a multiple of 3 is
-reserved. A reserved track carries no wire, pin, power strap or via landing of the block. M7 is
-vertical with a 64 nm pitch, so a 137 um core has about 2,140 M7 tracks, of which about 714 are
-reserved.
+Signals are routed on M1 to M7. Every third M7 track is reserved for the modem's sample buses
+crossing above. The M7 tracks are numbered from 0 at the first track at or east of the core's west
+edge, and numbered on in both directions over the whole die, die margins included. Every track
+whose number is a multiple of 3 is reserved. A reserved track carries no wire, pin, power strap,
+via landing or abstract obstruction of the block. M7 is vertical with a 64 nm pitch, so a 137 um
+core has about 2,140 M7 tracks, of which about 714 are reserved, and the die margins add a few
+more. Releases 1.0 to 1.5 reserved the tracks from the core's west edge only, which left the five
+reserved tracks of the 1.08 um west margin obstructed in the abstract; release 1.6 reserves them.
 
 M8 and M9 carry only the power grid, and the block's power pins are the M9 straps. The grid steps
 down to the rails through stacked vias that land on unreserved M7 tracks only. Static IR drop must
