@@ -22,9 +22,10 @@ gds   = "$pnr_dir/6_final.gds"
 
 # make ftl8-frozen-start rebuilds the layout of the derivative's RTL
 # freeze from its own commit; its pins and outline are kept from
-# release 1.5 on. They are fixed by the floorplan, and the start is the
-# freeze's floorplan because release 1.5 is the freeze's layout byte for
-# byte, which the check refuses as its own start.
+# release 1.5 on, and the floorplan reads the pins from the freeze's
+# abstract. The start is the freeze's floorplan, because release 1.5 was
+# the freeze's layout byte for byte, which the check refuses as its own
+# start.
 [frozen]
 start  = "build/ftl8/freeze/pnr/floorplan.def"
 keep   = ["pins", "pin_order", "outline"]

@@ -25,7 +25,7 @@ gds   = "$pnr_dir/6_final.gds"
 [frozen]
 start  = "build/release-1.0/pnr/6_final.def"
 keep   = ["pins", "pin_order", "outline"]
-reason = "release 1.5 keeps the outline and the pins of releases 1.0 to 1.4, so that the block takes the same place at the top"
+reason = "every release keeps the outline and the pins of release 1.0, so that the block takes the same place at the top"
 
 [power]
 workload = "test=ring,mbist"
