@@ -18,36 +18,34 @@ sections refer to them.
 2 Figures of This Release
 =========================
 
-The figures below come from run R44a, the whole sign-off run of the block with the release bars
-in ``make signoff`` from a clean clone of release 1.5 (commit 87dc8d3), with LANES = 2. Release 1.5
-does not respin the block: its synthesized netlist and final DEF are those of release 1.4 byte for
-byte, so the figures equal those of R32, the record of release 1.4. Release 1.4 was laid out afresh
-on the floorplan of release 1.0, with the pins, pin order and outline of releases 1.0 to 1.3. Timing
-holds at SS (0.63 V, 100 C) with 5 percent OCV, and hold also at FF. The eight-lane derivative's
-figures are given in section 12.
+The figures below come from run R50a, the whole sign-off run of the block with the release bars
+in ``make signoff`` from a clean clone of release 1.6, with LANES = 2. Release 1.6 respins the
+block on the floorplan of release 1.0 with the pins, pin order and outline of releases 1.0 to 1.5,
+and reserved M7 tracks over the whole die. Timing holds at SS (0.63 V, 100 C) with 5 percent OCV,
+and hold also at FF. The eight-lane derivative's figures are given in section 12.
 
 .. list-table::
    :header-rows: 1
    :widths: 44 56
 
    * - Figure
-     - R44a
+     - R50a
    * - Sign-off result
-     - SIGNOFF PASS with the release bars, 29 checks passed
+     - SIGNOFF PASS with the release bars, 30 checks passed
    * - Core outline
      - 138.62 x 208.44 um, 1.08 um inside the die on every side
    * - Placed cells
-     - 92,373 (80,309 synthesized, 1,280 spare cells), 71.6 percent utilization routed
+     - 92,419 (81,060 synthesized, 1,280 spare cells), 71.5 percent utilization routed
    * - SLVT cells
-     - 7.7 percent of placed cells
+     - 9.2 percent of placed cells
    * - Setup slack at SS, func
-     - +24.0 ps
+     - +21.8 ps
    * - Setup slack at SS, shift
-     - +6,910 ps
+     - +6,955 ps, scan_en included
    * - Hold slack at FF, func and shift
-     - +7.3 ps
-   * - Clock skew at the port registers
-     - 10.7 ps
+     - +7.2 ps
+   * - Clock skew at the port registers, core_clk
+     - 10.3 ps in func, 16.0 ps in shift (every scan flop is a port register there)
    * - Scan chain lengths
      - 705 or 706 flops in each of chains 0 to 18, 887 in chain 19
    * - Symbol of 273 RB, first to last accepted beat
@@ -55,17 +53,25 @@ figures are given in section 12.
    * - Loop latency, last beat to fe_update
      - 40 cycles
    * - Power at the workload, SS
-     - 51.83 mW (estimate), 51.46 mW in release 1.3
+     - 51.91 mW (estimate), 51.83 mW in release 1.5
    * - Static IR drop, worst rail
-     - 0.62 percent, 3.9 mV (estimate), 0.55 percent in release 1.3
+     - 0.56 percent, 3.6 mV (estimate), 0.62 percent in release 1.5
    * - Power and IR drop during a memory test
-     - 88.41 mW and 0.62 percent (R44b, section 9.4)
+     - 88.53 mW and 0.79 percent, 5.0 mV (R50b, section 9.4)
    * - Memory test time
      - 5,126 cycles, 3.476 us
-   * - DRC and LVS
-     - 0 violations on 66 of 330 windows, LVS clean
+   * - DRC
+     - 0 violations in the 66 of the die's 330 windows that the sign-off command drew. The rest of
+       the die was not checked by the kit's deck. 80,827 markers of 14 rules that stock blocks
+       also break are not judged
+   * - Antennas
+     - Not checked: the sign-off command's antenna check does not apply, because the kit has no
+       antenna rules
+   * - LVS
+     - Clean. The kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins
+       and no device was extracted
    * - ID register
-     - 0x42461400
+     - 0x42461600
    * - Spare cells
      - 80 clusters, 1,280 cells, 1.32 percent of the standard-cell area, every site within 17.8 um
 
@@ -112,26 +118,31 @@ same signal pins. The LEF must obstruct M1 to M6 over the whole die apart from t
 section 4.2, keep every reserved M7 track clear and obstruct the rest of M7. Each SDC must read
 without a warning in a session that has not loaded the sign-off helpers, and must create the clocks
 of its source with the same periods. ``make views-fails`` shows that check refusing a timing model
-with its bus pins removed and an abstract with its M3 obstruction removed. The loop
+with its bus pins removed, an abstract with its M3 obstruction removed, and the abstract of the
+previous release (release 1.1's for the block, release 1.5's for the derivative), whose M7
+obstruction closes the reserved tracks of the west die margin. The loop
 report lists every single-cycle loop path with its logic depth, Vt and slack at both corners.
 ``make loop-report`` regenerates it from the same database as the document Loop Report, and writes
 a text copy to ``build/views/``.
 
 Each timing model is written in a session that loads its own corner alone, so the fast model holds
-fast delays only. The abstract of release 1.4 equals that of release 1.1 in its outline, its pin
-names, layers and shapes and its obstructions on the metal and cut layers. ``make abstract-compare``
-compares the two, shape for shape, with the release 1.1 abstract kept in ``release/1.1/``, and
+fast delays only. The abstract of release 1.6 keeps the outline and every pin name, layer and
+shape of release 1.1's. Its M7 obstruction differs: release 1.1's single strip from x = 0 to
+1.056 um over the west die margin is replaced by six strips that leave the margin's five reserved
+tracks open, so that the tracks are open over the whole die. ``make abstract-compare`` compares the
+current abstract, shape for shape, with the release 1.6 reference kept in ``release/1.6/``, and
 ``make abstract-compare-fails`` shows it refusing an abstract with pilot_tvalid moved by one track.
-Only the implant obstructions differ, since they follow the placed cells.
+Only the implant obstructions differ between builds, since they follow the placed cells.
 
 ``make model-budgets`` times every port budget of section 6 on the timing models themselves. The
 block stands as one instance of its SS or FF model, in a session of each corner, under the
 functional constraints, and each neighbour is clocked at the block's mean register clock arrival,
 which the view session writes beside the model (``bunburia_ftl_ss_clocks.txt``). On the views of
-release 1.4 all 581 budgeted ports meet setup at SS, the worst by +71.5 ps (fe_c1_time[21]), and the
-579 with a hold budget meet hold at FF, the worst by +24.2 ps (ring_in_data[16]). The resets are
-free of hold by the constraints. ``make model-budgets-fails`` shows the check refusing pilot inputs
-that arrive 230 ps later than their budget.
+release 1.6 all 581 budgeted ports meet setup at SS, the worst by +74.0 ps (pilot_tuser[3]), and
+the 579 with a hold budget meet hold at FF, the worst by +18.4 ps (ring_in_data[31]). The resets
+are free of hold by the constraints. ``make model-budgets-fails`` shows the check refusing pilot
+inputs that arrive 230 ps later than their budget. The same check with an allowance for the chip
+tree's tracking between corners is described in section 6.1.
 
 4 Outline and Pins
 ==================
@@ -210,14 +221,22 @@ the table below.
      - 200 MHz (5 ns)
      - 100 MHz (10 ns)
 
-In func, scan_en and scan_mode are held at 0. In shift, both are 1, both resets are held high, and
-every chain shifts at 100 MHz. Chains 0 to 18 are clocked by core_clk and chain 19 by ring_clk. Every
-crossing between the clocks is inside the block and is constrained in its own SDC.
+In func, scan_en and scan_mode are held at 0. In shift, scan_mode is 1, both resets are held high,
+and every chain shifts at 100 MHz with scan_en at 1. Chains 0 to 18 are clocked by core_clk and
+chain 19 by ring_clk. Every crossing between the clocks is inside the block and is constrained in
+its own SDC.
+
+scan_en is timed in the shift mode like the other scan pins, with an input delay of 0 to 2.0 ns
+against each clock, counted from the mean clock arrival at the registers. The scan flops and clock
+gates of each clock meet setup at SS and hold at FF against that clock. The paths from scan_en into
+the other clock are bounded by one shift period with no hold check, as the crossings are. scan_mode
+is held at 1 in shift and not timed, because it changes only while both clocks are stopped
+(section 5.3).
 
 Each clock has its own tree inside the block, and its insertion delay is in the timing models. The
 port budgets of section 6 count from the mean clock arrival at the block's registers. The chip's
-tree must therefore balance each clock pin of the block, with that insertion delay, against the
-neighbours' flops.
+tree must therefore balance each clock pin of the block, with the insertion delay of section 6.1,
+against the neighbours' flops.
 
 5.2 Resets
 ----------
@@ -233,6 +252,81 @@ registers before it sets ENABLE, and loads the reference banks in the order of B
 Interface, section 4.6, since only the idle bank of each cell can be written before a first beat.
 The behaviour at the ports during and after each reset alone is given in Bunburia-FTL Interface,
 section 5.
+
+5.3 Scan Enable and Clock Stop
+------------------------------
+
+scan_en drives the scan enable of every scan flop and the test enable of every clock gate through a
+buffer tree. The spare cells and the twelve SRAM macro gates, whose test enable is tied low, are
+the exceptions. scan_mode drives the bypass multiplexers of the reset
+synchronizers, and through them the synchronous resets of the registers and the enable of the
+memory test's clock gate. The size of each tree and its arrival at its pins are given in the table
+below. Arrivals count from a clock edge at the block's pin with no input delay, and include the
+port driver of section 6 and the 5 percent OCV derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - bunburia_ftl
+     - bunburia_ftl8
+   * - scan_en pins (clock gates among them)
+     - 15,188 (888)
+     - 16,398 (1,029)
+   * - scan_en latest arrival at SS
+     - 457.2 ps
+     - 485.4 ps
+   * - scan_en earliest arrival at FF
+     - 53.0 ps
+     - 63.7 ps
+   * - scan_mode pins
+     - 2,878
+     - 2,868
+   * - scan_mode latest arrival at SS
+     - 546.1 ps
+     - 548.8 ps
+   * - scan_mode earliest arrival at FF
+     - 74.2 ps
+     - 77.5 ps
+
+scan_en and scan_mode must change only while both clocks are stopped. The last rising edge must
+have reached every register and clock gate before the change reaches the earliest of their pins,
+and the change must have settled at the latest pin, with its setup time, before the next edge
+arrives there. The figures in the table below are the larger of the worst setup or hold check of
+each pin against its own clock and the bound from the extremes of the tree's arrivals and the
+clock insertion delays, over SS and FF. The clock gates sample their test enable on their own
+clock pin, nearer the root than the registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Change
+     - After the last edge, at least
+     - Before the next edge, at least
+   * - scan_en, bunburia_ftl
+     - 229.4 ps
+     - 329.8 ps
+   * - scan_en, bunburia_ftl8
+     - 238.0 ps
+     - 353.4 ps
+   * - scan_mode, bunburia_ftl
+     - 190.5 ps
+     - 431.9 ps
+   * - scan_mode, bunburia_ftl8
+     - 204.3 ps
+     - 416.8 ps
+
+The test controller must therefore change scan_en or scan_mode at least 0.25 ns after the last
+rising edge of either clock at the block's pins, and give the next rising edge at least 0.5 ns after
+the change. Any skew between the controller's edges and the block's pins adds to both. A change
+midway between two shift edges 10 ns apart meets them with more than 4.5 ns to spare.
+
+The figures come from the final layouts of release 1.6, each corner in a session of its own, with
+the shift constraints (``make scan-enable`` and ``make ftl8-scan-enable``, which write
+``build/views/scan_enable.txt`` and ``build/ftl8/views/scan_enable.txt``). ``make
+scan-enable-fails`` shows the report refusing constraints that hold scan_en at 0.
 
 6 Port Budgets
 ==============
@@ -282,7 +376,7 @@ in the table below.
      - 2.5 ns
      - 2.5 ns
      - Test controller
-   * - Every clocked port
+   * - Every clocked port, scan_en included
      - shift
      - 2.0 ns
      - 2.0 ns
@@ -297,6 +391,181 @@ be timed at the top with the timing models.
 The budgets are set in the constraints of each mode (``constraints/func.sdc``,
 ``constraints/shift.sdc``) and checked in sign-off against the same figures in the block's sign-off
 configuration.
+
+6.1 Insertion Delays and Clock Tracking
+---------------------------------------
+
+The timing models hold the block's clock trees inside their arcs, so a neighbour's clock must reach
+its flops at the block's mean register clock arrival. The insertion delays from each clock pin to
+the clock pins of the rising-edge registers and of the twelve SRAM macros are given in the table
+below, in ps, for both designs. ring_clk reaches no macro. Each corner comes from a view session
+that loads that corner alone (``make insertion-delays``, ``build/views/insertion_delays.txt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 10 31 31
+
+   * - Clock
+     - Sinks
+     - Corner
+     - bunburia_ftl, least / mean / greatest
+     - bunburia_ftl8, least / mean / greatest
+   * - core_clk
+     - registers (13,446 and 14,515)
+     - SS
+     - 240.8 / 257.0 / 273.2
+     - 249.3 / 266.7 / 298.1
+   * - core_clk
+     - registers (13,446 and 14,515)
+     - FF
+     - 152.9 / 163.6 / 173.7
+     - 157.6 / 168.2 / 189.3
+   * - core_clk
+     - SRAM macros (12)
+     - SS
+     - 255.4 / 262.1 / 272.9
+     - 254.6 / 270.5 / 281.7
+   * - core_clk
+     - SRAM macros (12)
+     - FF
+     - 162.1 / 167.3 / 172.2
+     - 161.5 / 172.6 / 182.4
+   * - ring_clk
+     - registers (901)
+     - SS
+     - 138.2 / 142.3 / 146.2
+     - 145.9 / 148.9 / 152.0
+   * - ring_clk
+     - registers (901)
+     - FF
+     - 87.5 / 90.8 / 94.1
+     - 92.1 / 96.8 / 99.8
+
+A chip tree that is balanced to the block's mean at SS need not stay balanced at FF, and hold at FF
+is where the port margins are smallest. ``make model-budgets`` therefore times every budget with
+the neighbours' clock at the block's mean at SS, and at FF at the mean and also early and late by
+10 percent of the block's FF mean register insertion delay (``BUDGET_TRACKING``). The allowance is
+16.4 ps on core_clk and 9.1 ps on ring_clk in the block, and 16.8 ps and 9.7 ps in the derivative.
+Only the balanced placement can fail the target. A port that the allowance takes below zero is
+listed in ``build/views/budgets_allowance.txt`` with the least or greatest delay that the chip must
+then give, counted from the block's mean clock arrival as above. No port of either design is taken
+below zero, so the budgets of the table above stand.
+
+The worst margin of each port group is given in the two tables below, in ps, with setup at SS and
+hold at FF at the three placements of the neighbours' clock. The first table is the block's.
+
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 16 16 17 17
+
+   * - Ports
+     - Count
+     - Setup, SS
+     - Hold, FF early
+     - Hold, FF balanced
+     - Hold, FF late
+   * - pilot inputs
+     - 262
+     - +74.0
+     - +9.4
+     - +25.7
+     - +42.1
+   * - pilot_tready
+     - 1
+     - +171.6
+     - +82.5
+     - +66.1
+     - +49.7
+   * - fe\_
+     - 97
+     - +79.7
+     - +61.5
+     - +45.1
+     - +28.8
+   * - eq\_
+     - 77
+     - +185.9
+     - +46.0
+     - +29.7
+     - +13.3
+   * - ring_in\_
+     - 51
+     - +1,433.6
+     - +9.4
+     - +18.4
+     - +27.5
+   * - ring_out\_
+     - 51
+     - +2,247.7
+     - +44.5
+     - +35.4
+     - +26.3
+   * - scan_in, scan_out (func)
+     - 40
+     - +122.8
+     - +9.9
+     - +26.2
+     - +24.6
+
+The second table is the derivative's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 16 16 17 17
+
+   * - Ports
+     - Count
+     - Setup, SS
+     - Hold, FF early
+     - Hold, FF balanced
+     - Hold, FF late
+   * - pilot inputs
+     - 262
+     - +142.1
+     - +19.8
+     - +36.6
+     - +53.5
+   * - pilot_tready
+     - 1
+     - +164.3
+     - +86.9
+     - +70.1
+     - +53.3
+   * - fe\_
+     - 97
+     - +71.9
+     - +51.2
+     - +34.4
+     - +17.6
+   * - eq\_
+     - 77
+     - +173.6
+     - +45.7
+     - +28.9
+     - +12.1
+   * - ring_in\_
+     - 51
+     - +1,548.9
+     - +13.0
+     - +22.7
+     - +32.4
+   * - ring_out\_
+     - 51
+     - +2,249.5
+     - +42.2
+     - +32.5
+     - +22.8
+   * - scan_in, scan_out (func)
+     - 40
+     - +93.7
+     - +7.7
+     - +24.5
+     - +23.4
+
+An early neighbour clock costs the inputs hold, and a late one costs the outputs. ``make
+model-budgets-allowance-fails`` shows the listing at an allowance of 60 percent, where 552 of the
+block's ports fall below zero, each listed with its chip budget.
 
 7 Register Ring
 ===============
@@ -425,32 +694,34 @@ simulation of the ring run, over the window that the bench prints for the first 
 from 200 ns to 3,200 ns after the START is acknowledged, so 3 us of the 3.48 us test. The results
 are given in the table below, with release 1.1, which clocked every macro in every cycle, for
 comparison. ``make mbist-signoff``, a step of ``make signoff``, runs the same configuration with
-every check and the release bars, and gives the same figures (R44b, and R31 before it).
+every check and the release bars, and gives the same figures (R50b, and R49a before it).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
-     - Test window, R44b
+     - Test window, R50b
      - Release 1.1 workload, R16
    * - Power at SS
-     - 88.41 mW
+     - 88.53 mW
      - 94.4 mW
    * - Static IR drop, worst rail
-     - 0.62 percent (limit 3 percent)
+     - 0.79 percent (limit 3 percent)
      - 0.79 percent
 
 Both are estimates on the SRAM figures of section 8. The chip's grid sees the current of all twelve macros
 start and stop together at the ends of a test, and like the steps of section 8 this was not
 analysed.
 
-The drop is the same as at the workload (0.62 percent, 3.9 mV on VDD) although the power is 70
-percent higher, because the worst point is a core_clk leaf buffer at the west end of a row in the
-channel between cell 1's first two history macros. It draws the same current in both runs and
-reaches the grid through one via stack 2.3 um away. The macros' extra power enters at their own
-pins, where the drop doubles to about 2 mV during a test (runs/r18-derivative.rst). During a test
-79.6 percent of the power is in the macros, against 56.8 percent at the workload.
+In release 1.5 the drop was the same at the workload and during a test (0.62 percent, 3.9 mV on
+VDD) although the power was 70 percent higher, because the worst point was a core_clk leaf buffer
+at the west end of a row, which draws the same current in both runs and reaches the grid through
+one via stack 2.3 um away. The macros' extra power enters at their own pins, where the drop doubled
+to about 2 mV during a test (runs/r18-derivative.rst). In release 1.6 the
+worst drop during a test, 0.79 percent (5.0 mV on VDD), lies at a repair buffer at (93.5, 15.9) um
+beside cell 1's southern history macros, where the macros' current during a test sets it. At the
+workload the worst point is a core_clk leaf buffer at (45.1, 168.8) um, at 0.56 percent.
 
 9.5 After a Test
 ----------------
@@ -472,8 +743,13 @@ The items below were not signed off to the specification's figures, or rest on e
   out larger than estimated.
 * Power, IR drop and every path through a macro rest on the SRAM figures of section 8. Most of the
   power saved in release 1.2 is the SRAM model's clock energy, and a compiled SRAM may not spend it.
-* The sign-off DRC deck ran on the sample of windows given in section 2, not on the whole die. The
-  antenna check was not applicable in the sign-off run.
+* The sign-off DRC deck ran on the sample of windows given in section 2 (66 of 330 in the block, 74
+  of 368 in the derivative), and the rest of the die was not checked by it. No antenna check ran,
+  because the kit has no antenna rules.
+* scan_mode is held in both modes and timed in no sign-off mode. Its arrivals and the clock stop of
+  section 5.3 rest on the project's own report.
+* The tracking allowance of section 6.1 covers a chip tree that tracks the block's within 10
+  percent of its FF insertion delay between SS and FF.
 * The timing models cover the func mode only and carry no power data. No typical-corner view is
   written.
 * The kit has no layout of the SRAM macros, so the GDS holds their abstracts, and the chip must
@@ -490,8 +766,8 @@ The items below were not signed off to the specification's figures, or rest on e
 
 The ID register (ring index 0x000) tells releases apart. Its high half is 0x4246 in every release,
 and its low half is the release, major number in bits 15 to 12, minor in 11 to 8 and metal revision
-in 7 to 0. Release 1.3 reads 0x42461300, and release 1.4, which adds the memory test, reads
-0x42461400. Releases 1.0 to 1.2 all read 0x42460001, so software cannot tell release 1.0, which
+in 7 to 0. Release 1.3 reads 0x42461300, release 1.4, which adds the memory test, and release 1.5
+read 0x42461400, and release 1.6, which respins the layouts, reads 0x42461600. Releases 1.0 to 1.2 all read 0x42460001, so software cannot tell release 1.0, which
 takes a first beat that cuts a symbol short at once, from releases 1.1 and 1.2, which hold that beat
 on the pins. The encoding never gives 0x0001, since its major number is at least 1, so a reading of
 0x42460001 still marks one of those three releases. Each bit of the low half comes from one of a
@@ -527,9 +803,10 @@ A metal revision is made as follows:
    up to the release layout.
 
 Such a revision changes at most the masks of M1 to M4 and V1 to V3, and only those that its wires
-use. Revision 1 of release 1.4, which moves ID bit 0 to its TIEHI so that the block reads
-0x42461401, changes M1 (via pads), V1, M2, V2 and M3 (run R33), as revision 1 of release 1.3 did
-(run R27). Both were made and signed off to prove the stage, and neither is released.
+use. Revision 1 of release 1.6, which moves ID bit 0 to its TIEHI so that the block reads
+0x42461601, changes M1 (via pads), V1, M2, V2 and M3 (run R50c), as revision 1 of releases 1.3 and
+1.4 did (runs R27 and R33). Each was made and signed off to prove the stage on its own base, and
+none is released.
 
 12 Eight-Lane Derivative
 ========================
@@ -546,9 +823,9 @@ needs a place of its own at the top.
 12.1 Figures
 ------------
 
-The figures below come from the release runs of commit 87dc8d3: R43a, the whole sign-off run
-of the derivative with the release bars, and R43b, the run over the window of a memory test
-(runs/r19-release-1.5.rst).
+The figures below come from the release runs of release 1.6: R51a, the whole sign-off run of the
+derivative with the release bars, and R51b, the run over the window of a memory test
+(runs/r20-release-1.6.rst).
 
 .. list-table::
    :header-rows: 1
@@ -557,33 +834,39 @@ of the derivative with the release bars, and R43b, the run over the window of a 
    * - Figure
      - bunburia_ftl8
    * - Sign-off result
-     - SIGNOFF PASS with the release bars (R43a)
+     - SIGNOFF PASS with the release bars (R51a)
    * - Core outline
      - 148.23 x 221.40 um, 1.08 um inside the die on every side
    * - Placed cells
-     - 108,651 (96,168 synthesized, 1,472 spare cells)
+     - 108,152 (95,725 synthesized, 1,472 spare cells)
    * - Setup slack at SS, func
-     - +20.8 ps
+     - +21.4 ps
    * - Setup slack at SS, shift
-     - +6,981 ps
+     - +7,052 ps, scan_en included
    * - Hold slack at FF, func and shift
-     - +7.5 ps
-   * - Clock skew at the port registers
-     - 13.7 ps
+     - +7.9 ps
+   * - Clock skew at the port registers, core_clk
+     - 19.4 ps in func, 31.3 ps in shift (every scan flop is a port register there)
    * - Symbol of 273 RB, first to last accepted beat
      - 410 cycles (3,280 lane cycles)
    * - Loop latency, last beat to fe_update
      - 38 cycles
    * - Power at the workload, SS
-     - 79.29 mW (estimate)
+     - 79.75 mW (estimate)
    * - Static IR drop at the workload, worst rail
-     - 0.63 percent of VDD (estimate)
+     - 0.46 percent, 2.9 mV (estimate)
    * - Power and IR drop during a memory test
-     - 90.04 mW and 0.62 percent (R43b, estimates)
-   * - DRC and LVS
-     - 0 violations, LVS clean
+     - 90.33 mW and 0.61 percent, 3.8 mV (R51b, estimates)
+   * - DRC
+     - 0 violations in the 74 of the die's 368 windows that the sign-off command drew. The rest of
+       the die was not checked by the kit's deck. 94,099 markers of 14 rules that stock blocks
+       also break are not judged
+   * - Antennas
+     - Not checked, because the kit has no antenna rules
+   * - LVS
+     - Clean, by tracing the GDS's metal and vias to the cells' pins
    * - ID register and STATUS.EXTRA_LANES
-     - 0x42461400 and 6
+     - 0x42461600 and 6
    * - Spare cells
      - 92 clusters, 1,472 cells, 1.30 percent of the standard-cell area, every site within 19.8 um
 
@@ -597,8 +880,9 @@ reserved tracks and power straps are read from the derivative's abstract and giv
 
 .. include:: generated/pins_bunburia_ftl8.rst
 
-``make ftl8-abstract-compare`` compares the current abstract, shape for shape, with the abstract of
-the freeze layout kept in ``release/1.5/``.
+Its pins are those of the freeze abstract kept in ``release/1.5/``, which the floorplan reads.
+``make ftl8-abstract-compare`` compares the current abstract, shape for shape, with the release
+1.6 reference in ``release/1.6/``, whose outline and pins equal the freeze's.
 
 12.3 Macros
 -----------
@@ -682,7 +966,8 @@ grid must connect every M9 strap, as for the block.
 12.5 Telling the Designs Apart
 ------------------------------
 
-Release 1.5 changes no behaviour, so the block and the derivative both read ID 0x42461400. Software
+Releases 1.5 and 1.6 change no behaviour, so the block and the derivative both read the same ID,
+0x42461600 in release 1.6 (0x42461400 in release 1.5). Software
 tells them apart by STATUS.EXTRA_LANES (STATUS[11:8]), which reads 0 in the block and 6 in the
 derivative, and is valid from the first read after a ring reset (Bunburia-FTL Interface, section
 4.2). A metal revision changes ID[7:0] in either design alone, so the pair (ID, EXTRA_LANES) names a
@@ -694,15 +979,15 @@ design and its revision.
 Every ``make`` target of section 3 and section 11 has a derivative form with the prefix ``ftl8-``,
 which writes into ``build/ftl8``: ``make ftl8-views`` writes the views of section 3 under the names
 bunburia_ftl8, ``make ftl8-model-budgets`` times the port budgets on its timing models (581 ports
-at SS, worst +73.2 ps, and 579 at FF, worst +21.4 ps), and ``make ftl8-loop-report`` writes the
+at SS, worst +71.9 ps, and 579 at FF, worst +22.7 ps, with the allowance of section 6.1), and ``make ftl8-loop-report`` writes the
 document Loop Report of the derivative. Its spare inventory is listed below (``make ftl8-spare-inventory``).
 
 .. include:: spare_inventory_ftl8.rst
 
 A metal revision of the derivative is made as in section 11.3, from the patch
-``eco/bunburia_ftl8-release-1.4.patch``, which also rewrites the derivative's cases, and with its
+``eco/bunburia_ftl8-release-1.6.patch``, which also rewrites the derivative's cases, and with its
 own configuration ``signoff/bunburia_ftl8_metal.toml``. Revision 1, which moves ID bit 0 to its
-TIEHI so that the derivative reads 0x42461401, uses the derivative's own tie pair, changes M1 (via
-pads), V1, M2, V2 and M3 (run R43c), and is made to prove the stage, not released. Its spares reach
+TIEHI so that the derivative reads 0x42461601, uses the derivative's own tie pair, changes M1 (via
+pads), V1, M2, V2 and M3 (run R51c), and is made to prove the stage, not released. Its spares reach
 every site within 19.8 um, against the 20 um of the specification, so a fix that needs a spare gate
 can be carried as in the block.

@@ -10,7 +10,12 @@ table below gives each run's figures at the stage it reached. Slack is in
 ps at SS for setup and at FF for hold (placement: SS, before the clock
 tree), area is the standard-cell area of the synthesized netlist in um2,
 the cells column counts synthesized cells, and power is the sign-off
-estimate at the workload in mW, where the run gave one.
+estimate at the workload in mW, where the run gave one. In a route or eco
+row the DRC column counts the router's own violations. In a sign-off row
+it counts what the kit's deck found in the windows that the sign-off
+command drew, 66 of the block's 330 windows and 74 of the derivative's
+368, and the rest of the die was not checked by the deck. No sign-off run
+checked antennas, because the kit has no antenna rules.
 
 ====  ======================  =======  =====  =====  =====  ========  ===  =====  =====  =====
 Run   Record                  Stage    WNS    TNS    Hold   Overflow  DRC  Area   Cells  Power
@@ -63,6 +68,14 @@ R43c  r19-release-1.5.rst     signoff  +20.8  0      +7.5   0         0    13263
 R44a  r19-release-1.5.rst     signoff  +24.0  0      +7.3   0         0    11158  80309  51.83
 R44b  r19-release-1.5.rst     signoff  +24.0  0      +7.3   0         0    11158  80309  88.41
 R44c  r19-release-1.5.rst     signoff  +24.0  0      +7.3   0         0    11158  81074  51.83
+R45   r20-release-1.6.rst     signoff  n/a    n/a    n/a    n/a       n/a  11347  81060  n/a
+R46   r20-release-1.6.rst     signoff  +27.2  0      +7.4   0         0    13368  95725  79.20
+R47   r20-release-1.6.rst     signoff  +21.8  0      +7.2   0         0    11347  81060  51.91
+R48   r20-release-1.6.rst     signoff  +21.4  0      +7.9   0         0    13368  95725  79.75
+R49a  r20-release-1.6.rst     partial  +21.8  0      +7.2   0         n/a  11347  81060  88.53
+R49b  r20-release-1.6.rst     partial  +21.8  0      +7.2   0         n/a  11278  80225  51.91
+R49c  r20-release-1.6.rst     partial  +21.4  0      +7.9   0         n/a  13368  95725  90.33
+R49d  r20-release-1.6.rst     partial  +21.4  0      +7.9   0         n/a  13512  97647  79.75
 ====  ======================  =======  =====  =====  =====  ========  ===  =====  =====  =====
 
 R05 was the first whole sign-off run on R04's layout, with the 13 DRC markers of its record; a
@@ -124,3 +137,11 @@ R43 and R44 are the release runs of release 1.5 (commit 87dc8d3) in one clean cl
 signoff-ftl8`` with the derivative's layout, memory-test window and metal revision (R43a to R43c),
 and ``make signoff`` with the block's (R44a to R44c), every whole run with ``--release`` and each
 giving SIGNOFF PASS.
+R45 to R49 are the runs of release 1.6, whose layouts are respun. From R45 on the area column is
+the Liberty area of every cell of the synthesized netlist, which gives 11,300.5 um2 for the netlist
+of release 1.5 (listed as 11158 above). R45 was stopped, once by the out-of-memory killer and once
+on R46's finding; R46 failed the electrical check on ring inputs whose port buffers the setup repair
+had removed. R47 and R48 are the whole runs of the final layouts with ``--record``, which failed only
+the crossing check of the shift mode, mended in the configuration. R49a to R49d renewed the records
+of the block's window and metal revision and the derivative's with the timing, layout and power
+checks only (partial runs); the routing check of R49d was stopped by the out-of-memory killer.
