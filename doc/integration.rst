@@ -324,8 +324,10 @@ the change. Any skew between the controller's edges and the block's pins adds to
 midway between two shift edges 10 ns apart meets them with more than 4.5 ns to spare.
 
 The figures come from the final layouts of release 1.6, each corner in a session of its own, with
-the shift constraints (``make scan-enable`` and ``make ftl8-scan-enable``, which write
-``build/views/scan_enable.txt`` and ``build/ftl8/views/scan_enable.txt``). ``make
+the shift constraints (``make scan-enable`` and ``make ftl8-scan-enable``, steps of the release
+build of commit 243d9b9, which write ``build/views/scan_enable.txt`` and
+``build/ftl8/views/scan_enable.txt``). The whole sign-off runs of that build, R50a and R51a, time
+the same scan_en paths in the shift mode and meet them at SS and FF. ``make
 scan-enable-fails`` shows the report refusing constraints that hold scan_en at 0.
 
 6 Port Budgets
@@ -399,7 +401,8 @@ The timing models hold the block's clock trees inside their arcs, so a neighbour
 its flops at the block's mean register clock arrival. The insertion delays from each clock pin to
 the clock pins of the rising-edge registers and of the twelve SRAM macros are given in the table
 below, in ps, for both designs. ring_clk reaches no macro. Each corner comes from a view session
-that loads that corner alone (``make insertion-delays``, ``build/views/insertion_delays.txt``).
+that loads that corner alone, in the release build of commit 243d9b9 whose whole runs are R50a and
+R51a (``make insertion-delays``, ``build/views/insertion_delays.txt``).
 
 .. list-table::
    :header-rows: 1
