@@ -12,7 +12,7 @@ metal-only changes, rows MB-1 to MB-5 from the plan of the memory test of releas
 DV-1 to DV-4 from the plan of the eight-lane derivative bunburia_ftl8. Every case held and was
 fixed. The faults that a reading of the hand-off of release 1.5 found are rows HO-1 to HO-5, each
 fixed in release 1.6. The weaknesses found while the derivative was prepared for release 1.5 and
-while release 1.6 was made, which are not fixed, are listed in a last table (RW-1 to RW-9). The named runs are those of the testbench,
+while release 1.6 was made, which are not fixed, are listed in a last table (RW-1 to RW-10). The named runs are those of the testbench,
 the parameter runs are started by ``scripts/run_lanes.sh``, and the four-state reset run is
 ``tb/xprop_tb.sv``.
 
@@ -537,6 +537,16 @@ The weaknesses of releases 1.5 and 1.6 are given in the table below, each with t
      - These are the sign-off command's own limits on this kit. The router reports no violation
        over the whole die, which is the router's own rule check and not the kit's deck.
      - The drc and antenna items of every whole run (R47, R48, R50, R51)
+   * - RW-10
+     - In the derivative's respun layout one reference macro, g_reference[0] bank 0, is clocked
+       15.1 ps after its registers at SS, against the 12 ps bar of ``make sram-clocks``. The clock
+       tree stage gives an early macro a buffer of its own but has no remedy for a late one: the
+       best tap within reach left it 8.3 ps late, and routing added 6.8 ps.
+     - Medium
+     - Open, in signoff/pending. Every path of the macro meets timing (read +388.3 ps at SS, hold
+       +13.9 ps at FF), but the plan asks for the macro clock somewhat ahead of its registers. The
+       fix changes the clock tree stage of both designs, so it needs a respin of its own.
+     - make ftl8-sram-clocks (R48's layout, R51)
 
 Every named run passes on the two-lane RTL of release 1.4, in the bench of the whole sign-off run
 R32 and in the gate simulations of its final netlist, and on the eight-lane derivative's RTL,

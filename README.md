@@ -326,7 +326,8 @@ Releases 1.0 to 1.5 are signed off, and release 1.5 (commit 87dc8d3) stays the s
 until the release runs of 1.6 have passed. Release 1.6 is commit 243d9b9: both designs respun with
 the reserved tracks over the whole die, ID 0x42461600. The release runs in a clean clone of it were started (R50, R51) and are not yet recorded, so
 release 1.6 is not yet signed off. `signoff lock` passes with both
-designs' locked limits, and nothing is listed in signoff/pending. The block keeps the outline and
+designs' locked limits. signoff/pending lists one open item of the project's own checks:
+`make ftl8-sram-clocks` fails on the derivative's respun layout (below). The block keeps the outline and
 pins of releases 1.0 to 1.5 (a die of 140.78 x 210.60 um), and the derivative those of its freeze
 (150.39 x 223.56 um). Releases 1.0 to 1.5 stay at their own commits, c9aa7da, 77b9a2f, 1c8b576,
 8244958, f7c9628 and 87dc8d3, whose clean-clone builds are recorded in R13, R16 to R18, R22, R28,
@@ -377,6 +378,10 @@ Open and weak points, each in doc/design_review.rst:
   check takes on its written reason (RW-8).
 * The DRC deck checks a sample of windows (66 of 330 in the block, 74 of 368 in the derivative), and
   no antenna check runs, because the kit has no antenna rules (RW-9).
+* Open: in the derivative's respun layout the reference macro g_reference[0] bank 0 is clocked
+  15.1 ps after its registers at SS, against the 12 ps bar of `make sram-clocks`, so that step of
+  `make signoff-ftl8` fails. Its paths meet timing, but the clock tree stage has no remedy for a
+  late macro (RW-10, signoff/pending).
 
 Estimates and limits of the sign-off: IR drop and power rest on the kit's SRAM model, on the SRAM
 powers that the specification gives (2.0 and 1.2 mW per macro) and on a typical-only SRAM timing
@@ -384,7 +389,7 @@ model. The DRC deck ran on the sign-off command's sample of windows only, and th
 was not checked by it. The sign-off command's netlist-against-RTL comparison left compare points of
 the lanes' multipliers to 20,000 random cycles rather than a proof, 1,003 of 44,015 in the block
 (R50a) and 1,858 of 47,222 in the derivative (R51a); the project's equivalence checks (`make equiv`, `make ftl8-equiv`) prove both
-final netlists against their RTL in full. Nothing is listed in signoff/pending.
+final netlists against their RTL in full.
 
 ## Layout of the repository
 
