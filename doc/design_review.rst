@@ -545,8 +545,10 @@ The weaknesses of releases 1.5 and 1.6 are given in the table below, each with t
      - Medium
      - Open, in signoff/pending. Every path of the macro meets timing (read +388.3 ps at SS, hold
        +13.9 ps at FF), but the plan asks for the macro clock somewhat ahead of its registers. The
-       fix changes the clock tree stage of both designs, so it needs a respin of its own.
-     - make ftl8-sram-clocks (R48's layout, R51)
+       fix changes the clock tree stage of both designs, so it needs a respin of its own. A trial
+       that aims each tap 3 ps ahead and weights a late miss three times kept every macro of both
+       designs within 7.7 ps (R52).
+     - make ftl8-sram-clocks (R48's layout, R51), R52
 
 Every named run passes on the two-lane RTL of release 1.4, in the bench of the whole sign-off run
 R32 and in the gate simulations of its final netlist, and on the eight-lane derivative's RTL,

@@ -207,3 +207,26 @@ list (``eco/release-1.6.changes``). Each changed 2 nets and held the rest (92,27
 The XOR of the final respun layouts with release 1.5's (``make gds-compare``) found 22 of 43 layers
 different in each design, 34,752,985 shapes in the block, with every layer from M1 to M7 among
 them and M8 and M9 unchanged.
+
+The derivative's SRAM clocks
+============================
+
+``make ftl8-sram-clocks`` fails on the respun derivative, first seen in the release build (R51),
+and the working build of R48 gives the same report::
+
+    g_reference[0].u_reference_store.g_bank[0].u_sram.u_macro   gate 248.8  clock 305.8  regs 290.6  lead -15.1
+    FAIL: g_reference[0].u_reference_store.g_bank[0].u_sram.u_macro: clock -15.1 ps from its registers, bar 12.0 ps
+
+The clock tree stage tries the tree nets within 60 um of the macro's gate and keeps the one that
+clocks the macro nearest the mean arrival of its registers. A macro left more than 4 ps early gets a
+buffer of its own, but a late one has no remedy. Here the best tap was already 8.3 ps late at the
+clock tree stage (registers 293.1 ps, macro 301.4 ps), and the routed wires added 6.8 ps. Every
+path of the macro still meets timing (read +388.3 ps at SS, hold +13.9 ps at FF), but the plan asks
+for the SRAM clocks somewhat ahead of their registers, so the miss stands in signoff/pending.
+
+R52 is a trial of a fix on copies of both designs, laid out at four threads and not released: each
+tap is chosen to clock its macro 3 ps ahead of its registers, and a late miss counts three times
+an early one, which the buffer can still mend. ``make sram-clocks`` then passed on both, every macro
+within 7.7 ps of its registers in the block and 5.3 ps in the derivative, with setup +22.7 ps and
++18.2 ps at SS after the ECO stage. The change moves the clock tree of both designs, so it needs a
+respin with its own release runs.
