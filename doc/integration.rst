@@ -57,7 +57,7 @@ and hold also at FF. The eight-lane derivative's figures are given in section 12
    * - Static IR drop, worst rail
      - 0.56 percent, 3.6 mV (estimate), 0.62 percent in release 1.5
    * - Power and IR drop during a memory test
-     - 88.53 mW and 0.79 percent, 5.0 mV (R50b, section 9.4)
+     - 88.53 mW and 0.79 percent, 5.0 mV (R49a, section 9.4)
    * - Memory test time
      - 5,126 cycles, 3.476 us
    * - DRC
@@ -697,14 +697,15 @@ simulation of the ring run, over the window that the bench prints for the first 
 from 200 ns to 3,200 ns after the START is acknowledged, so 3 us of the 3.48 us test. The results
 are given in the table below, with release 1.1, which clocked every macro in every cycle, for
 comparison. ``make mbist-signoff``, a step of ``make signoff``, runs the same configuration with
-every check and the release bars, and gives the same figures (R50b, and R49a before it).
+every check and the release bars (R50b in the release build, which had not finished when this was
+written).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
-     - Test window, R50b
+     - Test window, R49a
      - Release 1.1 workload, R16
    * - Power at SS
      - 88.53 mW
@@ -807,7 +808,7 @@ A metal revision is made as follows:
 
 Such a revision changes at most the masks of M1 to M4 and V1 to V3, and only those that its wires
 use. Revision 1 of release 1.6, which moves ID bit 0 to its TIEHI so that the block reads
-0x42461601, changes M1 (via pads), V1, M2, V2 and M3 (run R50c), as revision 1 of releases 1.3 and
+0x42461601, changes M1 (via pads), V1, M2, V2 and M3 (runs R49b and R50c), as revision 1 of releases 1.3 and
 1.4 did (runs R27 and R33). Each was made and signed off to prove the stage on its own base, and
 none is released.
 
@@ -827,7 +828,7 @@ needs a place of its own at the top.
 ------------
 
 The figures below come from the release runs of release 1.6: R51a, the whole sign-off run of the
-derivative with the release bars, and R51b, the run over the window of a memory test
+derivative with the release bars, and R49c, the partial run over the window of a memory test
 (runs/r20-release-1.6.rst).
 
 .. list-table::
@@ -859,7 +860,7 @@ derivative with the release bars, and R51b, the run over the window of a memory 
    * - Static IR drop at the workload, worst rail
      - 0.46 percent, 2.9 mV (estimate)
    * - Power and IR drop during a memory test
-     - 90.33 mW and 0.61 percent, 3.8 mV (R51b, estimates)
+     - 90.33 mW and 0.61 percent, 3.8 mV (R49c, estimates)
    * - DRC
      - 0 violations in the 74 of the die's 368 windows that the sign-off command drew. The rest of
        the die was not checked by the kit's deck. 94,099 markers of 14 rules that stock blocks
@@ -991,6 +992,6 @@ A metal revision of the derivative is made as in section 11.3, from the patch
 ``eco/bunburia_ftl8-release-1.6.patch``, which also rewrites the derivative's cases, and with its
 own configuration ``signoff/bunburia_ftl8_metal.toml``. Revision 1, which moves ID bit 0 to its
 TIEHI so that the derivative reads 0x42461601, uses the derivative's own tie pair, changes M1 (via
-pads), V1, M2, V2 and M3 (run R51c), and is made to prove the stage, not released. Its spares reach
+pads), V1, M2, V2 and M3 (runs R49d and R51c), and is made to prove the stage, not released. Its spares reach
 every site within 19.8 um, against the 20 um of the specification, so a fix that needs a spare gate
 can be carried as in the block.
