@@ -230,3 +230,28 @@ an early one, which the buffer can still mend. ``make sram-clocks`` then passed 
 within 7.7 ps of its registers in the block and 5.3 ps in the derivative, with setup +22.7 ps and
 +18.2 ps at SS after the ECO stage. The change moves the clock tree of both designs, so it needs a
 respin with its own release runs.
+
+R50 and R51 Release runs
+========================
+
+Release 1.6 is commit 243d9b9. It was cloned afresh into an empty folder, with the build folder a
+link to an empty folder and an empty HOME, and two runs were started in it about a minute apart:
+``make signoff`` (the block, R50) and ``make signoff-ftl8`` (the derivative, R51). CI (``.ci/run``)
+ran beside them, at low priority, on a clean clone of the same commit, and passed 65 of 65 steps in
+64 minutes.
+
+Both whole runs of the layouts gave SIGNOFF PASS with the release bars and the record met::
+
+    SIGNOFF PASS bunburia_ftl: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bunburia_ftl8: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Their figures equal those of R47 and R48 (setup +21.8 and +21.4 ps at SS, hold +7.2 and +7.9 ps at
+FF, 51.91 and 79.75 mW). The block's whole run took 3,955 s. Every step of ``make signoff`` before
+the memory-test window run passed, 51 in all, the GDS comparison among them (22 of 43 layers
+different, 34,752,985 shapes). ``make signoff-ftl8`` passed 37 steps before its window run and
+failed one, ``ftl8-sram-clocks``, as the working build of R48 does (above). The loop reports,
+insertion delays and scan enable reports of the release build equal the committed documents and
+the working build's, and the release build left the clone's tracked files unchanged.
+
+The window runs R50b and R51b and the metal revision runs R50c and R51c were still going when this
+record was written.
