@@ -57,7 +57,7 @@ and hold also at FF. The eight-lane derivative's figures are given in section 12
    * - Static IR drop, worst rail
      - 0.56 percent, 3.6 mV (estimate), 0.62 percent in release 1.5
    * - Power and IR drop during a memory test
-     - 88.53 mW and 0.79 percent, 5.0 mV (R49a, section 9.4)
+     - 88.53 mW and 0.79 percent, 5.0 mV (R50b, section 9.4)
    * - Memory test time
      - 5,126 cycles, 3.476 us
    * - DRC
@@ -697,15 +697,14 @@ simulation of the ring run, over the window that the bench prints for the first 
 from 200 ns to 3,200 ns after the START is acknowledged, so 3 us of the 3.48 us test. The results
 are given in the table below, with release 1.1, which clocked every macro in every cycle, for
 comparison. ``make mbist-signoff``, a step of ``make signoff``, runs the same configuration with
-every check and the release bars (R50b in the release build, which had not finished when this was
-written).
+every check and the release bars, and gives the same figures (R50b, and R49a before it).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
-     - Test window, R49a
+     - Test window, R50b
      - Release 1.1 workload, R16
    * - Power at SS
      - 88.53 mW
@@ -828,7 +827,7 @@ needs a place of its own at the top.
 ------------
 
 The figures below come from the release runs of release 1.6: R51a, the whole sign-off run of the
-derivative with the release bars, and R49c, the partial run over the window of a memory test
+derivative with the release bars, and R51b, the run over the window of a memory test
 (runs/r20-release-1.6.rst).
 
 .. list-table::
@@ -860,7 +859,7 @@ derivative with the release bars, and R49c, the partial run over the window of a
    * - Static IR drop at the workload, worst rail
      - 0.46 percent, 2.9 mV (estimate)
    * - Power and IR drop during a memory test
-     - 90.33 mW and 0.61 percent, 3.8 mV (R49c, estimates)
+     - 90.33 mW and 0.61 percent, 3.8 mV (R51b, estimates)
    * - DRC
      - 0 violations in the 74 of the die's 368 windows that the sign-off command drew. The rest of
        the die was not checked by the kit's deck. 94,099 markers of 14 rules that stock blocks

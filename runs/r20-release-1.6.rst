@@ -253,5 +253,13 @@ failed one, ``ftl8-sram-clocks``, as the working build of R48 does (above). The 
 insertion delays and scan enable reports of the release build equal the committed documents and
 the working build's, and the release build left the clone's tracked files unchanged.
 
-The window runs R50b and R51b and the metal revision runs R50c and R51c were still going when this
-record was written.
+The window runs then gave SIGNOFF PASS with the release bars, the record met, and the figures of
+R49a and R49c::
+
+    SIGNOFF PASS bunburia_ftl_mbist: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bunburia_ftl8_mbist: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+R50b took 3,344 s and R51b 3,438 s: 88.53 mW and 0.79 percent of IR drop in the block's window,
+90.33 mW and 0.61 percent in the derivative's. At that point 53 of the block's steps had passed and
+none failed, and 38 of the derivative's had passed and one failed. The metal revision runs R50c and
+R51c were still going when this record was written.

@@ -43,7 +43,7 @@ release bars in `make signoff` from a clean clone of the release 1.6 commit
 | Outline | 2:3 at 62% starting utilization, die at most 29,648 um2 | 140.78 x 210.60 um die (29,648 um2), 138.62 x 208.44 um core, 71.5% routed | R50a |
 | Pin sides | pilot west, fe/eq east, ring, scan, clocks south | as specified; pins, layers and shapes equal to release 1.1 | R50a (frozen), abstract-compare |
 | Signal layers and M7 reservation | M1 to M7, every third M7 track free over the whole die, M8 and M9 power | no signal above M7, no shape on a reserved track, 733 tracks open in the abstract | R50a, check-final, views |
-| Static IR drop per rail | at most 3% | 0.56% (3.6 mV) at the workload, 0.79% (5.0 mV) during a memory test, estimates | R50a, R49a |
+| Static IR drop per rail | at most 3% | 0.56% (3.6 mV) at the workload, 0.79% (5.0 mV) during a memory test, estimates | R50a, R50b |
 | DRC | no error beyond a stock block | 0 violations in the 66 of 330 windows that the sign-off command checked; the rest of the die was not checked by the kit's deck. 80,827 markers of 14 rules that stock blocks also break were not judged | R50a |
 | Antennas | no violation | not checked: the sign-off command's antenna check does not apply, because the kit has no antenna rules | R50a |
 | LVS | clean | clean; the kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins and no device was extracted | R50a |
@@ -60,7 +60,7 @@ release bars in `make signoff` from a clean clone of the release 1.6 commit
 | Metal-only change | SIGNOFF PASS of the metal revision | its release run R50c had not finished; the partial run R49b passed its timing, layout and power checks. ID 0x42461601, masks M1, V1, M2, V2 and M3 changed | R49b |
 | Memory test, fault-free (release 1.4) | PASS on the RTL and the final netlist | PASS, 5,126 cycles (3.476 us), in the bench and gate simulations | R50a, mbist-faults |
 | Memory test, planted faults (release 1.4) | every fault reported on its macro | 16 faults in all twelve macros, all seven kinds in both macro types, each reported on its own macro with the expected first failure, RTL and final netlist | R50a, mbist-faults |
-| Power and IR drop during a memory test (release 1.4) | IR drop at most 3% per rail | 88.53 mW, 0.79% (1.5: 88.41 mW, 0.62%; release 1.1 clocked every macro: 94.4 mW, 0.79%) | R49a |
+| Power and IR drop during a memory test (release 1.4) | IR drop at most 3% per rail | 88.53 mW, 0.79% (1.5: 88.41 mW, 0.62%; release 1.1 clocked every macro: 94.4 mW, 0.79%) | R50b |
 
 ## Eight-lane derivative bunburia_ftl8
 
@@ -76,13 +76,13 @@ section 12, and the runs in runs/r18-derivative.rst, runs/r19-release-1.5.rst an
 runs/r20-release-1.6.rst.
 
 The table below gives the derivative's figures from the release runs of release 1.6, in a clean
-clone with an empty build folder and HOME: R51a is its whole sign-off run with the release bars.
-The window of a memory test and metal revision 1 are given by the partial runs R49c and R49d of the
-same layouts, since their release runs R51b and R51c had not finished.
+clone with an empty build folder and HOME: R51a is its whole sign-off run with the release bars and
+R51b the run over the window of a memory test. Metal revision 1 is given by the partial run R49d of
+the same layout, since its release run R51c had not finished.
 
 | Figure | Limit | bunburia_ftl8 | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS of the layout; the window and metal revision passed the checks run so far | R51a, R49c, R49d |
+| Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS of the layout and the memory-test window; the metal revision passed the checks run so far | R51a, R51b, R49d |
 | Setup at SS, func | no negative slack at 1474.56 MHz | +21.4 ps (1.5: +20.8) | R51a |
 | Hold at FF | no negative slack | +7.9 ps (1.5: +7.5) | R51a |
 | Shift setup at SS, scan_en included | 100 MHz | +7,052 ps, hold met at FF | R51a |
@@ -102,7 +102,7 @@ same layouts, since their release runs R51b and R51c had not finished.
 | Coverage and mutants | 90%; 85% and 70% | 99.93% lines, 99.30% branches; 29 of 30, 20 of 20 | R51a |
 | Equivalence of the final netlist | proved | proved | ftl8-equiv |
 | Memory test on the final netlist | every planted fault on its macro | 18 runs as the model expects, RTL and final netlist | ftl8-mbist-faults |
-| Power and IR drop during a memory test | IR drop at most 3% per rail | 90.33 mW, 0.61% (3.8 mV), estimates (1.5: 90.04 mW, 0.62%) | R49c |
+| Power and IR drop during a memory test | IR drop at most 3% per rail | 90.33 mW, 0.61% (3.8 mV), estimates (1.5: 90.04 mW, 0.62%) | R51b |
 | Macro power against access rate | each macro within 10% | every macro within 0.6% | ftl8-macro-power |
 | Timing models against the port budgets | every budget met, also with the tracking allowance | 581 ports at SS, worst +71.9 ps; 579 at FF, worst +22.7 ps balanced and +7.7 ps with the allowance | ftl8-model-budgets |
 | Abstract against its reference | equal | 587 pins, 613 shapes and every obstruction equal to release/1.6 | ftl8-abstract-compare |
@@ -155,13 +155,13 @@ R48) and the windows and metal revisions with the timing, layout and power check
 which wrote the record that the release runs compare with. In one clean clone of 243d9b9, with an empty build folder and HOME, `make signoff` and `make
 signoff-ftl8` were started together, each ending with three whole sign-off runs with `--release`
 (the block R50a to R50c, the derivative R51a to R51c), and CI (`.ci/run`) on a clean clone of the
-same commit passed its 65 steps in 64 minutes beside them. The whole runs of both layouts gave
-SIGNOFF PASS with 30 checks each, the record included (R50a, R51a), with the figures of the tables
-above, which equal those of R47 and R48. Every one of the block's steps before its memory-test
-window run passed, 51 of them. The derivative's `make signoff-ftl8` failed one step,
-`ftl8-sram-clocks` (below), and passed the other 37 before its window run. The runs of both
-windows and metal revisions (R50b, R50c, R51b, R51c) were still going when this was written, and
-their figures in the tables are those of R49a to R49d. Release 1.6 is therefore not signed off.
+same commit passed its 65 steps in 64 minutes beside them. The whole runs of both layouts and of
+both memory-test windows gave SIGNOFF PASS with 30 checks each, the record included (R50a, R50b,
+R51a, R51b), with the figures of the tables above, which equal those of R47, R48, R49a and R49c.
+Every one of the block's steps up to its window run passed, 53 of them. The derivative's `make
+signoff-ftl8` failed one step, `ftl8-sram-clocks` (below), and passed the other 38 up to its window
+run. The runs of both metal revisions (R50c, R51c) were still going when this was written, and
+their figures in the tables are those of R49b and R49d. Release 1.6 is therefore not signed off.
 
 ## Release 1.5
 
@@ -332,9 +332,9 @@ sign-off run gave SIGNOFF PASS (28 checks passed, the record included) in 41 min
 Releases 1.0 to 1.5 are signed off, and release 1.5 (commit 87dc8d3) stays the signed-off release.
 Release 1.6 is commit 243d9b9: both designs respun with the reserved tracks over the whole die, ID
 0x42461600. In its release build the whole sign-off runs of both layouts gave SIGNOFF PASS with the
-release bars (R50a, R51a), but the derivative's `make signoff-ftl8` fails `ftl8-sram-clocks`, and
-the runs of the windows and metal revisions had not finished (R50b, R50c, R51b, R51c), so release
-1.6 is not signed off. CI passed 65 of 65 steps on a clean clone of 243d9b9. `signoff lock` passes
+release bars (R50a, R51a), and so did those of both memory-test windows (R50b, R51b). The
+derivative's `make signoff-ftl8` fails `ftl8-sram-clocks`, and the runs of both metal revisions had
+not finished (R50c, R51c), so release 1.6 is not signed off. CI passed 65 of 65 steps on a clean clone of 243d9b9. `signoff lock` passes
 with both designs' locked limits. signoff/pending lists one open item of the project's own checks:
 `make ftl8-sram-clocks` fails on the derivative's respun layout (below). A trial of a fix passed it
 on both designs (R52, runs/r20-release-1.6.rst), and it needs a respin of its own. The block keeps
