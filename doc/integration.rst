@@ -807,7 +807,7 @@ A metal revision is made as follows:
 
 Such a revision changes at most the masks of M1 to M4 and V1 to V3, and only those that its wires
 use. Revision 1 of release 1.6, which moves ID bit 0 to its TIEHI so that the block reads
-0x42461601, changes M1 (via pads), V1, M2, V2 and M3 (runs R49b and R50c), as revision 1 of releases 1.3 and
+0x42461601, changes M1 (via pads), V1, M2, V2 and M3 (run R50c), as revision 1 of releases 1.3 and
 1.4 did (runs R27 and R33). Each was made and signed off to prove the stage on its own base, and
 none is released.
 

@@ -261,5 +261,13 @@ R49a and R49c::
 
 R50b took 3,344 s and R51b 3,438 s: 88.53 mW and 0.79 percent of IR drop in the block's window,
 90.33 mW and 0.61 percent in the derivative's. At that point 53 of the block's steps had passed and
-none failed, and 38 of the derivative's had passed and one failed. The metal revision runs R50c and
-R51c were still going when this record was written.
+none failed, and 38 of the derivative's had passed and one failed.
+
+The block's metal revision run R50c gave SIGNOFF PASS in 2,831 s, with the frozen check at 16 of 16
+items and the gate simulations at 24 of 24::
+
+    SIGNOFF PASS bunburia_ftl_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``make signoff`` then passed its last steps, the digests of release/1.6 among them, and ended with
+``56 passed, 0 failed`` after 210 minutes. The derivative's metal revision run R51c was still going
+when this record was written.

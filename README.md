@@ -57,7 +57,7 @@ release bars in `make signoff` from a clean clone of the release 1.6 commit
 | Equivalence of the final netlist with the RTL | proved | proved (`make equiv`) | R50a |
 | Release identity (release 1.6) | ID reads 0x4246_1600 | 0x42461600 on the RTL and the final netlist | R50a (bench, gatesim) |
 | Spare cells | 1% to 2% of the standard-cell area, every site within 20 um | 1.32%, farthest site 17.8 um | spares |
-| Metal-only change | SIGNOFF PASS of the metal revision | its release run R50c had not finished; the partial run R49b passed its timing, layout and power checks. ID 0x42461601, masks M1, V1, M2, V2 and M3 changed | R49b |
+| Metal-only change | SIGNOFF PASS of the metal revision | SIGNOFF PASS, ID reads 0x42461601, masks M1, V1, M2, V2 and M3 changed | R50c |
 | Memory test, fault-free (release 1.4) | PASS on the RTL and the final netlist | PASS, 5,126 cycles (3.476 us), in the bench and gate simulations | R50a, mbist-faults |
 | Memory test, planted faults (release 1.4) | every fault reported on its macro | 16 faults in all twelve macros, all seven kinds in both macro types, each reported on its own macro with the expected first failure, RTL and final netlist | R50a, mbist-faults |
 | Power and IR drop during a memory test (release 1.4) | IR drop at most 3% per rail | 88.53 mW, 0.79% (1.5: 88.41 mW, 0.62%; release 1.1 clocked every macro: 94.4 mW, 0.79%) | R50b |
@@ -155,13 +155,14 @@ R48) and the windows and metal revisions with the timing, layout and power check
 which wrote the record that the release runs compare with. In one clean clone of 243d9b9, with an empty build folder and HOME, `make signoff` and `make
 signoff-ftl8` were started together, each ending with three whole sign-off runs with `--release`
 (the block R50a to R50c, the derivative R51a to R51c), and CI (`.ci/run`) on a clean clone of the
-same commit passed its 65 steps in 64 minutes beside them. The whole runs of both layouts and of
-both memory-test windows gave SIGNOFF PASS with 30 checks each, the record included (R50a, R50b,
-R51a, R51b), with the figures of the tables above, which equal those of R47, R48, R49a and R49c.
-Every one of the block's steps up to its window run passed, 53 of them. The derivative's `make
-signoff-ftl8` failed one step, `ftl8-sram-clocks` (below), and passed the other 38 up to its window
-run. The runs of both metal revisions (R50c, R51c) were still going when this was written, and
-their figures in the tables are those of R49b and R49d. Release 1.6 is therefore not signed off.
+same commit passed its 65 steps in 64 minutes beside them. `make signoff` passed all 56 of its
+steps in 210 minutes, and its three whole runs, of the block (R50a), its memory-test window (R50b)
+and its metal revision 1 (R50c), each gave SIGNOFF PASS with 30 checks, the record included. So
+did the derivative's whole run and window run (R51a, R51b). The figures of the tables above equal
+those of R47, R48 and R49. The derivative's `make signoff-ftl8` failed one step, `ftl8-sram-clocks`
+(below), and its metal revision run R51c was still going when this was written; its figures in the
+table are those of R49d. Release 1.6 is therefore not signed off: the block passed every step of its
+release, and the derivative misses one of the project's own checks.
 
 ## Release 1.5
 
@@ -332,9 +333,10 @@ sign-off run gave SIGNOFF PASS (28 checks passed, the record included) in 41 min
 Releases 1.0 to 1.5 are signed off, and release 1.5 (commit 87dc8d3) stays the signed-off release.
 Release 1.6 is commit 243d9b9: both designs respun with the reserved tracks over the whole die, ID
 0x42461600. In its release build the whole sign-off runs of both layouts gave SIGNOFF PASS with the
-release bars (R50a, R51a), and so did those of both memory-test windows (R50b, R51b). The
-derivative's `make signoff-ftl8` fails `ftl8-sram-clocks`, and the runs of both metal revisions had
-not finished (R50c, R51c), so release 1.6 is not signed off. CI passed 65 of 65 steps on a clean clone of 243d9b9. `signoff lock` passes
+release bars (R50a, R51a), and so did those of both memory-test windows (R50b, R51b) and of the
+block's metal revision (R50c). `make signoff` passed all 56 steps. The derivative's `make
+signoff-ftl8` fails `ftl8-sram-clocks`, and its metal revision run (R51c) had not finished, so
+release 1.6 is not signed off. CI passed 65 of 65 steps on a clean clone of 243d9b9. `signoff lock` passes
 with both designs' locked limits. signoff/pending lists one open item of the project's own checks:
 `make ftl8-sram-clocks` fails on the derivative's respun layout (below). A trial of a fix passed it
 on both designs (R52, runs/r20-release-1.6.rst), and it needs a respin of its own. The block keeps
