@@ -991,6 +991,6 @@ A metal revision of the derivative is made as in section 11.3, from the patch
 ``eco/bunburia_ftl8-release-1.6.patch``, which also rewrites the derivative's cases, and with its
 own configuration ``signoff/bunburia_ftl8_metal.toml``. Revision 1, which moves ID bit 0 to its
 TIEHI so that the derivative reads 0x42461601, uses the derivative's own tie pair, changes M1 (via
-pads), V1, M2, V2 and M3 (runs R49d and R51c), and is made to prove the stage, not released. Its spares reach
+pads), V1, M2, V2 and M3 (run R51c), and is made to prove the stage, not released. Its spares reach
 every site within 19.8 um, against the 20 um of the specification, so a fix that needs a spare gate
 can be carried as in the block.

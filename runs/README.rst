@@ -81,6 +81,7 @@ R50b  r20-release-1.6.rst     signoff  +21.8  0      +7.2   0         0    11347
 R50c  r20-release-1.6.rst     signoff  +21.8  0      +7.2   0         0    11278  80225  51.91
 R51a  r20-release-1.6.rst     signoff  +21.4  0      +7.9   0         0    13368  95725  79.75
 R51b  r20-release-1.6.rst     signoff  +21.4  0      +7.9   0         0    13368  95725  90.33
+R51c  r20-release-1.6.rst     signoff  +21.4  0      +7.9   0         0    13512  97647  79.75
 R52a  r20-release-1.6.rst     eco      +22.7  0      +8.1   0         0    11347  81060  n/a
 R52b  r20-release-1.6.rst     eco      +18.2  0      +8.1   0         0    13368  95725  n/a
 ====  ======================  =======  =====  =====  =====  ========  ===  =====  =====  =====
@@ -153,6 +154,6 @@ the crossing check of the shift mode, mended in the configuration. R49a to R49d 
 of the block's window and metal revision and the derivative's with the timing, layout and power
 checks only (partial runs); the routing check of R49d was stopped by the out-of-memory killer.
 R50a and R51a are the whole runs of both layouts in the release build of release 1.6 (commit
-243d9b9), R50b and R51b those of their memory-test windows and R50c that of the block's metal revision,
-each with SIGNOFF PASS. R52a (block) and R52b (derivative) are the trial layouts of an SRAM gate tap aimed ahead of the
+243d9b9), R50b and R51b those of their memory-test windows and R50c and R51c those of their metal
+revisions, each with SIGNOFF PASS. R52a (block) and R52b (derivative) are the trial layouts of an SRAM gate tap aimed ahead of the
 registers, at four threads, with the flow's own figures after the ECO stage; they are not released.

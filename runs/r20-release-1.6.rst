@@ -269,5 +269,12 @@ items and the gate simulations at 24 of 24::
     SIGNOFF PASS bunburia_ftl_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 ``make signoff`` then passed its last steps, the digests of release/1.6 among them, and ended with
-``56 passed, 0 failed`` after 210 minutes. The derivative's metal revision run R51c was still going
-when this record was written.
+``56 passed, 0 failed`` after 210 minutes. The derivative's metal revision run R51c gave SIGNOFF
+PASS as well::
+
+    SIGNOFF PASS bunburia_ftl8_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``make signoff-ftl8`` ended after 216 minutes with ``failed steps: ftl8-sram-clocks`` and ``42
+passed, 1 failed``; its last steps, ``derivative-unchanged`` and ``block-unchanged``, held both
+builds to the digests of release/1.6. All six whole runs of the release passed, and the release
+is not signed off only because of the derivative's SRAM clock.

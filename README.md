@@ -77,12 +77,11 @@ runs/r20-release-1.6.rst.
 
 The table below gives the derivative's figures from the release runs of release 1.6, in a clean
 clone with an empty build folder and HOME: R51a is its whole sign-off run with the release bars and
-R51b the run over the window of a memory test. Metal revision 1 is given by the partial run R49d of
-the same layout, since its release run R51c had not finished.
+R51b the run over the window of a memory test, and R51c the run of its metal revision 1.
 
 | Figure | Limit | bunburia_ftl8 | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS of the layout and the memory-test window; the metal revision passed the checks run so far | R51a, R51b, R49d |
+| Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, layout, memory-test window and metal revision | R51a, R51b, R51c |
 | Setup at SS, func | no negative slack at 1474.56 MHz | +21.4 ps (1.5: +20.8) | R51a |
 | Hold at FF | no negative slack | +7.9 ps (1.5: +7.5) | R51a |
 | Shift setup at SS, scan_en included | 100 MHz | +7,052 ps, hold met at FF | R51a |
@@ -106,7 +105,7 @@ the same layout, since its release run R51c had not finished.
 | Macro power against access rate | each macro within 10% | every macro within 0.6% | ftl8-macro-power |
 | Timing models against the port budgets | every budget met, also with the tracking allowance | 581 ports at SS, worst +71.9 ps; 579 at FF, worst +22.7 ps balanced and +7.7 ps with the allowance | ftl8-model-budgets |
 | Abstract against its reference | equal | 587 pins, 613 shapes and every obstruction equal to release/1.6 | ftl8-abstract-compare |
-| Metal-only change | SIGNOFF PASS of the metal revision | its release run R51c had not finished; the partial run R49d passed its timing and power checks, its routing check was stopped. ID 0x42461601, masks M1, V1, M2, V2 and M3 changed, 2 nets changed, no spare used | R49d |
+| Metal-only change | SIGNOFF PASS of the metal revision | SIGNOFF PASS, ID reads 0x42461601 on the final netlist, masks M1, V1, M2, V2 and M3 changed, 2 nets changed, no spare used | R51c |
 
 The steps of `make signoff-ftl8` and their times in the release clone are in
 runs/r19-release-1.5.rst.
@@ -156,13 +155,13 @@ which wrote the record that the release runs compare with. In one clean clone of
 signoff-ftl8` were started together, each ending with three whole sign-off runs with `--release`
 (the block R50a to R50c, the derivative R51a to R51c), and CI (`.ci/run`) on a clean clone of the
 same commit passed its 65 steps in 64 minutes beside them. `make signoff` passed all 56 of its
-steps in 210 minutes, and its three whole runs, of the block (R50a), its memory-test window (R50b)
-and its metal revision 1 (R50c), each gave SIGNOFF PASS with 30 checks, the record included. So
-did the derivative's whole run and window run (R51a, R51b). The figures of the tables above equal
-those of R47, R48 and R49. The derivative's `make signoff-ftl8` failed one step, `ftl8-sram-clocks`
-(below), and its metal revision run R51c was still going when this was written; its figures in the
-table are those of R49d. Release 1.6 is therefore not signed off: the block passed every step of its
-release, and the derivative misses one of the project's own checks.
+steps in 210 minutes. All six whole sign-off runs gave SIGNOFF PASS with `--release`, 30 checks
+each with the record met: the block (R50a), its memory-test window (R50b) and its metal revision 1
+(R50c); the derivative (R51a), its window (R51b) and its metal revision 1 (R51c). The figures of
+the tables above equal those of R47, R48 and R49. The derivative's `make signoff-ftl8` passed 42
+of its 43 steps in 216 minutes and failed one, `ftl8-sram-clocks` (below). Release 1.6 is
+therefore not signed off: the block passed every step of its release, and the derivative misses
+one of the project's own checks.
 
 ## Release 1.5
 
@@ -333,10 +332,9 @@ sign-off run gave SIGNOFF PASS (28 checks passed, the record included) in 41 min
 Releases 1.0 to 1.5 are signed off, and release 1.5 (commit 87dc8d3) stays the signed-off release.
 Release 1.6 is commit 243d9b9: both designs respun with the reserved tracks over the whole die, ID
 0x42461600. In its release build the whole sign-off runs of both layouts gave SIGNOFF PASS with the
-release bars (R50a, R51a), and so did those of both memory-test windows (R50b, R51b) and of the
-block's metal revision (R50c). `make signoff` passed all 56 steps. The derivative's `make
-signoff-ftl8` fails `ftl8-sram-clocks`, and its metal revision run (R51c) had not finished, so
-release 1.6 is not signed off. CI passed 65 of 65 steps on a clean clone of 243d9b9. `signoff lock` passes
+release bars (R50a, R51a), and so did those of both memory-test windows (R50b, R51b) and both
+metal revisions (R50c, R51c). `make signoff` passed all 56 steps. The derivative's `make
+signoff-ftl8` passed 42 of 43 and fails `ftl8-sram-clocks`, so release 1.6 is not signed off. CI passed 65 of 65 steps on a clean clone of 243d9b9. `signoff lock` passes
 with both designs' locked limits. signoff/pending lists one open item of the project's own checks:
 `make ftl8-sram-clocks` fails on the derivative's respun layout (below). A trial of a fix passed it
 on both designs (R52, runs/r20-release-1.6.rst), and it needs a respin of its own. The block keeps
