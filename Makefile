@@ -258,6 +258,23 @@ check-layout-margin-fails: finish
 		echo "check-layout failed, but not on the strap in the die margin"; exit 1; \
 	fi
 
+# A copy of the final layout with the test enable of one history macro's
+# clock gate moved from its tie cell to scan_en must be refused.
+SRAM_GATE := u_front_correlator.g_cell[0].g_antenna[0].u_history.u_sram.u_macro_gate.u_cell
+
+.PHONY: check-layout-sram-gate-fails
+check-layout-sram-gate-fails: finish
+	@mkdir -p $(BUILD)/check
+	python3 scripts/def_move_pin.py $(PNR)/6_final.def $(BUILD)/check/sram_gate.def '$(SRAM_GATE)' SE scan_en
+	@if $(call CHECK,$(BUILD)/check/sram_gate.def) > $(BUILD)/check/sram_gate.log 2>&1; then \
+		echo "check-layout accepted a macro clock gate on scan_en"; exit 1; \
+	elif grep -q 'FAIL: clock gate .*u_macro_gate.u_cell of macro .* has its test enable on net scan_en' $(BUILD)/check/sram_gate.log; then \
+		grep FAIL $(BUILD)/check/sram_gate.log; echo "check-layout refused the macro clock gate on scan_en, as it must"; \
+	else \
+		grep FAIL $(BUILD)/check/sram_gate.log; tail -5 $(BUILD)/check/sram_gate.log; \
+		echo "check-layout failed, but not on the macro clock gate"; exit 1; \
+	fi
+
 # ================================================================
 # Function and constraints
 # ================================================================
@@ -333,7 +350,7 @@ ci:
 	scripts/run_steps.sh $(BUILD)/ci model-test function lanes order-fails order-margin order-margin-fails \
 		pacing-fails fifo-mutant history-hold \
 		history-hold-fails window-fails revision-ties revision-ties-fails revision-bench-fails abstract-tables abstract-tables-fails flow-ci flow-ci-fails \
-		check-layout check-layout-fails early check-final check-layout-margin-fails check-layout-unchained-fails spares spares-fails \
+		check-layout check-layout-fails early check-final check-layout-margin-fails check-layout-sram-gate-fails check-layout-unchained-fails spares spares-fails \
 		revision-ties-final revision-ties-final-fails sram-clocks sram-clocks-fails equiv abstract-compare \
 		abstract-compare-fails model-budgets model-budgets-fails model-budgets-allowance-fails insertion-delays \
 		insertion-delays-fails scan-enable scan-enable-fails macro-power-fails mbist-faults mbist-faults-fails \
@@ -355,7 +372,7 @@ signoff:
 	scripts/run_steps.sh $(BUILD)/signoff-steps model-test lanes order-fails order-margin order-margin-fails \
 		pacing-fails fifo-mutant \
 		head-mode-mutant history-hold history-hold-fails window-fails revision-ties revision-ties-fails \
-		revision-bench-fails finish check-final check-layout-margin-fails check-layout-unchained-fails spares spares-fails \
+		revision-bench-fails finish check-final check-layout-margin-fails check-layout-sram-gate-fails check-layout-unchained-fails spares spares-fails \
 		revision-ties-final revision-ties-final-fails sram-clocks sram-clocks-fails equiv scan-sim xprop \
 		mbist-faults mbist-faults-fails mbist-reset-fails start-idle start-idle-fails views views-fails \
 		abstract-compare abstract-compare-fails abstract-tables abstract-tables-fails model-budgets model-budgets-fails \

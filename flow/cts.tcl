@@ -139,9 +139,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Each gate is tried on the tree nets within reach of the macro, nearest
-# first, and stays on the one that clocks the macro closest to the mean
-# arrival of the registers around it. The wire to a far tap adds as much
-# delay as the gate itself, so every try is timed with its parasitics.
+# first, and stays on the one that clocks the macro closest to
+# sram_gate_lead ps before the mean arrival of the registers around it.
+# Routing adds delay that the estimate here does not see, and an early
+# macro can still be delayed by a buffer below while a late one has no
+# remedy, so a miss on the late side counts sram_gate_late_weight times.
+# The wire to a far tap adds as much delay as the gate itself, so every
+# try is timed with its parasitics.
 set reach [expr {round($sram_gate_reach * $dbu)}]
 dict for {gate found} $sram_gates {
     lassign $found inst clock_net tap
@@ -159,7 +163,9 @@ dict for {gate found} $sram_gates {
         [$gate findITerm CLK] disconnect
         [$gate findITerm CLK] connect $net
         estimate_parasitics -placement
-        set miss [expr {abs([clock_latency $clock_pin core_clk slow] - $target)}]
+        set miss [expr {[clock_latency $clock_pin core_clk slow] - ($target - $sram_gate_lead)}]
+        if {$miss > 0} { set miss [expr {$miss * $sram_gate_late_weight}] }
+        set miss [expr {abs($miss)}]
         if {$miss < $best} { set best $miss; set tap $net }
     }
     [$gate findITerm CLK] disconnect

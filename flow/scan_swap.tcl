@@ -36,16 +36,23 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
-# Clock gates inferred by synthesis have SE tied off; give every gate
-# scan_en, so that shift clocks every flop.
+# Clock gates inferred by synthesis have SE tied off; give them scan_en,
+# so that shift clocks every flop. A gate that the RTL places through its
+# own clock gate cell keeps the test enable that the RTL gives it, since
+# the SRAM macro gates have theirs tied low on purpose.
 set gates 0
+set kept_gates 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set term [$inst findITerm SE]
     set net  [$term getNet]
     if {$net ne "NULL" && [$net getName] eq "scan_en"} continue
+    if {[regexp $rtl_gate_pattern [string map {\\ {}} [$inst getName]]]} {
+        incr kept_gates
+        continue
+    }
     $term disconnect
     $term connect $scan_en
     incr gates
 }
-puts "scan_swap: $swapped flops swapped, $kept synchronizer flops kept, $gates clock gates joined to scan_en"
+puts "scan_swap: $swapped flops swapped, $kept synchronizer flops kept, $gates clock gates joined to scan_en, $kept_gates kept off it"

@@ -51,6 +51,8 @@ set macro_halo       1.0
 set history_pattern      {g_cell\[(\d+)\]\.g_antenna\[(\d+)\]}
 set reference_pattern    {g_reference\[(\d+)\].*g_bank\[(\d+)\]}
 set synchronizer_pattern {_(sync|reset)\.stage\[\d+\]}
+# Clock gates placed by the RTL rather than inferred by synthesis.
+set rtl_gate_pattern     {\.u_cell$}
 
 # Pin edges by prefix; the pilot pins keep clear of the macro rows.
 set pin_layer_horizontal M4
@@ -164,12 +166,17 @@ set clock_cluster_size 24
 
 # The SRAM clock gate drives the macro's 25 fF pin alone: ICGx5 gives
 # about 65 ps of slew there at SS, ICGx1 about 140. Its tap is the best
-# of the nearest tree nets within reach, in um. A macro clocked more
-# than sram_gate_fit ps before its registers gets a buffer.
-set sram_clock_gate    ICGx5_ASAP7_75t_L
-set sram_gate_reach    60
-set sram_gate_tries    30
-set sram_gate_fit      4.0
+# of the nearest tree nets within reach, in um, aimed sram_gate_lead ps
+# ahead of the registers, with a late miss weighted sram_gate_late_weight
+# times: routing added up to 6.8 ps to a macro's clock after this stage.
+# A macro clocked more than sram_gate_fit ps before its registers gets a
+# buffer.
+set sram_clock_gate       ICGx5_ASAP7_75t_L
+set sram_gate_reach       60
+set sram_gate_tries       30
+set sram_gate_fit         4.0
+set sram_gate_lead        3.0
+set sram_gate_late_weight 3.0
 
 # ================================================================
 # Routing

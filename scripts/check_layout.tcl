@@ -278,6 +278,43 @@ if {[catch {
     if {$on_track} { fail "$on_track shapes of the block on reserved $reserved_layer tracks" }
 
     # ================================================================
+    # SRAM clock gates
+    # ================================================================
+
+    # The macros are in no chain, so their gates keep the test enable
+    # tied low and clock them by their enable in shift as in function.
+    set macro_gates 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name  [$inst getName]
+        set clock [[$inst findITerm clk] getNet]
+        set gate  "NULL"
+        if {$clock ne "NULL"} {
+            foreach iterm [$clock getITerms] {
+                if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+            }
+        }
+        if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+            fail "macro $name is not clocked by a clock gate"
+            continue
+        }
+        set enable [[$gate findITerm SE] getNet]
+        set tied 0
+        if {$enable ne "NULL"} {
+            foreach iterm [$enable getITerms] {
+                if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} { set tied 1 }
+            }
+        }
+        if {!$tied} {
+            set net_name [expr {$enable eq "NULL" ? "no net" : "net [$enable getName]"}]
+            fail "clock gate [$gate getName] of macro $name has its test enable on $net_name, not tied low"
+            continue
+        }
+        incr macro_gates
+    }
+    puts "sram clock gates: $macro_gates with the test enable tied low"
+
+    # ================================================================
     # Scan chains
     # ================================================================
 
