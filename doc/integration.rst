@@ -333,11 +333,12 @@ scan-enable-fails`` shows the report refusing constraints that hold scan_en at 0
 6 Port Budgets
 ==============
 
-Every output port is driven by a flop and every data input is captured by a flop first, so each
-budget below covers the neighbour's part of a flop-to-flop path. An input delay is what the
-neighbour may spend on clock-to-output and wire up to the block's pin. An output delay is what the
-neighbour may spend on wire from the block's pin and setup at its own flop. The budgets are listed
-in the table below.
+Every output port is driven by a flop, and every data input is captured by a flop at its pin.
+pilot_tvalid, pilot_tlast, pilot_tuser[3] and the ring_in\_ ports also pass logic to the
+pilot_tready and ring_out\_ flops, and sign-off times those paths against the same budgets. An
+input delay is what the neighbour may spend on clock-to-output and wire up to the block's pin. An
+output delay is what the neighbour may spend on wire from the block's pin and setup at its own
+flop. The budgets are listed in the table below.
 
 .. list-table::
    :header-rows: 1

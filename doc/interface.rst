@@ -6,9 +6,10 @@ Bunburia-FTL Interface
 =======
 
 The block ``bunburia_ftl`` has four functional interfaces, each with one prefix and one die edge, plus
-scan, clocks and resets. Every output port is driven directly by a flop, and every input except the
-clocks, the resets, scan_en, scan_mode and scan_in is captured by a flop first. Its parameters are
-listed in the table below.
+scan, clocks and resets. Every output port is driven directly by a flop. Every input except the
+clocks, the resets and the scan ports is captured by a flop at its pin, and pilot_tvalid,
+pilot_tlast, pilot_tuser[3] and the ring_in\_ ports also pass logic to the pilot_tready and
+ring_out\_ flops. The block's parameters are listed in the table below.
 
 The derivative ``bunburia_ftl8`` is the same design built at LANES = 8, in an outline of its own
 (Bunburia-FTL Plan, section 14). Its ports, registers, interlocks, memory test, clocks and modes are
@@ -389,13 +390,14 @@ for three internal reasons, and the stream then waits without loss:
   the lanes, so that its loop latency stays within 40 cycles. After a first beat accepted inside a
   symbol, the next beat is seen on the pins before it is accepted.
 
-At LANES = 8 no beat of a symbol after its first is held, and the throughput is specified in
-Bunburia-FTL Plan, section 5. From five lanes on, a first beat that cuts a symbol short can be
-accepted before it is seen. Its symbol counts no pair (section 2.3), so its evaluation bypasses the
-angle units and still gives its pulse within 40 cycles (section 3). At every value of LANES, a
-410-beat symbol that follows a last beat and is offered with pilot_tvalid held at 1 takes at most
-3287 / LANES cycles from the acceptance of its first beat to the acceptance of its last, both
-included.
+At LANES = 8 no beat of a symbol after its first is held, unless its first beat cut another symbol
+short, in which case the beats behind it wait while it waits for its start (Bunburia-FTL Plan,
+section 5, which also specifies the throughput). From five lanes on, a first beat that cuts a symbol
+short can be accepted before it is seen. Its symbol counts no pair (section 2.3), so its evaluation
+bypasses the angle units and still gives its pulse within 40 cycles (section 3). At every value of
+LANES, a 410-beat symbol that follows a last beat and is offered with pilot_tvalid held at 1 takes
+at most 3287 / LANES cycles from the acceptance of its first beat to the acceptance of its last,
+both included.
 
 The pace of each build for a 273-RB symbol is given in the table below.
 
@@ -677,11 +679,13 @@ The fields are given in the table below. Signed fields are two's complement.
    * - COUNTS
      - [15:0]
      - evaluations
-     - Evaluations, mod 2^16, cleared by a core reset
+     - Evaluations, counted at the fe_update pulse, mod 2^16, cleared by a core reset
    * - COUNTS
      - [31:16]
      - malformed
-     - Malformed symbols and runs of section 2.3, mod 2^16, cleared by a core reset
+     - Malformed symbols and runs of section 2.3, counted at the beat that makes them malformed, so
+       a run or symbol can be counted before the evaluation of a symbol ahead of it. Mod 2^16,
+       cleared by a core reset.
    * - C0_FREQ to C1_TIME
      - [31:0]
      - word
@@ -713,7 +717,8 @@ The fields are given in the table below. Signed fields are two's complement.
    * - SLOT_GEOMETRY(s)
      - [9:0]
      - CARRIER_OFFSET
-     - Pairs from the first pair to the carrier, signed
+     - Position of the first pair relative to the carrier, in pairs, signed (-205 for a 273-RB
+       symbol centred on the carrier)
    * - SLOT_GEOMETRY(s)
      - [25:16]
      - SPLIT
@@ -762,13 +767,21 @@ and software retries it. Only the refusal of a reference write because of its ba
      - As for BANK_SELECT, and ENABLE is 0 in the ring copy
    * - Write of REFERENCE (cell c, bank b)
      - ring_copy_valid, the core domain is out of reset, no test is marked, the bank selection is
-       confirmed, the reference FIFO is not full, and bank b is idle in the ring's snapshot view (b
-       differs from ACTIVE_c and PENDING_c is 0)
+       confirmed (section 4.4), the reference FIFO is not full, and bank b is idle in the ring's
+       snapshot view (b differs from ACTIVE_c and PENDING_c is 0)
 
 A reference write refused only because bank b is active or pending in the ring's snapshot view sets
 ERROR.REF_REFUSED. A reference write refused for any other reason (a marked test, unconfirmed
 selection, FIFO full, reset, invalid copy) sets nothing. REF_REFUSED and CONFIG_LOST are sticky.
 They are cleared only by a write of 1 or by a ring reset.
+
+At the clock frequencies of section 1.1 and outside a memory test, a configuration transfer keeps
+the channel busy for at most 2 ring_clk cycles after the edge that acknowledged it, a snapshot
+register shows the core's state of at most 6 ring_clk cycles before the read, and an accepted
+reference word is gone from the FIFO, as the ring sees it, within 2 ring_clk cycles. The reload
+after a ring reset returns by edge 9 of section 5.1, the first edge at which RW registers are
+answered, and the replay after a core reset commits within 64 ring_clk cycles of the reset's
+release.
 
 4.4 Reference Banks
 -------------------
@@ -780,10 +793,21 @@ BANK_SELECT sets ACTIVE_c = b directly and leaves PENDING_c at 0. The estimator 
 is active in the cycle of the read.
 
 Accepted reference words cross to the core through an asynchronous FIFO of depth 4 and are written
-into the named bank, which is idle at that time. After a BANK_SELECT write, the selection is
-unconfirmed until a snapshot taken after the core applied the write has returned to the ring. To load
-a bank, software writes the references into the idle bank, then writes BANK_SELECT, then polls
-STATUS until ACTIVE_c shows the new bank and PENDING_c is 0, which happens at the next first beat.
+into the named bank. After a reset of either domain, and after a BANK_SELECT write, the selection is
+unconfirmed until a snapshot taken after the core applied the selection (by the replay, the reload
+or the write) has returned to the ring.
+
+After a core reset, the first snapshot after the release confirms the core's reset selection (bank 0
+active in both cells) before the replay has applied the ring copy's BANK_SELECT, and the replayed
+BANK_SELECT makes the selection unconfirmed again. A reference write at ring_clk edges 8 to 12 after
+the release (section 5.1) is therefore judged against bank 0 being active. A write to bank 1 is
+acknowledged and written, even where the replay then makes bank 1 active, and a write to bank 0 is
+refused with REF_REFUSED. Software must not write REFERENCE until the replay has committed, within
+64 ring_clk cycles of the release (section 4.3).
+
+To load a bank,
+software writes the references into the idle bank, then writes BANK_SELECT, then polls STATUS until
+ACTIVE_c shows the new bank and PENDING_c is 0, which happens at the next first beat.
 
 4.5 Memory Test
 ---------------
@@ -947,6 +971,9 @@ registers is given in the table below.
    * - START applied
      - BUSY = 1, every other field 0, CYCLES then counts up
      - 0
+   * - Test running
+     - BUSY = 1, CYCLES counting, the fail bit of every macro whose reads so far have failed
+     - The first failing read so far, or 0 while no read has failed
    * - START refused
      - REFUSED = 1, every other field unchanged
      - Unchanged
@@ -990,7 +1017,8 @@ The active bank refuses writes, and a cell swaps banks only when a first beat is
 ENABLE = 1. Both banks therefore cannot be loaded before the loop is enabled, and software reloads
 them in the following order:
 
-1. Write the references of every slot in use into the idle bank of each cell.
+1. Write the references of every slot in use into the idle bank of each cell. A cell whose swap is
+   pending has no idle bank, so software first writes BANK_SELECT with that cell's active bank.
 2. Write BANK_SELECT with those banks, so that each cell has a pending swap.
 3. Write CONTROL.ENABLE = 1. The first beat taken swaps every pending cell to its new bank.
 4. Poll STATUS until ACTIVE_c shows the new bank and PENDING_c is 0 for each cell, then write the
@@ -1016,10 +1044,12 @@ table below.
    * - core_rst_n
      - pilot_tready falls and the fe\_ and eq\_ ports are cleared at the edges of section 5.1, and no
        beat is accepted from then until the core copy is complete again after the release. The ring
-       keeps passing flits, but no access to the core side is acknowledged during the reset and until
-       the replay has committed. After it, beats are discarded until the next first beat, and the first
-       symbol after it correlates nothing. A memory test stops, the macros return to the function,
-       and MBIST_STATUS and MBIST_FAIL read 0.
+       keeps passing flits, but no access to the core side is acknowledged from edge 4 of ring_clk
+       after the fall (section 5.1) until edge 8 of ring_clk after the release. Snapshot reads are
+       then answered, configuration writes once the replay has committed, and reference writes as
+       section 4.4 gives. After the replay, beats are discarded
+       until the next first beat, and the first symbol after it correlates nothing. A memory test
+       stops, the macros return to the function, and MBIST_STATUS and MBIST_FAIL read 0.
    * - ring_rst_n
      - ring_out_valid is 0 between the edges of section 5.1. The core keeps tracking and the fe\_ and
        eq\_ ports keep updating. After the release only ID and ERROR are answered until the reload
@@ -1027,8 +1057,10 @@ table below.
        A memory test runs on, MBIST_STATUS reads BUSY = 1 until it has ended, and EXPECT_FAIL
        reads 0.
    * - Both, or one during the other's recovery
-     - As above, then ERROR.CONFIG_LOST reads 1, every RW register reads 0, and pilot_tready stays
-       0 until software writes CONTROL.ENABLE = 1. This is also the state after power-up.
+     - As above, then ERROR.CONFIG_LOST is set in the ring cycle in which the ring copy becomes
+       valid, so it reads 1 from the first answered read of an RW register on, and a write of 1
+       before then clears nothing. Every RW register reads 0, and pilot_tready stays 0 until
+       software writes CONTROL.ENABLE = 1. This is also the state after power-up.
 
 A reset of either domain clears both sides of every crossing. A configuration write or a reference
 write that was acknowledged but had not yet reached the core is lost by a ring reset, and a reference
@@ -1044,8 +1076,10 @@ gives.
 Both edges of each reset pin pass the synchronizer of its own domain, 3 flops in core_clk and 2 flops
 in ring_clk (Bunburia-FTL Plan, section 6.2). pilot_tready and ring_out_valid are port flops fed from
 the last stage, so they change one edge after it, and the logic behind them changes one edge later
-again. The table below gives the rising edge of the domain's clock at which each change is seen.
-Edge 1 is the first rising edge at which the first synchronizer flop takes the new level of the pin.
+again. core_rst_n also reaches the ring side through a 2-flop synchronizer in ring_clk, which decides
+when the ring stops answering for the core. The table below gives the rising edge of the domain's
+clock, or of ring_clk where the row names it, at which each change is seen. Edge 1 is the first
+rising edge at which the first synchronizer flop takes the new level of the pin.
 
 .. list-table::
    :header-rows: 1
@@ -1063,6 +1097,13 @@ Edge 1 is the first rising edge at which the first synchronizer flop takes the n
    * - core_rst_n falls
      - 5
      - fe_update, eq_valid and every fe\_ and eq\_ word are 0 from this edge on.
+   * - core_rst_n falls
+     - 1 to 3 of ring_clk
+     - Accesses to the core side are answered as before, and snapshot reads show the values from
+       before the reset.
+   * - core_rst_n falls
+     - 4 of ring_clk
+     - No access to the core side is acknowledged from this edge on.
    * - core_rst_n rises
      - 1 to 3
      - pilot_tready is 0.

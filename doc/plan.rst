@@ -165,10 +165,11 @@ so the count and the valid bits are what keep uninitialized or stale history out
 4.3 Phase Rotator
 -----------------
 
-At the start of a symbol the slot s gives the distance D (16 bits unsigned, samples), the carrier
-offset C0 (10 bits signed, pairs), the spacing SP (4 bits unsigned, subcarriers per pair) and the
-split SPLIT (10 bits unsigned). F and T are the cell's words as left by every earlier symbol's
-evaluation. The phase of pair p and its rotation are::
+At the start of a symbol the slot s gives the distance D (16 bits unsigned, samples), the position
+C0 of the first pair relative to the carrier (10 bits signed, pairs, -205 for a 273-RB symbol
+centred on the carrier), the spacing SP (4 bits unsigned, subcarriers per pair) and the split SPLIT
+(10 bits unsigned). F and T are the cell's words as left by every earlier symbol's evaluation. The
+phase of pair p and its rotation are::
 
    slope = ((T * D * SP) >>> 20) mod 2^24
    start = (F * D + slope_s * C0) mod 2^24           slope_s = slope read as 24-bit signed
@@ -297,8 +298,8 @@ The resulting latency is 40 cycles at two lanes (38 plus three issue cycles, les
 sum), and at most 40 at every other count, for a sustained 273-RB symbol and for a lone beat after
 an idle gap (runs/, lane counts).
 
-The loop latency counts from the cycle in which the last beat of a symbol is accepted (``tvalid &&
-tready``) to the cycle in which ``fe_update`` is 1. Its limit at eight lanes is in section 13, and
+The loop latency counts the core_clk edges from the edge that accepts the last beat of a symbol to
+the edge that sets fe_update to 1. Its limit at eight lanes is in section 13, and
 the plan is shown in the table below.
 
 .. list-table::
@@ -1217,8 +1218,10 @@ gate levels, which leaves roughly 35 ps for wire. Every stage of the latency tab
 rule. SLVT cells are allowed where the rule cannot be met, up to 28 percent of all cells, and LVT is
 unrestricted.
 
-The port delays count from the mean clock arrival at the registers, and every port is driven from or
-captured by a flop next to its pin. The budgets left inside the block are given in the table below.
+The port delays count from the mean clock arrival at the registers. Every port is driven from or
+captured by a flop next to its pin. pilot_tvalid, pilot_tlast, pilot_tuser[3] and the ring_in\_
+ports also pass logic to the pilot_tready and ring_out\_ flops, and for them the time left inside
+the block also covers that logic. The budgets left inside the block are given in the table below.
 
 .. list-table::
    :header-rows: 1
