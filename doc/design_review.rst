@@ -10,9 +10,10 @@ rows V-1 to V-7 from closing the verification gaps of release 1.0 for release 1.
 PR-1 to PR-3 from the power plan of release 1.2, rows ER-1 to ER-5 from the plan of release 1.3 for
 metal-only changes, rows MB-1 to MB-5 from the plan of the memory test of release 1.4, and rows
 DV-1 to DV-4 from the plan of the eight-lane derivative bunburia_ftl8. Every case held and was
-fixed. The faults that a reading of the hand-off of release 1.5 found are rows HO-1 to HO-5, each
-fixed in release 1.6. The weaknesses found while the derivative was prepared for release 1.5 and
-while release 1.6 was made, which are not fixed, are listed in a last table (RW-1 to RW-10). The named runs are those of the testbench,
+fixed. The faults that a reading of the hand-off of release 1.5 found are rows HO-1 to HO-5, and
+row HO-6 is a fault of the first layouts of release 1.6, each fixed in release 1.6. The weaknesses
+found while the derivative was prepared for release 1.5 and while release 1.6 was made are listed in
+a last table (RW-1 to RW-11), where each row says whether it is closed. The named runs are those of the testbench,
 the parameter runs are started by ``scripts/run_lanes.sh``, and the four-state reset run is
 ``tb/xprop_tb.sv``.
 
@@ -451,6 +452,18 @@ table below with the release 1.6 fix and the check or run that covers each.
      - Every DRC figure names the windows checked and says that the rest of the die was not. The
        antenna row says that no antenna check ran, because the kit has no antenna rules.
      - README, Bunburia-FTL Integration Notes section 2 and 12.1, the run table (R47, R48)
+   * - HO-6
+     - The floorplan's scan swap joined the test enable of every clock gate that was not on scan_en
+       to scan_en, the twelve SRAM macro gates among them, whose test enable the RTL ties low. In
+       the first release 1.6 layouts of both designs every macro therefore took a clock edge in
+       each shift cycle, with its enable, address and data driven by shifting flops.
+     - High
+     - Only the gates that synthesis infers are joined to scan_en. A gate that the RTL places
+       through its clock gate cell keeps the test enable that the RTL gives it. The layout check
+       requires every SRAM macro to be clocked by a gate whose test enable is driven by a tie-low
+       cell, and both designs are laid out again.
+     - check-final and check-layout-sram-gate-fails, for both designs (CI, make signoff); the
+       check fails on all twelve gates of the first layouts of both designs (R53)
 
 The weaknesses of releases 1.5 and 1.6 are given in the table below, each with the run that shows it.
 
@@ -507,19 +520,19 @@ The weaknesses of releases 1.5 and 1.6 are given in the table below, each with t
      - make ftl8-frozen-start, R48, R51a
    * - RW-6
      - The tracking allowance of the port budgets is 10 percent of the block's FF mean register
-       insertion delay (16.4 ps on core_clk in the block). A chip tree that tracks the block's
+       insertion delay (15.7 ps on core_clk in the block). A chip tree that tracks the block's
        worse than that between SS and FF is not covered, and the chip budgets that the check lists
        beyond it are worked out from the slack, not timed again.
      - Low
      - The allowance is the one the hand-off states. No port of either design goes below zero
-       under it, the least hold margin being +7.7 ps (the derivative's scan_in, early placement).
+       under it, the least hold margin being +5.9 ps (the derivative's scan_in[12], early placement).
      - make model-budgets and model-budgets-allowance-fails, both designs (R47, R48)
    * - RW-7
      - scan_mode is held at 1 in the shift mode and 0 in func, so its tree is timed in no sign-off
        mode. Its arrivals and the clock stop around a change rest on the project's own report.
      - Low
      - scan_mode changes only while both clocks are stopped, and the report gives the stop that it
-       needs (0.19 ns after the last edge and 0.43 ns before the next in the block).
+       needs (0.17 ns after the last edge and 0.41 ns before the next in the block).
      - make scan-enable, ftl8-scan-enable
    * - RW-8
      - In the shift mode the raw resets reach the flops around their synchronizers, which the
@@ -538,17 +551,26 @@ The weaknesses of releases 1.5 and 1.6 are given in the table below, each with t
        over the whole die, which is the router's own rule check and not the kit's deck.
      - The drc and antenna items of every whole run (R47, R48, R50, R51)
    * - RW-10
-     - In the derivative's respun layout one reference macro, g_reference[0] bank 0, is clocked
-       15.1 ps after its registers at SS, against the 12 ps bar of ``make sram-clocks``. The clock
-       tree stage gives an early macro a buffer of its own but has no remedy for a late one: the
-       best tap within reach left it 8.3 ps late, and routing added 6.8 ps.
+     - In the derivative's first release 1.6 layout one reference macro, g_reference[0] bank 0, was
+       clocked 15.1 ps after its registers at SS, against the 12 ps bar of ``make sram-clocks``. The
+       clock tree stage gave an early macro a buffer of its own but had no remedy for a late one.
      - Medium
-     - Open, in signoff/pending. Every path of the macro meets timing (read +388.3 ps at SS, hold
-       +13.9 ps at FF), but the plan asks for the macro clock somewhat ahead of its registers. The
-       fix changes the clock tree stage of both designs, so it needs a respin of its own. A trial
-       that aims each tap 3 ps ahead and weights a late miss three times kept every macro of both
-       designs within 7.7 ps (R52).
-     - make ftl8-sram-clocks (R48's layout, R51), R52
+     - Closed in release 1.6. Each SRAM gate's tap is now aimed 3 ps ahead of the registers, with
+       a late miss weighted three times. In the released layouts every macro is within 11.0 ps of
+       its registers in the block (the worst 11.0 ps early) and 7.5 ps in the derivative (the worst
+       7.5 ps late).
+     - make sram-clocks and ftl8-sram-clocks, steps of the release build (R55, R56)
+   * - RW-11
+     - After a core reset the first snapshot confirms the core's reset bank selection before the
+       replay has applied the ring copy's BANK_SELECT. At ring_clk edges 8 to 12 after the release
+       a reference write to bank 1 is acknowledged even where the replay then makes bank 1 active,
+       so the word is written into the bank in use, and a write to bank 0 is refused with
+       REF_REFUSED.
+     - Medium
+     - Open. Bunburia-FTL Interface, section 4.4 states the window and asks software not to write
+       references until the replay has committed. Closing it needs the ring node to confirm the
+       selection only after the replay, which is an RTL change of a later release.
+     - A probe bench on the RTL of release 1.6 (R53), not in the project's runs
 
 Every named run passes on the two-lane RTL of release 1.4, in the bench of the whole sign-off run
 R32 and in the gate simulations of its final netlist, and on the eight-lane derivative's RTL,

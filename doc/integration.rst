@@ -272,23 +272,23 @@ port driver of section 6 and the 5 percent OCV derate.
      - bunburia_ftl
      - bunburia_ftl8
    * - scan_en pins (clock gates among them)
-     - 15,188 (888)
-     - 16,398 (1,029)
+     - 15,176 (876)
+     - 16,386 (1,017)
    * - scan_en latest arrival at SS
-     - 457.2 ps
-     - 485.4 ps
+     - 472.0 ps
+     - 470.2 ps
    * - scan_en earliest arrival at FF
-     - 53.0 ps
-     - 63.7 ps
+     - 54.4 ps
+     - 78.0 ps
    * - scan_mode pins
      - 2,878
      - 2,868
    * - scan_mode latest arrival at SS
-     - 546.1 ps
-     - 548.8 ps
+     - 525.4 ps
+     - 560.9 ps
    * - scan_mode earliest arrival at FF
-     - 74.2 ps
-     - 77.5 ps
+     - 83.9 ps
+     - 77.7 ps
 
 scan_en and scan_mode must change only while both clocks are stopped. The last rising edge must
 have reached every register and clock gate before the change reaches the earliest of their pins,
@@ -306,17 +306,17 @@ clock pin, nearer the root than the registers.
      - After the last edge, at least
      - Before the next edge, at least
    * - scan_en, bunburia_ftl
-     - 229.4 ps
-     - 329.8 ps
+     - 230.0 ps
+     - 346.8 ps
    * - scan_en, bunburia_ftl8
-     - 238.0 ps
-     - 353.4 ps
+     - 195.5 ps
+     - 329.6 ps
    * - scan_mode, bunburia_ftl
-     - 190.5 ps
-     - 431.9 ps
+     - 173.6 ps
+     - 411.6 ps
    * - scan_mode, bunburia_ftl8
-     - 204.3 ps
-     - 416.8 ps
+     - 188.3 ps
+     - 433.5 ps
 
 The test controller must therefore change scan_en or scan_mode at least 0.25 ns after the last
 rising edge of either clock at the block's pins, and give the next rising edge at least 0.5 ns after
@@ -417,39 +417,39 @@ R51a (``make insertion-delays``, ``build/views/insertion_delays.txt``).
    * - core_clk
      - registers (13,446 and 14,515)
      - SS
-     - 240.8 / 257.0 / 273.2
-     - 249.3 / 266.7 / 298.1
+     - 231.5 / 248.4 / 273.5
+     - 244.3 / 258.7 / 279.7
    * - core_clk
      - registers (13,446 and 14,515)
      - FF
-     - 152.9 / 163.6 / 173.7
-     - 157.6 / 168.2 / 189.3
+     - 142.9 / 156.8 / 174.5
+     - 151.8 / 163.2 / 179.9
    * - core_clk
      - SRAM macros (12)
      - SS
-     - 255.4 / 262.1 / 272.9
-     - 254.6 / 270.5 / 281.7
+     - 243.5 / 249.9 / 260.8
+     - 252.5 / 261.0 / 268.2
    * - core_clk
      - SRAM macros (12)
      - FF
-     - 162.1 / 167.3 / 172.2
-     - 161.5 / 172.6 / 182.4
+     - 154.8 / 159.5 / 166.8
+     - 159.9 / 166.1 / 172.6
    * - ring_clk
      - registers (901)
      - SS
-     - 138.2 / 142.3 / 146.2
-     - 145.9 / 148.9 / 152.0
+     - 139.4 / 142.6 / 146.2
+     - 153.3 / 155.8 / 159.4
    * - ring_clk
      - registers (901)
      - FF
-     - 87.5 / 90.8 / 94.1
-     - 92.1 / 96.8 / 99.8
+     - 88.2 / 91.4 / 94.0
+     - 98.7 / 100.4 / 103.6
 
 A chip tree that is balanced to the block's mean at SS need not stay balanced at FF, and hold at FF
 is where the port margins are smallest. ``make model-budgets`` therefore times every budget with
 the neighbours' clock at the block's mean at SS, and at FF at the mean and also early and late by
 10 percent of the block's FF mean register insertion delay (``BUDGET_TRACKING``). The allowance is
-16.4 ps on core_clk and 9.1 ps on ring_clk in the block, and 16.8 ps and 9.7 ps in the derivative.
+15.7 ps on core_clk and 9.1 ps on ring_clk in the block, and 16.3 ps and 10.0 ps in the derivative.
 Only the balanced placement can fail the target. A port that the allowance takes below zero is
 listed in ``build/views/budgets_allowance.txt`` with the least or greatest delay that the chip must
 then give, counted from the block's mean clock arrival as above. No port of either design is taken
@@ -471,46 +471,46 @@ hold at FF at the three placements of the neighbours' clock. The first table is 
      - Hold, FF late
    * - pilot inputs
      - 262
-     - +74.0
-     - +9.4
-     - +25.7
-     - +42.1
+     - +53.7
+     - +18.4
+     - +34.0
+     - +49.7
    * - pilot_tready
      - 1
-     - +171.6
-     - +82.5
-     - +66.1
-     - +49.7
+     - +149.4
+     - +87.2
+     - +71.5
+     - +55.9
    * - fe\_
      - 97
-     - +79.7
-     - +61.5
-     - +45.1
-     - +28.8
+     - +78.8
+     - +55.5
+     - +39.8
+     - +24.1
    * - eq\_
      - 77
-     - +185.9
-     - +46.0
-     - +29.7
-     - +13.3
+     - +185.0
+     - +44.0
+     - +28.3
+     - +12.6
    * - ring_in\_
      - 51
-     - +1,433.6
-     - +9.4
-     - +18.4
-     - +27.5
+     - +1,390.4
+     - +9.1
+     - +18.2
+     - +27.4
    * - ring_out\_
      - 51
-     - +2,247.7
-     - +44.5
-     - +35.4
-     - +26.3
+     - +2,252.2
+     - +41.4
+     - +32.3
+     - +23.1
    * - scan_in, scan_out (func)
      - 40
-     - +122.8
-     - +9.9
-     - +26.2
-     - +24.6
+     - +121.1
+     - +16.3
+     - +25.4
+     - +23.1
 
 The second table is the derivative's.
 
@@ -526,49 +526,49 @@ The second table is the derivative's.
      - Hold, FF late
    * - pilot inputs
      - 262
-     - +142.1
-     - +19.8
-     - +36.6
-     - +53.5
+     - +95.2
+     - +16.3
+     - +32.6
+     - +49.0
    * - pilot_tready
      - 1
-     - +164.3
-     - +86.9
-     - +70.1
-     - +53.3
+     - +143.9
+     - +93.7
+     - +77.4
+     - +61.1
    * - fe\_
      - 97
-     - +71.9
-     - +51.2
-     - +34.4
-     - +17.6
+     - +78.5
+     - +56.6
+     - +40.3
+     - +24.0
    * - eq\_
      - 77
-     - +173.6
-     - +45.7
-     - +28.9
-     - +12.1
+     - +186.7
+     - +47.3
+     - +31.0
+     - +14.7
    * - ring_in\_
      - 51
-     - +1,548.9
-     - +13.0
-     - +22.7
-     - +32.4
+     - +1,475.6
+     - +10.9
+     - +20.9
+     - +30.9
    * - ring_out\_
      - 51
-     - +2,249.5
-     - +42.2
-     - +32.5
-     - +22.8
+     - +2,223.8
+     - +45.5
+     - +35.5
+     - +25.4
    * - scan_in, scan_out (func)
      - 40
-     - +93.7
-     - +7.7
-     - +24.5
-     - +23.4
+     - +118.9
+     - +5.9
+     - +22.2
+     - +33.3
 
 An early neighbour clock costs the inputs hold, and a late one costs the outputs. ``make
-model-budgets-allowance-fails`` shows the listing at an allowance of 60 percent, where 552 of the
+model-budgets-allowance-fails`` shows the listing at an allowance of 60 percent, where 543 of the
 block's ports fall below zero, each listed with its chip budget.
 
 7 Register Ring

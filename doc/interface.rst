@@ -285,7 +285,7 @@ The scan ports are on the south edge. They are listed in the table below.
      - in
      - 1
      - both
-     - Shift enable, also the test enable of every clock gate, 0 in func
+     - Shift enable, also the test enable of every clock gate but the SRAM macro gates, 0 in func
    * - scan_mode
      - in
      - 1

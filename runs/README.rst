@@ -84,6 +84,12 @@ R51b  r20-release-1.6.rst     signoff  +21.4  0      +7.9   0         0    13368
 R51c  r20-release-1.6.rst     signoff  +21.4  0      +7.9   0         0    13512  97647  79.75
 R52a  r20-release-1.6.rst     eco      +22.7  0      +8.1   0         0    11347  81060  n/a
 R52b  r20-release-1.6.rst     eco      +18.2  0      +8.1   0         0    13368  95725  n/a
+R54a  r21-respin-1.6.rst      signoff  +24.9  0      +7.5   0         n/a  11347  81060  51.83
+R54b  r21-respin-1.6.rst      signoff  +24.5  0      +7.6   0         n/a  13368  95725  79.61
+R54c  r21-respin-1.6.rst      signoff  +24.9  0      +7.5   0         n/a  11347  81060  88.28
+R54d  r21-respin-1.6.rst      signoff  +24.9  0      +7.5   0         n/a  11278  80225  51.83
+R54e  r21-respin-1.6.rst      signoff  +24.5  0      +7.6   0         n/a  13368  95725  90.06
+R54f  r21-respin-1.6.rst      signoff  +24.5  0      +7.6   0         n/a  13512  97647  79.61
 ====  ======================  =======  =====  =====  =====  ========  ===  =====  =====  =====
 
 R05 was the first whole sign-off run on R04's layout, with the 13 DRC markers of its record; a
@@ -157,3 +163,9 @@ R50a and R51a are the whole runs of both layouts in the release build of release
 243d9b9), R50b and R51b those of their memory-test windows and R50c and R51c those of their metal
 revisions, each with SIGNOFF PASS. R52a (block) and R52b (derivative) are the trial layouts of an SRAM gate tap aimed ahead of the
 registers, at four threads, with the flow's own figures after the ECO stage; they are not released.
+R53 to R56 are the runs of the second build of release 1.6 (runs/r21-respin-1.6.rst), in
+which the SRAM macro clock gates keep their tied-low
+test enable and each SRAM gate's tap is aimed ahead of the registers. R53 is the layout check on the
+first build's layouts, which has no row. R54a to R54f renewed the records of the block, the
+derivative, the block's window and metal revision and the derivative's with the timing, layout and
+power checks only (partial runs, no DRC), in that order.
