@@ -793,21 +793,20 @@ BANK_SELECT sets ACTIVE_c = b directly and leaves PENDING_c at 0. The estimator 
 is active in the cycle of the read.
 
 Accepted reference words cross to the core through an asynchronous FIFO of depth 4 and are written
-into the named bank. After a reset of either domain, and after a BANK_SELECT write, the selection is
-unconfirmed until a snapshot taken after the core applied the selection (by the replay, the reload
-or the write) has returned to the ring.
+into the named bank. After a ring reset and after a BANK_SELECT write, the selection is unconfirmed
+until a snapshot taken after the core applied the selection (by the reload or the write) has
+returned to the ring. To load a bank, software writes the references into the idle bank, then
+writes BANK_SELECT, then polls STATUS until ACTIVE_c shows the new bank and PENDING_c is 0, which
+happens at the next first beat.
 
 After a core reset, the first snapshot after the release confirms the core's reset selection (bank 0
-active in both cells) before the replay has applied the ring copy's BANK_SELECT, and the replayed
-BANK_SELECT makes the selection unconfirmed again. A reference write at ring_clk edges 8 to 12 after
-the release (section 5.1) is therefore judged against bank 0 being active. A write to bank 1 is
-acknowledged and written, even where the replay then makes bank 1 active, and a write to bank 0 is
-refused with REF_REFUSED. Software must not write REFERENCE until the replay has committed, within
-64 ring_clk cycles of the release (section 4.3).
-
-To load a bank,
-software writes the references into the idle bank, then writes BANK_SELECT, then polls STATUS until
-ACTIVE_c shows the new bank and PENDING_c is 0, which happens at the next first beat.
+active in both cells) before the replay has applied the ring copy's BANK_SELECT. The replayed
+BANK_SELECT makes the selection unconfirmed again until a snapshot taken after the replay has
+returned. A reference write at ring_clk edges 8 to 12 after the release (section 5.1) is therefore
+judged against bank 0 being active. A write to bank 1 is acknowledged and written, even where the
+replay then makes bank 1 active, and a write to bank 0 is refused with REF_REFUSED. Software must
+not write REFERENCE until the replay has committed, within 64 ring_clk cycles of the release
+(section 4.3).
 
 4.5 Memory Test
 ---------------
