@@ -517,7 +517,7 @@ The weaknesses of releases 1.5 and 1.6 are given in the table below, each with t
        its frozen check passes with the freeze's pins, pin order and outline (R48). A respun
        floorplan that placed the pins by its own rules differed from the freeze in 1,106 pin
        shapes, which the abstract comparison found, so the pins now come from the freeze abstract.
-     - make ftl8-frozen-start, R48, R51a
+     - make ftl8-frozen-start, R48, R51a, R56a
    * - RW-6
      - The tracking allowance of the port budgets is 10 percent of the block's FF mean register
        insertion delay (15.7 ps on core_clk in the block). A chip tree that tracks the block's
@@ -549,7 +549,7 @@ The weaknesses of releases 1.5 and 1.6 are given in the table below, each with t
      - Medium
      - These are the sign-off command's own limits on this kit. The router reports no violation
        over the whole die, which is the router's own rule check and not the kit's deck.
-     - The drc and antenna items of every whole run (R47, R48, R50, R51)
+     - The drc and antenna items of every whole run (R47, R48, R50, R51, R55, R56)
    * - RW-10
      - In the derivative's first release 1.6 layout one reference macro, g_reference[0] bank 0, was
        clocked 15.1 ps after its registers at SS, against the 12 ps bar of ``make sram-clocks``. The

@@ -18,8 +18,8 @@ sections refer to them.
 2 Figures of This Release
 =========================
 
-The figures below come from run R50a, the whole sign-off run of the block with the release bars
-in ``make signoff`` from a clean clone of release 1.6, with LANES = 2. Release 1.6 respins the
+The figures below come from run R55a, the whole sign-off run of the block with the release bars
+in ``make signoff`` from a clean clone of release 1.6 (commit 1e14ad9), with LANES = 2. Release 1.6 respins the
 block on the floorplan of release 1.0 with the pins, pin order and outline of releases 1.0 to 1.5,
 and reserved M7 tracks over the whole die. Timing holds at SS (0.63 V, 100 C) with 5 percent OCV,
 and hold also at FF. The eight-lane derivative's figures are given in section 12.
@@ -29,23 +29,23 @@ and hold also at FF. The eight-lane derivative's figures are given in section 12
    :widths: 44 56
 
    * - Figure
-     - R50a
+     - R55a
    * - Sign-off result
      - SIGNOFF PASS with the release bars, 30 checks passed
    * - Core outline
      - 138.62 x 208.44 um, 1.08 um inside the die on every side
    * - Placed cells
-     - 92,419 (81,060 synthesized, 1,280 spare cells), 71.5 percent utilization routed
+     - 93,274 (81,060 synthesized, 1,280 spare cells), 71.9 percent utilization routed
    * - SLVT cells
-     - 9.2 percent of placed cells
+     - 10.6 percent of placed cells
    * - Setup slack at SS, func
-     - +21.8 ps
+     - +24.9 ps
    * - Setup slack at SS, shift
-     - +6,955 ps, scan_en included
+     - +6,902 ps, scan_en included
    * - Hold slack at FF, func and shift
-     - +7.2 ps
+     - +7.5 ps
    * - Clock skew at the port registers, core_clk
-     - 10.3 ps in func, 16.0 ps in shift (every scan flop is a port register there)
+     - 19.9 ps in func, 27.5 ps in shift (every scan flop is a port register there)
    * - Scan chain lengths
      - 705 or 706 flops in each of chains 0 to 18, 887 in chain 19
    * - Symbol of 273 RB, first to last accepted beat
@@ -53,16 +53,16 @@ and hold also at FF. The eight-lane derivative's figures are given in section 12
    * - Loop latency, last beat to fe_update
      - 40 cycles
    * - Power at the workload, SS
-     - 51.91 mW (estimate), 51.83 mW in release 1.5
+     - 51.83 mW (estimate), 51.83 mW in release 1.5
    * - Static IR drop, worst rail
-     - 0.56 percent, 3.6 mV (estimate), 0.62 percent in release 1.5
+     - 0.64 percent, 4.1 mV (estimate), 0.62 percent in release 1.5
    * - Power and IR drop during a memory test
-     - 88.53 mW and 0.79 percent, 5.0 mV (R50b, section 9.4)
+     - 88.28 mW and 0.72 percent, 4.5 mV (R55b, section 9.4)
    * - Memory test time
      - 5,126 cycles, 3.476 us
    * - DRC
      - 0 violations in the 66 of the die's 330 windows that the sign-off command drew. The rest of
-       the die was not checked by the kit's deck. 80,827 markers of 14 rules that stock blocks
+       the die was not checked by the kit's deck. 81,285 markers of 13 rules that stock blocks
        also break are not judged
    * - Antennas
      - Not checked: the sign-off command's antenna check does not apply, because the kit has no
@@ -325,8 +325,8 @@ midway between two shift edges 10 ns apart meets them with more than 4.5 ns to s
 
 The figures come from the final layouts of release 1.6, each corner in a session of its own, with
 the shift constraints (``make scan-enable`` and ``make ftl8-scan-enable``, steps of the release
-build of commit 243d9b9, which write ``build/views/scan_enable.txt`` and
-``build/ftl8/views/scan_enable.txt``). The whole sign-off runs of that build, R50a and R51a, time
+build of commit 1e14ad9, which write ``build/views/scan_enable.txt`` and
+``build/ftl8/views/scan_enable.txt``). The whole sign-off runs of that build, R55a and R56a, time
 the same scan_en paths in the shift mode and meet them at SS and FF. ``make
 scan-enable-fails`` shows the report refusing constraints that hold scan_en at 0.
 
@@ -402,8 +402,8 @@ The timing models hold the block's clock trees inside their arcs, so a neighbour
 its flops at the block's mean register clock arrival. The insertion delays from each clock pin to
 the clock pins of the rising-edge registers and of the twelve SRAM macros are given in the table
 below, in ps, for both designs. ring_clk reaches no macro. Each corner comes from a view session
-that loads that corner alone, in the release build of commit 243d9b9 whose whole runs are R50a and
-R51a (``make insertion-delays``, ``build/views/insertion_delays.txt``).
+that loads that corner alone, in the release build of commit 1e14ad9 whose whole runs are R55a and
+R56a (``make insertion-delays``, ``build/views/insertion_delays.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -698,20 +698,20 @@ simulation of the ring run, over the window that the bench prints for the first 
 from 200 ns to 3,200 ns after the START is acknowledged, so 3 us of the 3.48 us test. The results
 are given in the table below, with release 1.1, which clocked every macro in every cycle, for
 comparison. ``make mbist-signoff``, a step of ``make signoff``, runs the same configuration with
-every check and the release bars, and gives the same figures (R50b, and R49a before it).
+every check and the release bars, and gives the same figures (R55b, and R54c before it).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
-     - Test window, R50b
+     - Test window, R55b
      - Release 1.1 workload, R16
    * - Power at SS
-     - 88.53 mW
+     - 88.28 mW
      - 94.4 mW
    * - Static IR drop, worst rail
-     - 0.79 percent (limit 3 percent)
+     - 0.72 percent (limit 3 percent)
      - 0.79 percent
 
 Both are estimates on the SRAM figures of section 8. The chip's grid sees the current of all twelve macros
@@ -723,9 +723,10 @@ VDD) although the power was 70 percent higher, because the worst point was a cor
 at the west end of a row, which draws the same current in both runs and reaches the grid through
 one via stack 2.3 um away. The macros' extra power enters at their own pins, where the drop doubled
 to about 2 mV during a test (runs/r18-derivative.rst). In release 1.6 the
-worst drop during a test, 0.79 percent (5.0 mV on VDD), lies at a repair buffer at (93.5, 15.9) um
-beside cell 1's southern history macros, where the macros' current during a test sets it. At the
-workload the worst point is a core_clk leaf buffer at (45.1, 168.8) um, at 0.56 percent.
+worst drop during a test, 0.72 percent (4.5 mV on VDD), lies at the clock gate of cell 0's history
+macro 3 at (93.2, 209.3) um, beside the northern history macros, where the macros' current during a
+test sets it. At the workload the worst point is a core_clk leaf buffer at (88.6, 31.1) um, at 0.64
+percent.
 
 9.5 After a Test
 ----------------
@@ -808,8 +809,8 @@ A metal revision is made as follows:
 
 Such a revision changes at most the masks of M1 to M4 and V1 to V3, and only those that its wires
 use. Revision 1 of release 1.6, which moves ID bit 0 to its TIEHI so that the block reads
-0x42461601, changes M1 (via pads), V1, M2, V2 and M3 (run R50c), as revision 1 of releases 1.3 and
-1.4 did (runs R27 and R33). Each was made and signed off to prove the stage on its own base, and
+0x42461601, changes M1 (via pads), V1 and M2 (run R55c). Revision 1 of releases 1.3 and 1.4 also
+changed V2 and M3 (runs R27 and R33). Each was made and signed off to prove the stage on its own base, and
 none is released.
 
 12 Eight-Lane Derivative
@@ -827,9 +828,9 @@ needs a place of its own at the top.
 12.1 Figures
 ------------
 
-The figures below come from the release runs of release 1.6: R51a, the whole sign-off run of the
-derivative with the release bars, and R51b, the run over the window of a memory test
-(runs/r20-release-1.6.rst).
+The figures below come from the release runs of release 1.6 (commit 1e14ad9): R56a, the whole
+sign-off run of the derivative with the release bars, and R56b, the run over the window of a memory
+test (runs/r21-respin-1.6.rst).
 
 .. list-table::
    :header-rows: 1
@@ -838,32 +839,32 @@ derivative with the release bars, and R51b, the run over the window of a memory 
    * - Figure
      - bunburia_ftl8
    * - Sign-off result
-     - SIGNOFF PASS with the release bars (R51a)
+     - SIGNOFF PASS with the release bars (R56a)
    * - Core outline
      - 148.23 x 221.40 um, 1.08 um inside the die on every side
    * - Placed cells
-     - 108,152 (95,725 synthesized, 1,472 spare cells)
+     - 109,130 (95,725 synthesized, 1,472 spare cells)
    * - Setup slack at SS, func
-     - +21.4 ps
+     - +24.5 ps
    * - Setup slack at SS, shift
-     - +7,052 ps, scan_en included
+     - +6,981 ps, scan_en included
    * - Hold slack at FF, func and shift
-     - +7.9 ps
+     - +7.6 ps
    * - Clock skew at the port registers, core_clk
-     - 19.4 ps in func, 31.3 ps in shift (every scan flop is a port register there)
+     - 15.4 ps in func, 20.6 ps in shift (every scan flop is a port register there)
    * - Symbol of 273 RB, first to last accepted beat
      - 410 cycles (3,280 lane cycles)
    * - Loop latency, last beat to fe_update
      - 38 cycles
    * - Power at the workload, SS
-     - 79.75 mW (estimate)
+     - 79.61 mW (estimate)
    * - Static IR drop at the workload, worst rail
-     - 0.46 percent, 2.9 mV (estimate)
+     - 0.64 percent, 4.0 mV (estimate)
    * - Power and IR drop during a memory test
-     - 90.33 mW and 0.61 percent, 3.8 mV (R51b, estimates)
+     - 90.06 mW and 0.79 percent, 5.0 mV (R56b, estimates)
    * - DRC
      - 0 violations in the 74 of the die's 368 windows that the sign-off command drew. The rest of
-       the die was not checked by the kit's deck. 94,099 markers of 14 rules that stock blocks
+       the die was not checked by the kit's deck. 93,953 markers of 14 rules that stock blocks
        also break are not judged
    * - Antennas
      - Not checked, because the kit has no antenna rules
@@ -960,10 +961,10 @@ The derivative takes the first to the last accepted beat of a 273-RB symbol in 4
 (278 ns), against 1,637 in the block, and its loop latency from the last beat to fe_update is 38
 cycles, within the 40 of the specification. The port budgets of section 6 are the block's.
 
-The history macros are read at four times the block's rate, so the derivative takes 79.29 mW at the
-workload, against the block's 51.83 mW. During a memory test it takes 90.04 mW, little more than at
+The history macros are read at four times the block's rate, so the derivative takes 79.61 mW at the
+workload, against the block's 51.83 mW. During a memory test it takes 90.06 mW, little more than at
 the workload, because the test clocks the twelve macros as the block's does and the lanes are idle.
-The worst static IR drop is 0.63 percent of VDD at the workload and 0.62 percent during a test, both
+The worst static IR drop is 0.64 percent of VDD at the workload and 0.79 percent during a test, both
 estimates on the SRAM figures of section 8 (``make ftl8-mbist-power`` for the test window). The chip
 grid must connect every M9 strap, as for the block.
 
@@ -983,7 +984,8 @@ design and its revision.
 Every ``make`` target of section 3 and section 11 has a derivative form with the prefix ``ftl8-``,
 which writes into ``build/ftl8``: ``make ftl8-views`` writes the views of section 3 under the names
 bunburia_ftl8, ``make ftl8-model-budgets`` times the port budgets on its timing models (581 ports
-at SS, worst +71.9 ps, and 579 at FF, worst +22.7 ps, with the allowance of section 6.1), and ``make ftl8-loop-report`` writes the
+at SS, worst +78.5 ps, and 579 at FF, worst +20.9 ps balanced and +5.9 ps with the allowance of
+section 6.1), and ``make ftl8-loop-report`` writes the
 document Loop Report of the derivative. Its spare inventory is listed below (``make ftl8-spare-inventory``).
 
 .. include:: spare_inventory_ftl8.rst
@@ -992,6 +994,6 @@ A metal revision of the derivative is made as in section 11.3, from the patch
 ``eco/bunburia_ftl8-release-1.6.patch``, which also rewrites the derivative's cases, and with its
 own configuration ``signoff/bunburia_ftl8_metal.toml``. Revision 1, which moves ID bit 0 to its
 TIEHI so that the derivative reads 0x42461601, uses the derivative's own tie pair, changes M1 (via
-pads), V1, M2, V2 and M3 (run R51c), and is made to prove the stage, not released. Its spares reach
+pads), V1, M2, V2, M3, V3 and M4 (run R56c), and is made to prove the stage, not released. Its spares reach
 every site within 19.8 um, against the 20 um of the specification, so a fix that needs a spare gate
 can be carried as in the block.

@@ -90,6 +90,12 @@ R54c  r21-respin-1.6.rst      signoff  +24.9  0      +7.5   0         n/a  11347
 R54d  r21-respin-1.6.rst      signoff  +24.9  0      +7.5   0         n/a  11278  80225  51.83
 R54e  r21-respin-1.6.rst      signoff  +24.5  0      +7.6   0         n/a  13368  95725  90.06
 R54f  r21-respin-1.6.rst      signoff  +24.5  0      +7.6   0         n/a  13512  97647  79.61
+R55a  r21-respin-1.6.rst      signoff  +24.9  0      +7.5   0         0    11347  81060  51.83
+R55b  r21-respin-1.6.rst      signoff  +24.9  0      +7.5   0         0    11347  81060  88.28
+R55c  r21-respin-1.6.rst      signoff  +24.9  0      +7.5   0         0    11278  80225  51.83
+R56a  r21-respin-1.6.rst      signoff  +24.5  0      +7.6   0         0    13368  95725  79.61
+R56b  r21-respin-1.6.rst      signoff  +24.5  0      +7.6   0         0    13368  95725  90.06
+R56c  r21-respin-1.6.rst      signoff  +24.5  0      +7.6   0         0    13512  97647  79.61
 ====  ======================  =======  =====  =====  =====  ========  ===  =====  =====  =====
 
 R05 was the first whole sign-off run on R04's layout, with the 13 DRC markers of its record; a
@@ -169,3 +175,6 @@ test enable and each SRAM gate's tap is aimed ahead of the registers. R53 is the
 first build's layouts, which has no row. R54a to R54f renewed the records of the block, the
 derivative, the block's window and metal revision and the derivative's with the timing, layout and
 power checks only (partial runs, no DRC), in that order.
+R55a to R55c and R56a to R56c are the release runs of commit 1e14ad9 in one clean clone: the
+block's layout, memory-test window and metal revision in ``make signoff``, and the derivative's in
+``make signoff-ftl8``, every whole run with ``--release`` and each giving SIGNOFF PASS.

@@ -109,3 +109,52 @@ Derivative power at the workload   79.75 mW      79.61 mW
 Derivative power in test window    90.33 mW      90.06 mW
 Derivative wire length             524,979 um    518,491 um
 =================================  ============  ============
+
+R55 and R56 Release runs
+========================
+
+Release 1.6 is commit 1e14ad9. In one clean clone of it, with an empty build folder and HOME,
+``make signoff`` and ``make signoff-ftl8`` were started together. ``make signoff`` passed all 57 steps in 187 minutes and ``make
+signoff-ftl8`` all 44 in 188 minutes. Each ended with three
+whole sign-off runs with ``--release``: the block's layout (R55a), its memory-test window (R55b) and
+its metal revision 1 (R55c), and the derivative's (R56a to R56c). All six gave SIGNOFF PASS with 30
+checks passed and the record met::
+
+    SIGNOFF PASS bunburia_ftl: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bunburia_ftl_mbist: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bunburia_ftl8: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bunburia_ftl8_mbist: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bunburia_ftl_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bunburia_ftl8_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The figures equal R54's, and those of the whole runs are given in the table below.
+
+=================================  ============  ============
+Figure                             R55           R56
+=================================  ============  ============
+Setup at SS, func                  +24.9 ps      +24.5 ps
+Setup at SS, shift                 +6,902 ps     +6,981 ps
+Hold at FF, func and shift         +7.5 ps       +7.6 ps
+Port skew, core_clk, func          19.9 ps       15.4 ps
+Power at the workload              51.83 mW      79.61 mW
+IR drop at the workload            0.64 %        0.64 %
+Power in the test window           88.28 mW      90.06 mW
+IR drop in the test window         0.72 %        0.79 %
+Placed cells                       93,274        109,130
+DRC markers not judged             81,285        93,953
+Compare points left to random      1,007         1,855
+=================================  ============  ============
+
+The DRC deck ran on 66 of the block's 330 windows and 74 of the derivative's 368, and the rest of
+each die was not checked by it. No antenna check ran, because the kit has no antenna rules. In the
+block the markers that are not judged fall in 13 rules, against 14 in the first build. The
+project's steps ``sram-clocks``, ``ftl8-sram-clocks``, ``check-final``
+and ``check-layout-sram-gate-fails`` with its ftl8- form passed in the same build, and the digests
+of the build equal release/1.6 (``block-unchanged``, ``derivative-unchanged``).
+
+Both metal revisions read ID 0x42461601 on their final netlists and changed two nets each. The
+block's reroute touches M1, V1 and M2, the derivative's M1 to M4 and V1 to V3, all within the M1 to
+M4 that the stage allows.
+
+CI (``.ci/run``) on a clean clone of 1e14ad9, with an empty HOME and beside the release runs, passed
+66 of 66 steps in 51 minutes.

@@ -15,52 +15,54 @@ block. It is the same design at LANES = 8 in an outline of its own, and takes a 
 kept open over the whole die, the clock insertion delays and a corner-tracking allowance join the
 port budgets, the shift mode times scan_en, and the integration tables are taken from the
 abstracts. The new reserved tracks moved the placement, so both designs are respun and read ID
-0x42461600. The derivative's figures are in the section below the block's.
+0x42461600. In the respun layouts the twelve SRAM macro clock gates keep the test enable that the
+RTL ties low, and every macro is clocked within 12 ps of its registers. The derivative's figures
+are in the section below the block's.
 
 ![Routed layout](doc/layout.png)
 
 ## Targets and measured figures
 
 The table below compares each target of the specification with the figure measured on the block.
-Unless a row says otherwise, the figures come from run R50a, the block's whole sign-off run with the
-release bars in `make signoff` from a clean clone of the release 1.6 commit
-(runs/r20-release-1.6.rst). The comparisons in brackets are with release 1.5 (R44a).
+Unless a row says otherwise, the figures come from run R55a, the block's whole sign-off run with the
+release bars in `make signoff` from a clean clone of the release 1.6 commit 1e14ad9
+(runs/r21-respin-1.6.rst). The comparisons in brackets are with release 1.5 (R44a).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk, setup at SS (0.63 V, 100 C), 5% OCV, 20 ps uncertainty | 1474.56 MHz (0.678168 ns) | +21.8 ps slack (1.5: +24.0) | R50a |
-| Hold at FF, 8 ps uncertainty | no negative slack | +7.2 ps (func and shift; 1.5: +7.3) | R50a |
-| ring_clk, asynchronous | 200 MHz | met | R50a |
-| Shift mode, every chain, and scan_en to every scan enable and clock gate | 100 MHz | +6,955 ps setup at SS, hold met at FF | R50a |
-| Pilot stream input delay | 270 ps | met (in the setup figure) | R50a |
-| Front-end word output delay | 370 ps | met | R50a |
-| Equalizer status output delay | 305 ps | met | R50a |
-| Ring ports | 2.5 ns | met | R50a |
-| Clock skew at the port registers | 5% of the period or 30 ps | 10.3 ps in func (1.5: 10.7); 16.0 ps in shift, where every scan flop is a port register | R50a |
-| Loop latency, last beat to both cells' words | at most 40 cycles at every lane count | 40 cycles in every bench run (LANES = 2), with beats queued too | R50a |
-| 273-RB symbol, first to last accepted beat, times LANES | at most 3287 | 1637 cycles x 2 = 3274 | R50a |
-| SLVT cells | at most 28% | 9.2% of placed cells | check-final |
-| Outline | 2:3 at 62% starting utilization, die at most 29,648 um2 | 140.78 x 210.60 um die (29,648 um2), 138.62 x 208.44 um core, 71.5% routed | R50a |
-| Pin sides | pilot west, fe/eq east, ring, scan, clocks south | as specified; pins, layers and shapes equal to release 1.1 | R50a (frozen), abstract-compare |
-| Signal layers and M7 reservation | M1 to M7, every third M7 track free over the whole die, M8 and M9 power | no signal above M7, no shape on a reserved track, 733 tracks open in the abstract | R50a, check-final, views |
-| Static IR drop per rail | at most 3% | 0.56% (3.6 mV) at the workload, 0.79% (5.0 mV) during a memory test, estimates | R50a, R50b |
-| DRC | no error beyond a stock block | 0 violations in the 66 of 330 windows that the sign-off command checked; the rest of the die was not checked by the kit's deck. 80,827 markers of 14 rules that stock blocks also break were not judged | R50a |
-| Antennas | no violation | not checked: the sign-off command's antenna check does not apply, because the kit has no antenna rules | R50a |
-| LVS | clean | clean; the kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins and no device was extracted | R50a |
-| Full scan and clock gating | every flop but the synchronizers | 20 chains, the memory test logic included, no functional flop outside a chain | R50a, check-final |
-| Size | about 80,000 placed cells, LANES nearest that size | LANES = 2: 92,419 placed (81,060 synthesized) | R50a, R10 |
-| Power at the workload (release 1.4 target: at most 52.5 mW) | | 51.91 mW, estimate (51.83 mW in release 1.5) | R50a |
-| Macro power against access rate | each macro within 10% | every macro within 0.5% | R50a, macro-power |
-| Timing models against the port budgets | every budget met, also with the tracking allowance | 581 ports at SS, worst +74.0 ps; 579 at FF, worst +18.4 ps balanced and +9.4 ps with the allowance | model-budgets |
+| core_clk, setup at SS (0.63 V, 100 C), 5% OCV, 20 ps uncertainty | 1474.56 MHz (0.678168 ns) | +24.9 ps slack (1.5: +24.0) | R55a |
+| Hold at FF, 8 ps uncertainty | no negative slack | +7.5 ps (func and shift; 1.5: +7.3) | R55a |
+| ring_clk, asynchronous | 200 MHz | met | R55a |
+| Shift mode, every chain, and scan_en to every scan enable and clock gate | 100 MHz | +6,902 ps setup at SS, hold met at FF | R55a |
+| Pilot stream input delay | 270 ps | met (in the setup figure) | R55a |
+| Front-end word output delay | 370 ps | met | R55a |
+| Equalizer status output delay | 305 ps | met | R55a |
+| Ring ports | 2.5 ns | met | R55a |
+| Clock skew at the port registers | 5% of the period or 30 ps | 19.9 ps in func (1.5: 10.7); 27.5 ps in shift, where every scan flop is a port register | R55a |
+| Loop latency, last beat to both cells' words | at most 40 cycles at every lane count | 40 cycles in every bench run (LANES = 2), with beats queued too | R55a |
+| 273-RB symbol, first to last accepted beat, times LANES | at most 3287 | 1637 cycles x 2 = 3274 | R55a |
+| SLVT cells | at most 28% | 10.6% of placed cells | check-final |
+| Outline | 2:3 at 62% starting utilization, die at most 29,648 um2 | 140.78 x 210.60 um die (29,648 um2), 138.62 x 208.44 um core, 71.9% routed | R55a |
+| Pin sides | pilot west, fe/eq east, ring, scan, clocks south | as specified; pins, layers and shapes equal to release 1.1 | R55a (frozen), abstract-compare |
+| Signal layers and M7 reservation | M1 to M7, every third M7 track free over the whole die, M8 and M9 power | no signal above M7, no shape on a reserved track, 733 tracks open in the abstract | R55a, check-final, views |
+| Static IR drop per rail | at most 3% | 0.64% (4.1 mV) at the workload, 0.72% (4.5 mV) during a memory test, estimates | R55a, R55b |
+| DRC | no error beyond a stock block | 0 violations in the 66 of 330 windows that the sign-off command checked; the rest of the die was not checked by the kit's deck. 81,285 markers of 13 rules that stock blocks also break were not judged | R55a |
+| Antennas | no violation | not checked: the sign-off command's antenna check does not apply, because the kit has no antenna rules | R55a |
+| LVS | clean | clean; the kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins and no device was extracted | R55a |
+| Full scan and clock gating | every flop but the synchronizers | 20 chains, the memory test logic included, no functional flop outside a chain; the twelve SRAM macro gates keep their test enable tied low | R55a, check-final |
+| Size | about 80,000 placed cells, LANES nearest that size | LANES = 2: 93,274 placed (81,060 synthesized) | R55a, R10 |
+| Power at the workload (release 1.4 target: at most 52.5 mW) | | 51.83 mW, estimate (51.83 mW in release 1.5) | R55a |
+| Macro power against access rate | each macro within 10% | every macro within 0.5% | R55a, macro-power |
+| Timing models against the port budgets | every budget met, also with the tracking allowance | 581 ports at SS, worst +53.7 ps; 579 at FF, worst +18.2 ps balanced and +9.1 ps with the allowance | model-budgets |
 | Abstract against its reference | equal | 587 pins, 611 shapes and every obstruction equal to release/1.6; pins and outline equal to release 1.1 | abstract-compare |
-| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 98.98% and 98.39%; 29 of 30 and 19 of 20 | R50a |
-| Equivalence of the final netlist with the RTL | proved | proved (`make equiv`) | R50a |
-| Release identity (release 1.6) | ID reads 0x4246_1600 | 0x42461600 on the RTL and the final netlist | R50a (bench, gatesim) |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 98.98% and 98.39%; 29 of 30 and 19 of 20 | R55a |
+| Equivalence of the final netlist with the RTL | proved | proved (`make equiv`) | R55a |
+| Release identity (release 1.6) | ID reads 0x4246_1600 | 0x42461600 on the RTL and the final netlist | R55a (bench, gatesim) |
 | Spare cells | 1% to 2% of the standard-cell area, every site within 20 um | 1.32%, farthest site 17.8 um | spares |
-| Metal-only change | SIGNOFF PASS of the metal revision | SIGNOFF PASS, ID reads 0x42461601, masks M1, V1, M2, V2 and M3 changed | R50c |
-| Memory test, fault-free (release 1.4) | PASS on the RTL and the final netlist | PASS, 5,126 cycles (3.476 us), in the bench and gate simulations | R50a, mbist-faults |
-| Memory test, planted faults (release 1.4) | every fault reported on its macro | 16 faults in all twelve macros, all seven kinds in both macro types, each reported on its own macro with the expected first failure, RTL and final netlist | R50a, mbist-faults |
-| Power and IR drop during a memory test (release 1.4) | IR drop at most 3% per rail | 88.53 mW, 0.79% (1.5: 88.41 mW, 0.62%; release 1.1 clocked every macro: 94.4 mW, 0.79%) | R50b |
+| Metal-only change | SIGNOFF PASS of the metal revision | SIGNOFF PASS, ID reads 0x42461601, masks M1, V1 and M2 changed, 2 nets changed | R55c |
+| Memory test, fault-free (release 1.4) | PASS on the RTL and the final netlist | PASS, 5,126 cycles (3.476 us), in the bench and gate simulations | R55a, mbist-faults |
+| Memory test, planted faults (release 1.4) | every fault reported on its macro | 16 faults in all twelve macros, all seven kinds in both macro types, each reported on its own macro with the expected first failure, RTL and final netlist | R55a, mbist-faults |
+| Power and IR drop during a memory test (release 1.4) | IR drop at most 3% per rail | 88.28 mW, 0.72% (1.5: 88.41 mW, 0.62%; release 1.1 clocked every macro: 94.4 mW, 0.79%) | R55b |
 
 ## Eight-lane derivative bunburia_ftl8
 
@@ -72,40 +74,41 @@ it from the block by STATUS.EXTRA_LANES, which reads 6 there and 0 in the block;
 148.23 x 221.40 um and a die of 150.39 x 223.56 um (33,621.2 um2), which its locked limits hold as
 a goal (at most 33,622 um2). The floorplan, the eight-lane paths and the freeze are in
 Bunburia-FTL Plan, section 14, the integration notes for it in Bunburia-FTL Integration Notes,
-section 12, and the runs in runs/r18-derivative.rst, runs/r19-release-1.5.rst and
-runs/r20-release-1.6.rst.
+section 12, and the runs in runs/r18-derivative.rst, runs/r19-release-1.5.rst,
+runs/r20-release-1.6.rst and runs/r21-respin-1.6.rst.
 
 The table below gives the derivative's figures from the release runs of release 1.6, in a clean
-clone with an empty build folder and HOME: R51a is its whole sign-off run with the release bars and
-R51b the run over the window of a memory test, and R51c the run of its metal revision 1.
+clone of commit 1e14ad9 with an empty build folder and HOME: R56a is its whole sign-off run with the
+release bars, R56b the run over the window of a memory test, and R56c the run of its metal
+revision 1.
 
 | Figure | Limit | bunburia_ftl8 | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, layout, memory-test window and metal revision | R51a, R51b, R51c |
-| Setup at SS, func | no negative slack at 1474.56 MHz | +21.4 ps (1.5: +20.8) | R51a |
-| Hold at FF | no negative slack | +7.9 ps (1.5: +7.5) | R51a |
-| Shift setup at SS, scan_en included | 100 MHz | +7,052 ps, hold met at FF | R51a |
-| Port skew, core_clk | 33.9 ps | 19.4 ps in func (1.5: 13.7); 31.3 ps in shift, against 500 ps | R51a |
-| Outline | die at most 33,622 um2 | 150.39 x 223.56 um (33,621.2 um2) | R51a |
-| Pins, pin order and outline | those of the freeze, commit d15ae68 | unchanged (frozen check, start rebuilt from d15ae68) | R51a |
-| Symbol at eight lanes | at most 3287 lane cycles | 410 cycles x 8 = 3,280 | R51a |
-| Lanes read from the derivative's top | exactly 8 | 8 | R51a |
-| Loop latency | at most 40 cycles | 38 cycles | R51a |
-| Static IR drop per rail | at most 3% | 0.46% (2.9 mV), estimate | R51a |
-| DRC | no error beyond a stock block | 0 violations in the 74 of 368 windows that the sign-off command checked; the rest of the die was not checked by the kit's deck. 94,099 markers of 14 rules that stock blocks also break were not judged | R51a |
-| Antennas | no violation | not checked: the kit has no antenna rules | R51a |
-| LVS | clean | clean, by tracing the GDS's metal and vias to the cells' pins | R51a |
-| Cells | at most 220,000 | 95,725 synthesized, 108,152 placed (spares 1.30%, reach 19.8 um) | R51a, ftl8-spares |
-| SLVT | at most 28% | 13.2% | ftl8-check-final |
-| Power at the workload | no target | 79.75 mW, estimate | R51a |
-| Coverage and mutants | 90%; 85% and 70% | 99.93% lines, 99.30% branches; 29 of 30, 20 of 20 | R51a |
+| Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, layout, memory-test window and metal revision | R56a, R56b, R56c |
+| Setup at SS, func | no negative slack at 1474.56 MHz | +24.5 ps (1.5: +20.8) | R56a |
+| Hold at FF | no negative slack | +7.6 ps (1.5: +7.5) | R56a |
+| Shift setup at SS, scan_en included | 100 MHz | +6,981 ps, hold met at FF | R56a |
+| Port skew, core_clk | 33.9 ps | 15.4 ps in func (1.5: 13.7); 20.6 ps in shift, against 500 ps | R56a |
+| Outline | die at most 33,622 um2 | 150.39 x 223.56 um (33,621.2 um2) | R56a |
+| Pins, pin order and outline | those of the freeze, commit d15ae68 | unchanged (frozen check, start rebuilt from d15ae68) | R56a |
+| Symbol at eight lanes | at most 3287 lane cycles | 410 cycles x 8 = 3,280 | R56a |
+| Lanes read from the derivative's top | exactly 8 | 8 | R56a |
+| Loop latency | at most 40 cycles | 38 cycles | R56a |
+| Static IR drop per rail | at most 3% | 0.64% (4.0 mV), estimate | R56a |
+| DRC | no error beyond a stock block | 0 violations in the 74 of 368 windows that the sign-off command checked; the rest of the die was not checked by the kit's deck. 93,953 markers of 14 rules that stock blocks also break were not judged | R56a |
+| Antennas | no violation | not checked: the kit has no antenna rules | R56a |
+| LVS | clean | clean, by tracing the GDS's metal and vias to the cells' pins | R56a |
+| Cells | at most 220,000 | 95,725 synthesized, 109,130 placed (spares 1.30%, reach 19.8 um) | R56a, ftl8-spares |
+| SLVT | at most 28% | 15.7% | ftl8-check-final |
+| Power at the workload | no target | 79.61 mW, estimate | R56a |
+| Coverage and mutants | 90%; 85% and 70% | 99.93% lines, 99.30% branches; 29 of 30, 20 of 20 | R56a |
 | Equivalence of the final netlist | proved | proved | ftl8-equiv |
 | Memory test on the final netlist | every planted fault on its macro | 18 runs as the model expects, RTL and final netlist | ftl8-mbist-faults |
-| Power and IR drop during a memory test | IR drop at most 3% per rail | 90.33 mW, 0.61% (3.8 mV), estimates (1.5: 90.04 mW, 0.62%) | R51b |
+| Power and IR drop during a memory test | IR drop at most 3% per rail | 90.06 mW, 0.79% (5.0 mV), estimates (1.5: 90.04 mW, 0.62%) | R56b |
 | Macro power against access rate | each macro within 10% | every macro within 0.6% | ftl8-macro-power |
-| Timing models against the port budgets | every budget met, also with the tracking allowance | 581 ports at SS, worst +71.9 ps; 579 at FF, worst +22.7 ps balanced and +7.7 ps with the allowance | ftl8-model-budgets |
+| Timing models against the port budgets | every budget met, also with the tracking allowance | 581 ports at SS, worst +78.5 ps; 579 at FF, worst +20.9 ps balanced and +5.9 ps with the allowance | ftl8-model-budgets |
 | Abstract against its reference | equal | 587 pins, 613 shapes and every obstruction equal to release/1.6 | ftl8-abstract-compare |
-| Metal-only change | SIGNOFF PASS of the metal revision | SIGNOFF PASS, ID reads 0x42461601 on the final netlist, masks M1, V1, M2, V2 and M3 changed, 2 nets changed, no spare used | R51c |
+| Metal-only change | SIGNOFF PASS of the metal revision | SIGNOFF PASS, ID reads 0x42461601 on the final netlist, masks M1, V1, M2, V2, M3, V3 and M4 changed, 2 nets changed, no spare used | R56c |
 
 The steps of `make signoff-ftl8` and their times in the release clone are in
 runs/r19-release-1.5.rst.
@@ -113,7 +116,7 @@ runs/r19-release-1.5.rst.
 ## Release 1.6
 
 Release 1.6 corrects the hand-off of both designs after a reading of release 1.5 as a chip team
-reads it before integration (design review, HO-1 to HO-5). No behaviour changes.
+reads it before integration (design review, HO-1 to HO-6). No behaviour changes.
 
 * Reserved tracks (HO-1): every third M7 track is now reserved over the whole die, die margins
   included, in the phase of the core's first track. The abstracts of release 1.5 obstructed the
@@ -121,17 +124,24 @@ reads it before integration (design review, HO-1 to HO-5). No behaviour changes.
   abstract writer take the whole die (`make check-layout-margin-fails` shows a margin strap
   refused), and the abstract references are release/1.6/bunburia_ftl.lef and
   release/1.6/bunburia_ftl8.lef, with 733 and 783 tracks open.
-* Respin: the five new obstructions moved the placement. `make gds-compare` XORs each streamed
-  layout with release 1.5's, rebuilt from commit 87dc8d3, layer by layer. With only the
-  obstructions changed, 21 of 43 layers of the block and 22 of the derivative differed. Both
-  designs are therefore respun, read ID 0x42461600, and metal revision 1 (ID 0x42461601) was made
-  again on each new base. The outline, pins and pin order of both stay those of release 1.1 and of
-  the derivative's freeze.
+* Respin: `make gds-compare` XORs each streamed layout with release 1.5's, rebuilt from commit
+  87dc8d3, layer by layer. The new obstructions alone moved the placement, and the released layouts
+  differ from release 1.5's in 22 of 43 layers in both designs. Both designs read ID 0x42461600,
+  and metal revision 1 (ID 0x42461601) was made again on each new base. The outline, pins and pin
+  order of both stay those of release 1.1 and of the derivative's freeze.
+* SRAM macro clock gates (HO-6): the twelve gates keep the test enable that the RTL ties low, so a
+  macro is clocked in shift only by its own enable. The floorplan's scan swap joins only the gates
+  that synthesis infers to scan_en, and the layout check requires every macro gate's test enable
+  to be driven by a tie-low cell (`make check-layout-sram-gate-fails` shows a gate on scan_en
+  refused). The scan_en tree has 15,176 pins in the block and 16,386 in the derivative.
+* SRAM clocks: each macro gate's tap is aimed 3 ps ahead of the registers, with a late miss
+  weighted three times, and every macro is clocked within 12 ps of its registers in both designs
+  (`make sram-clocks`, worst 11.0 ps early in the block and 7.5 ps late in the derivative).
 * Insertion delays and corner tracking (HO-2): the integration notes give each clock's insertion
   delay at SS and FF to the registers and the SRAM clock pins (`make insertion-delays`), and `make
   model-budgets` also times every port at FF with the neighbours' clock 10 percent of the FF mean
   insertion early and late. No port of either design goes below zero, the least hold margin being
-  +9.4 ps in the block and +7.7 ps in the derivative.
+  +9.1 ps in the block and +5.9 ps in the derivative.
 * Scan enable (HO-3): the shift mode times scan_en against both shift clocks to every scan enable
   and clock gate test enable, and the whole sign-off runs meet it at SS and FF. `make scan-enable`
   gives the tree's arrivals and the clock stop around a change of scan_en or scan_mode
@@ -142,26 +152,31 @@ reads it before integration (design review, HO-1 to HO-5). No behaviour changes.
   inside cell 1's pin span.
 * DRC and antennas as they are (HO-5): every DRC figure names the windows that the deck checked,
   and the antenna row says that no antenna check ran.
+* The interface and plan state the crossing times at the specified clocks, when each field of
+  COUNTS and the memory-test registers changes, the sign of CARRIER_OFFSET, how the loop latency is
+  counted, the reload order with a swap pending, and which inputs pass logic to a port flop.
 
-Two faults of the first respun layouts were mended on the way (runs/r20-release-1.6.rst). The
-setup repair of the placement stage had removed the input buffers of some ring inputs, which the
-sign-off electrical check refused, so the port buffers are now held from buffer_ports on. With
-scan_en timed in shift, the crossing check saw the raw resets reach the flops around their
-synchronizers, which scan_mode bypasses by design; that crossing is now listed for the shift mode.
+Two faults of the first respun layouts were mended before the first release build
+(runs/r20-release-1.6.rst). The setup repair of the placement stage had removed the input buffers of
+some ring inputs, which the sign-off electrical check refused, so the port buffers are now held from
+buffer_ports on. With scan_en timed in shift, the crossing check saw the raw resets reach the flops
+around their synchronizers, which scan_mode bypasses by design; that crossing is now listed for the
+shift mode.
 
-Release 1.6 is commit 243d9b9. Before it, the respun layouts were run whole with `--record` (R47,
-R48) and the windows and metal revisions with the timing, layout and power checks (R49a to R49d),
-which wrote the record that the release runs compare with. In one clean clone of 243d9b9, with an empty build folder and HOME, `make signoff` and `make
+Release 1.6 is commit 1e14ad9. Before it, the records of all six configurations were renewed from
+the new layouts with the timing, layout and power checks (R54a to R54f, runs/r21-respin-1.6.rst).
+In one clean clone of 1e14ad9, with an empty build folder and HOME, `make signoff` and `make
 signoff-ftl8` were started together, each ending with three whole sign-off runs with `--release`
-(the block R50a to R50c, the derivative R51a to R51c), and CI (`.ci/run`) on a clean clone of the
-same commit passed its 65 steps in 64 minutes beside them. `make signoff` passed all 56 of its
-steps in 210 minutes. All six whole sign-off runs gave SIGNOFF PASS with `--release`, 30 checks
-each with the record met: the block (R50a), its memory-test window (R50b) and its metal revision 1
-(R50c); the derivative (R51a), its window (R51b) and its metal revision 1 (R51c). The figures of
-the tables above equal those of R47, R48 and R49. The derivative's `make signoff-ftl8` passed 42
-of its 43 steps in 216 minutes and failed one, `ftl8-sram-clocks` (below). Release 1.6 is
-therefore not signed off: the block passed every step of its release, and the derivative misses
-one of the project's own checks.
+(the block R55a to R55c, the derivative R56a to R56c). `make signoff` passed all 57 of its steps
+in 187 minutes and `make signoff-ftl8` all 44 in 188. All six whole sign-off runs gave SIGNOFF PASS
+with `--release`, 30 checks each with the record met: the block (R55a), its memory-test window
+(R55b) and its metal revision 1 (R55c); the derivative (R56a), its window (R56b) and its metal
+revision 1 (R56c). The digests of that build equal release/1.6. CI (`.ci/run`) on a clean clone of
+1e14ad9 passed its 66 steps in 51 minutes beside them. Release 1.6 is signed off.
+
+The first build of release 1.6, commit 243d9b9, was not signed off: its derivative failed `make
+ftl8-sram-clocks`, and the layout check that HO-6 added fails on all twelve SRAM gates of both of its
+layouts (R53).
 
 ## Release 1.5
 
@@ -329,22 +344,21 @@ sign-off run gave SIGNOFF PASS (28 checks passed, the record included) in 41 min
 
 ## Status
 
-Releases 1.0 to 1.5 are signed off, and release 1.5 (commit 87dc8d3) stays the signed-off release.
-Release 1.6 is commit 243d9b9: both designs respun with the reserved tracks over the whole die, ID
-0x42461600. In its release build the whole sign-off runs of both layouts gave SIGNOFF PASS with the
-release bars (R50a, R51a), and so did those of both memory-test windows (R50b, R51b) and both
-metal revisions (R50c, R51c). `make signoff` passed all 56 steps. The derivative's `make
-signoff-ftl8` passed 42 of 43 and fails `ftl8-sram-clocks`, so release 1.6 is not signed off. CI passed 65 of 65 steps on a clean clone of 243d9b9. `signoff lock` passes
-with both designs' locked limits. signoff/pending lists one open item of the project's own checks:
-`make ftl8-sram-clocks` fails on the derivative's respun layout (below). A trial of a fix passed it
-on both designs (R52, runs/r20-release-1.6.rst), and it needs a respin of its own. The block keeps
-the outline and pins of releases 1.0 to 1.5 (a die of 140.78 x 210.60 um), and the derivative those
-of its freeze (150.39 x 223.56 um). Releases 1.0 to 1.5 stay at their own commits, c9aa7da,
-77b9a2f, 1c8b576, 8244958, f7c9628 and 87dc8d3, whose clean-clone builds are recorded in R13, R16
-to R18, R22, R28, R34 and R43 to R44.
+Releases 1.0 to 1.6 are signed off, and release 1.6 (commit 1e14ad9) is the signed-off release.
+It respins both designs with the reserved tracks over the
+whole die, the SRAM macro gates' test enable tied low and the SRAM clock taps aimed ahead of the
+registers, ID 0x42461600. In its release build `make signoff` passed all 57 steps and `make
+signoff-ftl8` all 44, and the six whole sign-off runs of both layouts, both memory-test windows and
+both metal revisions gave SIGNOFF PASS with the release bars (R55a to R55c, R56a to R56c). CI passed
+66 of 66 steps on a clean clone of 1e14ad9. `signoff lock` passes with both designs' locked limits, and
+signoff/pending lists no open item. The block keeps the outline and pins of releases 1.0 to 1.5 (a
+die of 140.78 x 210.60 um), and the derivative those of its freeze (150.39 x 223.56 um). Releases
+1.0 to 1.5 stay at their own commits, c9aa7da, 77b9a2f, 1c8b576, 8244958, f7c9628 and 87dc8d3,
+whose clean-clone builds are recorded in R13, R16 to R18, R22, R28, R34 and R43 to R44. The first
+build of release 1.6, commit 243d9b9, was not signed off and is replaced by 1e14ad9.
 
 LANES is set by the specification's size rule: every count from 2 to 8 was synthesized and placed
-(R10), and two lanes give the placed design nearest 80,000 cells with every limit met. At 92,373
+(R10), and two lanes give the placed design nearest 80,000 cells with every limit met. At 93,274
 placed cells, 1,280 of them spares, it is 15% over the planned size, because the rotators and angle
 units came out larger than the plan's first estimate and the memory test added 2,680 synthesized
 cells. The design was neither padded nor cut to reach 80,000.
@@ -388,17 +402,19 @@ Open and weak points, each in doc/design_review.rst:
   check takes on its written reason (RW-8).
 * The DRC deck checks a sample of windows (66 of 330 in the block, 74 of 368 in the derivative), and
   no antenna check runs, because the kit has no antenna rules (RW-9).
-* Open: in the derivative's respun layout the reference macro g_reference[0] bank 0 is clocked
-  15.1 ps after its registers at SS, against the 12 ps bar of `make sram-clocks`, so that step of
-  `make signoff-ftl8` fails. Its paths meet timing, but the clock tree stage has no remedy for a
-  late macro (RW-10, signoff/pending).
+* After a core reset the first snapshot confirms the reset bank selection before the replay
+  applies the ring copy's, so a reference write at ring_clk edges 8 to 12 after the release is
+  judged against bank 0 active and can be written into the bank that the replay then makes active.
+  Bunburia-FTL Interface, section 4.4 states the window and tells software to wait for the replay;
+  closing it needs an RTL change (RW-11).
+* The figures of the interface's crossing times come from a probe bench outside the project's runs.
 
 Estimates and limits of the sign-off: IR drop and power rest on the kit's SRAM model, on the SRAM
 powers that the specification gives (2.0 and 1.2 mW per macro) and on a typical-only SRAM timing
 model. The DRC deck ran on the sign-off command's sample of windows only, and the rest of each die
 was not checked by it. The sign-off command's netlist-against-RTL comparison left compare points of
-the lanes' multipliers to 20,000 random cycles rather than a proof, 1,003 of 44,015 in the block
-(R50a) and 1,858 of 47,222 in the derivative (R51a); the project's equivalence checks (`make equiv`, `make ftl8-equiv`) prove both
+the lanes' multipliers to 20,000 random cycles rather than a proof, 1,007 of 44,015 in the block
+(R55a) and 1,855 of 47,222 in the derivative (R56a); the project's equivalence checks (`make equiv`, `make ftl8-equiv`) prove both
 final netlists against their RTL in full.
 
 ## Layout of the repository
@@ -439,7 +455,7 @@ make signoff
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command: model tests, bench, coverage and mutants, lane runs, the refusal checks of the bench and its assertions, the history-hold proof, the layout with its checks, the SRAM clock report, the early constraint check, layout checks and the margin refusal, equivalence, the abstract against release 1.6 and the integration tables against the abstracts, the port budgets on the timing models with the tracking allowance, the insertion delays, the scan enable report, the refusal of a macro power table with a gate held open, the memory test fault runs, the START proof, the order margins, the block's digests against release 1.6, and the derivative's bench, coverage, mutants, lane, order, window and memory-test reset refusals, order margins, reset run, layout with its checks and equivalence |
+| `make ci` | The test command: model tests, bench, coverage and mutants, lane runs, the refusal checks of the bench and its assertions, the history-hold proof, the layout with its checks, the SRAM clock report, the early constraint check, layout checks and the margin and SRAM gate refusals, equivalence, the abstract against release 1.6 and the integration tables against the abstracts, the port budgets on the timing models with the tracking allowance, the insertion delays, the scan enable report, the refusal of a macro power table with a gate held open, the memory test fault runs, the START proof, the order margins, the block's digests against release 1.6, and the derivative's bench, coverage, mutants, lane, order, window and memory-test reset refusals, order margins, reset run, layout with its checks and equivalence |
 | `make finish` | Synthesis and the layout on the release 1.0 floorplan with the pins of release 1.1, fill and the GDS in build/pnr (`LAYOUT_START=eco` patches the release 1.0 layout instead, as release 1.1 was built) |
 | `make frozen-start` | The release 1.0 layout, rebuilt once from its own commit in build/release-1.0, for the [frozen] check |
 | `make sram-clocks` | Every macro clock within 12 ps of its registers, every SRAM path and gate enable met |
@@ -451,6 +467,7 @@ make signoff
 | `make scan-enable` | The scan_en and scan_mode trees at SS and FF and the clock stop around a change (`scan-enable-fails`) |
 | `make gds-compare` | Each layer of the streamed layout XORed with release 1.5's, rebuilt from its commit (`gds-compare-fails` shows an added shape found) |
 | `make check-layout-margin-fails` | The layout check refusing an M7 strap on a reserved track of the west die margin |
+| `make check-layout-sram-gate-fails` | The layout check refusing an SRAM macro clock gate whose test enable is on scan_en |
 | `make macro-power` | Each macro's power in the sign-off run against its access rate (after `make signoff-run`) |
 | `make loop-report` | The single-cycle loop report, doc/loop_report.rst |
 | `make spares` | Spare count, area share and reach of the final layout (`spares-fails` removes a cluster) |
