@@ -1098,8 +1098,10 @@ rising edge at which the first synchronizer flop takes the new level of the pin.
      - fe_update, eq_valid and every fe\_ and eq\_ word are 0 from this edge on.
    * - core_rst_n falls
      - 1 to 3 of ring_clk
-     - Accesses to the core side are answered as before, and snapshot reads show the values from
-       before the reset.
+     - Reads are answered, and a snapshot read shows the values from before the reset or the reset
+       values. A write to the core side may be acknowledged or refused whatever the configuration
+       channel and the reference FIFO hold, and a configuration write acknowledged then is sent by
+       the replay.
    * - core_rst_n falls
      - 4 of ring_clk
      - No access to the core side is acknowledged from this edge on.
