@@ -354,9 +354,9 @@ ci:
 		revision-ties-final revision-ties-final-fails sram-clocks sram-clocks-fails equiv abstract-compare \
 		abstract-compare-fails model-budgets model-budgets-fails model-budgets-allowance-fails insertion-delays \
 		insertion-delays-fails scan-enable scan-enable-fails macro-power-fails mbist-faults mbist-faults-fails \
-		mbist-reset-fails start-idle start-idle-fails block-unchanged block-unchanged-fails derived-top \
+		mbist-reset-fails reset-reference-fails start-idle start-idle-fails block-unchanged block-unchanged-fails derived-top \
 		derived-top-fails derived-bench ftl8-function ftl8-lanes-fails ftl8-order8-fails ftl8-order-margin \
-		ftl8-order-margin-fails ftl8-fifo8-mutant ftl8-window-fails ftl8-mbist-reset-fails xprop-ftl8 \
+		ftl8-order-margin-fails ftl8-fifo8-mutant ftl8-window-fails ftl8-mbist-reset-fails ftl8-reset-reference-fails xprop-ftl8 \
 		ftl8-flow-ci ftl8-early ftl8-check-final ftl8-check-layout-margin-fails ftl8-equiv
 
 # Only SIGNOFF PASS counts here; an open or failed run fails the target.
@@ -374,7 +374,8 @@ signoff:
 		head-mode-mutant history-hold history-hold-fails window-fails revision-ties revision-ties-fails \
 		revision-bench-fails finish check-final check-layout-margin-fails check-layout-sram-gate-fails check-layout-unchained-fails spares spares-fails \
 		revision-ties-final revision-ties-final-fails sram-clocks sram-clocks-fails equiv scan-sim xprop \
-		mbist-faults mbist-faults-fails mbist-reset-fails start-idle start-idle-fails views views-fails \
+		mbist-faults mbist-faults-fails mbist-reset-fails reset-reference-fails start-idle start-idle-fails \
+		views views-fails \
 		abstract-compare abstract-compare-fails abstract-tables abstract-tables-fails model-budgets model-budgets-fails \
 		model-budgets-allowance-fails insertion-delays insertion-delays-fails scan-enable scan-enable-fails \
 		loop-report macro-power-fails \

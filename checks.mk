@@ -263,3 +263,36 @@ window-fails:
 		tail -20 $(VERIFY)/window-damaged/build.log $(VERIFY)/window-damaged/run.log; \
 		echo "window-fails: the run failed, but not on read_in_window"; exit 1; \
 	fi
+
+# ================================================================
+# Reference writes after a core reset
+# ================================================================
+
+.PHONY: reset-reference-fails
+
+# A copy of ring_node.sv that arms the selection confirmation before the
+# node is READY must fail the reset_reference case on a write
+# acknowledged into the active bank, on the block or on the derivative
+# (make ftl8-reset-reference-fails).
+RESET_REFERENCE_DAMAGED := $(VERIFY)/reset-reference-damaged
+
+reset-reference-fails:
+	@rm -rf $(RESET_REFERENCE_DAMAGED) && mkdir -p $(RESET_REFERENCE_DAMAGED)
+	sed '/^ *selection_armed <= selection_unconfirmed & ~confirming & ~config_busy$$/{N;s/\n *& (state == READY);$$/;/}' \
+		rtl/ring_node.sv > $(RESET_REFERENCE_DAMAGED)/ring_node.sv
+	@test "$$(diff rtl/ring_node.sv $(RESET_REFERENCE_DAMAGED)/ring_node.sv | grep -c '^[<>]')" -eq 3 \
+		&& grep -q '^ *selection_armed <= selection_unconfirmed & ~confirming & ~config_busy;$$' $(RESET_REFERENCE_DAMAGED)/ring_node.sv \
+		|| { echo "reset-reference-fails: the READY term of the selection confirmation was not found"; exit 1; }
+	@$(bench_files) | sed 's#^rtl/ring_node.sv$$#$(RESET_REFERENCE_DAMAGED)/ring_node.sv#' > $(RESET_REFERENCE_DAMAGED)/bench.f
+	@grep -q '^$(RESET_REFERENCE_DAMAGED)/ring_node.sv$$' $(RESET_REFERENCE_DAMAGED)/bench.f \
+		|| { echo "reset-reference-fails: rtl/ring_node.sv is not in the bench's file list"; exit 1; }
+	@if $(call bench,reset-reference-damaged,$(RESET_REFERENCE_DAMAGED)/bench.f,+test=reset_reference); then \
+		echo "reset-reference-fails: the case passed with the selection confirmed before the node is READY"; exit 1; \
+	elif grep -q '^BENCH FAIL reference_run: core reset 1, writes to active bank 1 of cell 0 (word 0) acknowledged at ring edges [0-9, ]* after core_rst_n rose$$' \
+			$(RESET_REFERENCE_DAMAGED)/run.log; then \
+		grep -m 3 -e '^%Error: reference_run' -e '^%Error: evaluation' $(RESET_REFERENCE_DAMAGED)/run.log | cut -c1-200; \
+		echo "reset-reference-fails: the case refused the early confirmation, as it must"; \
+	else \
+		tail -20 $(RESET_REFERENCE_DAMAGED)/build.log $(RESET_REFERENCE_DAMAGED)/run.log; \
+		echo "reset-reference-fails: the run failed, but not on a write into the active bank"; exit 1; \
+	fi

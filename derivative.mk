@@ -68,7 +68,7 @@ derivative-unchanged:
 signoff-ftl8:
 	scripts/run_steps.sh build/ftl8/signoff-steps derived-top derived-top-fails derived-bench \
 		ftl8-lanes-fails ftl8-order8-fails ftl8-order-margin ftl8-order-margin-fails ftl8-fifo8-mutant \
-		ftl8-window-fails ftl8-mbist-reset-fails ftl8-finish ftl8-check-final ftl8-check-layout-margin-fails ftl8-check-layout-sram-gate-fails ftl8-scan-sim ftl8-equiv \
+		ftl8-window-fails ftl8-mbist-reset-fails ftl8-reset-reference-fails ftl8-finish ftl8-check-final ftl8-check-layout-margin-fails ftl8-check-layout-sram-gate-fails ftl8-scan-sim ftl8-equiv \
 		ftl8-spares ftl8-spares-fails ftl8-sram-clocks ftl8-revision-ties ftl8-revision-ties-final ftl8-mbist-faults \
 		ftl8-views ftl8-views-fails ftl8-abstract-compare ftl8-abstract-compare-fails ftl8-model-budgets \
 		ftl8-model-budgets-fails ftl8-model-budgets-allowance-fails ftl8-insertion-delays ftl8-insertion-delays-fails \

@@ -83,7 +83,7 @@
       "+test=reset_min,mbist_ring_reset",
       "+test=lengths,queued",
       "+test=bursts,mbist_coupling +fault_kind=coupling +fault_macro=5 +fault_address=58 +fault_bit=62 +fault_address2=197 +fault_bit2=27",
-      "+test=recovery",
+      "+test=recovery,reset_reference",
       "+test=offsets,mbist_bridge +fault_kind=bridge +fault_macro=2 +fault_address=151 +fault_bit=29 +fault_bit2=30",
       "+test=overlap,order"
     ],

@@ -7,20 +7,22 @@ METAL_SRC     := $(METAL)/src
 METAL_SYNTH   := $(METAL)/synth
 METAL_BASE    ?= $(PNR)
 METAL_TREE    ?= .
-METAL_CHANGES ?= eco/release-1.6.changes
+METAL_RELEASE := 1.7
+METAL_CHANGES ?= eco/release-$(METAL_RELEASE).changes
 METAL_CONFIG  := signoff/$(TOP)_metal.toml
 METAL_SIGNOFF ?= $(SIGNOFF_OUT)/metal
 
-# Each design patches its own cases, so the derivative's patches carry
-# its name and the block takes only the release patches.
+# Each design patches its own cases, so the derivative's patch carries
+# its name. The patches of earlier releases stay in eco/ and are not
+# applied here.
 ifeq ($(TOP),bunburia_ftl8)
 METAL_DESIGN  := design_ftl8.json
 METAL_CASES   := tests/cases8
-METAL_PATCHES ?= $(sort $(wildcard eco/bunburia_ftl8-release-*.patch))
+METAL_PATCHES ?= eco/bunburia_ftl8-release-$(METAL_RELEASE).patch
 else
 METAL_DESIGN  := design.json
 METAL_CASES   := tests/cases
-METAL_PATCHES ?= $(sort $(wildcard eco/release-*.patch))
+METAL_PATCHES ?= eco/release-$(METAL_RELEASE).patch
 endif
 
 # The changed nets are routed on these layers alone, and the route stage
@@ -43,7 +45,7 @@ METAL_BASE_BUILD := $(if $(filter $(PNR),$(METAL_BASE)),finish)
 # design's source list alone. METAL_TREE may name another tree to copy,
 # such as an export of the release commit.
 metal-patch:
-	@test -n "$(METAL_PATCHES)" || { echo "metal-patch: no patch of $(TOP) in eco"; exit 1; }
+	@for patch in $(METAL_PATCHES); do test -f $$patch || { echo "metal-patch: no patch $$patch"; exit 1; }; done
 	@rm -rf $(METAL_SRC)
 	@mkdir -p $(METAL_SRC)/tests
 	cd $(METAL_TREE) && cp -r rtl tb model $(METAL_DESIGN) $(abspath $(METAL_SRC))/

@@ -13,7 +13,7 @@ DV-1 to DV-4 from the plan of the eight-lane derivative bunburia_ftl8. Every cas
 fixed. The faults that a reading of the hand-off of release 1.5 found are rows HO-1 to HO-5, and
 row HO-6 is a fault of the first layouts of release 1.6, each fixed in release 1.6. The weaknesses
 found while the derivative was prepared for release 1.5 and while release 1.6 was made are listed in
-a last table (RW-1 to RW-11), where each row says whether it is closed. The named runs are those of the testbench,
+a last table (RW-1 to RW-12), where each row says whether it is closed. The named runs are those of the testbench,
 the parameter runs are started by ``scripts/run_lanes.sh``, and the four-state reset run is
 ``tb/xprop_tb.sv``.
 
@@ -465,7 +465,7 @@ table below with the release 1.6 fix and the check or run that covers each.
      - check-final and check-layout-sram-gate-fails, for both designs (CI, make signoff); the
        check fails on all twelve gates of the first layouts of both designs (R53)
 
-The weaknesses of releases 1.5 and 1.6 are given in the table below, each with the run that shows it.
+The weaknesses of releases 1.5 to 1.7 are given in the table below, each with the run that shows it.
 
 .. list-table::
    :header-rows: 1
@@ -561,16 +561,30 @@ The weaknesses of releases 1.5 and 1.6 are given in the table below, each with t
        7.5 ps late).
      - make sram-clocks and ftl8-sram-clocks, steps of the release build (R55, R56)
    * - RW-11
-     - After a core reset the first snapshot confirms the core's reset bank selection before the
-       replay has applied the ring copy's BANK_SELECT. At ring_clk edges 8 to 12 after the release
-       a reference write to bank 1 is acknowledged even where the replay then makes bank 1 active,
-       so the word is written into the bank in use, and a write to bank 0 is refused with
-       REF_REFUSED.
+     - After a core reset the first snapshot, which shows the core's reset selection (bank 0
+       active), armed the confirmation before the replay had applied the ring copy's BANK_SELECT.
+       Reference writes at ring_clk edges 8 to 12 after the release were judged against bank 0
+       active, so a write to the bank that the replay made active was acknowledged and written.
      - Medium
-     - Open. Bunburia-FTL Interface, section 4.4 states the window and asks software not to write
-       references until the replay has committed. Closing it needs the ring node to confirm the
-       selection only after the replay, which is an RTL change of a later release.
-     - A probe bench on the RTL of release 1.6 (R53), not in the project's runs
+     - Fixed in release 1.7. The ring node arms the confirmation only once it is READY, when the
+       reload, the replay or the defaults have reached the core, so every reference write is
+       refused with no error bit until a snapshot requested after that confirms the selection.
+     - reset_reference in the block's and the derivative's bench; reset-reference-fails and
+       ftl8-reset-reference-fails show the case failing on a ring node that arms the
+       confirmation before READY (CI, make signoff, make signoff-ftl8)
+   * - RW-12
+     - The reset_reference case releases core_rst_n on falling core_clk edges only, 0.585 to
+       4.93 ns after a ring_clk rise, so one core_clk cycle of phase just after the rise is not
+       reached. It writes cell 0, words 0 to 7 of slot 0, with BANK_SELECT = 3, after core resets
+       alone. Ring resets, resets of both domains, cell 1 and other selections are not driven
+       into the window, and REF_REFUSED is read once after each run of writes, so it is not tied
+       to one write. The bench judges acknowledgements by rule, not cycle by cycle, and the edge
+       at which writes to the idle bank are first accepted (71 in every run) is not held to a
+       bound.
+     - Low
+     - Open. The ring node's rule is the same for every reset that leaves the node waiting for a
+       snapshot, which the case reaches after a core reset only.
+     - reset_reference
 
 Every named run passes on the two-lane RTL of release 1.4, in the bench of the whole sign-off run
 R32 and in the gate simulations of its final netlist, and on the eight-lane derivative's RTL,

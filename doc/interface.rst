@@ -499,7 +499,7 @@ indexes are never acknowledged. Unused bits read 0, and writes to them are ignor
    * - 0x000
      - ID
      - RO
-     - 0x42461600
+     - 0x42461700
      - Block identity and release
    * - 0x001
      - CONTROL
@@ -592,7 +592,9 @@ read 0x42460001, which the release encoding never gives, since its major number 
 Release 1.3 reads 0x42461300, and release 1.4, which adds the memory test, reads 0x42461400.
 Release 1.5 changes no behaviour and adds the derivative, so the block and bunburia_ftl8 both read
 0x42461400, and STATUS.EXTRA_LANES tells them apart. Release 1.6 respins both designs with new
-reserved tracks in the die margins and changes no behaviour, and both read 0x42461600. A metal
+reserved tracks in the die margins and changes no behaviour, and both read 0x42461600. Release 1.7
+refuses every reference write after a core reset until the replayed selection is confirmed
+(section 4.4), and both designs read 0x42461700. A metal
 revision changes only METAL, so release 1.3 after its first metal-only fix reads 0x42461301. Each
 ID[15:0] bit is driven by one of a pair of tie cells, and a metal revision moves the bit's net to
 the other cell of its pair (Bunburia-FTL Integration Notes, section 11).
@@ -627,7 +629,7 @@ The fields are given in the table below. Signed fields are two's complement.
    * - ID
      - [11:8]
      - MINOR
-     - Release minor number (4 in releases 1.4 and 1.5, 6 in release 1.6)
+     - Release minor number (4 in releases 1.4 and 1.5, 6 in release 1.6, 7 in release 1.7)
    * - ID
      - [7:0]
      - METAL
@@ -793,20 +795,12 @@ BANK_SELECT sets ACTIVE_c = b directly and leaves PENDING_c at 0. The estimator 
 is active in the cycle of the read.
 
 Accepted reference words cross to the core through an asynchronous FIFO of depth 4 and are written
-into the named bank. After a ring reset and after a BANK_SELECT write, the selection is unconfirmed
-until a snapshot taken after the core applied the selection (by the reload or the write) has
-returned to the ring. To load a bank, software writes the references into the idle bank, then
+into the named bank. After a reset of either domain and after a BANK_SELECT write, the selection is
+unconfirmed until a snapshot requested after the core applied the selection (by the reload, the
+replay or the write), at a time when no configuration transfer is in flight, has returned to the
+ring. To load a bank, software writes the references into the idle bank, then
 writes BANK_SELECT, then polls STATUS until ACTIVE_c shows the new bank and PENDING_c is 0, which
 happens at the next first beat.
-
-After a core reset, the first snapshot after the release confirms the core's reset selection (bank 0
-active in both cells) before the replay has applied the ring copy's BANK_SELECT. The replayed
-BANK_SELECT makes the selection unconfirmed again until a snapshot taken after the replay has
-returned. A reference write at ring_clk edges 8 to 12 after the release (section 5.1) is therefore
-judged against bank 0 being active. A write to bank 1 is acknowledged and written, even where the
-replay then makes bank 1 active, and a write to bank 0 is refused with REF_REFUSED. Software must
-not write REFERENCE until the replay has committed, within 64 ring_clk cycles of the release
-(section 4.3).
 
 4.5 Memory Test
 ---------------
@@ -1045,8 +1039,9 @@ table below.
        beat is accepted from then until the core copy is complete again after the release. The ring
        keeps passing flits, but no access to the core side is acknowledged from edge 4 of ring_clk
        after the fall (section 5.1) until edge 8 of ring_clk after the release. Snapshot reads are
-       then answered, configuration writes once the replay has committed, and reference writes as
-       section 4.4 gives. After the replay, beats are discarded
+       then answered, and configuration writes once the replay has committed. Reference writes are
+       refused, with no error bit, until the replay has committed and a later snapshot has confirmed
+       the selection (section 4.4). After the replay, beats are discarded
        until the next first beat, and the first symbol after it correlates nothing. A memory test
        stops, the macros return to the function, and MBIST_STATUS and MBIST_FAIL read 0.
    * - ring_rst_n

@@ -8,7 +8,7 @@ from collections import namedtuple
 # -- Constants ---------------------------------------------------
 
 NODE_ID         = 0xB
-ID_VALUE        = 0x42461600
+ID_VALUE        = 0x42461700
 MAX_BEATS       = 512
 SLOT_WORDS      = 64
 BANK_WORDS      = 256

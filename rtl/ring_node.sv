@@ -487,7 +487,11 @@ module ring_node #(
     );
 
     // A bank selection is confirmed by a snapshot that was requested after
-    // the core acknowledged it. Until then the bank view may be stale.
+    // the core applied it, while no configuration transfer was in flight.
+    // After a reset the core has applied the recovered selection (reload,
+    // replay or defaults) only once the node is READY, so no snapshot
+    // requested before that arms the confirmation. Until then the bank view
+    // may be stale.
     assign confirming = snapshot_load & selection_armed;
 
     always_ff @(posedge ring_clock) begin
@@ -507,7 +511,8 @@ module ring_node #(
                     selection_unconfirmed <= 1'b0;
                 end
                 if (snapshot_launch) begin
-                    selection_armed <= selection_unconfirmed & ~confirming & ~config_busy;
+                    selection_armed <= selection_unconfirmed & ~confirming & ~config_busy
+                                       & (state == READY);
                 end
             end
         end
