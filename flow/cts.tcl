@@ -145,8 +145,11 @@ estimate_parasitics -placement
 # macro can still be delayed by a buffer below while a late one has no
 # remedy, so a miss on the late side counts sram_gate_late_weight times.
 # The wire to a far tap adds as much delay as the gate itself, so every
-# try is timed with its parasitics.
+# try is timed with its parasitics. Where the best tap still clocks the
+# macro more than sram_gate_fit ps late, the taps are tried again with
+# the gate's SLVT twin, which has the same footprint and a shorter delay.
 set reach [expr {round($sram_gate_reach * $dbu)}]
+set fast_master [[ord::get_db] findMaster $sram_fast_gate]
 dict for {gate found} $sram_gates {
     lassign $found inst clock_net tap
     set target [macro_register_arrival $inst]
@@ -157,17 +160,31 @@ dict for {gate found} $sram_gates {
         set distance [net_distance $net $x $y]
         if {$distance <= $reach} { lappend candidates [list $distance $net] }
     }
+    set tries [lrange [lsort -integer -index 0 $candidates] 0 [expr {$sram_gate_tries - 1}]]
     set best Inf
-    foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 [expr {$sram_gate_tries - 1}]] {
-        set net [lindex $candidate 1]
-        [$gate findITerm CLK] disconnect
-        [$gate findITerm CLK] connect $net
-        estimate_parasitics -placement
-        set miss [expr {[clock_latency $clock_pin core_clk slow] - ($target - $sram_gate_lead)}]
-        if {$miss > 0} { set miss [expr {$miss * $sram_gate_late_weight}] }
-        set miss [expr {abs($miss)}]
-        if {$miss < $best} { set best $miss; set tap $net }
+    set late 0.0
+    foreach master [list $gate_master $fast_master] {
+        if {$master eq $fast_master && $late <= $sram_gate_fit} break
+        $gate swapMaster $master
+        foreach candidate $tries {
+            set net [lindex $candidate 1]
+            [$gate findITerm CLK] disconnect
+            [$gate findITerm CLK] connect $net
+            estimate_parasitics -placement
+            set arrival [clock_latency $clock_pin core_clk slow]
+            set miss [expr {$arrival - ($target - $sram_gate_lead)}]
+            if {$miss > 0} { set miss [expr {$miss * $sram_gate_late_weight}] }
+            set miss [expr {abs($miss)}]
+            if {$miss < $best} {
+                set best $miss
+                set tap $net
+                set best_master $master
+                set late [expr {$arrival - $target}]
+            }
+        }
     }
+    $gate swapMaster $best_master
+    if {$best_master eq $fast_master} { puts "cts: [$inst getName] gated by a $sram_fast_gate" }
     [$gate findITerm CLK] disconnect
     [$gate findITerm CLK] connect $tap
     estimate_parasitics -placement

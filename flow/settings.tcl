@@ -170,8 +170,9 @@ set clock_cluster_size 24
 # ahead of the registers, with a late miss weighted sram_gate_late_weight
 # times: routing added up to 6.8 ps to a macro's clock after this stage.
 # A macro clocked more than sram_gate_fit ps before its registers gets a
-# buffer.
+# buffer, and one clocked that much after them the gate's SLVT twin.
 set sram_clock_gate       ICGx5_ASAP7_75t_L
+set sram_fast_gate        ICGx5_ASAP7_75t_SL
 set sram_gate_reach       60
 set sram_gate_tries       30
 set sram_gate_fit         4.0
