@@ -9,9 +9,9 @@
 # ================================================================
 
 # The two-lane block rebuilt from these sources must give the synthesized
-# netlist and final DEF of release 1.6, byte for byte. The digests are
-# those of the release 1.6 build.
-RELEASE_DIGESTS  := release/1.6
+# netlist and final DEF of release 1.7, byte for byte. The digests are
+# those of the release 1.7 build.
+RELEASE_DIGESTS  := release/1.7
 RELEASED_DIGESTS := $(RELEASE_DIGESTS)/bunburia_ftl.sha256
 
 block-unchanged:
@@ -40,8 +40,8 @@ block-unchanged-fails:
 
 .PHONY: release-digests derivative-unchanged
 
-# Written from the builds of a release and committed. Release 1.6 respins
-# both designs, so the digests are new.
+# Written from the builds of a release and committed. Release 1.7 changes
+# the RTL of both designs, so the digests are new.
 release-digests:
 	@mkdir -p $(RELEASE_DIGESTS)
 	cd build && sha256sum synth/bunburia_ftl.v pnr/6_final.def > $(abspath $(RELEASE_DIGESTS))/bunburia_ftl.sha256
@@ -49,7 +49,7 @@ release-digests:
 	@cat $(RELEASE_DIGESTS)/*.sha256
 
 # The derivative rebuilt from these sources must give the netlist and
-# final DEF of release 1.6.
+# final DEF of release 1.7.
 derivative-unchanged:
 	$(MAKE) DESIGN=bunburia_ftl8 finish
 	cd build/ftl8 && sha256sum --strict -c $(abspath $(RELEASE_DIGESTS))/bunburia_ftl8.sha256

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------
 
 # The abstract of each design that its tables are read from
-TABLE_ABSTRACTS := release/1.6/bunburia_ftl.lef release/1.6/bunburia_ftl8.lef
+TABLE_ABSTRACTS := release/1.7/bunburia_ftl.lef release/1.7/bunburia_ftl8.lef
 
 TABLE_FOLDER := doc/generated
 TABLE_CHECK  := $(BUILD)/check/tables

@@ -141,11 +141,12 @@ views-fails: $(VIEWS)/views.ok
 # ================================================================
 
 # The block's pins and outline are those of release 1.1, the derivative's
-# those of its RTL freeze. Release 1.6 keeps them and opens the reserved
-# M7 tracks in the die margins, so both references are its own.
-ABSTRACT_VERSION := 1.6
+# those of its RTL freeze. Release 1.6 opened the reserved M7 tracks in
+# the die margins, and release 1.7 keeps them on new layouts, so both
+# references are its own.
+ABSTRACT_VERSION := 1.7
 ABSTRACT_RELEASE ?= $(shell git rev-parse --short HEAD)
-ABSTRACT_SOURCE  := release 1.6
+ABSTRACT_SOURCE  := release 1.7
 ABSTRACT_LAYOUT  := that commit
 ifeq ($(TOP),bunburia_ftl8)
 ABSTRACT_TARGET  := ftl8-abstract-reference
