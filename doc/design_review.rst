@@ -555,11 +555,13 @@ The weaknesses of releases 1.5 to 1.7 are given in the table below, each with th
        clocked 15.1 ps after its registers at SS, against the 12 ps bar of ``make sram-clocks``. The
        clock tree stage gave an early macro a buffer of its own but had no remedy for a late one.
      - Medium
-     - Closed in release 1.6. Each SRAM gate's tap is now aimed 3 ps ahead of the registers, with
-       a late miss weighted three times. In the released layouts every macro is within 11.0 ps of
-       its registers in the block (the worst 11.0 ps early) and 7.5 ps in the derivative (the worst
-       7.5 ps late).
-     - make sram-clocks and ftl8-sram-clocks, steps of the release build (R55, R56)
+     - Closed. Each SRAM gate's tap is aimed 3 ps ahead of the registers, with a late miss
+       weighted three times, and a macro that the best tap still clocks more than 4 ps late takes
+       the gate's SLVT twin. In the release 1.7 layouts every macro is within 9.4 ps of its
+       registers in the block (the worst 9.4 ps early) and 6.9 ps in the derivative (the worst
+       6.9 ps early). Without the twin, the derivative's reference macro g_reference[0] bank 1 was
+       12.1 ps late on the release 1.7 netlist (R57).
+     - make sram-clocks and ftl8-sram-clocks, steps of the release build (R62, R63); R57 to R60
    * - RW-11
      - After a core reset the first snapshot, which shows the core's reset selection (bank 0
        active), armed the confirmation before the replay had applied the ring copy's BANK_SELECT.

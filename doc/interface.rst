@@ -1185,13 +1185,13 @@ that begins its failure message.
        confirmed snapshot view. No accepted word reaches a bank that is active or pending in the
        core. A stale view can only refuse a write to a bank that has just become idle.
      - Decided
-     - ring
+     - ring, reset_reference
    * - C8
      - A reference write against an unconfirmed bank selection
      - While a new selection is unconfirmed, every reference write is refused with no error bit, even
        one to a bank that the earlier view shows idle.
      - Decided
-     - overlap
+     - overlap, reset_reference
    * - C9
      - A BANK_SELECT write against words in the reference FIFO
      - BANK_SELECT is refused while the reference FIFO holds words, as seen by the ring.

@@ -1013,7 +1013,10 @@ of their own, so their clock inputs are taken off before the tree is built and h
 tree afterwards. Each gate is tried on the nearest tree nets within 60 um and stays on the one that
 clocks the macro closest to the mean arrival of the registers that write and read it. The tree's
 taps lie about a buffer's delay apart, so a macro that the best tap still clocks more than 4 ps
-early gets a clock buffer of its own in front of its gate, of the size that brings it closest. The gate is
+early gets a clock buffer of its own in front of its gate, of the size that brings it closest. A
+macro that the best tap clocks more than 4 ps late has its taps tried again with the gate's SLVT
+twin (ICGx5_ASAP7_75t_SL), of the same footprint and a shorter delay, which stays where it clocks
+the macro closer to its registers. The gate is
 upsized to ICGx5 in the layout, because ICGx1 would give about 140 ps of slew into the macro's 25 fF
 pin at SS, and ICGx5 about 65 ps. The gate takes the place of the buffer that each SRAM had in
 release 1.1, so no buffer stands between gate and macro.

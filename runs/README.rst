@@ -96,6 +96,19 @@ R55c  r21-respin-1.6.rst      signoff  +24.9  0      +7.5   0         0    11278
 R56a  r21-respin-1.6.rst      signoff  +24.5  0      +7.6   0         0    13368  95725  79.61
 R56b  r21-respin-1.6.rst      signoff  +24.5  0      +7.6   0         0    13368  95725  90.06
 R56c  r21-respin-1.6.rst      signoff  +24.5  0      +7.6   0         0    13512  97647  79.61
+R57a  r22-release-1.7.rst     eco      +11.8  0      +8.2   0         0    11284  80246  n/a
+R57b  r22-release-1.7.rst     eco      +15.9  0      +8.1   0         0    13394  96013  n/a
+R58   r22-release-1.7.rst     eco      +14.2  0      +8.1   0         0    13394  96013  n/a
+R59a  r22-release-1.7.rst     eco      +11.8  0      -6.2   0         0    11284  80246  n/a
+R59b  r22-release-1.7.rst     eco      +14.8  0      +7.5   0         0    13394  96013  n/a
+R60a  r22-release-1.7.rst     eco      +11.8  0      +8.2   0         0    11284  80246  n/a
+R60b  r22-release-1.7.rst     eco      +16.4  0      +8.1   0         0    13394  96013  n/a
+R61a  r22-release-1.7.rst     signoff  +15.4  0      +7.7   0         n/a  11284  80246  51.58
+R61b  r22-release-1.7.rst     signoff  +18.8  0      +7.3   0         n/a  13394  96013  79.39
+R61c  r22-release-1.7.rst     signoff  +15.4  0      +7.7   0         n/a  11284  80246  88.10
+R61d  r22-release-1.7.rst     signoff  +15.4  0      +7.7   0         n/a  11309  80480  51.58
+R61e  r22-release-1.7.rst     signoff  +18.8  0      +7.3   0         n/a  13394  96013  90.19
+R61f  r22-release-1.7.rst     signoff  +18.8  0      +7.3   0         n/a  13428  96672  79.39
 ====  ======================  =======  =====  =====  =====  ========  ===  =====  =====  =====
 
 R05 was the first whole sign-off run on R04's layout, with the 13 DRC markers of its record; a
@@ -178,3 +191,10 @@ power checks only (partial runs, no DRC), in that order.
 R55a to R55c and R56a to R56c are the release runs of commit 1e14ad9 in one clean clone: the
 block's layout, memory-test window and metal revision in ``make signoff``, and the derivative's in
 ``make signoff-ftl8``, every whole run with ``--release`` and each giving SIGNOFF PASS.
+R57 to R63 are the runs of release 1.7 (runs/r22-release-1.7.rst). R57a and R57b lay out the new
+netlists with the flow of release 1.6, R58 (derivative only), R59a and R59b and R60a and R60b are
+the three SRAM clock trials, and R60 is the released layout, whose block equals R57a; their rows
+give the flow's own figures after the ECO stage. R61a to R61f renewed the records of the block, the
+derivative, the block's window and metal revision and the derivative's, with the timing, layout and
+power checks only (partial runs, no DRC); R61d and R61f took their size and power figures from a
+second partial run, after the metal revision's sources were patched again.
