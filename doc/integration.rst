@@ -18,9 +18,9 @@ sections refer to them.
 2 Figures of This Release
 =========================
 
-The figures below come from run R55a, the whole sign-off run of the block with the release bars
-in ``make signoff`` from a clean clone of release 1.6 (commit 1e14ad9), with LANES = 2. Release 1.6 respins the
-block on the floorplan of release 1.0 with the pins, pin order and outline of releases 1.0 to 1.5,
+The figures below come from run R62a, the whole sign-off run of the block with the release bars
+in ``make signoff`` from a clean clone of release 1.7 (commit 6bdc8f6), with LANES = 2. Release 1.7 lays
+the block out again on the floorplan of release 1.0 with the pins, pin order and outline of releases 1.0 to 1.5,
 and reserved M7 tracks over the whole die. Timing holds at SS (0.63 V, 100 C) with 5 percent OCV,
 and hold also at FF. The eight-lane derivative's figures are given in section 12.
 
@@ -29,23 +29,23 @@ and hold also at FF. The eight-lane derivative's figures are given in section 12
    :widths: 44 56
 
    * - Figure
-     - R55a
+     - R62a
    * - Sign-off result
      - SIGNOFF PASS with the release bars, 30 checks passed
    * - Core outline
      - 138.62 x 208.44 um, 1.08 um inside the die on every side
    * - Placed cells
-     - 93,274 (81,060 synthesized, 1,280 spare cells), 71.9 percent utilization routed
+     - 92,008 (80,246 synthesized, 1,280 spare cells), 71.5 percent utilization routed
    * - SLVT cells
-     - 10.6 percent of placed cells
+     - 7.1 percent of placed cells
    * - Setup slack at SS, func
-     - +24.9 ps
+     - +15.4 ps
    * - Setup slack at SS, shift
-     - +6,902 ps, scan_en included
+     - +6,939 ps, scan_en included
    * - Hold slack at FF, func and shift
-     - +7.5 ps
+     - +7.7 ps
    * - Clock skew at the port registers, core_clk
-     - 19.9 ps in func, 27.5 ps in shift (every scan flop is a port register there)
+     - 16.1 ps in func, 25.5 ps in shift (every scan flop is a port register there)
    * - Scan chain lengths
      - 705 or 706 flops in each of chains 0 to 18, 887 in chain 19
    * - Symbol of 273 RB, first to last accepted beat
@@ -53,16 +53,16 @@ and hold also at FF. The eight-lane derivative's figures are given in section 12
    * - Loop latency, last beat to fe_update
      - 40 cycles
    * - Power at the workload, SS
-     - 51.83 mW (estimate), 51.83 mW in release 1.5
+     - 51.58 mW (estimate), 51.83 mW in release 1.6
    * - Static IR drop, worst rail
-     - 0.64 percent, 4.1 mV (estimate), 0.62 percent in release 1.5
+     - 0.55 percent, 3.5 mV (estimate), 0.64 percent in release 1.6
    * - Power and IR drop during a memory test
-     - 88.28 mW and 0.72 percent, 4.5 mV (R55b, section 9.4)
+     - 88.10 mW and 0.89 percent, 5.6 mV (R62b, section 9.4)
    * - Memory test time
      - 5,126 cycles, 3.476 us
    * - DRC
      - 0 violations in the 66 of the die's 330 windows that the sign-off command drew. The rest of
-       the die was not checked by the kit's deck. 81,285 markers of 13 rules that stock blocks
+       the die was not checked by the kit's deck. 82,168 markers of 13 rules that stock blocks
        also break are not judged
    * - Antennas
      - Not checked: the sign-off command's antenna check does not apply, because the kit has no
@@ -71,7 +71,7 @@ and hold also at FF. The eight-lane derivative's figures are given in section 12
      - Clean. The kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins
        and no device was extracted
    * - ID register
-     - 0x42461600
+     - 0x42461700
    * - Spare cells
      - 80 clusters, 1,280 cells, 1.32 percent of the standard-cell area, every site within 17.8 um
 
@@ -126,11 +126,11 @@ report lists every single-cycle loop path with its logic depth, Vt and slack at 
 a text copy to ``build/views/``.
 
 Each timing model is written in a session that loads its own corner alone, so the fast model holds
-fast delays only. The abstract of release 1.6 keeps the outline and every pin name, layer and
-shape of release 1.1's. Its M7 obstruction differs: release 1.1's single strip from x = 0 to
+fast delays only. The abstract keeps the outline and every pin name, layer and shape of release
+1.1's. Its M7 obstruction differs: release 1.1's single strip from x = 0 to
 1.056 um over the west die margin is replaced by six strips that leave the margin's five reserved
 tracks open, so that the tracks are open over the whole die. ``make abstract-compare`` compares the
-current abstract, shape for shape, with the release 1.6 reference kept in ``release/1.6/``, and
+current abstract, shape for shape, with the release 1.7 reference kept in ``release/1.7/``, and
 ``make abstract-compare-fails`` shows it refusing an abstract with pilot_tvalid moved by one track.
 Only the implant obstructions differ between builds, since they follow the placed cells.
 
@@ -138,8 +138,8 @@ Only the implant obstructions differ between builds, since they follow the place
 block stands as one instance of its SS or FF model, in a session of each corner, under the
 functional constraints, and each neighbour is clocked at the block's mean register clock arrival,
 which the view session writes beside the model (``bunburia_ftl_ss_clocks.txt``). On the views of
-release 1.6 all 581 budgeted ports meet setup at SS, the worst by +74.0 ps (pilot_tuser[3]), and
-the 579 with a hold budget meet hold at FF, the worst by +18.4 ps (ring_in_data[31]). The resets
+release 1.7 all 581 budgeted ports meet setup at SS, the worst by +67.2 ps (fe_c0_freq[5]), and
+the 579 with a hold budget meet hold at FF, the worst by +20.4 ps (ring_in_data[28]). The resets
 are free of hold by the constraints. ``make model-budgets-fails`` shows the check refusing pilot
 inputs that arrive 230 ps later than their budget. The same check with an allowance for the chip
 tree's tracking between corners is described in section 6.1.
@@ -275,20 +275,20 @@ port driver of section 6 and the 5 percent OCV derate.
      - 15,176 (876)
      - 16,386 (1,017)
    * - scan_en latest arrival at SS
-     - 472.0 ps
-     - 470.2 ps
+     - 465.8 ps
+     - 476.7 ps
    * - scan_en earliest arrival at FF
-     - 54.4 ps
-     - 78.0 ps
+     - 51.0 ps
+     - 71.6 ps
    * - scan_mode pins
      - 2,878
      - 2,868
    * - scan_mode latest arrival at SS
-     - 525.4 ps
-     - 560.9 ps
+     - 559.6 ps
+     - 541.7 ps
    * - scan_mode earliest arrival at FF
-     - 83.9 ps
-     - 77.7 ps
+     - 86.1 ps
+     - 81.8 ps
 
 scan_en and scan_mode must change only while both clocks are stopped. The last rising edge must
 have reached every register and clock gate before the change reaches the earliest of their pins,
@@ -306,27 +306,27 @@ clock pin, nearer the root than the registers.
      - After the last edge, at least
      - Before the next edge, at least
    * - scan_en, bunburia_ftl
-     - 230.0 ps
-     - 346.8 ps
+     - 246.4 ps
+     - 342.8 ps
    * - scan_en, bunburia_ftl8
-     - 195.5 ps
-     - 329.6 ps
+     - 203.3 ps
+     - 353.6 ps
    * - scan_mode, bunburia_ftl
-     - 173.6 ps
-     - 411.6 ps
+     - 175.5 ps
+     - 446.6 ps
    * - scan_mode, bunburia_ftl8
-     - 188.3 ps
-     - 433.5 ps
+     - 174.7 ps
+     - 430.6 ps
 
 The test controller must therefore change scan_en or scan_mode at least 0.25 ns after the last
 rising edge of either clock at the block's pins, and give the next rising edge at least 0.5 ns after
 the change. Any skew between the controller's edges and the block's pins adds to both. A change
 midway between two shift edges 10 ns apart meets them with more than 4.5 ns to spare.
 
-The figures come from the final layouts of release 1.6, each corner in a session of its own, with
+The figures come from the final layouts of release 1.7, each corner in a session of its own, with
 the shift constraints (``make scan-enable`` and ``make ftl8-scan-enable``, steps of the release
-build of commit 1e14ad9, which write ``build/views/scan_enable.txt`` and
-``build/ftl8/views/scan_enable.txt``). The whole sign-off runs of that build, R55a and R56a, time
+build of commit 6bdc8f6, which write ``build/views/scan_enable.txt`` and
+``build/ftl8/views/scan_enable.txt``). The whole sign-off runs of that build, R62a and R63a, time
 the same scan_en paths in the shift mode and meet them at SS and FF. ``make
 scan-enable-fails`` shows the report refusing constraints that hold scan_en at 0.
 
@@ -402,8 +402,8 @@ The timing models hold the block's clock trees inside their arcs, so a neighbour
 its flops at the block's mean register clock arrival. The insertion delays from each clock pin to
 the clock pins of the rising-edge registers and of the twelve SRAM macros are given in the table
 below, in ps, for both designs. ring_clk reaches no macro. Each corner comes from a view session
-that loads that corner alone, in the release build of commit 1e14ad9 whose whole runs are R55a and
-R56a (``make insertion-delays``, ``build/views/insertion_delays.txt``).
+that loads that corner alone, in the release build of commit 6bdc8f6 whose whole runs are R62a and
+R63a (``make insertion-delays``, ``build/views/insertion_delays.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -417,39 +417,39 @@ R56a (``make insertion-delays``, ``build/views/insertion_delays.txt``).
    * - core_clk
      - registers (13,446 and 14,515)
      - SS
-     - 231.5 / 248.4 / 273.5
-     - 244.3 / 258.7 / 279.7
+     - 249.2 / 260.3 / 285.2
+     - 246.5 / 257.9 / 269.5
    * - core_clk
      - registers (13,446 and 14,515)
      - FF
-     - 142.9 / 156.8 / 174.5
-     - 151.8 / 163.2 / 179.9
+     - 153.3 / 162.3 / 178.7
+     - 148.9 / 159.8 / 174.3
    * - core_clk
      - SRAM macros (12)
      - SS
-     - 243.5 / 249.9 / 260.8
-     - 252.5 / 261.0 / 268.2
+     - 256.1 / 262.5 / 273.2
+     - 251.6 / 255.8 / 259.3
    * - core_clk
      - SRAM macros (12)
      - FF
-     - 154.8 / 159.5 / 166.8
-     - 159.9 / 166.1 / 172.6
+     - 158.8 / 162.8 / 168.1
+     - 152.4 / 160.0 / 167.9
    * - ring_clk
      - registers (901)
      - SS
-     - 139.4 / 142.6 / 146.2
-     - 153.3 / 155.8 / 159.4
+     - 135.8 / 138.3 / 141.0
+     - 135.0 / 139.9 / 142.9
    * - ring_clk
      - registers (901)
      - FF
-     - 88.2 / 91.4 / 94.0
-     - 98.7 / 100.4 / 103.6
+     - 85.9 / 88.8 / 91.6
+     - 86.2 / 90.8 / 93.7
 
 A chip tree that is balanced to the block's mean at SS need not stay balanced at FF, and hold at FF
 is where the port margins are smallest. ``make model-budgets`` therefore times every budget with
 the neighbours' clock at the block's mean at SS, and at FF at the mean and also early and late by
 10 percent of the block's FF mean register insertion delay (``BUDGET_TRACKING``). The allowance is
-15.7 ps on core_clk and 9.1 ps on ring_clk in the block, and 16.3 ps and 10.0 ps in the derivative.
+16.2 ps on core_clk and 8.9 ps on ring_clk in the block, and 16.0 ps and 9.1 ps in the derivative.
 Only the balanced placement can fail the target. A port that the allowance takes below zero is
 listed in ``build/views/budgets_allowance.txt`` with the least or greatest delay that the chip must
 then give, counted from the block's mean clock arrival as above. No port of either design is taken
@@ -471,46 +471,46 @@ hold at FF at the three placements of the neighbours' clock. The first table is 
      - Hold, FF late
    * - pilot inputs
      - 262
-     - +53.7
-     - +18.4
-     - +34.0
-     - +49.7
+     - +98.5
+     - +11.7
+     - +28.0
+     - +44.2
    * - pilot_tready
      - 1
-     - +149.4
-     - +87.2
-     - +71.5
-     - +55.9
+     - +191.9
+     - +73.5
+     - +57.2
+     - +41.0
    * - fe\_
      - 97
-     - +78.8
-     - +55.5
+     - +67.2
+     - +56.0
      - +39.8
-     - +24.1
+     - +23.6
    * - eq\_
      - 77
-     - +185.0
-     - +44.0
-     - +28.3
-     - +12.6
+     - +184.8
+     - +45.0
+     - +28.8
+     - +12.5
    * - ring_in\_
      - 51
-     - +1,390.4
-     - +9.1
-     - +18.2
-     - +27.4
+     - +1,426.7
+     - +11.5
+     - +20.4
+     - +29.3
    * - ring_out\_
      - 51
-     - +2,252.2
-     - +41.4
-     - +32.3
-     - +23.1
+     - +2,248.1
+     - +42.6
+     - +33.7
+     - +24.8
    * - scan_in, scan_out (func)
      - 40
-     - +121.1
-     - +16.3
-     - +25.4
-     - +23.1
+     - +84.7
+     - +15.8
+     - +24.7
+     - +25.5
 
 The second table is the derivative's.
 
@@ -526,49 +526,49 @@ The second table is the derivative's.
      - Hold, FF late
    * - pilot inputs
      - 262
-     - +95.2
-     - +16.3
-     - +32.6
-     - +49.0
+     - +83.9
+     - +10.9
+     - +26.9
+     - +42.9
    * - pilot_tready
      - 1
-     - +143.9
-     - +93.7
-     - +77.4
-     - +61.1
+     - +105.4
+     - +110.4
+     - +94.4
+     - +78.4
    * - fe\_
      - 97
-     - +78.5
-     - +56.6
-     - +40.3
-     - +24.0
+     - +94.4
+     - +54.3
+     - +38.3
+     - +22.3
    * - eq\_
      - 77
-     - +186.7
-     - +47.3
-     - +31.0
-     - +14.7
+     - +185.9
+     - +43.0
+     - +27.1
+     - +11.1
    * - ring_in\_
      - 51
-     - +1,475.6
-     - +10.9
-     - +20.9
-     - +30.9
+     - +1,480.8
+     - +8.4
+     - +17.4
+     - +26.5
    * - ring_out\_
      - 51
-     - +2,223.8
-     - +45.5
-     - +35.5
+     - +2,235.9
+     - +43.6
+     - +34.5
      - +25.4
    * - scan_in, scan_out (func)
      - 40
-     - +118.9
-     - +5.9
-     - +22.2
-     - +33.3
+     - +91.4
+     - +8.4
+     - +24.4
+     - +27.4
 
 An early neighbour clock costs the inputs hold, and a late one costs the outputs. ``make
-model-budgets-allowance-fails`` shows the listing at an allowance of 60 percent, where 543 of the
+model-budgets-allowance-fails`` shows the listing at an allowance of 60 percent, where 545 of the
 block's ports fall below zero, each listed with its chip budget.
 
 7 Register Ring
@@ -698,20 +698,20 @@ simulation of the ring run, over the window that the bench prints for the first 
 from 200 ns to 3,200 ns after the START is acknowledged, so 3 us of the 3.48 us test. The results
 are given in the table below, with release 1.1, which clocked every macro in every cycle, for
 comparison. ``make mbist-signoff``, a step of ``make signoff``, runs the same configuration with
-every check and the release bars, and gives the same figures (R55b, and R54c before it).
+every check and the release bars, and gives the same figures (R62b, and R61c before it).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
-     - Test window, R55b
+     - Test window, R62b
      - Release 1.1 workload, R16
    * - Power at SS
-     - 88.28 mW
+     - 88.10 mW
      - 94.4 mW
    * - Static IR drop, worst rail
-     - 0.72 percent (limit 3 percent)
+     - 0.89 percent (limit 3 percent)
      - 0.79 percent
 
 Both are estimates on the SRAM figures of section 8. The chip's grid sees the current of all twelve macros
@@ -722,10 +722,10 @@ In release 1.5 the drop was the same at the workload and during a test (0.62 per
 VDD) although the power was 70 percent higher, because the worst point was a core_clk leaf buffer
 at the west end of a row, which draws the same current in both runs and reaches the grid through
 one via stack 2.3 um away. The macros' extra power enters at their own pins, where the drop doubled
-to about 2 mV during a test (runs/r18-derivative.rst). In release 1.6 the
-worst drop during a test, 0.72 percent (4.5 mV on VDD), lies at the clock gate of cell 0's history
-macro 3 at (93.2, 209.3) um, beside the northern history macros, where the macros' current during a
-test sets it. At the workload the worst point is a core_clk leaf buffer at (88.6, 31.1) um, at 0.64
+to about 2 mV during a test (runs/r18-derivative.rst). In release 1.7 the
+worst drop during a test, 0.89 percent (5.6 mV on VDD), lies at the clock gate of cell 0's history
+macro 3 at (92.9, 209.3) um, beside the northern history macros, where the macros' current during a
+test sets it. At the workload the worst point is a core_clk leaf buffer at (45.1, 167.7) um, at 0.55
 percent.
 
 9.5 After a Test
@@ -772,7 +772,9 @@ The items below were not signed off to the specification's figures, or rest on e
 The ID register (ring index 0x000) tells releases apart. Its high half is 0x4246 in every release,
 and its low half is the release, major number in bits 15 to 12, minor in 11 to 8 and metal revision
 in 7 to 0. Release 1.3 reads 0x42461300, release 1.4, which adds the memory test, and release 1.5
-read 0x42461400, and release 1.6, which respins the layouts, reads 0x42461600. Releases 1.0 to 1.2 all read 0x42460001, so software cannot tell release 1.0, which
+read 0x42461400, release 1.6, which respins the layouts, reads 0x42461600, and release 1.7, which
+confirms a bank selection after a core reset only once the replay has been applied, reads
+0x42461700. Releases 1.0 to 1.2 all read 0x42460001, so software cannot tell release 1.0, which
 takes a first beat that cuts a symbol short at once, from releases 1.1 and 1.2, which hold that beat
 on the pins. The encoding never gives 0x0001, since its major number is at least 1, so a reading of
 0x42460001 still marks one of those three releases. Each bit of the low half comes from one of a
@@ -808,8 +810,8 @@ A metal revision is made as follows:
    up to the release layout.
 
 Such a revision changes at most the masks of M1 to M4 and V1 to V3, and only those that its wires
-use. Revision 1 of release 1.6, which moves ID bit 0 to its TIEHI so that the block reads
-0x42461601, changes M1 (via pads), V1 and M2 (run R55c). Revision 1 of releases 1.3 and 1.4 also
+use. Revision 1 of release 1.7, which moves ID bit 0 to its TIEHI so that the block reads
+0x42461701, changes M1 (via pads), V1 and M2 (run R62c). Revision 1 of releases 1.3 and 1.4 also
 changed V2 and M3 (runs R27 and R33). Each was made and signed off to prove the stage on its own base, and
 none is released.
 
@@ -828,9 +830,9 @@ needs a place of its own at the top.
 12.1 Figures
 ------------
 
-The figures below come from the release runs of release 1.6 (commit 1e14ad9): R56a, the whole
-sign-off run of the derivative with the release bars, and R56b, the run over the window of a memory
-test (runs/r21-respin-1.6.rst).
+The figures below come from the release runs of release 1.7 (commit 6bdc8f6): R63a, the whole
+sign-off run of the derivative with the release bars, and R63b, the run over the window of a memory
+test (runs/r22-release-1.7.rst).
 
 .. list-table::
    :header-rows: 1
@@ -839,39 +841,39 @@ test (runs/r21-respin-1.6.rst).
    * - Figure
      - bunburia_ftl8
    * - Sign-off result
-     - SIGNOFF PASS with the release bars (R56a)
+     - SIGNOFF PASS with the release bars (R63a)
    * - Core outline
      - 148.23 x 221.40 um, 1.08 um inside the die on every side
    * - Placed cells
-     - 109,130 (95,725 synthesized, 1,472 spare cells)
+     - 108,441 (96,013 synthesized, 1,472 spare cells)
    * - Setup slack at SS, func
-     - +24.5 ps
+     - +18.8 ps
    * - Setup slack at SS, shift
-     - +6,981 ps, scan_en included
+     - +6,986 ps, scan_en included
    * - Hold slack at FF, func and shift
-     - +7.6 ps
+     - +7.3 ps
    * - Clock skew at the port registers, core_clk
-     - 15.4 ps in func, 20.6 ps in shift (every scan flop is a port register there)
+     - 14.0 ps in func, 14.5 ps in shift (every scan flop is a port register there)
    * - Symbol of 273 RB, first to last accepted beat
      - 410 cycles (3,280 lane cycles)
    * - Loop latency, last beat to fe_update
      - 38 cycles
    * - Power at the workload, SS
-     - 79.61 mW (estimate)
+     - 79.39 mW (estimate)
    * - Static IR drop at the workload, worst rail
-     - 0.64 percent, 4.0 mV (estimate)
+     - 0.63 percent, 4.0 mV (estimate)
    * - Power and IR drop during a memory test
-     - 90.06 mW and 0.79 percent, 5.0 mV (R56b, estimates)
+     - 90.19 mW and 0.65 percent, 4.1 mV (R63b, estimates)
    * - DRC
      - 0 violations in the 74 of the die's 368 windows that the sign-off command drew. The rest of
-       the die was not checked by the kit's deck. 93,953 markers of 14 rules that stock blocks
+       the die was not checked by the kit's deck. 93,628 markers of 14 rules that stock blocks
        also break are not judged
    * - Antennas
      - Not checked, because the kit has no antenna rules
    * - LVS
      - Clean, by tracing the GDS's metal and vias to the cells' pins
    * - ID register and STATUS.EXTRA_LANES
-     - 0x42461600 and 6
+     - 0x42461700 and 6
    * - Spare cells
      - 92 clusters, 1,472 cells, 1.30 percent of the standard-cell area, every site within 19.8 um
 
@@ -887,7 +889,7 @@ reserved tracks and power straps are read from the derivative's abstract and giv
 
 Its pins are those of the freeze abstract kept in ``release/1.5/``, which the floorplan reads.
 ``make ftl8-abstract-compare`` compares the current abstract, shape for shape, with the release
-1.6 reference in ``release/1.6/``, whose outline and pins equal the freeze's.
+1.7 reference in ``release/1.7/``, whose outline and pins equal the freeze's.
 
 12.3 Macros
 -----------
@@ -961,18 +963,18 @@ The derivative takes the first to the last accepted beat of a 273-RB symbol in 4
 (278 ns), against 1,637 in the block, and its loop latency from the last beat to fe_update is 38
 cycles, within the 40 of the specification. The port budgets of section 6 are the block's.
 
-The history macros are read at four times the block's rate, so the derivative takes 79.61 mW at the
-workload, against the block's 51.83 mW. During a memory test it takes 90.06 mW, little more than at
+The history macros are read at four times the block's rate, so the derivative takes 79.39 mW at the
+workload, against the block's 51.58 mW. During a memory test it takes 90.19 mW, little more than at
 the workload, because the test clocks the twelve macros as the block's does and the lanes are idle.
-The worst static IR drop is 0.64 percent of VDD at the workload and 0.79 percent during a test, both
+The worst static IR drop is 0.63 percent of VDD at the workload and 0.65 percent during a test, both
 estimates on the SRAM figures of section 8 (``make ftl8-mbist-power`` for the test window). The chip
 grid must connect every M9 strap, as for the block.
 
 12.5 Telling the Designs Apart
 ------------------------------
 
-Releases 1.5 and 1.6 change no behaviour, so the block and the derivative both read the same ID,
-0x42461600 in release 1.6 (0x42461400 in release 1.5). Software
+From release 1.5 on the block and the derivative read the same ID, 0x42461700 in release 1.7
+(0x42461600 in release 1.6 and 0x42461400 in release 1.5). Software
 tells them apart by STATUS.EXTRA_LANES (STATUS[11:8]), which reads 0 in the block and 6 in the
 derivative, and is valid from the first read after a ring reset (Bunburia-FTL Interface, section
 4.2). A metal revision changes ID[7:0] in either design alone, so the pair (ID, EXTRA_LANES) names a
@@ -984,16 +986,16 @@ design and its revision.
 Every ``make`` target of section 3 and section 11 has a derivative form with the prefix ``ftl8-``,
 which writes into ``build/ftl8``: ``make ftl8-views`` writes the views of section 3 under the names
 bunburia_ftl8, ``make ftl8-model-budgets`` times the port budgets on its timing models (581 ports
-at SS, worst +78.5 ps, and 579 at FF, worst +20.9 ps balanced and +5.9 ps with the allowance of
+at SS, worst +83.9 ps, and 579 at FF, worst +17.4 ps balanced and +8.4 ps with the allowance of
 section 6.1), and ``make ftl8-loop-report`` writes the
 document Loop Report of the derivative. Its spare inventory is listed below (``make ftl8-spare-inventory``).
 
 .. include:: spare_inventory_ftl8.rst
 
 A metal revision of the derivative is made as in section 11.3, from the patch
-``eco/bunburia_ftl8-release-1.6.patch``, which also rewrites the derivative's cases, and with its
+``eco/bunburia_ftl8-release-1.7.patch``, which also rewrites the derivative's cases, and with its
 own configuration ``signoff/bunburia_ftl8_metal.toml``. Revision 1, which moves ID bit 0 to its
-TIEHI so that the derivative reads 0x42461601, uses the derivative's own tie pair, changes M1 (via
-pads), V1, M2, V2, M3, V3 and M4 (run R56c), and is made to prove the stage, not released. Its spares reach
+TIEHI so that the derivative reads 0x42461701, uses the derivative's own tie pair, changes M1 (via
+pads), V1, M2, V2 and M3 (run R63c), and is made to prove the stage, not released. Its spares reach
 every site within 19.8 um, against the 20 um of the specification, so a fix that needs a spare gate
 can be carried as in the block.

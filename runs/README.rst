@@ -109,6 +109,12 @@ R61c  r22-release-1.7.rst     signoff  +15.4  0      +7.7   0         n/a  11284
 R61d  r22-release-1.7.rst     signoff  +15.4  0      +7.7   0         n/a  11309  80480  51.58
 R61e  r22-release-1.7.rst     signoff  +18.8  0      +7.3   0         n/a  13394  96013  90.19
 R61f  r22-release-1.7.rst     signoff  +18.8  0      +7.3   0         n/a  13428  96672  79.39
+R62a  r22-release-1.7.rst     signoff  +15.4  0      +7.7   0         0    11284  80246  51.58
+R62b  r22-release-1.7.rst     signoff  +15.4  0      +7.7   0         0    11284  80246  88.10
+R62c  r22-release-1.7.rst     signoff  +15.4  0      +7.7   0         0    11309  80480  51.58
+R63a  r22-release-1.7.rst     signoff  +18.8  0      +7.3   0         0    13394  96013  79.39
+R63b  r22-release-1.7.rst     signoff  +18.8  0      +7.3   0         0    13394  96013  90.19
+R63c  r22-release-1.7.rst     signoff  +18.8  0      +7.3   0         0    13428  96672  79.39
 ====  ======================  =======  =====  =====  =====  ========  ===  =====  =====  =====
 
 R05 was the first whole sign-off run on R04's layout, with the 13 DRC markers of its record; a
@@ -198,3 +204,6 @@ give the flow's own figures after the ECO stage. R61a to R61f renewed the record
 derivative, the block's window and metal revision and the derivative's, with the timing, layout and
 power checks only (partial runs, no DRC); R61d and R61f took their size and power figures from a
 second partial run, after the metal revision's sources were patched again.
+R62a to R62c and R63a to R63c are the release runs of commit 6bdc8f6 in one clean clone: the
+block's layout, memory-test window and metal revision in ``make signoff``, and the derivative's in
+``make signoff-ftl8``, every whole run with ``--release`` and each giving SIGNOFF PASS.

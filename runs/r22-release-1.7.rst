@@ -104,3 +104,49 @@ Against release 1.6 (R54) setup fell from +24.9 to +15.4 ps in the block and fro
 antenna_data[128] to element_difference[0][16] of antenna 2's joint estimator, a path of the
 front end that the new placement stretched; the derivative's is the same path of antenna 1. Power
 fell by 0.25 and 0.23 mW.
+
+R62 and R63 Release runs
+========================
+
+Release 1.7 is commit 6bdc8f6. In one clean clone of it, with an empty build folder and HOME,
+``make signoff`` and ``make signoff-ftl8`` were started 90 seconds apart. ``make signoff`` passed
+all 58 steps in 183 minutes and ``make signoff-ftl8`` all 45 in 184 minutes. Each ended with three
+whole sign-off runs with ``--release``: the block's layout (R62a), its memory-test window (R62b)
+and its metal revision 1 (R62c), and the derivative's (R63a to R63c). All six gave SIGNOFF PASS
+with 30 checks passed and the record met::
+
+    SIGNOFF PASS bunburia_ftl: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bunburia_ftl_mbist: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bunburia_ftl_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bunburia_ftl8: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bunburia_ftl8_mbist: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bunburia_ftl8_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The timing, power and IR figures of the six runs equal those of R61a to R61f in the table above.
+The whole runs add the figures below.
+
+=================================  ============  ============
+Figure                             R62           R63
+=================================  ============  ============
+Setup at SS, shift                 +6,939 ps     +6,986 ps
+Port skew, core_clk, func          16.1 ps       14.0 ps
+DRC violations in drawn windows    0             0
+DRC markers not judged             82,168        93,628
+Compare points left to random      1,005         1,861
+Line coverage                      98.98 %       99.93 %
+Branch coverage                    98.39 %       99.30 %
+Mutants caught, all and control    29/30, 19/20  29/30, 20/20
+Macro power against access rate    within 0.6 %  within 0.6 %
+=================================  ============  ============
+
+The DRC deck ran on 66 of the block's 330 windows and 74 of the derivative's 368, and the rest of
+each die was not checked by it. No antenna check ran, because the kit has no antenna rules. In the
+same build ``sram-clocks`` and ``ftl8-sram-clocks`` reported every macro within 12.0 ps of its
+registers, the reset_reference refusal steps passed on both designs, and the digests of the build
+equal release/1.7 (``block-unchanged``, ``derivative-unchanged``).
+
+Both metal revisions changed two nets. The block's reroute touches M1, V1 and M2, the
+derivative's M1 to M3 and V1 to V2, within the M1 to M4 that the stage allows; both netlists
+passed the workload bench that reads ID 0x42461701.
+
+CI (``.ci/run``) on a clean clone of b9bd597 passed 68 of 68 steps in 48 minutes.

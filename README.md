@@ -14,55 +14,56 @@ block. It is the same design at LANES = 8 in an outline of its own, and takes a 
 410 cycles instead of 1,637. Release 1.6 corrects the hand-off of both: the reserved M7 tracks are
 kept open over the whole die, the clock insertion delays and a corner-tracking allowance join the
 port budgets, the shift mode times scan_en, and the integration tables are taken from the
-abstracts. The new reserved tracks moved the placement, so both designs are respun and read ID
-0x42461600. In the respun layouts the twelve SRAM macro clock gates keep the test enable that the
-RTL ties low, and every macro is clocked within 12 ps of its registers. The derivative's figures
-are in the section below the block's.
+abstracts. The new reserved tracks moved the placement, so both designs were respun, and the
+twelve SRAM macro clock gates keep the test enable that the RTL ties low. Release 1.7 mends the
+confirmation of the bank selection after a core reset, so that no reference write reaches the bank
+that the replay makes active; both designs are laid out again and read ID 0x42461700. The
+derivative's figures are in the section below the block's.
 
 ![Routed layout](doc/layout.png)
 
 ## Targets and measured figures
 
 The table below compares each target of the specification with the figure measured on the block.
-Unless a row says otherwise, the figures come from run R55a, the block's whole sign-off run with the
-release bars in `make signoff` from a clean clone of the release 1.6 commit 1e14ad9
-(runs/r21-respin-1.6.rst). The comparisons in brackets are with release 1.5 (R44a).
+Unless a row says otherwise, the figures come from run R62a, the block's whole sign-off run with the
+release bars in `make signoff` from a clean clone of the release 1.7 commit 6bdc8f6
+(runs/r22-release-1.7.rst). The comparisons in brackets are with release 1.6 (R55a).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk, setup at SS (0.63 V, 100 C), 5% OCV, 20 ps uncertainty | 1474.56 MHz (0.678168 ns) | +24.9 ps slack (1.5: +24.0) | R55a |
-| Hold at FF, 8 ps uncertainty | no negative slack | +7.5 ps (func and shift; 1.5: +7.3) | R55a |
-| ring_clk, asynchronous | 200 MHz | met | R55a |
-| Shift mode, every chain, and scan_en to every scan enable and clock gate | 100 MHz | +6,902 ps setup at SS, hold met at FF | R55a |
-| Pilot stream input delay | 270 ps | met (in the setup figure) | R55a |
-| Front-end word output delay | 370 ps | met | R55a |
-| Equalizer status output delay | 305 ps | met | R55a |
-| Ring ports | 2.5 ns | met | R55a |
-| Clock skew at the port registers | 5% of the period or 30 ps | 19.9 ps in func (1.5: 10.7); 27.5 ps in shift, where every scan flop is a port register | R55a |
-| Loop latency, last beat to both cells' words | at most 40 cycles at every lane count | 40 cycles in every bench run (LANES = 2), with beats queued too | R55a |
-| 273-RB symbol, first to last accepted beat, times LANES | at most 3287 | 1637 cycles x 2 = 3274 | R55a |
-| SLVT cells | at most 28% | 10.6% of placed cells | check-final |
-| Outline | 2:3 at 62% starting utilization, die at most 29,648 um2 | 140.78 x 210.60 um die (29,648 um2), 138.62 x 208.44 um core, 71.9% routed | R55a |
-| Pin sides | pilot west, fe/eq east, ring, scan, clocks south | as specified; pins, layers and shapes equal to release 1.1 | R55a (frozen), abstract-compare |
-| Signal layers and M7 reservation | M1 to M7, every third M7 track free over the whole die, M8 and M9 power | no signal above M7, no shape on a reserved track, 733 tracks open in the abstract | R55a, check-final, views |
-| Static IR drop per rail | at most 3% | 0.64% (4.1 mV) at the workload, 0.72% (4.5 mV) during a memory test, estimates | R55a, R55b |
-| DRC | no error beyond a stock block | 0 violations in the 66 of 330 windows that the sign-off command checked; the rest of the die was not checked by the kit's deck. 81,285 markers of 13 rules that stock blocks also break were not judged | R55a |
-| Antennas | no violation | not checked: the sign-off command's antenna check does not apply, because the kit has no antenna rules | R55a |
-| LVS | clean | clean; the kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins and no device was extracted | R55a |
-| Full scan and clock gating | every flop but the synchronizers | 20 chains, the memory test logic included, no functional flop outside a chain; the twelve SRAM macro gates keep their test enable tied low | R55a, check-final |
-| Size | about 80,000 placed cells, LANES nearest that size | LANES = 2: 93,274 placed (81,060 synthesized) | R55a, R10 |
-| Power at the workload (release 1.4 target: at most 52.5 mW) | | 51.83 mW, estimate (51.83 mW in release 1.5) | R55a |
-| Macro power against access rate | each macro within 10% | every macro within 0.5% | R55a, macro-power |
-| Timing models against the port budgets | every budget met, also with the tracking allowance | 581 ports at SS, worst +53.7 ps; 579 at FF, worst +18.2 ps balanced and +9.1 ps with the allowance | model-budgets |
-| Abstract against its reference | equal | 587 pins, 611 shapes and every obstruction equal to release/1.6; pins and outline equal to release 1.1 | abstract-compare |
-| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 98.98% and 98.39%; 29 of 30 and 19 of 20 | R55a |
-| Equivalence of the final netlist with the RTL | proved | proved (`make equiv`) | R55a |
-| Release identity (release 1.6) | ID reads 0x4246_1600 | 0x42461600 on the RTL and the final netlist | R55a (bench, gatesim) |
+| core_clk, setup at SS (0.63 V, 100 C), 5% OCV, 20 ps uncertainty | 1474.56 MHz (0.678168 ns) | +15.4 ps slack (1.6: +24.9) | R62a |
+| Hold at FF, 8 ps uncertainty | no negative slack | +7.7 ps (func and shift; 1.6: +7.5) | R62a |
+| ring_clk, asynchronous | 200 MHz | met | R62a |
+| Shift mode, every chain, and scan_en to every scan enable and clock gate | 100 MHz | +6,939 ps setup at SS, hold met at FF | R62a |
+| Pilot stream input delay | 270 ps | met (in the setup figure) | R62a |
+| Front-end word output delay | 370 ps | met | R62a |
+| Equalizer status output delay | 305 ps | met | R62a |
+| Ring ports | 2.5 ns | met | R62a |
+| Clock skew at the port registers | 5% of the period or 30 ps | 16.1 ps in func (1.6: 19.9); 25.5 ps in shift, where every scan flop is a port register | R62a |
+| Loop latency, last beat to both cells' words | at most 40 cycles at every lane count | 40 cycles in every bench run (LANES = 2), with beats queued too | R62a |
+| 273-RB symbol, first to last accepted beat, times LANES | at most 3287 | 1637 cycles x 2 = 3274 | R62a |
+| SLVT cells | at most 28% | 7.1% of placed cells | check-final |
+| Outline | 2:3 at 62% starting utilization, die at most 29,648 um2 | 140.78 x 210.60 um die (29,648 um2), 138.62 x 208.44 um core, 71.5% routed | R62a |
+| Pin sides | pilot west, fe/eq east, ring, scan, clocks south | as specified; pins, layers and shapes equal to release 1.1 | R62a (frozen), abstract-compare |
+| Signal layers and M7 reservation | M1 to M7, every third M7 track free over the whole die, M8 and M9 power | no signal above M7, no shape on a reserved track, 733 tracks open in the abstract | R62a, check-final, views |
+| Static IR drop per rail | at most 3% | 0.55% (3.5 mV) at the workload, 0.89% (5.6 mV) during a memory test, estimates | R62a, R62b |
+| DRC | no error beyond a stock block | 0 violations in the 66 of 330 windows that the sign-off command checked; the rest of the die was not checked by the kit's deck. 82,168 markers of 13 rules that stock blocks also break were not judged | R62a |
+| Antennas | no violation | not checked: the sign-off command's antenna check does not apply, because the kit has no antenna rules | R62a |
+| LVS | clean | clean; the kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins and no device was extracted | R62a |
+| Full scan and clock gating | every flop but the synchronizers | 20 chains, the memory test logic included, no functional flop outside a chain; the twelve SRAM macro gates keep their test enable tied low | R62a, check-final |
+| Size | about 80,000 placed cells, LANES nearest that size | LANES = 2: 92,008 placed (80,246 synthesized) | R62a, R10 |
+| Power at the workload (release 1.4 target: at most 52.5 mW) | | 51.58 mW, estimate (51.83 mW in release 1.6) | R62a |
+| Macro power against access rate | each macro within 10% | every macro within 0.6% | R62a, macro-power |
+| Timing models against the port budgets | every budget met, also with the tracking allowance | 581 ports at SS, worst +67.2 ps; 579 at FF, worst +20.4 ps balanced and +11.5 ps with the allowance | model-budgets |
+| Abstract against its reference | equal | 587 pins, 611 shapes and every obstruction equal to release/1.7; pins and outline equal to release 1.1 | abstract-compare |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 98.98% and 98.39%; 29 of 30 and 19 of 20 | R62a |
+| Equivalence of the final netlist with the RTL | proved | proved (`make equiv`) | R62a |
+| Release identity (release 1.7) | ID reads 0x4246_1700 | 0x42461700 on the RTL and the final netlist | R62a (bench, gatesim) |
 | Spare cells | 1% to 2% of the standard-cell area, every site within 20 um | 1.32%, farthest site 17.8 um | spares |
-| Metal-only change | SIGNOFF PASS of the metal revision | SIGNOFF PASS, ID reads 0x42461601, masks M1, V1 and M2 changed, 2 nets changed | R55c |
-| Memory test, fault-free (release 1.4) | PASS on the RTL and the final netlist | PASS, 5,126 cycles (3.476 us), in the bench and gate simulations | R55a, mbist-faults |
-| Memory test, planted faults (release 1.4) | every fault reported on its macro | 16 faults in all twelve macros, all seven kinds in both macro types, each reported on its own macro with the expected first failure, RTL and final netlist | R55a, mbist-faults |
-| Power and IR drop during a memory test (release 1.4) | IR drop at most 3% per rail | 88.28 mW, 0.72% (1.5: 88.41 mW, 0.62%; release 1.1 clocked every macro: 94.4 mW, 0.79%) | R55b |
+| Metal-only change | SIGNOFF PASS of the metal revision | SIGNOFF PASS, ID reads 0x42461701, masks M1, V1 and M2 changed, 2 nets changed | R62c |
+| Memory test, fault-free (release 1.4) | PASS on the RTL and the final netlist | PASS, 5,126 cycles (3.476 us), in the bench and gate simulations | R62a, mbist-faults |
+| Memory test, planted faults (release 1.4) | every fault reported on its macro | 16 faults in all twelve macros, all seven kinds in both macro types, each reported on its own macro with the expected first failure, RTL and final netlist | R62a, mbist-faults |
+| Power and IR drop during a memory test (release 1.4) | IR drop at most 3% per rail | 88.10 mW, 0.89% (1.6: 88.28 mW, 0.72%; release 1.1 clocked every macro: 94.4 mW, 0.79%) | R62b |
 
 ## Eight-lane derivative bunburia_ftl8
 
@@ -70,48 +71,81 @@ release bars in `make signoff` from a clean clone of the release 1.6 commit 1e14
 generated by `scripts/derive_top.py`), over the shared units of release 1.4. It builds from the same
 sources into build/ftl8 (`make ftl8-TARGET`, and `make signoff-ftl8` for every step). Software tells
 it from the block by STATUS.EXTRA_LANES, which reads 6 there and 0 in the block; both read ID
-0x42461600 in release 1.6. Its outline, pins and pin order are those of its RTL freeze, commit d15ae68: a core of
+0x42461700 in release 1.7. Its outline, pins and pin order are those of its RTL freeze, commit d15ae68: a core of
 148.23 x 221.40 um and a die of 150.39 x 223.56 um (33,621.2 um2), which its locked limits hold as
 a goal (at most 33,622 um2). The floorplan, the eight-lane paths and the freeze are in
 Bunburia-FTL Plan, section 14, the integration notes for it in Bunburia-FTL Integration Notes,
 section 12, and the runs in runs/r18-derivative.rst, runs/r19-release-1.5.rst,
-runs/r20-release-1.6.rst and runs/r21-respin-1.6.rst.
+runs/r20-release-1.6.rst, runs/r21-respin-1.6.rst and runs/r22-release-1.7.rst.
 
-The table below gives the derivative's figures from the release runs of release 1.6, in a clean
-clone of commit 1e14ad9 with an empty build folder and HOME: R56a is its whole sign-off run with the
-release bars, R56b the run over the window of a memory test, and R56c the run of its metal
+The table below gives the derivative's figures from the release runs of release 1.7, in a clean
+clone of commit 6bdc8f6 with an empty build folder and HOME: R63a is its whole sign-off run with the
+release bars, R63b the run over the window of a memory test, and R63c the run of its metal
 revision 1.
 
 | Figure | Limit | bunburia_ftl8 | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, layout, memory-test window and metal revision | R56a, R56b, R56c |
-| Setup at SS, func | no negative slack at 1474.56 MHz | +24.5 ps (1.5: +20.8) | R56a |
-| Hold at FF | no negative slack | +7.6 ps (1.5: +7.5) | R56a |
-| Shift setup at SS, scan_en included | 100 MHz | +6,981 ps, hold met at FF | R56a |
-| Port skew, core_clk | 33.9 ps | 15.4 ps in func (1.5: 13.7); 20.6 ps in shift, against 500 ps | R56a |
-| Outline | die at most 33,622 um2 | 150.39 x 223.56 um (33,621.2 um2) | R56a |
-| Pins, pin order and outline | those of the freeze, commit d15ae68 | unchanged (frozen check, start rebuilt from d15ae68) | R56a |
-| Symbol at eight lanes | at most 3287 lane cycles | 410 cycles x 8 = 3,280 | R56a |
-| Lanes read from the derivative's top | exactly 8 | 8 | R56a |
-| Loop latency | at most 40 cycles | 38 cycles | R56a |
-| Static IR drop per rail | at most 3% | 0.64% (4.0 mV), estimate | R56a |
-| DRC | no error beyond a stock block | 0 violations in the 74 of 368 windows that the sign-off command checked; the rest of the die was not checked by the kit's deck. 93,953 markers of 14 rules that stock blocks also break were not judged | R56a |
-| Antennas | no violation | not checked: the kit has no antenna rules | R56a |
-| LVS | clean | clean, by tracing the GDS's metal and vias to the cells' pins | R56a |
-| Cells | at most 220,000 | 95,725 synthesized, 109,130 placed (spares 1.30%, reach 19.8 um) | R56a, ftl8-spares |
-| SLVT | at most 28% | 15.7% | ftl8-check-final |
-| Power at the workload | no target | 79.61 mW, estimate | R56a |
-| Coverage and mutants | 90%; 85% and 70% | 99.93% lines, 99.30% branches; 29 of 30, 20 of 20 | R56a |
+| Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, layout, memory-test window and metal revision | R63a, R63b, R63c |
+| Setup at SS, func | no negative slack at 1474.56 MHz | +18.8 ps (1.6: +24.5) | R63a |
+| Hold at FF | no negative slack | +7.3 ps (1.6: +7.6) | R63a |
+| Shift setup at SS, scan_en included | 100 MHz | +6,986 ps, hold met at FF | R63a |
+| Port skew, core_clk | 33.9 ps | 14.0 ps in func (1.6: 15.4); 14.5 ps in shift, against 500 ps | R63a |
+| Outline | die at most 33,622 um2 | 150.39 x 223.56 um (33,621.2 um2) | R63a |
+| Pins, pin order and outline | those of the freeze, commit d15ae68 | unchanged (frozen check, start rebuilt from d15ae68) | R63a |
+| Symbol at eight lanes | at most 3287 lane cycles | 410 cycles x 8 = 3,280 | R63a |
+| Lanes read from the derivative's top | exactly 8 | 8 | R63a |
+| Loop latency | at most 40 cycles | 38 cycles | R63a |
+| Static IR drop per rail | at most 3% | 0.63% (4.0 mV), estimate | R63a |
+| DRC | no error beyond a stock block | 0 violations in the 74 of 368 windows that the sign-off command checked; the rest of the die was not checked by the kit's deck. 93,628 markers of 14 rules that stock blocks also break were not judged | R63a |
+| Antennas | no violation | not checked: the kit has no antenna rules | R63a |
+| LVS | clean | clean, by tracing the GDS's metal and vias to the cells' pins | R63a |
+| Cells | at most 220,000 | 96,013 synthesized, 108,441 placed (spares 1.30%, reach 19.8 um) | R63a, ftl8-spares |
+| SLVT | at most 28% | 13.3% | ftl8-check-final |
+| Power at the workload | no target | 79.39 mW, estimate | R63a |
+| Coverage and mutants | 90%; 85% and 70% | 99.93% lines, 99.30% branches; 29 of 30, 20 of 20 | R63a |
 | Equivalence of the final netlist | proved | proved | ftl8-equiv |
 | Memory test on the final netlist | every planted fault on its macro | 18 runs as the model expects, RTL and final netlist | ftl8-mbist-faults |
-| Power and IR drop during a memory test | IR drop at most 3% per rail | 90.06 mW, 0.79% (5.0 mV), estimates (1.5: 90.04 mW, 0.62%) | R56b |
+| Power and IR drop during a memory test | IR drop at most 3% per rail | 90.19 mW, 0.65% (4.1 mV), estimates (1.6: 90.06 mW, 0.79%) | R63b |
 | Macro power against access rate | each macro within 10% | every macro within 0.6% | ftl8-macro-power |
-| Timing models against the port budgets | every budget met, also with the tracking allowance | 581 ports at SS, worst +78.5 ps; 579 at FF, worst +20.9 ps balanced and +5.9 ps with the allowance | ftl8-model-budgets |
-| Abstract against its reference | equal | 587 pins, 613 shapes and every obstruction equal to release/1.6 | ftl8-abstract-compare |
-| Metal-only change | SIGNOFF PASS of the metal revision | SIGNOFF PASS, ID reads 0x42461601 on the final netlist, masks M1, V1, M2, V2, M3, V3 and M4 changed, 2 nets changed, no spare used | R56c |
+| Timing models against the port budgets | every budget met, also with the tracking allowance | 581 ports at SS, worst +83.9 ps; 579 at FF, worst +17.4 ps balanced and +8.4 ps with the allowance | ftl8-model-budgets |
+| Abstract against its reference | equal | 587 pins, 613 shapes and every obstruction equal to release/1.7 | ftl8-abstract-compare |
+| Metal-only change | SIGNOFF PASS of the metal revision | SIGNOFF PASS, ID reads 0x42461701 on the final netlist, masks M1, V1, M2, V2 and M3 changed, 2 nets changed, no spare used | R63c |
 
 The steps of `make signoff-ftl8` and their times in the release clone are in
 runs/r19-release-1.5.rst.
+
+## Release 1.7
+
+Release 1.7 changes when the ring node confirms a bank selection after a reset.
+
+* After a core reset the first snapshot, which shows the core's reset selection, confirmed it
+  before the replay had applied the ring copy's BANK_SELECT. Reference writes at ring_clk edges 8
+  to 12 after the release were judged against bank 0 active, so a write to the bank that the replay
+  made active again was acknowledged and written, and one to the idle bank set REF_REFUSED. The
+  ring node now arms the confirmation only once it is READY, and every reference write is refused
+  with no error bit until a snapshot requested after the recovery confirms the selection
+  (Bunburia-FTL Interface, section 4.4; design review RW-11).
+* The testbench case reset_reference writes a reference word in every ring cycle after
+  minimum-length core resets at eight phases, to the active and to the idle bank, and checks the
+  symbols after it. `make reset-reference-fails` and its ftl8- form show it failing on the previous
+  ring node (writes acknowledged at edges 8 to 12). What it does not reach is listed as RW-12.
+* The ID reads 0x42461700 in both designs, and metal revision 1 (0x42461701) is written for it
+  (eco/release-1.7.patch, eco/bunburia_ftl8-release-1.7.patch, eco/release-1.7.changes). The
+  release 1.6 revision files stay in eco/ outside the build and CI; they apply at commit 1e14ad9.
+* Both designs are laid out again. On the new derivative netlist one reference macro was clocked
+  12.1 ps after its registers, over the 12 ps bar, and no tap was earlier. The clock tree stage now
+  tries a late macro's taps again with the gate's SLVT twin, of the same footprint, and every
+  macro is within 9.4 ps of its registers in the block and 6.9 ps in the derivative (R57 to R60,
+  runs/r22-release-1.7.rst).
+* Interface 5.1 now says what the ring side does in the first three ring cycles after core_rst_n
+  falls, and Interface 4.4 when a selection is confirmed.
+
+In the release build of commit 6bdc8f6 (runs/r22-release-1.7.rst), `make signoff` passed all 58
+steps and `make signoff-ftl8` all 45, and all six whole runs gave SIGNOFF PASS with the release
+bars, 30 checks each. Setup at SS is +15.4 ps in the block and +18.8 ps in the derivative, against
++24.9 and +24.5 ps in release 1.6; hold at FF is +7.7 and +7.3 ps. Power at the workload is
+51.58 mW and 79.39 mW, and 88.10 mW and 90.19 mW in the memory-test windows. The figures equal
+those of the records R61a to R61f, taken from the same layouts before the release build.
 
 ## Release 1.6
 
@@ -344,21 +378,22 @@ sign-off run gave SIGNOFF PASS (28 checks passed, the record included) in 41 min
 
 ## Status
 
-Releases 1.0 to 1.6 are signed off, and release 1.6 (commit 1e14ad9) is the signed-off release.
-It respins both designs with the reserved tracks over the
-whole die, the SRAM macro gates' test enable tied low and the SRAM clock taps aimed ahead of the
-registers, ID 0x42461600. In its release build `make signoff` passed all 57 steps and `make
-signoff-ftl8` all 44, and the six whole sign-off runs of both layouts, both memory-test windows and
-both metal revisions gave SIGNOFF PASS with the release bars (R55a to R55c, R56a to R56c). CI passed
-66 of 66 steps on a clean clone of 1e14ad9. `signoff lock` passes with both designs' locked limits, and
-signoff/pending lists no open item. The block keeps the outline and pins of releases 1.0 to 1.5 (a
-die of 140.78 x 210.60 um), and the derivative those of its freeze (150.39 x 223.56 um). Releases
-1.0 to 1.5 stay at their own commits, c9aa7da, 77b9a2f, 1c8b576, 8244958, f7c9628 and 87dc8d3,
-whose clean-clone builds are recorded in R13, R16 to R18, R22, R28, R34 and R43 to R44. The first
-build of release 1.6, commit 243d9b9, was not signed off and is replaced by 1e14ad9.
+Releases 1.0 to 1.7 are signed off, and release 1.7 (commit 6bdc8f6) is the signed-off release.
+It mends the confirmation of the bank selection after a core reset and lays both designs out
+again, ID 0x42461700. In its release build, a clean clone with an empty build folder and HOME,
+`make signoff` passed all 58 steps in 183 minutes and `make signoff-ftl8` all 45 in 184, and the
+six whole sign-off runs of both layouts, both memory-test windows and both metal revisions gave
+SIGNOFF PASS with the release bars (R62a to R62c, R63a to R63c). The build's digests equal
+release/1.7. CI passed on a clean clone of 6bdc8f6 in 37 minutes, and 68 of 68 steps on one of
+b9bd597, the commit before it. `signoff lock` passes with both designs' locked limits, and signoff/pending lists no
+open item. The block keeps the outline and pins of releases 1.0 to 1.6 (a die of 140.78 x 210.60
+um), and the derivative those of its freeze (150.39 x 223.56 um). Releases 1.0 to 1.6 stay at
+their own commits, c9aa7da, 77b9a2f, 1c8b576, 8244958, f7c9628, 87dc8d3 and 1e14ad9, whose
+clean-clone builds are recorded in R13, R16 to R18, R22, R28, R34, R43 to R44 and R55 to R56. The
+first build of release 1.6, commit 243d9b9, was not signed off and is replaced by 1e14ad9.
 
 LANES is set by the specification's size rule: every count from 2 to 8 was synthesized and placed
-(R10), and two lanes give the placed design nearest 80,000 cells with every limit met. At 93,274
+(R10), and two lanes give the placed design nearest 80,000 cells with every limit met. At 92,008
 placed cells, 1,280 of them spares, it is 15% over the planned size, because the rotators and angle
 units came out larger than the plan's first estimate and the memory test added 2,680 synthesized
 cells. The design was neither padded nor cut to reach 80,000.
@@ -402,19 +437,17 @@ Open and weak points, each in doc/design_review.rst:
   check takes on its written reason (RW-8).
 * The DRC deck checks a sample of windows (66 of 330 in the block, 74 of 368 in the derivative), and
   no antenna check runs, because the kit has no antenna rules (RW-9).
-* After a core reset the first snapshot confirms the reset bank selection before the replay
-  applies the ring copy's, so a reference write at ring_clk edges 8 to 12 after the release is
-  judged against bank 0 active and can be written into the bank that the replay then makes active.
-  Bunburia-FTL Interface, section 4.4 states the window and tells software to wait for the replay;
-  closing it needs an RTL change (RW-11).
+* The reset_reference case drives reference writes into the confirmation window after core resets
+  alone, for cell 0 with BANK_SELECT = 3, and its releases miss one core_clk cycle of phase just
+  after a ring_clk rise; ring resets and resets of both domains are not driven into it (RW-12).
 * The figures of the interface's crossing times come from a probe bench outside the project's runs.
 
 Estimates and limits of the sign-off: IR drop and power rest on the kit's SRAM model, on the SRAM
 powers that the specification gives (2.0 and 1.2 mW per macro) and on a typical-only SRAM timing
 model. The DRC deck ran on the sign-off command's sample of windows only, and the rest of each die
 was not checked by it. The sign-off command's netlist-against-RTL comparison left compare points of
-the lanes' multipliers to 20,000 random cycles rather than a proof, 1,007 of 44,015 in the block
-(R55a) and 1,855 of 47,222 in the derivative (R56a); the project's equivalence checks (`make equiv`, `make ftl8-equiv`) prove both
+the lanes' multipliers to 20,000 random cycles rather than a proof, 1,005 of 44,015 in the block
+(R62a) and 1,861 of 47,222 in the derivative (R63a); the project's equivalence checks (`make equiv`, `make ftl8-equiv`) prove both
 final netlists against their RTL in full.
 
 ## Layout of the repository
