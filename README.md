@@ -460,7 +460,7 @@ final netlists against their RTL in full.
 | tb/ | The self-checking testbench, its models of the macros and the clock gate, the formal proofs; tb/derivative/ holds the derivative's generated testbench top |
 | tests/ | The model's own tests and the generated cases of the bench (tests/cases8 for eight lanes) |
 | constraints/ | The constraints of the func and shift modes, and the layout flow's copy |
-| release/ | The abstract of release 1.1, whose pins the block keeps, the derivative's abstract of its freeze (release/1.5), whose pins it keeps, the abstract references of release 1.6, and the digests of the netlists and final DEFs of releases 1.4 to 1.6 |
+| release/ | The abstract of release 1.1, whose pins the block keeps, the derivative's abstract of its freeze (release/1.5), whose pins it keeps, the abstract references of releases 1.6 and 1.7, and the digests of the netlists and final DEFs of releases 1.4 to 1.7 |
 | power/ | The macro access counter and the power split of a sign-off run |
 | flow/ | The layout flow, one Tcl script per stage, the spare cells and the timing, functional and metal-only ECO stages included |
 | eco/ | Metal revision 1 of the block and of the derivative: the patches of the sources (written by scripts/metal_patch.sh) and the lists of changed pins |
@@ -488,12 +488,12 @@ make signoff
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command: model tests, bench, coverage and mutants, lane runs, the refusal checks of the bench and its assertions, the history-hold proof, the layout with its checks, the SRAM clock report, the early constraint check, layout checks and the margin and SRAM gate refusals, equivalence, the abstract against release 1.6 and the integration tables against the abstracts, the port budgets on the timing models with the tracking allowance, the insertion delays, the scan enable report, the refusal of a macro power table with a gate held open, the memory test fault runs, the START proof, the order margins, the block's digests against release 1.6, and the derivative's bench, coverage, mutants, lane, order, window and memory-test reset refusals, order margins, reset run, layout with its checks and equivalence |
+| `make ci` | The test command: model tests, bench, coverage and mutants, lane runs, the refusal checks of the bench and its assertions, the history-hold proof, the layout with its checks, the SRAM clock report, the early constraint check, layout checks and the margin and SRAM gate refusals, equivalence, the abstract against release 1.7 and the integration tables against the abstracts, the port budgets on the timing models with the tracking allowance, the insertion delays, the scan enable report, the refusal of a macro power table with a gate held open, the memory test fault runs, the START proof, the order margins, the block's digests against release 1.7, and the derivative's bench, coverage, mutants, lane, order, window and memory-test reset refusals, order margins, reset run, layout with its checks and equivalence |
 | `make finish` | Synthesis and the layout on the release 1.0 floorplan with the pins of release 1.1, fill and the GDS in build/pnr (`LAYOUT_START=eco` patches the release 1.0 layout instead, as release 1.1 was built) |
 | `make frozen-start` | The release 1.0 layout, rebuilt once from its own commit in build/release-1.0, for the [frozen] check |
 | `make sram-clocks` | Every macro clock within 12 ps of its registers, every SRAM path and gate enable met |
 | `make views` | The hand-off views in build/views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of func and shift |
-| `make abstract-compare` | The abstract against release/1.6: outline, pins, layers, shapes, metal obstructions |
+| `make abstract-compare` | The abstract against release/1.7: outline, pins, layers, shapes, metal obstructions |
 | `make abstract-tables` | The pin, track and strap tables of the integration notes against the abstracts (`abstract-tables-write` writes them, `abstract-tables-fails` shows five bad inputs refused) |
 | `make model-budgets` | Every port budget timed on the SS and FF timing models, at FF also with the neighbours' clock 10% of the FF insertion delay early and late, with the margin of each port group (`model-budgets-allowance-fails` shows the listing at 60%) |
 | `make insertion-delays` | Each clock's insertion delay to the registers and SRAM clock pins at SS and FF |
@@ -512,9 +512,9 @@ make signoff
 | `make order-margin` | The order case with every racing write moved one ring cycle either way: both outcomes of every rule must remain (`order-margin-fails` shows a shift of four cycles refused) |
 | `make picture-mbist` | doc/layout_mbist.png, with the memory test controller and collars marked |
 | `make metal-eco`, `metal-signoff` | Metal revision 1 of the release in build/metal, from eco/, and its own sign-off run |
-| `make release-digests` | The digests of both designs' synthesized netlists and final DEFs, written into release/1.6 |
-| `make derivative-unchanged` | The derivative rebuilt, its synthesized netlist and final DEF against release/1.6 |
-| `make block-unchanged` | The block rebuilt, its synthesized netlist and final DEF against release/1.6 (`block-unchanged-fails` shows a moved cell refused) |
+| `make release-digests` | The digests of both designs' synthesized netlists and final DEFs, written into release/1.7 |
+| `make derivative-unchanged` | The derivative rebuilt, its synthesized netlist and final DEF against release/1.7 |
+| `make block-unchanged` | The block rebuilt, its synthesized netlist and final DEF against release/1.7 (`block-unchanged-fails` shows a moved cell refused) |
 | `make start-idle` | The proof that the core never decides a memory-test START while a beat waits in the skid buffer (`start-idle-fails` shows three damaged inputs refused) |
 | `make ftl8-TARGET` | TARGET for the eight-lane derivative, in build/ftl8 (`ftl8-finish`, `ftl8-equiv`, `ftl8-signoff-run`, `ftl8-views`, `ftl8-abstract-compare`, `ftl8-model-budgets`, `ftl8-loop-report`, `ftl8-spare-inventory`, `ftl8-frozen-start`, `ftl8-metal-signoff`, `ftl8-mbist-signoff`, `ftl8-mbist-faults`, `ftl8-lanes-fails` and the rest) |
 | `make signoff-ftl8` | The derivative from a clean checkout: its top and bench against the block's, its bench checks at eight lanes, the layout, the project's checks, its views and their checks, its loop report, its whole sign-off run, macro power, the whole run of its memory-test window and of its metal revision (each with the release bars), then both designs' digests |
